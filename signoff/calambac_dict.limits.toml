@@ -1,0 +1,86 @@
+# Calambac-DICT limits, from the specification's targets
+
+kind = "block"
+kit = "asap7"
+
+# planned size: about 50,000 placed instances, taken twice as the ceiling
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.5
+clock_slew_ps = 50
+
+[timing]
+max_slew_ns = 0.1
+
+# clocks in functional modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "func_aged"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "func_aged"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# both clocks shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift", "shift_aged"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# abutting page assembler
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "func_aged"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "func_aged"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "func_aged"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# tester during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift", "shift_aged"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x32 = 1.2
+
+# a 1,024-value page in steady state
+[[goal]]
+figure = "bench_page_cycles"
+max = 4200
+
+# the same bound on every run that measures it
+[[goal]]
+figure = "bench_max_page_cycles"
+max = 4200
