@@ -1,0 +1,120 @@
+// Prefetch queue of one stream: the register where read data enters the merge
+// core, then a small FIFO. The front is the oldest stored word, or the
+// crossing register itself when nothing is stored, so a word can reach the
+// head in the cycle after it crosses.
+module cdict_prefetch_queue
+  import cdict_pkg::element_t;
+  import cdict_pkg::ELEMENT_BITS;
+  import cdict_pkg::VALUE_BITS;
+#(
+  parameter int DEPTH = 5
+) (
+  input  logic                clk,
+  input  logic                reset_logic,
+
+  // from the read register
+  input  logic                push_valid,
+  input  element_t [1:0]      push_word,
+
+  // to the head
+  input  logic                pop,
+  output logic                front_valid,
+  output element_t [1:0]      front_word,
+  output logic [VALUE_BITS:0] front_key
+);
+
+  localparam int LEVEL_BITS = $clog2(DEPTH + 1);
+
+  logic                  crossing_valid_q;
+  element_t [1:0]        crossing_word_q;
+  element_t [1:0]        entry_q [DEPTH];
+  logic [DEPTH-1:0]      write_select_q;
+  logic [DEPTH-1:0]      read_select_q;
+  logic [DEPTH-1:0]      key_select_q;
+  logic                  key_crossing_q;
+  logic [LEVEL_BITS-1:0] level_q;
+  logic                  stored_q;
+  logic                  take_stored;
+  logic                  keep_crossing;
+  logic [LEVEL_BITS-1:0] level_next;
+
+  // crossing register
+  always_ff @(posedge clk) begin
+    if (reset_logic) begin
+      crossing_valid_q <= 1'b0;
+    end else begin
+      crossing_valid_q <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      crossing_word_q <= push_word;
+    end
+  end
+
+  // The select compares the front a cycle ahead, so the front mux runs from a
+  // registered one-hot select, and the compare key has its own copy of it to
+  // keep the head load's fan-out off the compare path.
+  always_comb begin
+    front_word = stored_q ? '0 : crossing_word_q;
+    for (int index = 0; index < DEPTH; index++) begin
+      front_word = front_word | ({2 * ELEMENT_BITS{read_select_q[index]}} & entry_q[index]);
+    end
+  end
+
+  always_comb begin
+    front_key = key_crossing_q ? {crossing_word_q[0].pad, crossing_word_q[0].key} : '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      front_key = front_key | ({VALUE_BITS + 1{key_select_q[index]}} & {entry_q[index][0].pad, entry_q[index][0].key});
+    end
+  end
+
+  assign front_valid = stored_q | crossing_valid_q;
+  assign take_stored = pop & stored_q;
+  assign keep_crossing = crossing_valid_q & ~(pop & ~stored_q);
+  assign level_next = level_q + LEVEL_BITS'(keep_crossing) - LEVEL_BITS'(take_stored);
+
+  // The crossing word is written whether or not the head takes it, so the
+  // select fans out only to the pointers. The slot is free: credits keep the
+  // FIFO from being full while a word crosses, except when the head is empty
+  // and the front leaves in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (crossing_valid_q && write_select_q[index]) begin
+        entry_q[index] <= crossing_word_q;
+      end
+    end
+  end
+
+  // The read select is kept at zero while nothing is stored, so the front
+  // mux needs no further gating.
+  always_ff @(posedge clk) begin
+    if (reset_logic) begin
+      write_select_q <= DEPTH'(1);
+      read_select_q <= '0;
+      key_select_q <= '0;
+      key_crossing_q <= 1'b1;
+      level_q <= '0;
+      stored_q <= 1'b0;
+    end else begin
+      if (keep_crossing) begin
+        write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+      end
+      if (level_next == '0) begin
+        read_select_q <= '0;
+        key_select_q <= '0;
+      end else if (!stored_q) begin
+        read_select_q <= write_select_q;
+        key_select_q <= write_select_q;
+      end else if (take_stored) begin
+        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+        key_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+      end
+      level_q <= level_next;
+      stored_q <= level_next != '0;
+      key_crossing_q <= level_next == '0;
+    end
+  end
+
+endmodule
