@@ -1,0 +1,23 @@
+# Tool commands of the flow; nothing outside tools/ names them
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# Synthesis: the script reads SYNTH_RTL, SYNTH_SDC, SYNTH_SDC_DIRS and SYNTH_OUT
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout stages: OpenROAD Tcl on the router's command line
+PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# Pictures need OpenROAD's own viewer, which the router lacks
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+# Equivalence of a layout netlist against the RTL
+EQUIVALENCE_RUN = tools/equivalence.sh
+
+# Versions, for the run records
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version; $(OPENROAD) -version
