@@ -1,0 +1,146 @@
+# Calambac-DICT build: synthesis and layout stages, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 8
+export RUN_LENGTH ?=
+
+BUILD := build
+FLOW := $(BUILD)/flow
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+REPORTS := $(FLOW)/reports
+GRADE := $(BUILD)/grade/long_life.tcl
+
+export RTL := rtl/cdict_pkg.sv $(filter-out rtl/cdict_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export FLOW_SDC := constraints/func_aged.sdc
+export FLOW_OUT := $(FLOW)
+export FLOW_NETLIST := $(FLOW)/1_synth.v
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
+SETTINGS := flow/settings.tcl
+
+.PHONY: all synth floorplan scan grid global place reports picture ci ci-flow \
+        ci-check floorplan-check equivalence cases sim signoff clean-flow FORCE
+
+all: reports
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage hangs on a stamp that holds the sums of its inputs and settings,
+# and the stamp is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Long-life grade from the installed kit
+$(GRADE): FORCE
+	@mkdir -p $(@D)
+	tclsh constraints/long_life_grade.tcl $@
+
+# 1. Synthesis
+$(STAMPS)/synth: FORCE | $(GRADE)
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS),RUN_LENGTH=$(RUN_LENGTH))
+
+$(FLOW)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(FLOW)/stages
+	SYNTH_OUT=$(FLOW) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SDC_DIRS="/opt/signoff $(dir $(GRADE))" \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+
+synth: $(FLOW)/1_synth.v
+
+# 2 to 5. Layout stages, each from the checkpoint of the one before
+$(STAMPS)/floorplan: FORCE | $(FLOW)/1_synth.v
+	$(call stamp,$(FLOW)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(STAMPS)/scan: FORCE | $(FLOW)/2_floorplan.odb
+	$(call stamp,$(FLOW)/2_floorplan.odb flow/scan_swap.tcl $(SETTINGS),)
+$(FLOW)/3_scan.odb: $(STAMPS)/scan
+	$(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+$(STAMPS)/grid: FORCE | $(FLOW)/3_scan.odb
+	$(call stamp,$(FLOW)/3_scan.odb flow/power_grid.tcl $(SETTINGS),)
+$(FLOW)/4_grid.odb: $(STAMPS)/grid
+	$(PNR_RUN) flow/power_grid.tcl 2>&1 | tee $(LOGS)/4_grid.log
+
+$(STAMPS)/global: FORCE | $(FLOW)/4_grid.odb
+	$(call stamp,$(FLOW)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/5_1_global.odb: $(STAMPS)/global
+	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
+
+$(STAMPS)/place: FORCE | $(FLOW)/5_1_global.odb
+	$(call stamp,$(FLOW)/5_1_global.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/5_place.odb: $(STAMPS)/place
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+floorplan: $(FLOW)/2_floorplan.odb
+scan: $(FLOW)/3_scan.odb
+grid: $(FLOW)/4_grid.odb
+global: $(FLOW)/5_1_global.odb
+place: $(FLOW)/5_place.odb
+
+# 6. Reports of the placed design
+$(STAMPS)/reports: FORCE | $(FLOW)/5_place.odb
+	$(call stamp,$(FLOW)/5_place.odb flow/report.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(REPORTS)/place_summary.txt: $(STAMPS)/reports
+	$(PNR_RUN) flow/report.tcl 2>&1 | tee $(LOGS)/6_report.log
+
+reports: $(REPORTS)/place_summary.txt
+
+$(REPORTS)/place.png: $(STAMPS)/reports
+	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+picture: $(REPORTS)/place.png
+
+# CI: the flow through global placement, its checks, and the equivalence of
+# that netlist with the RTL
+ci-check: $(FLOW)/5_1_global.odb
+	$(PNR_RUN) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check.log
+
+floorplan-check: $(FLOW)/5_1_global.odb
+	CHECK_DB=$(if $(wildcard $(FLOW)/5_place.odb),$(FLOW)/5_place.odb,$(FLOW)/5_1_global.odb) \
+	$(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+equivalence: $(FLOW)/5_1_global.odb
+	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+
+ci-flow: $(FLOW)/5_1_global.odb
+	$(MAKE) ci-check
+	CHECK_DB=$(FLOW)/5_1_global.odb $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	$(MAKE) equivalence
+
+# Everything that CI runs on a landing
+ci:
+	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
+
+# Test vectors and the testbench
+cases:
+	python3 model/gen_cases.py
+	python3 model/check_model.py
+
+sim:
+	checks/sim_bench.sh
+
+# Sign-off of the last layout, then the project's own checks
+signoff: place
+	$(SIGNOFF) run signoff/calambac_dict.toml
+	CHECK_DB=$(FLOW)/5_place.odb $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	tclsh checks/slvt_share.tcl $(FLOW)/5_place.def
+	tclsh checks/derate_report.tcl $(FLOW)/5_place.v
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:

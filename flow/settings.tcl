@@ -1,0 +1,144 @@
+# Layout settings, by stage of the flow
+
+# Runs
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# LVT first and RVT beside it. SLVT comes in only when CELL_FLAVOURS names it,
+# because the specification caps it at a quarter of the cells.
+set cell_flavours {L R}
+if {[info exists ::env(CELL_FLAVOURS)]} {
+  set cell_flavours $::env(CELL_FLAVOURS)
+}
+
+set cell_lefs {}
+set slow_libs {}
+foreach flavour $cell_flavours {
+  set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+
+# the SRAM views are typical only; their Liberty goes last
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# Cells kept out of the netlist. DFFHQx4 has no scan twin, and negative-edge,
+# set/reset and latch cells have no place in a full-scan design.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+
+# Floorplan
+set core_utilization 0.50
+set core_aspect 1.6
+set core_margin 1.08
+set max_placed_utilization 70
+
+# Work bank columns face each other across their read channel; the index
+# banks face in pairs across a narrower one.
+set work_channel 20.0
+set index_channel 10.0
+set clock_gap 10.0
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set tap_distance 25
+
+set pin_layer M5
+set pin_edge_margin 1.0
+
+# Signal layers; M8 and M9 carry only the grid
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m8_width 1.6
+set m8_pitch 20.0
+set m8_offset 4.0
+set m9_width 1.6
+set m9_pitch 20.0
+set m9_offset 4.0
+set stack_cut_pitch 0.114
+set v8_cut_pitch 0.114
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Global placement leaves the netlist alone and the repairs after it do the
+# buffering: its own timing repair added some 10,000 buffers for no slack
+set global_resize_overflow 0
+
+# Scan chains 0 to 14 on clk, 15 on pclk
+set scan_clock_chains {clk {0 14} pclk {15 15}}
+set scan_band_height 2.16
+set sync_first_stage *meta_q*
+
+# Scan controls, held at their functional value except while the ports are
+# buffered and the limits repaired
+set scan_control_ports {scan_en scan_mode}
+
+# Reports
+set report_paths 10
+
+# Libraries and views for every stage
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lefs slow_libs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Wire values of the kit. M8 and M9 have no resistance in the kit's file,
+# which stops a drop analysis of the grid, so they take the extraction
+# rules' values.
+proc set_kit_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Optional step hooks of the tool in use
+proc run_hook {name} {
+  set variable FLOW_HOOK_[string toupper $name]
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    uplevel #0 [list source $::env($variable)]
+  }
+}
