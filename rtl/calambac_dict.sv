@@ -9,7 +9,7 @@ module calambac_dict
   import cdict_pkg::RANK_BITS;
   import cdict_pkg::SCAN_CHAINS;
 #(
-  parameter int RUN_LENGTH = 8
+  parameter int RUN_LENGTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@
 module cdict_scatter
   import cdict_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16,
+  parameter int QUEUE_DEPTH = 32,
   parameter int RANKS_AFTER_HOLD = 12
 ) (
   input  logic                      clk,
