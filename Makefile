@@ -19,7 +19,7 @@ REPORTS := $(FLOW)/reports
 GRADE := $(BUILD)/grade/long_life.tcl
 
 export RTL := rtl/cdict_pkg.sv $(filter-out rtl/cdict_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export FLOW_SDC := constraints/func_aged.sdc
+export FLOW_SDC := constraints/flow.sdc
 export FLOW_OUT := $(FLOW)
 export FLOW_NETLIST := $(FLOW)/1_synth.v
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
