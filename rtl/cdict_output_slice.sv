@@ -106,7 +106,9 @@ module cdict_output_slice (
   end
 
   always_ff @(posedge clk) begin
-    if (out_open && (skid_valid_q || in_fire)) begin
+    if (reset_pins) begin
+      out_beat_q <= '0;
+    end else if (out_open && (skid_valid_q || in_fire)) begin
       out_beat_q <= skid_valid_q ? skid_beat_q : in_beat;
     end
   end
