@@ -1,0 +1,13 @@
+# Simulator command lines of the project's own checks (scan shift, reset
+# X-check); the check scripts take them from the environment
+
+POPPY ?= poppy
+SIM_THREADS ?= 4
+
+# Four-state simulation, compiled and run at once; exit 1 on $error
+SIM_RUN = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Netlists on the cells' functional models, without delays or timing checks
+SIM_GATE_RUN = $(SIM_RUN) -nospecify
+
+export SIM_RUN SIM_GATE_RUN
