@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/simulation.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -22,11 +23,17 @@ export RTL := rtl/cdict_pkg.sv $(filter-out rtl/cdict_pkg.sv,$(sort $(wildcard r
 export FLOW_SDC := constraints/flow.sdc
 export FLOW_OUT := $(FLOW)
 export FLOW_NETLIST := $(FLOW)/1_synth.v
+export GRADE_FILE := $(GRADE)
+
+# From the clock tree on, the scan controls are left free so that the shift
+# paths get hold repair
+export LAYOUT_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan scan grid global place reports picture ci ci-flow \
-        ci-check floorplan-check equivalence cases sim signoff clean-flow FORCE
+.PHONY: all synth floorplan scan grid global place clock global-route route eco final \
+        handoff reports picture ci ci-flow ci-check floorplan-check clock-report \
+        equivalence cases sim signoff clean-flow FORCE
 
 all: reports
 
@@ -83,11 +90,50 @@ $(STAMPS)/place: FORCE | $(FLOW)/5_1_global.odb
 $(FLOW)/5_place.odb: $(STAMPS)/place
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
+# 6. Clock tree, routing, ECO and the final views
+kit_files = $(shell echo 'source $(SETTINGS); puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
+STREAM_GDS = $(call kit_files,$$cell_gds)
+
+$(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/6_1_clock.odb: $(STAMPS)/clock
+	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
+
+$(STAMPS)/global_route: FORCE | $(FLOW)/6_1_clock.odb
+	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/6_2_global_route.odb: $(STAMPS)/global_route
+	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_2_global_route.log
+
+$(STAMPS)/route: FORCE | $(FLOW)/6_2_global_route.odb
+	$(call stamp,$(FLOW)/6_2_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/6_3_route.odb: $(STAMPS)/route
+	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
+
+$(STAMPS)/eco: FORCE | $(FLOW)/6_3_route.odb
+	$(call stamp,$(FLOW)/6_3_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/6_4_eco.odb: $(STAMPS)/eco
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
+
+$(STAMPS)/final: FORCE | $(FLOW)/6_4_eco.odb
+	$(call stamp,$(FLOW)/6_4_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(FLOW)/6_final.def: $(STAMPS)/final
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/stream.py
+	$(STREAM_RUN) -rd def=$(FLOW)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
+
 floorplan: $(FLOW)/2_floorplan.odb
 scan: $(FLOW)/3_scan.odb
 grid: $(FLOW)/4_grid.odb
 global: $(FLOW)/5_1_global.odb
 place: $(FLOW)/5_place.odb
+clock: $(FLOW)/6_1_clock.odb
+global-route: $(FLOW)/6_2_global_route.odb
+route: $(FLOW)/6_3_route.odb
+eco: $(FLOW)/6_4_eco.odb
+final: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 
 # 6. Reports of the placed design
 $(STAMPS)/reports: FORCE | $(FLOW)/5_place.odb
@@ -110,6 +156,15 @@ ci-check: $(FLOW)/5_1_global.odb
 floorplan-check: $(FLOW)/5_1_global.odb
 	CHECK_DB=$(if $(wildcard $(FLOW)/5_place.odb),$(FLOW)/5_place.odb,$(FLOW)/5_1_global.odb) \
 	$(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+# Clock targets at both corners, clock wire by layer and the placed size,
+# on the final layout
+clock-report: $(FLOW)/6_final.def
+	for corner in slow fast; do \
+	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=$(FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_OUT=$(REPORTS) \
+	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
+	done
 
 equivalence: $(FLOW)/5_1_global.odb
 	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
@@ -144,3 +199,11 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# Scan shift through every chain, and the four-state reset check
+.PHONY: scan-check xcheck
+scan-check: $(FLOW)/5_1_global.odb
+	checks/scan_shift.sh 2>&1 | tee $(LOGS)/scan_shift.log
+
+xcheck: $(FLOW)/5_1_global.odb
+	checks/reset_xcheck.sh 2>&1 | tee $(LOGS)/reset_xcheck.log
