@@ -115,6 +115,7 @@ module calambac_dict
   logic [1:0]                rank_valid;
   logic [1:0][POS_BITS-1:0]  rank_pos;
   logic [1:0][RANK_BITS-1:0] rank_value;
+  logic [1:0][1:0]           rank_bank;
   logic                      scatter_hold;
   logic                      scatter_idle;
   logic                      dict_valid;
@@ -383,6 +384,7 @@ module calambac_dict
     .rank_valid       (rank_valid),
     .rank_pos         (rank_pos),
     .rank_value       (rank_value),
+    .rank_bank        (rank_bank),
     .dict_valid       (dict_valid),
     .dict_ready       (dict_ready),
     .dict_data        (dict_data),
@@ -400,6 +402,7 @@ module calambac_dict
     .rank_valid   (rank_valid),
     .rank_pos     (rank_pos),
     .rank_value   (rank_value),
+    .rank_bank    (rank_bank),
     .scatter_hold (scatter_hold),
     .scatter_idle (scatter_idle),
     .bank_wr_en   (bank_wr_en),

@@ -22,6 +22,12 @@ module cdict_bit_packer
     end
   end
 
-  assign packed_bits = (width <= 4'(RANK_BITS)) ? by_width[width] : '0;
+  // widths above RANK_BITS select nothing and give zero
+  always_comb begin
+    packed_bits = '0;
+    for (int bits = 1; bits <= RANK_BITS; bits++) begin
+      packed_bits = packed_bits | ({8 * RANK_BITS{width == 4'(bits)}} & by_width[bits]);
+    end
+  end
 
 endmodule

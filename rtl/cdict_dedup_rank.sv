@@ -24,6 +24,7 @@ module cdict_dedup_rank
   output logic [1:0]                    rank_valid,
   output logic [1:0][POS_BITS-1:0]      rank_pos,
   output logic [1:0][RANK_BITS-1:0]     rank_value,
+  output logic [1:0][1:0]               rank_bank,
 
   // dictionary beats
   output logic                          dict_valid,
@@ -70,6 +71,8 @@ module cdict_dedup_rank
   logic [1:0]                rank_valid_q;
   logic [1:0][POS_BITS-1:0]  rank_pos_q;
   logic [1:0][RANK_BITS-1:0] rank_value_q;
+  logic [1:0][1:0]           bank_fold;
+  logic [1:0][1:0]           rank_bank_q;
   logic                      count_valid_q;
   logic [COUNT_BITS-1:0]     count_q;
 
@@ -187,9 +190,16 @@ module cdict_dedup_rank
     end
   end
 
+  // index bank of each position, folded here to keep it off the scatter input
+  for (genvar lane = 0; lane < 2; lane++) begin : g_fold
+    assign bank_fold[lane] = stage1_word_q[lane].pos[1:0] ^ stage1_word_q[lane].pos[3:2] ^ stage1_word_q[lane].pos[5:4]
+                           ^ stage1_word_q[lane].pos[7:6] ^ stage1_word_q[lane].pos[9:8];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (stage1_valid_q) begin
       rank_pos_q <= {stage1_word_q[1].pos, stage1_word_q[0].pos};
+      rank_bank_q <= bank_fold;
       rank_value_q <= {rank1, rank0};
       stage2_value0_q <= (distinct[0] ? stage1_word_q[0].key : stage1_word_q[1].key) ^ sign_flip;
       stage2_value1_q <= stage1_word_q[1].key ^ sign_flip;
@@ -199,6 +209,7 @@ module cdict_dedup_rank
   assign rank_valid = rank_valid_q;
   assign rank_pos = rank_pos_q;
   assign rank_value = rank_value_q;
+  assign rank_bank = rank_bank_q;
   assign dict_count_valid = count_valid_q;
   assign dict_count = count_q;
 

@@ -111,6 +111,7 @@ module cdict_encoder
   logic        advance;
   logic        packer_idle;
   logic        group_at_start;
+  logic        group_at_end;
   logic        group_is_last;
   logic [8*RANK_BITS-1:0] packed_bits;
   logic [RANK_BITS-1:0]   run_value;
@@ -424,6 +425,7 @@ module cdict_encoder
   // chunk of one group
   assign group_take = group_valid_q & ((phase_q == SCAN) | ((phase_q == EMIT) & ~width_pending_q & (run_state_q == RUN_READY) & advance));
   assign group_at_start = (group_index_q == run_first_q);
+  assign group_at_end = (group_index_q == run_end_q - 8'd1);
   assign group_is_last = (group_index_q == last_group_q);
 
   cdict_bit_packer u_bit_packer (
@@ -434,12 +436,16 @@ module cdict_encoder
 
   assign run_value = group_q[0] & RANK_BITS'((11'd1 << width_q) - 11'd1);
 
+  // A uniform run goes out with its last group rather than its first, so a
+  // page that ends in one takes as long as any other and the page interval
+  // does not depend on the content.
   always_comb begin
-    header_length = group_at_start ? header_length_q : 2'd0;
     if (run_uniform_q) begin
+      header_length = group_at_end ? header_length_q : 2'd0;
       data_bits = {64'd0, 6'd0, run_value};
-      data_length = group_at_start ? 4'(value_bytes_q) : 4'd0;
+      data_length = group_at_end ? 4'(value_bytes_q) : 4'd0;
     end else begin
+      header_length = group_at_start ? header_length_q : 2'd0;
       data_bits = packed_bits;
       data_length = width_q;
     end
@@ -451,7 +457,7 @@ module cdict_encoder
     endcase
 
     chunk_length = 4'(header_length) + data_length;
-    chunk_last = run_final_q & (run_uniform_q ? group_at_start : group_is_last);
+    chunk_last = run_final_q & group_is_last;
   end
 
   // chunk register

@@ -43,6 +43,7 @@ module cdict_run_former
   logic                      load_valid_q;
   element_t [1:0]            load_word_q;
   logic                      load_last_q;
+  element_t [1:0]            serial_word;
 
   // clock gate
   assign active = pair_valid | (gather_count_q != '0) | sorter_busy | serial_busy_q | load_valid_q;
@@ -120,11 +121,20 @@ module cdict_run_former
     end
   end
 
+  always_comb begin
+    serial_word = '0;
+    for (int word = 0; word < PAIRS; word++) begin
+      if (serial_word_q == PAIR_BITS'(word)) begin
+        serial_word = {sorted_elements[2*word+1], sorted_elements[2*word]};
+      end
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (sorted_valid) begin
       load_word_q <= {sorted_elements[1], sorted_elements[0]};
     end else if (serial_busy_q) begin
-      load_word_q <= {sorted_elements[2*serial_word_q+1], sorted_elements[2*serial_word_q]};
+      load_word_q <= serial_word;
     end
   end
 

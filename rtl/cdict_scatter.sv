@@ -1,8 +1,8 @@
 // Scatter: writes each (position, rank) from dedup into its index bank through a queue per
 // bank. Position p lives in bank p[1:0]^p[3:2]^p[5:4]^p[7:6]^p[9:8] at address p[9:2], and each
-// bank takes one write a cycle. scatter_hold rises while any queue has too little room left
-// for the ranks that can still arrive once the select has seen it. Ranks pass an input register
-// on the way in.
+// bank takes one write a cycle. Dedup registers the bank beside the rank, so no fold sits on
+// the input path. scatter_hold rises while any queue has too little room left for the ranks
+// that can still arrive once the select has seen it. Ranks pass an input register on the way in.
 module cdict_scatter
   import cdict_pkg::*;
 #(
@@ -16,6 +16,7 @@ module cdict_scatter
   input  logic [1:0]                rank_valid,
   input  logic [1:0][POS_BITS-1:0]  rank_pos,
   input  logic [1:0][RANK_BITS-1:0] rank_value,
+  input  logic [1:0][1:0]           rank_bank,
 
   output logic                      scatter_hold,
   output logic                      scatter_idle,
@@ -36,7 +37,6 @@ module cdict_scatter
   logic clk_gated;
   logic active;
 
-  logic [1:0][1:0]            rank_bank;
   logic [1:0][3:0]            arrive;
   logic [1:0][3:0]            push_q;
   logic [1:0][ENTRY_BITS-1:0] entry_q;
@@ -60,8 +60,6 @@ module cdict_scatter
 
   // input registers and bank decode
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign rank_bank[lane] = rank_pos[lane][1:0] ^ rank_pos[lane][3:2] ^ rank_pos[lane][5:4] ^ rank_pos[lane][7:6] ^ rank_pos[lane][9:8];
-
     for (genvar bank = 0; bank < 4; bank++) begin : g_decode
       assign arrive[lane][bank] = rank_valid[lane] & (rank_bank[lane] == 2'(bank));
     end
