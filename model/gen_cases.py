@@ -338,10 +338,22 @@ def random_duplicates():
     return case
 
 
+def one_bank_pages():
+    case = CaseFile("one_bank", 117)
+    for page in range(4):
+        values = []
+        for position in range(FULL):
+            word = position >> 2
+            bank = (position ^ (position >> 2) ^ (position >> 4) ^ (position >> 6) ^ (position >> 8)) & 3
+            values.append((page << 40) + (bank << 16) + word)
+        case.values_page(values, note="sorted order fills one index bank at a time")
+    return case
+
+
 CASES = [
     edge_lengths, index_page_lanes, empty_pages, overlong_pages, bad_tkeep, constant_pages,
     distinct_pages, extreme_keys, sorted_pages, reverse_pages, periodic_pages, signed_order, order_changes,
-    full_then_short, workload, random_duplicates,
+    full_then_short, workload, random_duplicates, one_bank_pages,
 ]
 
 
