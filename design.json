@@ -62,18 +62,17 @@
     "top": "calambac_dict_tb",
     "files": [
       "tb/cdict_tb_pkg.sv",
-      "tb/calambac_dict_tb.sv",
+      "tb/cdict_tb_stream_source.sv",
+      "tb/cdict_tb_stream_sink.sv",
+      "tb/cdict_tb_scoreboard.sv",
       "tb/cdict_tb_apb_master.sv",
       "tb/cdict_tb_monitor.sv",
-      "tb/cdict_tb_scoreboard.sv",
-      "tb/cdict_tb_stream_sink.sv",
-      "tb/cdict_tb_stream_source.sv"
+      "tb/calambac_dict_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -87,7 +86,8 @@
       "+test=reset_pclk",
       "+test=reset_both",
       "+test=apb"
-    ]
+    ],
+    "seconds": 5
   },
   "spec": "doc/specification.rst",
   "model": "model/cdict_model.py",

@@ -1,0 +1,1798 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of calambac_dict
+module calambac_dict_tb;
+
+  import cdict_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] VERSION_ADDRESS = 12'h000;
+  localparam logic [11:0] CTRL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] PAGES_ADDRESS = 12'h00c;
+  localparam logic [11:0] LAST_PAGE_ADDRESS = 12'h010;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+
+  // Reset lengths, and the window of each reset: no transfer from the fourth
+  // edge with the reset low (E4) to the third edge after its release (R3).
+  localparam int CLK_RESET_CYCLES = 8;
+  localparam int PCLK_RESET_CYCLES = 4;
+  localparam int RESET_FIRST_EDGE = 4;
+  localparam int RESET_LAST_RELEASE_EDGE = 3;
+
+  // first transfers after a reset, counted in edges from R1
+  localparam int FIRST_BEAT_EDGES = 16;
+  localparam int FIRST_ACCESS_EDGES = 6;
+
+  // A page completion reaches the pclk registers within 20 pclk cycles, and
+  // a read shows the value of its setup edge, one cycle before it completes.
+  localparam real STATUS_MARGIN_NS = 210.0;
+  localparam int SETTLE_PCLK_CYCLES = 40;
+  localparam int CTRL_WRITE_MAX_WAITS = 6;
+
+  // A write that changes SIGNED cannot complete before its echo has crossed
+  // both ways, which takes at least two pclk cycles in the echo synchronizer.
+  localparam int CTRL_CHANGE_MIN_WAITS = 2;
+  localparam int CTRL_RESET_PCLK_CYCLES = 6;
+  localparam int HANG_CYCLES = 40000;
+
+  localparam real PCLK_PERIOD_NS = 10.0;
+
+  // clocks and resets
+  real  period_ns;
+  int   clk_high_ps;
+  int   clk_low_ps;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic prst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    clk = 1'b0;
+    #(1.0);
+    forever begin
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+      #(real'(clk_low_ps) / 1000.0);
+    end
+  end
+
+  // pclk starts at an odd offset, and its phase against clk drifts
+  initial begin
+    pclk = 1'b0;
+    #(3.217);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // pins
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_in = '0;
+
+  calambac_dict dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .prst_n        (prst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  cdict_tb_stream_source u_source (
+    .clk    (clk),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  cdict_tb_stream_sink u_sink (
+    .clk    (clk),
+    .tready (m_axis_tready)
+  );
+
+  cdict_tb_scoreboard u_scoreboard (
+    .clk    (clk),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tuser  (m_axis_tuser),
+    .tlast  (m_axis_tlast),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready)
+  );
+
+  cdict_tb_apb_master u_apb (
+    .pclk    (pclk),
+    .prst_n  (prst_n),
+    .paddr   (apb_paddr),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  cdict_tb_monitor #(
+    .RESET_FIRST_EDGE        (RESET_FIRST_EDGE),
+    .RESET_LAST_RELEASE_EDGE (RESET_LAST_RELEASE_EDGE)
+  ) u_monitor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .prst_n        (prst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  // ------------------------------------------------------------------
+  // case library, read from tests/cases
+
+  string        case_directory;
+
+  int           page_order [$];
+  int           page_count [$];
+  int           page_flags [$];
+  int           page_dict [$];
+  int           page_width [$];
+  int           page_input_first [$];
+  int           page_input_beats [$];
+  int           page_output_first [$];
+  int           page_output_beats [$];
+  string        page_label [$];
+
+  logic [127:0] input_data [$];
+  logic [15:0]  input_keep [$];
+  logic         input_last [$];
+  logic [127:0] output_data [$];
+  logic [15:0]  output_keep [$];
+  logic         output_user [$];
+  logic         output_last [$];
+
+  int           bench_errors;
+  bit           verbose;
+
+  function automatic void note(input string message);
+    if (verbose) begin
+      $display("bench: %0t %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    bench_errors++;
+    $display("BENCH FAIL at %0t: %s", $realtime, message);
+    $error("bench check");
+  endfunction
+
+  // Reads one vector file; first and count give the pages it added.
+  task automatic load_cases(input string name, output int first, output int count);
+    int    file;
+    int    code;
+    int    page;
+    int    page_in_file;
+    string record;
+    string comment;
+    string path;
+    bit    open_page;
+
+    path = {case_directory, "/", name};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      $finish;
+    end
+    first = page_order.size();
+    count = 0;
+    page = -1;
+    page_in_file = 0;
+    open_page = 1'b0;
+    comment = "";
+
+    while (!$feof(file)) begin
+      code = $fscanf(file, "%s", record);
+      if (code != 1) begin
+        break;
+      end
+      if (record.substr(0, 0) == "#") begin
+        code = $fgets(comment, file);
+        comment = comment.substr(1, comment.len() - 2);
+      end else if (record == "P") begin
+        int order;
+        int values;
+        int flags;
+        int dict;
+        int width;
+        code = $fscanf(file, "%d %d %h %d %d", order, values, flags, dict, width);
+        if (code != 5 || open_page) begin
+          fail($sformatf("%s: bad P record after page %0d", path, page_in_file));
+          $finish;
+        end
+        page_order.push_back(order);
+        page_count.push_back(values);
+        page_flags.push_back(flags);
+        page_dict.push_back(dict);
+        page_width.push_back(width);
+        page_input_first.push_back(input_data.size());
+        page_input_beats.push_back(0);
+        page_output_first.push_back(output_data.size());
+        page_output_beats.push_back(0);
+        page_label.push_back($sformatf("%s page %0d (%s)", name, page_in_file, comment));
+        page = page_order.size() - 1;
+        open_page = 1'b1;
+      end else if (record == "I") begin
+        logic         last;
+        logic [15:0]  keep;
+        logic [127:0] data;
+        code = $fscanf(file, "%h %h %h", last, keep, data);
+        if (code != 3 || !open_page) begin
+          fail($sformatf("%s: bad I record in page %0d", path, page_in_file));
+          $finish;
+        end
+        input_data.push_back(data);
+        input_keep.push_back(keep);
+        input_last.push_back(last);
+        page_input_beats[page]++;
+      end else if (record == "O") begin
+        logic         user;
+        logic         last;
+        logic [15:0]  keep;
+        logic [127:0] data;
+        code = $fscanf(file, "%h %h %h %h", user, last, keep, data);
+        if (code != 4 || !open_page) begin
+          fail($sformatf("%s: bad O record in page %0d", path, page_in_file));
+          $finish;
+        end
+        output_data.push_back(data);
+        output_keep.push_back(keep);
+        output_user.push_back(user);
+        output_last.push_back(last);
+        page_output_beats[page]++;
+      end else if (record == "E") begin
+        if (!open_page) begin
+          fail($sformatf("%s: E record with no page", path));
+          $finish;
+        end
+        check_case(page);
+        note($sformatf("loaded %s: order %0d, n %0d, flags %0d, D %0d, W %0d, %0d input and %0d output beats",
+                       page_label[page], page_order[page], page_count[page], page_flags[page], page_dict[page],
+                       page_width[page], page_input_beats[page], page_output_beats[page]));
+        open_page = 1'b0;
+        page_in_file++;
+        count++;
+        comment = "";
+      end else begin
+        fail($sformatf("%s: unknown record '%s'", path, record));
+        $finish;
+      end
+    end
+    $fclose(file);
+    if (open_page || count == 0) begin
+      fail($sformatf("%s: no complete page, or a page without E", path));
+      $finish;
+    end
+  endtask
+
+  // Consistency of one page of the vectors, so that a bad file fails here.
+  function automatic void check_case(input int page);
+    int values;
+    int index_bytes;
+    bit in_index;
+    bit ok;
+    int beat;
+
+    ok = 1'b1;
+    values = 0;
+    index_bytes = 0;
+    in_index = 1'b0;
+
+    for (int i = 0; i < page_input_beats[page]; i++) begin
+      beat = page_input_first[page] + i;
+      if (input_last[beat] !== (i == page_input_beats[page] - 1)) begin
+        ok = 1'b0;
+      end
+    end
+    for (int i = 0; i < page_output_beats[page]; i++) begin
+      beat = page_output_first[page] + i;
+      if (output_user[beat] === 1'b0) begin
+        if (in_index) begin
+          ok = 1'b0;
+        end
+        values += (output_keep[beat] == 16'hffff) ? 2 : (output_keep[beat] == 16'h00ff) ? 1 : 0;
+      end else begin
+        if (!in_index && index_bytes == 0 && int'(output_data[beat][7:0]) != page_width[page]) begin
+          ok = 1'b0;
+        end
+        in_index = 1'b1;
+        index_bytes += $countones(output_keep[beat]);
+      end
+    end
+    beat = page_output_first[page] + page_output_beats[page] - 1;
+    if (page_output_beats[page] < 2 || output_user[beat] !== 1'b1 || output_last[beat] !== 1'b1) begin
+      ok = 1'b0;
+    end
+    if (values != page_dict[page] || page_count[page] > 1024 || page_width[page] > 10) begin
+      ok = 1'b0;
+    end
+    if (!ok) begin
+      fail($sformatf("vectors of %s are inconsistent", page_label[page]));
+      $finish;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // bench state
+
+  string   test_name;
+  int      seed;
+  real     drive_fraction;
+  logic    ctrl_value;
+  int      pages_sent;
+
+  // history for the status expectations
+  realtime clear_starts [$];
+  realtime clear_ends [$];
+  logic [2:0] clear_masks [$];
+  realtime clk_reset_times [$];
+  realtime clk_reset_window_times [$];
+  realtime clk_reset_release_times [$];
+  realtime pclk_reset_times [$];
+  realtime pclk_reset_release_times [$];
+  realtime last_pclk_reset_time;
+
+  initial begin
+    bench_errors = 0;
+    ctrl_value = 1'b0;
+    pages_sent = 0;
+    last_pclk_reset_time = 0.0;
+  end
+
+  // drive the pins from reset at time zero
+  initial begin
+    rst_n = 1'b0;
+    prst_n = 1'b0;
+  end
+
+  // ------------------------------------------------------------------
+  // watchdogs
+
+  longint clk_cycle;
+  longint last_progress_cycle;
+  longint last_source_beats;
+  longint last_sink_beats;
+  realtime run_limit_ns;
+
+  initial begin
+    clk_cycle = 0;
+    last_progress_cycle = 0;
+    last_source_beats = 0;
+    last_sink_beats = 0;
+  end
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (u_source.beats_accepted != last_source_beats || u_scoreboard.beats_checked != last_sink_beats
+        || (u_source.pending_beats() == 0 && u_scoreboard.pending_beats() == 0) || rst_n !== 1'b1) begin
+      last_progress_cycle = clk_cycle;
+      last_source_beats = u_source.beats_accepted;
+      last_sink_beats = u_scoreboard.beats_checked;
+    end else if (clk_cycle - last_progress_cycle > longint'(HANG_CYCLES)) begin
+      fail($sformatf("no beat in or out for %0d clk cycles, %0d input beats and %0d output beats outstanding",
+                     HANG_CYCLES, u_source.pending_beats(), u_scoreboard.pending_beats()));
+      $finish;
+    end
+  end
+
+  initial begin
+    #(1.0);
+    wait (run_limit_ns > 0.0);
+    #(run_limit_ns);
+    fail($sformatf("test %s still running after %0.0f ns", test_name, run_limit_ns));
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // stream tasks
+
+  // Queue one page. A page in the other order needs a CTRL write, which
+  // goes after the previous page's last beat and before this page's first.
+  task automatic send_page(input int page);
+    if (page_order[page] != int'(ctrl_value)) begin
+      wait_source_idle();
+      write_ctrl(page_order[page][0]);
+    end
+    queue_page(page);
+  endtask
+
+  task automatic queue_page(input int page);
+    int    id;
+    string label;
+    id = pages_sent;
+    label = $sformatf("%s, sent as page %0d", page_label[page], id);
+    u_scoreboard.expect_page_info(id, page_count[page], page_dict[page], page_width[page],
+                                  page_flags[page], label);
+    for (int i = 0; i < page_output_beats[page]; i++) begin
+      int beat;
+      beat = page_output_first[page] + i;
+      u_scoreboard.expect_output(output_user[beat], output_last[beat], output_keep[beat],
+                                 output_data[beat], id, i);
+    end
+    for (int i = 0; i < page_input_beats[page]; i++) begin
+      int beat;
+      beat = page_input_first[page] + i;
+      u_source.push_beat(input_data[beat], input_keep[beat], input_last[beat], id, i == 0);
+    end
+    pages_sent++;
+  endtask
+
+  task automatic send_pages(input int first, input int count);
+    for (int page = first; page < first + count; page++) begin
+      send_page(page);
+    end
+  endtask
+
+  task automatic wait_source_idle();
+    while (!u_source.idle()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_drained();
+    while (!u_source.idle() || u_scoreboard.pending_beats() != 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // traffic settings
+  task automatic set_traffic(input int gap_percent, input int ready_percent);
+    u_source.gap_percent = gap_percent;
+    u_sink.ready_percent = ready_percent;
+    u_sink.force_low = 1'b0;
+  endtask
+
+  // a page in the library by its order and size
+  function automatic int find_page(input int order, input int min_count, input int max_count, input int flags);
+    for (int page = 0; page < page_order.size(); page++) begin
+      if (page_order[page] == order && page_count[page] >= min_count && page_count[page] <= max_count
+          && (flags < 0 || page_flags[page] == flags)) begin
+        return page;
+      end
+    end
+    fail($sformatf("no page of order %0d with %0d to %0d values and flags %0d in the vectors",
+                   order, min_count, max_count, flags));
+    $finish;
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // APB tasks
+
+  // Accesses have no wait state, except those pending across a prst_n and
+  // those started right after one, which complete by R6.
+  function automatic bit waits_allowed(input int waits, input bit held);
+    realtime release_time;
+    if (waits == 0 || held) begin
+      return 1'b1;
+    end
+    if (pclk_reset_release_times.size() == 0) begin
+      return 1'b0;
+    end
+    release_time = pclk_reset_release_times[pclk_reset_release_times.size() - 1];
+    return u_apb.last_start_time >= release_time
+           && u_apb.last_end_time <= release_time + (FIRST_ACCESS_EDGES + 1) * PCLK_PERIOD_NS;
+  endfunction
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input logic expect_error);
+    logic error;
+    int   waits;
+    bit   held;
+    u_apb.access(1'b0, address, 32'h0, data, error, waits, held);
+    if (error !== expect_error) begin
+      fail($sformatf("read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+    if (!waits_allowed(waits, held)) begin
+      fail($sformatf("read of %h took %0d wait states", address, waits));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    logic [31:0] ignored;
+    logic        error;
+    int          waits;
+    bit          held;
+    u_apb.access(1'b1, address, data, ignored, error, waits, held);
+    if (error !== expect_error) begin
+      fail($sformatf("write of %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+    if (!waits_allowed(waits, held)) begin
+      fail($sformatf("write to %h took %0d wait states", address, waits));
+    end
+  endtask
+
+  // A CTRL write waits for its echo from the clk domain.
+  task automatic write_ctrl_word(input logic [31:0] word);
+    logic [31:0] ignored;
+    logic        error;
+    int          waits;
+    bit          held;
+    bit          change;
+    change = word[0] != ctrl_value;
+    u_apb.access(1'b1, CTRL_ADDRESS, word, ignored, error, waits, held);
+    if (error !== 1'b0) begin
+      fail("CTRL write answered with pslverr");
+    end
+    if (!held && (waits > CTRL_WRITE_MAX_WAITS || (change && waits < CTRL_CHANGE_MIN_WAITS))) begin
+      fail($sformatf("CTRL write %s SIGNED took %0d wait states", change ? "changing" : "keeping", waits));
+    end
+    ctrl_value = word[0];
+  endtask
+
+  task automatic write_ctrl(input logic value);
+    write_ctrl_word({31'h0, value});
+  endtask
+
+  // clear sticky flags by writing ones
+  task automatic clear_flags(input logic [2:0] mask);
+    realtime start;
+    start = $realtime;
+    apb_write(STATUS_ADDRESS, {29'h0, mask}, 1'b0);
+    clear_starts.push_back(start);
+    clear_ends.push_back($realtime);
+    clear_masks.push_back(mask);
+  endtask
+
+  // the last clear of a flag that started before the given time
+  function automatic void last_clear(input int bit_index, input realtime when,
+                                     output realtime start, output realtime finish);
+    start = -1.0e9;
+    finish = -1.0e9;
+    foreach (clear_starts[i]) begin
+      if (clear_masks[i][bit_index] && clear_starts[i] <= when) begin
+        start = clear_starts[i];
+        finish = (i < clear_ends.size() && clear_ends[i] >= 0.0) ? clear_ends[i] : when;
+      end
+    end
+  endfunction
+
+  // Flags that must and that may be set now, from the page completions seen.
+  // A completion close to a clear, a prst_n or a rst_n may or may not count.
+  function automatic void expected_flags(output logic [2:0] must, output logic [2:0] may);
+    must = '0;
+    may = '0;
+    for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+      realtime when;
+      bit      near_reset;
+      when = u_scoreboard.completion_time[i];
+      near_reset = 1'b0;
+      foreach (clk_reset_times[r]) begin
+        if (when >= clk_reset_times[r] - STATUS_MARGIN_NS && when <= clk_reset_times[r] + 50.0) begin
+          near_reset = 1'b1;
+        end
+      end
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        realtime start;
+        realtime finish;
+        last_clear(bit_index, $realtime, start, finish);
+        if (u_scoreboard.completion_flags[i][bit_index]) begin
+          if (when < start - STATUS_MARGIN_NS) begin
+            continue;
+          end else if (when <= finish + STATUS_MARGIN_NS || near_reset) begin
+            may[bit_index] = 1'b1;
+          end else begin
+            must[bit_index] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Registers once nothing has moved for a while: PAGES, LAST_PAGE and the
+  // flags are exact, BUSY is low, CTRL holds the last value written.
+  task automatic check_status_settled(input string where);
+    logic [31:0] value;
+    logic [2:0]  must;
+    logic [2:0]  may;
+    note($sformatf("status check: %s", where));
+
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+    apb_read(PAGES_ADDRESS, value, 1'b0);
+    if (value !== u_scoreboard.pages_since_reset) begin
+      fail($sformatf("%s: PAGES %0d, expected %0d", where, value, u_scoreboard.pages_since_reset));
+    end
+    apb_read(LAST_PAGE_ADDRESS, value, 1'b0);
+    if (value !== u_scoreboard.last_word) begin
+      fail($sformatf("%s: LAST_PAGE %h, expected %h", where, value, u_scoreboard.last_word));
+    end
+    apb_read(STATUS_ADDRESS, value, 1'b0);
+    expected_flags(must, may);
+    if ((value[2:0] & must) !== must || (value[2:0] & ~(must | may)) !== 3'b000 || value[16] !== 1'b0
+        || value[31:17] !== '0 || value[15:3] !== '0) begin
+      fail($sformatf("%s: STATUS %h, expected flags %b (and possibly %b), BUSY 0", where, value, must, may));
+    end
+    apb_read(CTRL_ADDRESS, value, 1'b0);
+    if (value !== {31'h0, ctrl_value}) begin
+      fail($sformatf("%s: CTRL %h, expected %h", where, value, ctrl_value));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // rst_n falls at the given fraction of a clk period after a rising edge
+  // and stays low for the given number of clk cycles. From the window edge
+  // on the scoreboard expects nothing of the pages in flight. With
+  // hold_traffic the source keeps a beat offered through the reset.
+  task automatic pulse_clk_reset(input real phase, input int cycles, input bit hold_traffic);
+    @(posedge clk);
+    #(phase * period_ns);
+    clk_reset_now(cycles, hold_traffic);
+  endtask
+
+  task automatic pulse_pclk_reset(input real phase, input int cycles);
+    @(posedge pclk);
+    #(phase * PCLK_PERIOD_NS);
+    pclk_reset_now(cycles);
+  endtask
+
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (CLK_RESET_CYCLES) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (PCLK_RESET_CYCLES) @(posedge pclk);
+        #(0.4 * PCLK_PERIOD_NS);
+        prst_n = 1'b1;
+      end
+    join
+    u_monitor.enabled = 1'b1;
+    u_sink.force_low = 1'b0;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // status reads while pages complete
+
+  bit poll_enable;
+  bit poll_running;
+  int poll_reads;
+
+  initial begin
+    poll_enable = 1'b0;
+    poll_running = 1'b0;
+    poll_reads = 0;
+  end
+
+  function automatic int epoch_at(input realtime when);
+    int epoch;
+    epoch = 0;
+    foreach (clk_reset_window_times[i]) begin
+      if (clk_reset_window_times[i] <= when) begin
+        epoch++;
+      end
+    end
+    return epoch;
+  endfunction
+
+  function automatic int pages_at(input realtime when);
+    int epoch;
+    int pages;
+    epoch = epoch_at(when);
+    pages = 0;
+    for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+      if (u_scoreboard.completion_epoch[i] == epoch && u_scoreboard.completion_time[i] <= when) begin
+        pages++;
+      end
+    end
+    return pages;
+  endfunction
+
+  function automatic logic [31:0] word_at(input realtime when);
+    int          epoch;
+    logic [31:0] word;
+    epoch = epoch_at(when);
+    word = '0;
+    for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+      if (u_scoreboard.completion_epoch[i] == epoch && u_scoreboard.completion_time[i] <= when) begin
+        word = u_scoreboard.completion_word[i];
+      end
+    end
+    return word;
+  endfunction
+
+  // The oldest clk-domain state that a pclk read may still show. No status
+  // transfer completes while either reset is low, and the first one after
+  // a prst_n still carries the snapshot taken before it, so a reset
+  // stretches the window.
+  function automatic realtime oldest_view(input realtime when);
+    realtime oldest;
+    oldest = when - STATUS_MARGIN_NS;
+    foreach (clk_reset_times[i]) begin
+      realtime release_time;
+      release_time = (i < clk_reset_release_times.size()) ? clk_reset_release_times[i] : when;
+      if (clk_reset_times[i] <= when && when <= release_time + STATUS_MARGIN_NS
+          && clk_reset_times[i] - STATUS_MARGIN_NS < oldest) begin
+        oldest = clk_reset_times[i] - STATUS_MARGIN_NS;
+      end
+    end
+    foreach (pclk_reset_times[i]) begin
+      realtime release_time;
+      release_time = (i < pclk_reset_release_times.size()) ? pclk_reset_release_times[i] : when;
+      if (pclk_reset_times[i] <= when && when <= release_time + STATUS_MARGIN_NS
+          && pclk_reset_times[i] - STATUS_MARGIN_NS < oldest) begin
+        oldest = pclk_reset_times[i] - STATUS_MARGIN_NS;
+      end
+    end
+    return oldest;
+  endfunction
+
+  // A page is in flight from its first beat to its completion, or to the
+  // rst_n that drops it.
+  function automatic bit busy_at(input realtime when);
+    for (int i = 0; i < u_source.started_time.size(); i++) begin
+      realtime finish;
+      if (u_source.started_time[i] > when) begin
+        continue;
+      end
+      finish = 1.0e12;
+      for (int c = 0; c < u_scoreboard.completion_id.size(); c++) begin
+        if (u_scoreboard.completion_id[c] == u_source.started_id[i]) begin
+          finish = u_scoreboard.completion_time[c];
+        end
+      end
+      foreach (clk_reset_window_times[r]) begin
+        if (clk_reset_window_times[r] > u_source.started_time[i] && clk_reset_window_times[r] < finish) begin
+          finish = clk_reset_window_times[r];
+        end
+      end
+      if (when < finish) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit busy_legal(input logic value, input realtime oldest, input realtime when);
+    if (busy_at(oldest) == value || busy_at(when) == value) begin
+      return 1'b1;
+    end
+    foreach (u_source.started_time[i]) begin
+      if (u_source.started_time[i] > oldest && u_source.started_time[i] <= when
+          && busy_at(u_source.started_time[i]) == value) begin
+        return 1'b1;
+      end
+    end
+    foreach (u_scoreboard.completion_time[i]) begin
+      if (u_scoreboard.completion_time[i] > oldest && u_scoreboard.completion_time[i] <= when
+          && busy_at(u_scoreboard.completion_time[i]) == value) begin
+        return 1'b1;
+      end
+    end
+    foreach (clk_reset_window_times[i]) begin
+      if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
+          && busy_at(clk_reset_window_times[i]) == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // after prst_n the mirrors read 0 until the next status transfer
+  function automatic bit mirrors_may_be_zero(input realtime when);
+    foreach (pclk_reset_times[i]) begin
+      realtime release_time;
+      release_time = (i < pclk_reset_release_times.size()) ? pclk_reset_release_times[i] : when;
+      if (pclk_reset_times[i] <= when && when <= release_time + STATUS_MARGIN_NS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_status_read(input logic [11:0] address, input logic [31:0] value,
+                                            input realtime when);
+    realtime oldest;
+    bit      legal;
+
+    oldest = oldest_view(when);
+    if (address == PAGES_ADDRESS) begin
+      legal = (value === pages_at(oldest)) || (value === 0 && mirrors_may_be_zero(when));
+      for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+        if (u_scoreboard.completion_time[i] > oldest && u_scoreboard.completion_time[i] <= when
+            && value === pages_at(u_scoreboard.completion_time[i])) begin
+          legal = 1'b1;
+        end
+      end
+      foreach (clk_reset_window_times[i]) begin
+        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
+            && value === pages_at(clk_reset_window_times[i])) begin
+          legal = 1'b1;
+        end
+      end
+      if (!legal) begin
+        fail($sformatf("PAGES read %0d at %0t, expected %0d then, or a value of the last %0.0f ns",
+                       value, when, pages_at(when), when - oldest));
+      end
+    end else if (address == LAST_PAGE_ADDRESS) begin
+      legal = (value === word_at(oldest)) || (value === 0 && mirrors_may_be_zero(when));
+      for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+        if (u_scoreboard.completion_time[i] > oldest && u_scoreboard.completion_time[i] <= when
+            && value === word_at(u_scoreboard.completion_time[i])) begin
+          legal = 1'b1;
+        end
+      end
+      foreach (clk_reset_window_times[i]) begin
+        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when && value === 0) begin
+          legal = 1'b1;
+        end
+      end
+      if (!legal) begin
+        fail($sformatf("LAST_PAGE read %h at %0t, expected %h then, or a value of the last %0.0f ns",
+                       value, when, word_at(when), when - oldest));
+      end
+    end else if (address == STATUS_ADDRESS) begin
+      logic [2:0] allowed;
+      allowed = '0;
+      for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          realtime start;
+          realtime finish;
+          // a read that completes at E1 to E3 of prst_n still shows the old flags
+          last_clear(bit_index, when - RESET_FIRST_EDGE * PCLK_PERIOD_NS, start, finish);
+          if (u_scoreboard.completion_flags[i][bit_index] && u_scoreboard.completion_time[i] <= when
+              && u_scoreboard.completion_time[i] >= start - STATUS_MARGIN_NS) begin
+            allowed[bit_index] = 1'b1;
+          end
+        end
+      end
+      if ((value[2:0] & ~allowed) !== 3'b000 || value[15:3] !== '0 || value[31:17] !== '0) begin
+        fail($sformatf("STATUS read %h at %0t, flags allowed %b", value, when, allowed));
+      end
+      if (!busy_legal(value[16], oldest, when) && !(value[16] === 1'b0 && mirrors_may_be_zero(when))) begin
+        fail($sformatf("STATUS read %h at %0t: BUSY %b, but a page was %0sin flight throughout the last %0.0f ns",
+                       value, when, value[16], value[16] ? "not " : "", when - oldest));
+      end
+    end
+  endfunction
+
+  task automatic poll_status();
+    logic [31:0] value;
+    int          which;
+    which = 0;
+    poll_running = 1'b1;
+    while (poll_enable) begin
+      logic [11:0] address;
+      address = (which == 0) ? PAGES_ADDRESS : (which == 1) ? LAST_PAGE_ADDRESS : STATUS_ADDRESS;
+      apb_read(address, value, 1'b0);
+      check_status_read(address, value, u_apb.last_end_time);
+      which = (which + 1) % 3;
+      poll_reads++;
+    end
+    poll_running = 1'b0;
+  endtask
+
+  task automatic start_polling();
+    poll_enable = 1'b1;
+    poll_running = 1'b1;
+    fork
+      poll_status();
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    poll_enable = 1'b0;
+    while (poll_running) begin
+      @(posedge pclk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // run tasks
+
+  task automatic report_page_cycles();
+    if (u_scoreboard.page_intervals == 0) begin
+      fail("no interval between two full pages was measured");
+    end else begin
+      $display("bench: %0d intervals between full pages measured", u_scoreboard.page_intervals);
+      $display("FIGURE page_cycles %0d", u_scoreboard.max_page_cycles);
+    end
+  endtask
+
+  task automatic send_settled(input int page);
+    send_page(page);
+    wait_drained();
+    check_status_settled(page_label[page]);
+  endtask
+
+  // an output beat moves while the source offers an input beat
+  task automatic wait_both_streams(output bit found);
+    found = 1'b0;
+    for (int cycle = 0; cycle < 20000 && !found; cycle++) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        found = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic wait_input_beats(input int beats);
+    longint target;
+    target = u_source.beats_accepted + longint'(beats);
+    while (u_source.beats_accepted < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_output_pending(input int beats);
+    while (u_scoreboard.pending_beats() > beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_completions(input int pages);
+    int target;
+    target = u_scoreboard.pages_total + pages;
+    while (u_scoreboard.pages_total < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int index_beats(input int page);
+    int beats;
+    beats = 0;
+    for (int i = 0; i < page_output_beats[page]; i++) begin
+      beats += output_user[page_output_first[page] + i];
+    end
+    return beats;
+  endfunction
+
+  // the short page of the given order with the most output beats
+  function automatic int busiest_short_page(input int order, input int max_count);
+    int best;
+    best = -1;
+    for (int page = 0; page < page_order.size(); page++) begin
+      if (page_order[page] == order && page_count[page] <= max_count
+          && (best < 0 || page_output_beats[page] > page_output_beats[best])) begin
+        best = page;
+      end
+    end
+    if (best < 0) begin
+      fail("no short page for the output back-pressure case");
+      $finish;
+    end
+    return best;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // runs
+
+  string pattern_files [7] = '{"sorted.txt", "reverse.txt", "constant.txt", "periodic.txt", "distinct.txt",
+                               "signed_order.txt", "one_bank.txt"};
+
+  string random_file = "random.txt";
+
+  // ten full pages back to back at full rate
+  task automatic run_workload();
+    int first;
+    int count;
+    run_limit_ns = 200000.0;
+    load_cases("workload.txt", first, count);
+    set_traffic(0, 100);
+    send_pages(first, count);
+    wait_drained();
+    check_status_settled("workload");
+    report_page_cycles();
+  endtask
+
+  // sorted, reverse, constant, periodic, distinct and worst-case scatter full pages
+  task automatic run_patterns();
+    int first;
+    int count;
+    int total;
+    run_limit_ns = 300000.0;
+    total = 0;
+    foreach (pattern_files[i]) begin
+      load_cases(pattern_files[i], first, count);
+      total += count;
+    end
+    set_traffic(0, 100);
+    send_pages(0, total);
+    wait_drained();
+    check_status_settled("patterns");
+    report_page_cycles();
+  endtask
+
+  // short, odd and full lengths, and an index page ending in each byte lane
+  task automatic run_edges();
+    int edge_first;
+    int edge_count;
+    int lane_first;
+    int lane_count;
+    run_limit_ns = 200000.0;
+    load_cases("edge_lengths.txt", edge_first, edge_count);
+    load_cases("index_lanes.txt", lane_first, lane_count);
+    set_traffic(0, 100);
+
+    // back to back
+    send_pages(edge_first, edge_count + lane_count);
+    wait_drained();
+    check_status_settled("edge lengths and index lanes back to back");
+
+    // one at a time, with LAST_PAGE after each
+    for (int page = edge_first; page < edge_first + edge_count; page++) begin
+      if (page_count[page] < 1000) begin
+        send_settled(page);
+      end
+    end
+    for (int page = lane_first; page < lane_first + lane_count; page++) begin
+      send_settled(page);
+    end
+  endtask
+
+  // empty, overlong and bad tkeep pages, flags and their clearing
+  task automatic run_errors();
+    int first;
+    int count;
+    int total;
+    run_limit_ns = 300000.0;
+    total = 0;
+    load_cases("empty.txt", first, count);
+    total += count;
+    load_cases("overlong.txt", first, count);
+    total += count;
+    load_cases("bad_tkeep.txt", first, count);
+    total += count;
+    set_traffic(0, 100);
+
+    // back to back, then clear every flag
+    send_pages(0, total);
+    wait_drained();
+    check_status_settled("error pages back to back");
+    clear_flags(3'b111);
+    check_status_settled("after clearing the flags");
+
+    // each page alone: its own flags, then cleared one at a time
+    for (int page = 0; page < total; page++) begin
+      begin
+        send_settled(page);
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          if (page_flags[page][bit_index]) begin
+            clear_flags(3'b001 << bit_index);
+            check_status_settled($sformatf("%s, flag %0d cleared", page_label[page], bit_index));
+          end
+        end
+      end
+    end
+  endtask
+
+  // extreme keys in both orders, order changes between pages
+  task automatic run_order();
+    int first;
+    int count;
+    int total;
+    run_limit_ns = 300000.0;
+    total = 0;
+    load_cases("extreme_keys.txt", first, count);
+    total += count;
+    load_cases("order_change.txt", first, count);
+    total += count;
+    set_traffic(0, 100);
+    send_pages(0, total);
+    wait_drained();
+    check_status_settled("order changes");
+
+    // short pages with a CTRL write right before each first beat
+    for (int page = 0; page < total; page++) begin
+      if (page_count[page] < 200) begin
+        send_page(page);
+      end
+    end
+    for (int page = total - 1; page >= 0; page--) begin
+      if (page_count[page] < 200) begin
+        send_page(page);
+      end
+    end
+    wait_drained();
+    check_status_settled("short pages in alternating order");
+  endtask
+
+  // full page then short page under back-pressure, random gaps
+  task automatic run_backpressure();
+    int first;
+    int count;
+    int lane_first;
+    int lane_count;
+    run_limit_ns = 400000.0;
+    load_cases("full_then_short.txt", first, count);
+    load_cases("index_lanes.txt", lane_first, lane_count);
+    set_traffic(30, 40);
+    send_pages(first, count);
+    wait_drained();
+    check_status_settled("full then short pages under back-pressure");
+    set_traffic(60, 15);
+    send_pages(lane_first, lane_count);
+    wait_drained();
+    check_status_settled("short pages under heavy back-pressure");
+  endtask
+
+  // random pages with random gaps and back-pressure
+  task automatic run_random();
+    int first;
+    int count;
+    int unsigned state;
+    run_limit_ns = 400000.0;
+    load_cases(random_file, first, count);
+    state = 32'h7700_0000 + seed;
+
+    // traffic drawn for each page, sometimes drained in between
+    for (int page = first; page < first + count; page++) begin
+      set_traffic(random_below(state, 4) * 20, 100 - random_below(state, 4) * 25);
+      send_page(page);
+      if (random_below(state, 4) == 0) begin
+        wait_drained();
+      end
+    end
+    wait_drained();
+    check_status_settled("random pages, traffic drawn for each page");
+
+    // back to back, in a shuffled order, under gaps and back-pressure
+    set_traffic(40, 35);
+    for (int i = 0; i < count; i++) begin
+      send_page(first + int'(random_below(state, count)));
+    end
+    wait_drained();
+    check_status_settled("random pages, shuffled");
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // reset runs
+
+  real reset_phases [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+
+  // rst_n low now for the given clk cycles, see pulse_clk_reset
+  task automatic clk_reset_now(input int cycles, input bit hold_traffic);
+    realtime fall;
+    note($sformatf("rst_n low for %0d cycles", cycles));
+    rst_n = 1'b0;
+    fall = $realtime;
+    clk_reset_times.push_back(fall);
+    repeat (RESET_FIRST_EDGE) @(posedge clk);
+    #(0.01);
+    u_source.flush(hold_traffic);
+    u_scoreboard.clk_domain_reset();
+    clk_reset_window_times.push_back($realtime);
+    #(fall + cycles * period_ns - $realtime);
+    rst_n = 1'b1;
+    clk_reset_release_times.push_back($realtime);
+    u_source.flush(1'b0);
+  endtask
+
+  task automatic pclk_reset_now(input int cycles);
+    realtime fall;
+    int      clear_index;
+    note($sformatf("prst_n low for %0d cycles", cycles));
+    prst_n = 1'b0;
+    fall = $realtime;
+    last_pclk_reset_time = fall;
+    pclk_reset_times.push_back(fall);
+    ctrl_value = 1'b0;
+    clear_index = clear_starts.size();
+    clear_starts.push_back(fall);
+    clear_ends.push_back(-1.0);
+    clear_masks.push_back(3'b111);
+    #(fall + cycles * PCLK_PERIOD_NS - $realtime);
+    prst_n = 1'b1;
+    pclk_reset_release_times.push_back($realtime);
+    clear_ends[clear_index] = $realtime;
+  endtask
+
+  longint pclk_edges;
+
+  initial begin
+    pclk_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  // first transfers after a release, called at the release itself
+  task automatic check_first_beat(input string where);
+    longint accepted_before;
+    int     edges;
+    accepted_before = u_source.beats_accepted;
+    edges = 0;
+    while (u_source.beats_accepted == accepted_before) begin
+      @(posedge clk);
+      #(0.01);
+      edges++;
+      if (edges > FIRST_BEAT_EDGES + 1) begin
+        fail($sformatf("%s: first input beat after rst_n not accepted by R%0d", where, FIRST_BEAT_EDGES + 1));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_first_access(input logic [11:0] address, input string where);
+    longint      start_edges;
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    bit          held;
+    start_edges = pclk_edges;
+    u_apb.access(1'b0, address, 32'h0, value, error, waits, held);
+    if (pclk_edges - start_edges > 64'(FIRST_ACCESS_EDGES + 1)) begin
+      fail($sformatf("%s: first APB access after prst_n completed at R%0d", where, pclk_edges - start_edges));
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("%s: first APB access after prst_n answered with pslverr", where));
+    end
+    if (address == VERSION_ADDRESS && value !== VERSION_VALUE) begin
+      fail($sformatf("%s: VERSION reads %h after prst_n", where, value));
+    end
+    check_status_read(address, value, u_apb.last_end_time);
+  endtask
+
+  // pages after prst_n take CTRL = 0 once it has been low long enough
+  task automatic wait_ctrl_reset_applied();
+    realtime ready_time;
+    ready_time = last_pclk_reset_time + CTRL_RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
+    if ($realtime < ready_time) begin
+      #(ready_time - $realtime);
+    end
+  endtask
+
+  // pages used by the reset runs
+  int small_page;
+  int medium_page;
+  int full_page;
+  int flagged_page;
+  int flagged_other_page;
+  int signed_small_page;
+  int signed_medium_page;
+  int signed_full_page;
+  int order_free_page;
+
+  // a page whose values all have one sign bit sorts alike in both orders
+  function automatic bit order_free(input int page);
+    bit seen_clear;
+    bit seen_set;
+    seen_clear = 1'b0;
+    seen_set = 1'b0;
+    for (int i = 0; i < page_input_beats[page]; i++) begin
+      int beat;
+      beat = page_input_first[page] + i;
+      seen_clear |= !input_data[beat][63] || !input_data[beat][127];
+      seen_set |= input_data[beat][63] || input_data[beat][127];
+    end
+    return !(seen_clear && seen_set);
+  endfunction
+
+  task automatic load_reset_pages();
+    int first;
+    int count;
+    load_cases("index_lanes.txt", first, count);
+    load_cases("bad_tkeep.txt", first, count);
+    load_cases("extreme_keys.txt", first, count);
+    load_cases("order_change.txt", first, count);
+    small_page = find_page(0, 5, 20, 0);
+    medium_page = find_page(0, 40, 200, 0);
+    full_page = find_page(0, 1024, 1024, 0);
+    flagged_page = find_page(0, 20, 100, 1);
+    flagged_other_page = find_page(0, 1, 19, 1);
+    signed_small_page = find_page(1, 5, 20, 0);
+    signed_medium_page = find_page(1, 40, 200, 0);
+    signed_full_page = find_page(1, 1024, 1024, 0);
+    order_free_page = -1;
+    for (int page = 0; page < page_order.size() && order_free_page < 0; page++) begin
+      if (page_count[page] >= 2 && page_count[page] <= 64 && page_dict[page] >= 2 && order_free(page)) begin
+        order_free_page = page;
+      end
+    end
+    if (order_free_page < 0) begin
+      fail("no short page whose values all have one sign");
+      $finish;
+    end
+  endtask
+
+  function automatic int short_page_of_order(input logic order);
+    return order ? signed_small_page : small_page;
+  endfunction
+
+  // rst_n alone
+  task automatic run_reset_clk();
+    bit found;
+    int busy_page;
+    run_limit_ns = 600000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+
+    // a sticky flag that every rst_n must leave set
+    send_settled(flagged_page);
+
+    // both streams moving, at five points of the clk period
+    foreach (reset_phases[i]) begin
+      send_page(medium_page);
+      send_page(full_page);
+      wait_both_streams(found);
+      if (!found) begin
+        fail("no cycle in which both streams moved");
+      end
+      pulse_clk_reset(reset_phases[i], CLK_RESET_CYCLES, 1'b1);
+      queue_page(small_page);
+      check_first_beat("rst_n with both streams moving");
+      wait_drained();
+      check_status_settled($sformatf("rst_n with both streams moving at phase %0.1f", reset_phases[i]));
+    end
+
+    // input only, and a long reset
+    for (int i = 0; i < 2; i++) begin
+      send_page(full_page);
+      wait_input_beats(100 + 200 * i);
+      pulse_clk_reset(0.2 + 0.6 * i, (i == 0) ? CLK_RESET_CYCLES : 300, 1'b1);
+      queue_page(medium_page);
+      check_first_beat("rst_n during a load");
+      wait_drained();
+      check_status_settled($sformatf("rst_n during a load, %0d cycles", (i == 0) ? CLK_RESET_CYCLES : 300));
+    end
+
+    // output held back through the reset, in the dictionary and in the index page
+    busy_page = busiest_short_page(0, 200);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        send_page(busy_page);
+        if (phase == 0) begin
+          wait_output_pending(page_output_beats[busy_page] - 2);
+        end else begin
+          wait_output_pending(index_beats(busy_page) - 1);
+        end
+        u_sink.force_low = 1'b1;
+        repeat (10) @(posedge clk);
+        pulse_clk_reset(0.6, CLK_RESET_CYCLES, 1'b0);
+        if (variant == 0) begin
+          // nothing may come out after the reset
+          repeat (20) @(posedge clk);
+          u_sink.force_low = 1'b0;
+          repeat (200) @(posedge clk);
+          send_page(busy_page);
+        end else begin
+          // a new page at once, its output held a while
+          queue_page(busy_page);
+          check_first_beat("rst_n with the output held");
+          repeat (60) @(posedge clk);
+          u_sink.force_low = 1'b0;
+        end
+        wait_drained();
+        check_status_settled($sformatf("rst_n with the output held in the %s page",
+                                       (phase == 0) ? "dictionary" : "index"));
+      end
+    end
+
+    // rst_n at each point of the status transfers after a page completes
+    start_polling();
+    for (int step = 0; step < 32; step++) begin
+      queue_page((step % 2 == 0) ? flagged_page : flagged_other_page);
+      wait_completions(1);
+      repeat (3 * step) @(posedge clk);
+      pulse_clk_reset(0.1 + 0.27 * (step % 3), CLK_RESET_CYCLES, 1'b0);
+      if (step % 8 == 7) begin
+        check_status_settled($sformatf("rst_n %0d cycles after a page completed", 3 * step));
+      end
+    end
+
+    // rst_n during a CTRL write; the write completes and applies to the next page
+    for (int step = 0; step < 20; step++) begin
+      logic next_order;
+      next_order = !ctrl_value;
+      fork
+        write_ctrl(next_order);
+        begin
+          #(step * 2.9);
+          pulse_clk_reset(0.5, CLK_RESET_CYCLES, 1'b0);
+        end
+      join
+      queue_page(short_page_of_order(next_order));
+      wait_drained();
+      if (step % 5 == 4) begin
+        check_status_settled($sformatf("rst_n %0.1f ns into a CTRL write", step * 2.9));
+      end
+    end
+    stop_polling();
+    wait_drained();
+    check_status_settled("end of the rst_n run");
+  endtask
+
+  // prst_n alone
+  task automatic run_reset_pclk();
+    run_limit_ns = 600000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+    send_settled(flagged_page);
+
+    // status reads pending at five points of the pclk period, a signed page loading
+    start_polling();
+    foreach (reset_phases[i]) begin
+      send_page(signed_full_page);
+      wait_input_beats(100 + 60 * i);
+      pulse_pclk_reset(reset_phases[i], PCLK_RESET_CYCLES);
+
+      // the page in flight keeps its order, the next one takes CTRL = 0
+      wait_source_idle();
+      wait_ctrl_reset_applied();
+      queue_page(small_page);
+      wait_drained();
+      check_status_settled($sformatf("prst_n at phase %0.1f with a signed page in flight", reset_phases[i]));
+    end
+    stop_polling();
+
+    // prst_n at each point of the status transfers after a page completes,
+    // each followed by a read in the first cycle after the release
+    for (int step = 0; step < 32; step++) begin
+      queue_page((step % 2 == 0) ? flagged_page : flagged_other_page);
+      wait_completions(1);
+      #(step * 3.1);
+      pulse_pclk_reset(0.5, PCLK_RESET_CYCLES);
+      check_first_access((step % 3 == 0) ? PAGES_ADDRESS : (step % 3 == 1) ? LAST_PAGE_ADDRESS : STATUS_ADDRESS,
+                         $sformatf("prst_n %0.1f ns after a page completed", step * 3.1));
+      if (step % 8 == 7) begin
+        check_status_settled($sformatf("prst_n %0.1f ns after a page completed", step * 3.1));
+      end
+    end
+
+    // prst_n during a CTRL write: a write pending at E4 completes after the
+    // release and keeps its value, one completed before it is reset
+    for (int step = 0; step < 16; step++) begin
+      logic [31:0] ignored;
+      logic        error;
+      int          waits;
+      bit          held;
+      realtime     release_time;
+      fork
+        u_apb.access(1'b1, CTRL_ADDRESS, 32'h1, ignored, error, waits, held);
+        begin
+          #(step * 3.7);
+          pulse_pclk_reset(0.3, PCLK_RESET_CYCLES);
+          release_time = $realtime;
+        end
+      join
+      ctrl_value = (u_apb.last_end_time > release_time) ? 1'b1 : 1'b0;
+      if (error !== 1'b0) begin
+        fail("CTRL write around prst_n answered with pslverr");
+      end
+      wait_ctrl_reset_applied();
+      queue_page(short_page_of_order(ctrl_value));
+      wait_drained();
+      check_status_settled($sformatf("prst_n %0.1f ns into a CTRL write", step * 3.7));
+    end
+
+    // a long prst_n with pages moving
+    start_polling();
+    send_page(medium_page);
+    send_page(full_page);
+    wait_input_beats(100);
+    pulse_pclk_reset(0.5, 40);
+    wait_drained();
+    stop_polling();
+    check_status_settled("end of the prst_n run");
+  endtask
+
+  // both resets, together and overlapping
+  task automatic run_reset_both();
+    bit found;
+    run_limit_ns = 600000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+    send_settled(flagged_page);
+
+    // together at their minimum lengths with both streams moving; status
+    // reads pending in the first three, first accesses after the release in
+    // the last two
+    foreach (reset_phases[i]) begin
+      if (i < 3) begin
+        start_polling();
+      end
+      write_ctrl(1'b1);
+      send_page(signed_medium_page);
+      send_page(signed_full_page);
+      wait_both_streams(found);
+      if (!found) begin
+        fail("no cycle in which both streams moved");
+      end
+      @(posedge clk);
+      #(reset_phases[i] * period_ns);
+      fork
+        begin
+          clk_reset_now(CLK_RESET_CYCLES, 1'b1);
+          queue_page(order_free_page);
+          check_first_beat("both resets together");
+        end
+        begin
+          pclk_reset_now(PCLK_RESET_CYCLES);
+          if (i >= 3) begin
+            check_first_access(VERSION_ADDRESS, "both resets together");
+          end
+        end
+      join
+      stop_polling();
+      wait_drained();
+      check_status_settled($sformatf("both resets together at phase %0.1f", reset_phases[i]));
+    end
+
+    // overlapping in either order, and long ones
+    for (int i = 0; i < 4; i++) begin
+      send_page(medium_page);
+      send_page(full_page);
+      wait_input_beats(50);
+      @(posedge pclk);
+      #(0.35 * PCLK_PERIOD_NS);
+      fork
+        begin
+          #((i == 0) ? 13.0 : 0.0);
+          clk_reset_now((i == 3) ? 200 : CLK_RESET_CYCLES, 1'b1);
+          queue_page(order_free_page);
+          check_first_beat("overlapping resets");
+        end
+        begin
+          #((i == 1) ? 3.3 : (i == 2) ? 9.1 : 0.0);
+          pclk_reset_now((i == 3) ? 30 : PCLK_RESET_CYCLES);
+          check_first_access(STATUS_ADDRESS, "overlapping resets");
+        end
+      join
+      wait_drained();
+      check_status_settled($sformatf("overlapping resets, case %0d", i));
+    end
+    send_settled(medium_page);
+  endtask
+
+  // register map, pslverr, W1C, BUSY and reads while PAGES moves
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h7fc, 12'h800, 12'hffc};
+    int          empty_page;
+    int          overlong_page;
+    int          first;
+    int          count;
+    realtime     read_time;
+    run_limit_ns = 400000.0;
+    load_reset_pages();
+    load_cases("empty.txt", first, count);
+    load_cases("overlong.txt", first, count);
+    empty_page = find_page(0, 0, 0, 4);
+    overlong_page = find_page(0, 1024, 1024, 2);
+    set_traffic(0, 100);
+
+    // reset values, paddr[1:0] ignored
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_read(VERSION_ADDRESS + 12'(offset), value, 1'b0);
+      if (value !== VERSION_VALUE) begin
+        fail($sformatf("VERSION at offset %0d reads %h", offset, value));
+      end
+    end
+    check_status_settled("registers after reset");
+
+    // unmapped offsets and read-only registers
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1'b1);
+      if (value !== 32'h0) begin
+        fail($sformatf("unmapped offset %h reads %h", unmapped[i], value));
+      end
+      apb_write(unmapped[i], 32'hffff_ffff, 1'b1);
+    end
+    apb_write(VERSION_ADDRESS, 32'hffff_ffff, 1'b1);
+    apb_write(PAGES_ADDRESS, 32'hffff_ffff, 1'b1);
+    apb_write(LAST_PAGE_ADDRESS, 32'hffff_ffff, 1'b1);
+    apb_read(VERSION_ADDRESS, value, 1'b0);
+    if (value !== VERSION_VALUE) begin
+      fail($sformatf("VERSION reads %h after a write", value));
+    end
+    check_status_settled("after writes to unmapped and read-only offsets");
+
+    // CTRL: one bit, byte offset ignored, same value again
+    write_ctrl(1'b1);
+    apb_read(CTRL_ADDRESS, value, 1'b0);
+    if (value !== 32'h1) begin
+      fail($sformatf("CTRL reads %h after writing 1", value));
+    end
+    write_ctrl(1'b1);
+    write_ctrl(1'b0);
+
+    // bits other than SIGNED read 0 and ignore writes
+    write_ctrl_word(32'hffff_ffff);
+    apb_read(CTRL_ADDRESS, value, 1'b0);
+    if (value !== 32'h1) begin
+      fail($sformatf("CTRL reads %h after writing ffffffff", value));
+    end
+    write_ctrl_word(32'hffff_fffe);
+    apb_read(CTRL_ADDRESS + 12'h2, value, 1'b0);
+    if (value !== 32'h0) begin
+      fail($sformatf("CTRL reads %h after writing 0", value));
+    end
+    send_page(signed_small_page);
+    send_page(small_page);
+    wait_drained();
+    check_status_settled("CTRL written back and forth");
+
+    // flags set by pages, cleared by writing ones
+    send_page(flagged_page);
+    send_page(empty_page);
+    send_page(overlong_page);
+    wait_drained();
+    check_status_settled("three flags set");
+    apb_write(STATUS_ADDRESS, 32'h0, 1'b0);
+    check_status_settled("STATUS written with zeros");
+    apb_write(STATUS_ADDRESS, 32'hffff_fff8, 1'b0);
+    check_status_settled("STATUS written with ones outside the flags");
+    clear_flags(3'b010);
+    check_status_settled("OVERLONG cleared");
+    clear_flags(3'b101);
+    check_status_settled("KEEP_ERROR and EMPTY cleared");
+
+    // BUSY while a full page is in its passes
+    send_page(full_page);
+    wait_source_idle();
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+    apb_read(STATUS_ADDRESS, value, 1'b0);
+    read_time = u_apb.last_end_time;
+    if (u_scoreboard.pending_beats() == 0 || u_source.last_beat_time > read_time - STATUS_MARGIN_NS) begin
+      fail("the full page was not in flight while BUSY was read");
+    end else if (value[16] !== 1'b1) begin
+      fail($sformatf("STATUS %h without BUSY while a page is in flight", value));
+    end
+    wait_drained();
+    check_status_settled("BUSY low again");
+
+    // reads while pages complete
+    start_polling();
+    for (int page = 0; page < page_order.size(); page++) begin
+      if (page_count[page] < 200 && page_order[page] == 0) begin
+        send_page(page);
+      end
+    end
+    wait_drained();
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+    stop_polling();
+    if (poll_reads < 50) begin
+      fail($sformatf("only %0d status reads while pages completed", poll_reads));
+    end
+    check_status_settled("after reads while pages completed");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    verbose = $test$plusargs("verbose");
+    u_scoreboard.verbose = verbose;
+    if (!$value$plusargs("cases=%s", case_directory)) begin
+      case_directory = "tests/cases";
+    end
+    if (!$value$plusargs("drive_fraction=%f", drive_fraction)) begin
+      drive_fraction = 0.2;
+    end
+    u_source.drive_delay = drive_fraction * period_ns;
+    u_sink.drive_delay = drive_fraction * period_ns;
+    u_apb.drive_delay = 0.2 * PCLK_PERIOD_NS;
+    u_source.random_state = 32'h1000_0001 + seed * 32'h9e37_79b9;
+    u_sink.random_state = 32'h2000_0003 + seed * 32'h85eb_ca6b;
+    run_limit_ns = 0.0;
+
+    $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    initial_reset();
+
+    case (test_name)
+      "workload":     run_workload();
+      "patterns":     run_patterns();
+      "edges":        run_edges();
+      "errors":       run_errors();
+      "order":        run_order();
+      "backpressure": run_backpressure();
+      "random":       run_random();
+      "reset_clk":    run_reset_clk();
+      "reset_pclk":   run_reset_pclk();
+      "reset_both":   run_reset_both();
+      "apb":          run_apb();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int errors;
+    errors = bench_errors + u_scoreboard.errors + u_monitor.errors;
+    if (!u_source.idle() || u_scoreboard.pending_beats() != 0) begin
+      fail($sformatf("run ended with %0d input and %0d output beats outstanding",
+                     u_source.pending_beats(), u_scoreboard.pending_beats()));
+      errors++;
+    end
+    $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d APB accesses",
+             pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, u_apb.accesses);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,206 @@
+`timescale 1ns/1ps
+
+// Output checker: every accepted beat against the expected vectors
+module cdict_tb_scoreboard (
+  input logic         clk,
+  input logic [127:0] tdata,
+  input logic [15:0]  tkeep,
+  input logic         tuser,
+  input logic         tlast,
+  input logic         tvalid,
+  input logic         tready
+);
+
+  import cdict_tb_pkg::*;
+
+  // expected beats, in output order
+  logic [127:0] expect_data [$];
+  logic [15:0]  expect_keep [$];
+  logic         expect_user [$];
+  logic         expect_last [$];
+  int           expect_page [$];
+  int           expect_beat [$];
+
+  // expected pages, in output order
+  int           page_id [$];
+  int           page_count [$];
+  int           page_dict [$];
+  int           page_width [$];
+  int           page_flags [$];
+  string        page_label [$];
+
+  // completed pages (index page's last beat accepted)
+  realtime      completion_time [$];
+  int           completion_flags [$];
+  logic [31:0]  completion_word [$];
+  int           completion_epoch [$];
+  int           completion_id [$];
+  int           epoch;
+  int           pages_since_reset;
+  int           pages_total;
+  logic [31:0]  last_word;
+
+  // throughput figure
+  longint       cycle;
+  longint       previous_full_cycle;
+  bit           previous_full_valid;
+  longint       max_page_cycles;
+  int           page_intervals;
+
+  int           errors;
+  longint       beats_checked;
+  bit           verbose = 1'b0;
+
+  initial begin
+    epoch = 0;
+    pages_since_reset = 0;
+    pages_total = 0;
+    last_word = '0;
+    cycle = 0;
+    previous_full_cycle = 0;
+    previous_full_valid = 1'b0;
+    max_page_cycles = 0;
+    page_intervals = 0;
+    errors = 0;
+    beats_checked = 0;
+  end
+
+  task automatic expect_page_info(input int id, input int count, input int dict, input int width,
+                                  input int flags, input string label);
+    page_id.push_back(id);
+    page_count.push_back(count);
+    page_dict.push_back(dict);
+    page_width.push_back(width);
+    page_flags.push_back(flags);
+    page_label.push_back(label);
+  endtask
+
+  task automatic expect_output(input logic user, input logic last, input logic [15:0] keep,
+                               input logic [127:0] data, input int id, input int beat);
+    expect_data.push_back(data);
+    expect_keep.push_back(keep);
+    expect_user.push_back(user);
+    expect_last.push_back(last);
+    expect_page.push_back(id);
+    expect_beat.push_back(beat);
+  endtask
+
+  // A reset of the clk domain drops every page in flight and restarts PAGES.
+  task automatic clk_domain_reset();
+    expect_data.delete();
+    expect_keep.delete();
+    expect_user.delete();
+    expect_last.delete();
+    expect_page.delete();
+    expect_beat.delete();
+    page_id.delete();
+    page_count.delete();
+    page_dict.delete();
+    page_width.delete();
+    page_flags.delete();
+    page_label.delete();
+    epoch++;
+    pages_since_reset = 0;
+    last_word = '0;
+    previous_full_valid = 1'b0;
+  endtask
+
+  function automatic int pending_beats();
+    return expect_data.size();
+  endfunction
+
+  function automatic void report_error(input string message);
+    errors++;
+    $display("BENCH FAIL scoreboard at %0t, clk cycle %0d: %s", $realtime, cycle, message);
+    $error("output mismatch");
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (tvalid === 1'b1 && tready === 1'b1) begin
+      logic [127:0] outside;
+      string where;
+
+      beats_checked++;
+
+      // bytes outside tkeep
+      outside = '0;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (tkeep[lane] !== 1'b1) begin
+          outside[8 * lane +: 8] = tdata[8 * lane +: 8];
+        end
+      end
+
+      if (expect_data.size() == 0) begin
+        report_error($sformatf("unexpected beat tuser %b tlast %b tkeep %h tdata %h",
+                               tuser, tlast, tkeep, tdata));
+      end else begin
+        logic [127:0] masked_got;
+        logic [127:0] masked_expected;
+
+        where = $sformatf("%s beat %0d", page_label[0], expect_beat[0]);
+        for (int lane = 0; lane < 16; lane++) begin
+          masked_got[8 * lane +: 8] = expect_keep[0][lane] ? tdata[8 * lane +: 8] : 8'h00;
+          masked_expected[8 * lane +: 8] = expect_keep[0][lane] ? expect_data[0][8 * lane +: 8] : 8'h00;
+        end
+        if (tuser !== expect_user[0] || tlast !== expect_last[0] || tkeep !== expect_keep[0]) begin
+          report_error($sformatf("%s: got tuser %b tlast %b tkeep %h, expected tuser %b tlast %b tkeep %h",
+                                 where, tuser, tlast, tkeep, expect_user[0], expect_last[0], expect_keep[0]));
+        end else if (masked_got !== masked_expected) begin
+          report_error($sformatf("%s: got tdata %h, expected %h (tkeep %h)",
+                                 where, tdata, expect_data[0], tkeep));
+        end else if (outside !== '0) begin
+          report_error($sformatf("%s: tdata %h is not zero outside tkeep %h", where, tdata, tkeep));
+        end
+
+        // page complete on the index page's last beat
+        if (expect_user[0] === 1'b1 && expect_last[0] === 1'b1 && page_id.size() > 0) begin
+          logic [31:0] word;
+          word = last_page_word(page_count[0], page_dict[0], page_width[0]);
+          completion_time.push_back($realtime);
+          completion_flags.push_back(page_flags[0]);
+          completion_word.push_back(word);
+          completion_epoch.push_back(epoch);
+          completion_id.push_back(page_id[0]);
+          pages_since_reset++;
+          pages_total++;
+          last_word = word;
+          if (verbose) begin
+            $display("bench: %0t page complete: %s, PAGES %0d, LAST_PAGE %h", $realtime, page_label[0],
+                     pages_since_reset, word);
+          end
+          if (page_count[0] == 1024) begin
+            if (previous_full_valid && cycle - previous_full_cycle > max_page_cycles) begin
+              max_page_cycles = cycle - previous_full_cycle;
+            end
+            if (previous_full_valid) begin
+              page_intervals++;
+              if (verbose) begin
+                $display("bench: %0d clk cycles since the last full page", cycle - previous_full_cycle);
+              end
+            end
+            previous_full_cycle = cycle;
+            previous_full_valid = 1'b1;
+          end else begin
+            previous_full_valid = 1'b0;
+          end
+          void'(page_id.pop_front());
+          void'(page_count.pop_front());
+          void'(page_dict.pop_front());
+          void'(page_width.pop_front());
+          void'(page_flags.pop_front());
+          void'(page_label.pop_front());
+        end
+
+        void'(expect_data.pop_front());
+        void'(expect_keep.pop_front());
+        void'(expect_user.pop_front());
+        void'(expect_last.pop_front());
+        void'(expect_page.pop_front());
+        void'(expect_beat.pop_front());
+      end
+    end
+  end
+
+endmodule
