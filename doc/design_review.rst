@@ -4,8 +4,12 @@ Calambac-DICT design review
 The design was reviewed before any design work by working concrete cases
 through it step by step, and by recomputing its budgets. Every finding below
 came with a failing case. DR-1 to DR-12 were found in the first round, and
-DR-13 to DR-15 when the fixed design was reviewed again. Testbench runs are
-named by their plusargs, and their results are kept in the run table, not here.
+DR-13 to DR-15 when the fixed design was reviewed again. DR-16 records the
+throughput cost of setting ``RUN_LENGTH`` to 4 after the trial placements.
+
+In the last column, testbench runs are named by their plusargs, the project's
+own checks by their make target or script, and layout runs by their name in
+the run table.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +28,8 @@ named by their plusargs, and their results are kept in the run table, not here.
        fault with the value count.
      - serious
      - Each page carries its own context (order, n, P and flags) in one of two
-       slots. A write applies from the next page whose first beat follows it.
+       slots, and the finishing page keeps a copy in the sequencer. A write
+       applies from the next page whose first beat follows it.
      - ``+test=order``, ``+test=backpressure +seed=1``
    * - DR-2
      - A column of minutes (v[p] = p mod 60) has its 18 zeros at positions
@@ -32,9 +37,11 @@ named by their plusargs, and their results are kept in the run table, not here.
        A queue that stalls only when full drops the ranks already past the
        select.
      - serious
-     - The queue raises ``scatter_hold`` while it still has room for the 12
-       ranks that can arrive after the select sees the hold.
-     - ``+test=patterns`` (periods 4, 60 and 1,000), ``+test=random +seed=2``
+     - Each bank's queue holds 32 ranks and raises ``scatter_hold`` above 18,
+       so it still has room for the 12 ranks that can arrive after the select
+       sees the hold and the two that arrive meanwhile.
+     - ``+test=patterns`` (periods 4, 60 and 1,000, and the one-bank pages),
+       ``+test=random +seed=2``
    * - DR-3
      - 1,024 distinct values give an index page of 1,283 bytes, so its last
        beat holds 3 bytes, and a constant page gives 3 bytes in all. A
@@ -44,7 +51,7 @@ named by their plusargs, and their results are kept in the run table, not here.
      - Index beats are a byte stream, with ``tkeep`` partial only on the last
        beat.
      - ``+test=patterns`` (W = 10 and W = 0), ``+test=edges`` (an index page
-       ending at each byte lane)
+       ending in each byte lane)
    * - DR-4
      - A full page of distinct values is followed by a 10-value page. The
        short page needs only its last pass and reaches the output while the
@@ -75,8 +82,8 @@ named by their plusargs, and their results are kept in the run table, not here.
      - serious
      - Every clock gate's enable includes ``reset_logic``, and the minimum
        reset length covers the synchronizer and one gated edge.
-     - ``+test=reset_clk`` (output back-pressured in each phase, first beat
-       after the reset checked)
+     - ``+test=reset_clk`` (output held back in the dictionary and in the index
+       page, first beat after the reset checked), ``make xcheck``
    * - DR-7
      - ``rst_n`` alone falls just before the pclk side captures a status
        transfer. The held register clears at the next clk edge, inside the
@@ -84,17 +91,20 @@ named by their plusargs, and their results are kept in the run table, not here.
      - moderate
      - Held data loads only while its handshake is idle and has no reset. A
        reset clears only request, acknowledge and control state.
-     - ``+test=reset_clk`` (``rst_n`` in each cycle of a status transfer and
-       of a CTRL write, then APB reads)
+     - ``+test=reset_clk`` (``rst_n`` at 32 points three ``clk`` cycles apart
+       after a page completes, and at 20 points of a CTRL write, with APB
+       reads throughout)
    * - DR-8
      - A dequeue reaches a usable head word after four cycles, but the queue
        held two words beyond the head. On sorted, reverse and constant pages
        one stream wins whole runs, the merger moves three words in four cycles,
        and a page takes about 4,750 cycles.
      - serious
-     - The prefetch queue holds at least four words beyond the head.
+     - Each stream has a credit of six words with the head included, held in
+       a five-entry FIFO and the crossing register, which covers the five
+       cycles from a read to the head and the registered dequeue.
      - ``+test=patterns`` and ``+test=workload``, each printing
-       ``FIGURE page_cycles``, held to 4,200 by the sign-off goal
+       ``FIGURE page_cycles`` (see DR-16 for the figure)
    * - DR-9
      - A second ``set_timing_derate`` replaces the first, so an aging factor
        of 1.06 either replaces the OCV factor of 1.05 or is replaced by it. The
@@ -103,8 +113,8 @@ named by their plusargs, and their results are kept in the run table, not here.
      - serious
      - In the aged modes the grade file writes the products as the only derate
        lines: cells 1.113 and 0.95, nets 1.05 and 0.95, SRAMs 1.166 and 0.90.
-     - Report of the effective derates on one cell and one SRAM in each mode,
-       whose check must fail on a file with unmultiplied factors
+     - ``checks/derate_report.tcl`` (effective derates on one register and
+       each SRAM in every mode, failing on unmultiplied factors)
    * - DR-10
      - The size was counted as routed cells, but ``RUN_LENGTH`` was to be set
        after the first synthesis, before that count exists. Raising
@@ -113,8 +123,10 @@ named by their plusargs, and their results are kept in the run table, not here.
      - The count is the trial placement's standard-cell instances without
        taps, fill or decap. ``RUN_LENGTH`` stays the size parameter, because the
        specification ties it to the planned size and every cell it adds sorts.
-     - Trial synthesis and placement at ``RUN_LENGTH`` 8, with the count in the
-       run table, and the sign-off size check
+       It was set to 4 from the trial placements (DR-16).
+     - Runs ``trial-rl4``, ``trial-rl8`` and ``trial-rl16``, with the counts
+       in the run table, ``checks/clock_report.tcl`` (placed count of the
+       final layout) and the sign-off size check
    * - DR-11
      - The block is one of four under the controller's grid, so part of the
        2.5% drop might be needed there. M6 and M8 both run east to west, so the
@@ -130,8 +142,8 @@ named by their plusargs, and their results are kept in the run table, not here.
        800 ps, not 830 ps.
      - minor
      - Every budget uses 800 ps.
-     - Worst paths in ``func_aged`` of the trial placement, and the sign-off
-       slack check
+     - Worst paths in ``func_aged`` of runs ``trial-rl4`` and ``trial-rl8``,
+       and the sign-off slack check
    * - DR-13
      - A CTRL write completes on APB while the new value is still crossing to
        clk. A page whose first beat arrives just after the write completes is
@@ -150,8 +162,8 @@ named by their plusargs, and their results are kept in the run table, not here.
      - Reset assertion is synchronized too. ``reset_pins`` clears the pin
        registers just after a clock edge, and ``reset_logic`` puts the logic
        behind them in reset one cycle later.
-     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``, and the
-       sign-off crossings check
+     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_both``,
+       ``make xcheck`` and the sign-off crossings check
    * - DR-15
      - When a reset opens every clock gate, a held crossing register behind
        such a gate is clocked during the reset of its own side and can change
@@ -159,5 +171,17 @@ named by their plusargs, and their results are kept in the run table, not here.
      - moderate
      - Held crossing registers are never behind a gate that a reset opens.
        They use an enable mux and no reset.
-     - ``+test=reset_clk`` (``rst_n`` in each cycle of a status transfer),
+     - ``+test=reset_clk`` (``rst_n`` at 32 points after a page completes),
        ``+test=reset_pclk``, and the sign-off crossings check
+   * - DR-16
+     - At ``RUN_LENGTH`` 4 a full page needs eight passes instead of seven.
+       Pages whose sorted order fills one index bank at a time then come
+       4,633 cycles apart, over the 4,200 given for ``RUN_LENGTH`` 8.
+     - moderate
+     - No change. The requirements accept 4 when the trial placement shows it
+       clearly nearest the planned size (49,682 cells, against 62,000 at 8),
+       and add 512 cycles for the halving, which gives 4,712. The locked
+       sign-off goals for ``bench_page_cycles`` still read 4,200, which the
+       patterns run does not meet.
+     - ``+test=workload`` (4,174), ``+test=patterns`` (4,633), runs
+       ``trial-rl4``, ``trial-rl8`` and ``trial-rl16``

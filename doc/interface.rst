@@ -266,11 +266,12 @@ With SIGNED = 1 the values are ordered as two's-complement numbers. The values
 themselves are never changed, so the dictionary holds the input values.
 
 Once a page's first beat has been accepted, ``s_axis_tready`` stays high until
-its last beat has been accepted. A full page therefore enters in 512 cycles
-when the source has no gaps. Between pages ``s_axis_tready`` is low while the
-block pads the page just received (see "Throughput") and until the block can
-take the next page, which during a stream of full pages is about six merge
-passes. A source may insert gaps (``s_axis_tvalid`` low) anywhere.
+its last beat has been accepted, and it falls at the edge that accepts that
+beat. A full page therefore enters in 512 cycles when the source has no gaps.
+Between pages ``s_axis_tready`` is low while the block pads the page just
+received (see "Throughput") and until the block can take the next page, which
+during a stream of full pages is about seven merge passes. A source may insert
+gaps (``s_axis_tvalid`` low) anywhere.
 
 
 Output stream
@@ -282,7 +283,8 @@ with its own ``m_axis_tlast``. Pages are never interleaved, so no beat with
 ``tuser`` = 0 appears between the first and the last beat of an index page.
 ``m_axis_tvalid`` can be low between any two beats. Bytes of ``m_axis_tdata``
 outside ``m_axis_tkeep`` are 0 on every beat. The other ``m_axis`` outputs have
-no meaning while ``m_axis_tvalid`` is low.
+no meaning while ``m_axis_tvalid`` is low, and they are 0 after a reset until
+the first beat.
 
 **Dictionary beats.** D is the number of distinct values of the page. The
 dictionary page has ceil(D / 2) beats, each with two values in ascending order
@@ -383,18 +385,23 @@ data bytes of the last example start with ``00 04 20 c0``.
 Throughput
 ----------
 
-With ``RUN_LENGTH`` 8, ``m_axis_tready`` held high and no gaps at the input,
-consecutive full pages (1,024 values) leave the block at most 4,200 ``clk``
-cycles apart, for any values. The interval is measured between the last index
-beats of consecutive pages, and the testbench reports the largest one as
-``FIGURE page_cycles``. The same bound holds at ``RUN_LENGTH`` 16. Each halving
-of ``RUN_LENGTH`` below 8 adds one pass of about 524 cycles.
+The block is built with ``RUN_LENGTH`` 4. With ``m_axis_tready`` held high and
+no gaps at the input, consecutive full pages (1,024 values) leave the block at
+most 4,712 ``clk`` cycles apart, for any values. This is the requirement's
+4,200 cycles at ``RUN_LENGTH`` 8 plus one pass of 512 cycles. The interval is
+measured between the last index beats of consecutive full pages, and the
+testbench reports the largest one as ``FIGURE page_cycles``.
 
-A page of n values is sorted in P = max(1, ceil(log2(ceil(n / RUN_LENGTH))))
-merge passes over S = ``RUN_LENGTH`` * 2^P elements. The block pads the page to
-S elements, two a cycle, with ``s_axis_tready`` low, so a page takes about
-S / 2 cycles to load whatever n is. Each pass takes S / 2 + o cycles, with o <= 12.
-The table gives the cost at ``RUN_LENGTH`` 8.
+The slowest full pages are those whose sorted order fills one index bank at a
+time, because their last pass can write only one rank a cycle. They came
+4,633 cycles apart in the ``+test=patterns`` run. The Calambac-DICT
+specification gives the other measured intervals in its section "Cycle
+budget".
+
+A page of n values is sorted in P = max(1, ceil(log2(ceil(n / 4)))) merge
+passes over S = 4 * 2^P elements. The block pads the page to S elements, two a
+cycle, with ``s_axis_tready`` low, so a page takes about S / 2 cycles to load
+whatever n is. Each pass takes S / 2 + 9 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -404,48 +411,54 @@ The table gives the cost at ``RUN_LENGTH`` 8.
      - S
      - Load (cycles)
      - Passes (cycles)
-   * - 0 to 16
+   * - 0 to 8
      - 1
+     - 8
+     - 4
+     - 13
+   * - 9 to 16
+     - 2
      - 16
      - 8
-     - 8 + o
+     - 2 * 17
    * - 17 to 32
-     - 2
+     - 3
      - 32
      - 16
-     - 2 * (16 + o)
+     - 3 * 25
    * - 33 to 64
-     - 3
+     - 4
      - 64
      - 32
-     - 3 * (32 + o)
+     - 4 * 41
    * - 65 to 128
-     - 4
+     - 5
      - 128
      - 64
-     - 4 * (64 + o)
+     - 5 * 73
    * - 129 to 256
-     - 5
+     - 6
      - 256
      - 128
-     - 5 * (128 + o)
+     - 6 * 137
    * - 257 to 512
-     - 6
+     - 7
      - 512
      - 256
-     - 6 * (256 + o)
+     - 7 * 265
    * - 513 to 1,024
-     - 7
+     - 8
      - 1,024
      - 512
-     - 7 * (512 + o)
+     - 8 * 521
 
 A page's last pass streams its dictionary page and starts only after the
 previous page's index page has been accepted up to its ``tlast``. A short page
 that follows a full page therefore waits for the full page's index page. A
 stream of short pages is paced by the last pass, the encoding of the index page
-and its beats, one page after the other. For full pages this wait costs nothing,
-because six passes separate the two last passes.
+(about 650 cycles for a full page) and its beats, one page after the other. For
+full pages this wait costs nothing, because seven passes separate the two last
+passes.
 
 
 APB registers
@@ -516,15 +529,21 @@ the cycles below, counting the setup phase.
    * - Write other than CTRL
      - 0
      - 2
-   * - CTRL write
-     - 0 to 6, usually 3 or 4
-     - 2 to 8
+   * - CTRL write, SIGNED unchanged
+     - 0
+     - 2
+   * - CTRL write, SIGNED changed
+     - 3
+     - 5
 
-A CTRL write completes only when the written SIGNED value has come back from
-the clk domain through the configuration synchronizer and its echo. A write
-that changes SIGNED therefore takes three or four wait states, and never more
-than six while ``clk`` runs. A write that leaves SIGNED as it is can complete
-without wait states. A CTRL write cannot complete while ``clk`` is stopped.
+A CTRL write that changes SIGNED completes only when the written value has
+come back from the clk domain through the configuration synchronizer and its
+echo. With S the ``pclk`` edge that ends the setup phase, it completes at edge
+S + 3 + ceil(t / T_pclk), where t, between one and two ``clk`` periods, is the
+time the value takes through the clk synchronizer. At 943 ps and 10 ns this is
+three wait states, also while the clk domain is in reset, because the
+synchronizers have no reset. A CTRL write cannot complete while ``clk`` is
+stopped.
 
 **Status transfer.** PAGES, LAST_PAGE, BUSY and the flag events are counted in
 the clk domain and copied to the pclk registers as one snapshot, over and over.
@@ -536,6 +555,10 @@ so a consistent pair of PAGES and LAST_PAGE is read as PAGES, LAST_PAGE, PAGES,
 and repeated when the two PAGES values differ. When several pages complete
 between two snapshots, PAGES counts all of them, LAST_PAGE shows the latest, and
 their flags are all set.
+
+Note that the first snapshot after a ``prst_n`` can carry values from before
+the reset. Until 20 ``pclk`` cycles after the release, a read can therefore
+show the clk domain as it was up to 20 ``pclk`` cycles before ``prst_n`` fell.
 
 
 Resets
@@ -598,7 +621,8 @@ each meets its own minimum.
      - Keep their values while ``rst_n`` is low. They read 0 from the first
        snapshot after the release, and PAGES counts again from 0.
      - Read 0 until the first snapshot after the release, then the clk
-       domain's values again (PAGES is not restarted)
+       domain's values again (PAGES is not restarted). The first snapshot can
+       still be from before the reset.
      - 0
    * - First access after the reset
      - A beat offered from R1 on is accepted within 16 ``clk`` cycles of R1
@@ -633,8 +657,9 @@ Where requests meet
      - The write is held until the reset ends, then completes, and CTRL keeps
        the written value.
    * - Two ranks for one index bank in one cycle
-     - Both are queued and written in later cycles. Their positions differ, so
-       the order is free and the index page is unchanged.
+     - Both are queued, the first lane first, and written in later cycles.
+       Their positions differ, so the index page does not depend on the
+       order.
    * - ``s_axis_tvalid`` during padding and merge passes
      - ``s_axis_tready`` is low. The beat waits at the source and is accepted
        later as the next page's first beat.
@@ -666,4 +691,6 @@ Scan
 In functional operation ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode``
 at 1 both synchronized resets are held inactive, and with ``scan_en`` at 1 every
 clock gate passes the clock. The 16 chains are stitched after placement, chains
-0 to 14 on ``clk`` and chain 15 on ``pclk``, and each shifts at 10 ns.
+0 to 14 on ``clk`` and chain 15 on ``pclk``, and each shifts at 10 ns. The scan
+flops have only an inverted output, so the data inverts at every flop along a
+chain.

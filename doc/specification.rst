@@ -15,8 +15,8 @@ moving the page between two work buffers. The last pass feeds dedup and rank
 instead of a buffer, so the dictionary streams out while it runs and every
 value's rank is written by its position into four index banks. The encoder then
 reads the ranks in position order and packs the index page. ``RUN_LENGTH`` is a
-power of two from 4 to 16 and is planned at 8, which gives seven passes for a
-full page.
+power of two from 4 to 16. It is set to 4, the value whose trial placement
+came nearest the planned size, which gives eight passes for a full page.
 
 
 Data flow
@@ -47,13 +47,13 @@ Data flow
        positions and pads the page
    * - Run former (``u_run_former``)
      - Gathers ``RUN_LENGTH`` elements, sorts them in a pipelined bitonic
-       network and sends the run two elements a cycle
+       network and sends the run one word of two elements a cycle
    * - Work buffers (``u_work_buffer0``, ``u_work_buffer1``)
      - Two buffers of two banks, each bank a 256x128 data macro and a 256x32
        position macro
    * - Merger (``u_merger``)
-     - Load writer, stream readers with prefetch, the select loop, the feedback
-       merge and the destination write
+     - Load writer, stream readers, prefetch queues, the select loop, the
+       feedback merge and the destination write
    * - Dedup and rank (``u_dedup``)
      - Drops equal neighbours in the last pass, numbers the distinct values,
        packs dictionary beats into a FIFO and sends (position, rank) pairs
@@ -93,9 +93,9 @@ padded index as position. They compare above every real value, so they collect
 at the end of every run and never reach the dictionary or the index banks.
 
 A page of n values is padded to S = ``RUN_LENGTH`` * 2^P elements, where
-P = max(1, ceil(log2(ceil(n / RUN_LENGTH)))) is the number of passes. An empty
-page has P = 1 and S = 2 * ``RUN_LENGTH``. The input slice adds the pads two a
-cycle after the last beat, with ``s_axis_tready`` low meanwhile.
+P = max(1, ceil(log2(ceil(n / ``RUN_LENGTH``)))) is the number of passes. An
+empty page has P = 1 and S = 2 * ``RUN_LENGTH``. The input slice adds the pads
+two a cycle after the last beat, with ``s_axis_tready`` low meanwhile.
 
 
 Front end
@@ -106,9 +106,20 @@ registers next to the pins, because 350 ps of the period are spent outside the
 block. It decodes each beat as the interface's tkeep table says, counts the
 values up to 1,024, and sets KEEP_ERROR, OVERLONG and EMPTY. It latches the
 order bit from the synchronized CTRL.SIGNED at the page's first accepted beat,
-and the rest of the page context at its end. It starts a page only while the
-sequencer's ``load_grant`` is high, and then finishes that page without
-back-pressure.
+and the rest of the page context at its end. A decoded pair waits one cycle in
+a pending register, because a null beat with ``tlast`` can still end the page
+after its last value, so a pair reaches the run former two cycles after its
+beat.
+
+The slice starts a page only while the sequencer's ``load_grant`` is high, and
+then finishes that page without back-pressure. ``s_axis_tready`` falls at the
+very edge that accepts a beat with ``tlast``, so a page never pauses and the
+next page waits at the source. For that, ``s_axis_tvalid`` and
+``s_axis_tlast`` reach the ready registers through one mux. This is the only
+input path without a register in front, and the pin copy of ready drives
+nothing else. After the pads the slice waits ``RUN_LENGTH`` / 2 + 8 cycles
+plus the sorter stages (13 cycles at 4) before it reads ``load_grant`` again,
+so that the sequencer has seen the run former's last word.
 
 The run former gathers ``RUN_LENGTH`` / 2 pairs, sorts them in a bitonic network
 and sends the run as ``RUN_LENGTH`` / 2 ascending words of two elements, one
@@ -135,10 +146,10 @@ streams never meet on a bank. Merged run j goes to bank j mod 2 of the other
 buffer at consecutive addresses. The last pass (i = P) writes no buffer and
 feeds dedup instead.
 
-For example, a full page at ``RUN_LENGTH`` 8 is loaded as 128 runs of four
-words, 64 in each bank. Pass 1 merges run 0 (bank 0, addresses 0 to 3) with
-run 1 (bank 1, addresses 0 to 3) into a run of eight words at addresses 0 to 7
-of bank 0 of the other buffer, and runs 2 and 3 into addresses 0 to 7 of its
+For example, a full page at ``RUN_LENGTH`` 4 is loaded as 256 runs of two
+words, 128 in each bank. Pass 1 merges run 0 (bank 0, addresses 0 and 1) with
+run 1 (bank 1, addresses 0 and 1) into a run of four words at addresses 0 to 3
+of bank 0 of the other buffer, and runs 2 and 3 into addresses 0 to 3 of its
 bank 1.
 
 A macro takes one access a cycle, and its read data is valid only in the cycle
@@ -150,77 +161,62 @@ mux between the two buffers and a register, with nothing else in that cycle.
 Merger
 ------
 
-Each stream has an address generator, a read register, a register where the
-read data crosses into the merge core, a prefetch queue and a head register
-that holds its next word. From a dequeue to a word that the select can use
-takes four cycles (address register, SRAM access, read register, crossing
-register), so the queue holds at least four words beyond the head. With a
-shallower queue a stream that wins every cycle gets only three words in four
-cycles, and sorted, reverse and constant pages take about 4,750 cycles.
+**Streams.** Each stream has an address generator, the bank's access register,
+a read register in the bank channel, a crossing register where the read data
+enters the merge core, a five-entry prefetch FIFO and a head register that
+holds its next word. A read issued in cycle 0 is in the bank register in cycle
+1, at the macro output in cycle 2, in the read register in 3, in the crossing
+register in 4 and in the head in 5, so the first select of a pass is in cycle 5.
+Each stream issues one read a cycle while it has credit. The credit is six
+words, counted from issue to dequeue with the head included, and the FIFO and
+the crossing register can always take them. A credit returns one cycle after
+the select takes a word, six cycles after its read was issued, so a stream that
+wins every cycle never runs dry. With less credit, sorted, reverse and constant
+pages would lose cycles, because one stream wins whole runs there.
 
-**Select loop.** Each cycle the select compares the first elements of the two
-heads, dequeues the smaller one's word and refills that head from its queue.
+**Select loop.** Each cycle the select takes the head whose first element is
+smaller (A on a tie), dequeues its word and refills that head from its queue.
 A stream whose run is used up is never chosen while the other stream still
 holds elements of its run, pads included. Each stream brings exactly L / 2
-words to a merge, so a merge of two runs takes L cycles. The chosen word is
-registered and goes to the feedback merge.
+words to a merge, so a merge of two runs takes L cycles. No 65-bit compare
+sits inside the loop. The compares of the first elements are made a cycle
+ahead for each pair of heads that can follow (head B against front A, front B
+against head A, front B against front A), and the loop picks the registered
+result by which heads were loaded. The loop is therefore a small mux, the
+select table and its fan-out. The chosen word is registered and goes to the
+feedback merge.
 
-**Why the output is sorted.** Within each stream the first elements of the
-words rise, so choosing by first elements takes the words in order of their
-first elements. When a word (w0, w1) is chosen, every element still in either
-stream is at least w0. Of all elements chosen so far, at most one can be larger
-than the first element of the next chosen word, namely the second element of
-the last word taken from the other stream. The feedback merge always holds the
-two largest elements chosen so far and has sent all the others. Every element
-already sent is therefore at most the smaller held value and at most the new
-word's first element, so each output pair is at least every earlier one. When
-the merge ends, the held pair is flushed and the run is complete and sorted.
+**Feedback merge.** The held pair (h0 <= h1) and the chosen word (w0 <= w1)
+give four elements. The lower two go out and the upper two are held. This loop
+holds no compare either. While a word is merged, the next word, still in the
+chosen register, is compared against all four elements that can be held after
+this cycle, and the next cycle picks the results that apply. The loop is then a
+small table and a mux on the held pair. The first word of a merge pushes out
+the previous merge's held pair in the same cycle, and the pass ends with one
+cycle that pushes out the last held pair alone. Equal keys may come out in
+either order, which is harmless because dedup compares keys only.
 
-**Feedback merge.** The held pair (h0 <= h1) and the new word (w0 <= w1) give
-four elements. The lower two go out and the upper two are held. Four compares
-run in parallel, so none waits on another inside the loop, and the result is
-picked from the table.
+**Why the output is sorted.** Each stream holds its run in ascending order, so
+the select always takes the word whose first element is the smallest element
+left in either stream. Take any element x that is still in a stream after a
+word W has been chosen. If x is in the stream of W, both elements of W are at
+or below x. If x is in the other stream, the first element of W is at or below
+x, and so is each element held in the feedback merge. Either way, at least two
+of the four elements that the feedback merge compares are at or below x. The
+two that it sends out are the lowest two, so they are at or below x and at or
+below the two that it keeps. Every pair sent is therefore at or below
+everything that follows it in the merge.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Condition
-     - Sent
-     - Held
-   * - first word of a merge
-     - previous held pair (flush)
-     - w0, w1
-   * - h1 <= w0
-     - h0, h1
-     - w0, w1
-   * - h0 <= w0 < h1 <= w1
-     - h0, w0
-     - h1, w1
-   * - h0 <= w0 <= w1 < h1
-     - h0, w0
-     - w1, h1
-   * - w0 < h0, h1 <= w1
-     - w0, h0
-     - h1, w1
-   * - w0 < h0 <= w1 < h1
-     - w0, h0
-     - w1, h1
-   * - w1 < h0
-     - w0, w1
-     - h0, h1
-
-Under the select rule h0 <= w0 always holds, so the last three rows never occur
-and are kept only to make the table complete. The held pair is the loop state,
-and it depends on the compares h1 <= w0, w1 < h0 and h1 <= w1. Equal keys may
-come out in either order, which is harmless because dedup compares keys only.
-
-**Run boundaries.** A boundary costs no cycle. The flush of one merge's held
-pair shares its cycle with the first word of the next merge, and each stream's
-addresses simply continue into its next run.
+**Pass overhead.** A pass takes 512 + o cycles for a full page, with o = 9. The
+overhead is the read pipeline ahead of the first select, and the end of the
+pass, which raises ``pass_done`` three cycles after the last select, with the
+next ``pass_start`` one cycle later. Run boundaries cost no cycle, because each
+stream's addresses simply continue into its next run.
 
 **Destination write.** In passes 1 to P - 1 the merged words go to the other
-buffer, run j to bank j mod 2. In the last pass they go to dedup. A hold input
-stops the select, and every stage after the select tolerates the stop.
+buffer, run j to bank j mod 2. In the last pass they go to dedup. There the
+select stops while ``scatter_hold`` or the dictionary FIFO's hold is high, and
+every stage after the select tolerates the stop.
 
 
 Dedup and rank
@@ -230,11 +226,15 @@ Dedup runs inside the last pass. It compares each element's key with the one
 before it (lane 0 with the previous word's lane 1, lane 1 with lane 0), drops
 pads, and numbers the distinct values from 0. Every real element sends its
 position and rank to the scatter, up to two a cycle in value order
-(``rank_valid[1:0]``). Distinct values are packed two a beat into the dictionary
-FIFO with bit 63 restored for signed pages. An odd D ends with a ``16'h00ff``
-beat, and D = 0 gives the null beat. D is known at the end of the pass and is
-stored beside the page context. The FIFO's almost-full flag and
-``scatter_hold`` stop the select early enough that nothing is lost.
+(``rank_valid[1:0]``). Dedup also registers each position's index bank
+(``rank_bank``) beside the rank, so no fold sits on the scatter's input path.
+
+Distinct values are packed two a beat into a dictionary FIFO of 12 beats, with
+bit 63 restored for signed pages. An odd D ends with a ``16'h00ff`` beat, and
+D = 0 gives the null beat. The FIFO holds the select once it holds 3 beats,
+because up to 15 values (nine pushes with the beat being packed) can still
+reach it after the select last ran with the hold low. D is known at the end of
+the pass and is stored beside the page context.
 
 
 Scatter and index banks
@@ -252,26 +252,28 @@ The ranks arrive in value order, so their positions can be anywhere. The fold
 spreads sorted columns and power-of-two periods evenly, but no fixed mapping
 spreads every column. A column of minutes (v[p] = p mod 60) has value 0 at
 positions 0, 60, ..., 1,020, and all 18 of them fold to bank 0, so 18 ranks in
-a row go to bank 0 at two a cycle. Each bank therefore has a queue that accepts
-up to two ranks a cycle and writes one a cycle. Two ranks for one bank in the
-same cycle have different addresses, so their order in the queue is free.
+a row go to bank 0 at two a cycle. Each bank therefore has a queue of 32 ranks
+that accepts up to two ranks a cycle and writes one a cycle. Two ranks for one
+bank in the same cycle are both queued, the first lane first. Their addresses
+differ, so their order does not matter.
 
 ``scatter_hold`` is a register. After the first cycle in which the select sees
-it high, at most 12 ranks still reach the scatter. A queue raises the hold while
-its free space, less the ranks that arrive while the hold register updates (two
-a cycle), is smaller than those 12. So that a bank keeps writing every cycle
-while the select restarts, the queue must also still hold, when the hold falls,
-at least as many ranks as the bank writes until new ranks arrive. The depth is
-therefore at least 12 + 2(h + 1) + (r + h), where h is the one cycle of the hold
-register and r the cycles from the select to the scatter. If r is about 7, as
-the limit of 12 ranks in flight suggests, this gives 24 entries. In the worst
-case every rank lands in one bank at a time, and the last pass stretches to one
-rank a cycle, 1,024 cycles for a full page.
+it high, at most 12 ranks still reach the scatter, and two more arrive while
+the hold register updates. Each queue counts its ranks queued, in the input
+register and arriving, and the hold is set when any count exceeds
+32 - 12 - 2 = 18. The drain of one write a cycle is not counted on. When the
+hold falls a busy queue can still hold 18 ranks, so its bank keeps writing
+while the select restarts.
+
+In the worst case every rank lands in one bank at a time, and the last pass
+stretches to one rank a cycle, up to 1,024 cycles for a full page. The one-bank
+pages of the testbench (sorted order fills one index bank at a time) are that
+case.
 
 The index store registers address, ``ce``, ``we`` and data at each bank and
-muxes the scatter's writes with the encoder's reads. Writes and reads never
-overlap, because the scatter writes only in a last pass and that pass waits for
-the encoder to finish the page before.
+muxes the scatter's writes with the encoder's reads, with a read latency of two
+cycles. Writes and reads never overlap, because the scatter writes only in a
+last pass and that pass waits for the encoder to finish the page before.
 
 
 Encoder
@@ -279,36 +281,43 @@ Encoder
 
 ``encode_start`` gives the encoder n and D, from which it takes W. It reads the
 index banks twice, one address (four ranks) a cycle, and undoes the fold. The
-first read finds the uniform groups and their indexes, which fixes every run and
-its length. The second read emits the width byte, the RLE runs and the
-bit-packed runs exactly as the interface's index page format says, and a byte
-packer fills 16-byte beats. The bit-packing shifter is pipelined so that no stage
-has more than a few levels of 2:1 muxes across 128 bits. A full page needs two
-reads of 256 addresses and at most 81 beats, so with no back-pressure it
-finishes far inside the six passes that separate two last passes. The encoder
-stalls under ``index_ready`` low and stays busy until its last beat has left.
+first read marks for every group of eight whether it is uniform and whether it
+starts a new run, which fixes every run and its length. The second read emits
+the width byte, the RLE runs and the bit-packed runs exactly as the interface's
+index page format says, and a byte packer fills 16-byte beats. The bytes of an
+RLE run go out with its last group rather than its first, so a page that ends
+in a uniform run takes as long as any other. The bit-packing shifter is
+pipelined so that no stage has more than a few levels of 2:1 muxes across 128
+bits.
+
+A full page takes about 650 cycles from ``encode_start`` with no back-pressure:
+about 260 for the first read, then 256 reads and up to 128 cycles of run
+scanning for the second, for at most 81 beats. The encoder stalls under
+``index_ready`` low and stays busy until its last beat has left.
 
 
 Output order and page schedule
 ------------------------------
 
 The output slice serves pages strictly in input order. It passes dictionary
-beats until ``dict_last`` and then index beats until ``index_last``, and pulses
-``index_page_sent`` when the last index beat is accepted at the pins. The pins
-come from registers, and the slice runs at one beat a cycle.
+beats until ``dict_last`` and then index beats until ``index_last``. The pins
+come from registers, and a skid register behind them takes the beat that
+arrives while the pins stall, so the ready to dedup and the encoder is
+registered and the slice still runs at one beat a cycle. ``index_page_sent``
+pulses one cycle after the last index beat is accepted at the pins.
 
 The sequencer keeps two page contexts (``cdict_pkg::page_context_t``: order,
-n, P and the three flags), used in turn by page parity, and stores D beside
-them. Every unit reads the context of the page that it serves. A slot is freed
-when its page completes, and ``load_grant`` is raised only when a work buffer
-and a context slot are both free. Without the second condition a short page
-could leave a buffer free while the page two before it was still sending its
-index page, and a third page would overwrite that page's context.
+n, P and the three flags), used in turn by page parity. When a page's last pass
+starts, the sequencer copies its context into a register of its own
+(``finish_ctx``), where it stays with D until the page has left the block.
+``load_grant`` is high whenever no page is loading and a work buffer is free,
+with no condition on the context slots. A third page can therefore load into
+the slot of a page that is still sending its index page.
 
 The schedule follows four rules:
 
 * A page loads into the free buffer while the previous page's last pass reads
-  the other one.
+  the other one, or while that page waits for its last pass.
 * A page's first pass starts when its load is complete and the previous page's
   last pass no longer reads the buffer it writes.
 * A page's last pass starts only after the previous page's index page has been
@@ -337,26 +346,77 @@ The schedule follows four rules:
      - Dictionary page, index page
      - The output slice serves one page after the other
    * - Page contexts
-     - Up to two pages
-     - ``load_grant`` waits for a free slot
+     - Up to three pages
+     - The finishing page's context is in ``finish_ctx``, the other two in
+       the slots
 
-**Cycle budget.** A full page at ``RUN_LENGTH`` 8 is loaded in 512 cycles (two
-values a cycle) and sorted in seven passes of 512 + o cycles, where the pass
-overhead o covers the read pipeline and the destination write and is at most 12.
-The load of the next page overlaps the last pass, so the steady-state interval
-is six passes plus the last pass, 7 * (512 + o) <= 3,668 cycles. With the
-worst-case scatter the last pass takes up to 1,024 cycles, and the interval is
-6 * (512 + o) + 1,024 + o <= 4,180 cycles, within the required 4,200. The
-next page's load, with the latency of the input slice and the run former, also
-has to fit within the last pass, or the difference adds to the interval. Each
-halving of ``RUN_LENGTH`` adds a pass, so ``RUN_LENGTH`` 4 would need 4,704
-cycles.
+
+Cycle budget
+------------
+
+The requirements give a full page 4,200 cycles at ``RUN_LENGTH`` 8 and add a
+512-cycle pass for each halving, so the figure at ``RUN_LENGTH`` 4 is 4,712
+cycles. A full page is loaded in 512 cycles (two values a cycle) and sorted in
+eight passes of 512 + o = 521 cycles. The next page loads during the last pass,
+so the steady-state interval is seven passes plus the longer of the last pass
+and the next page's load with its latency through the input slice and the run
+former, about 8 * 521 = 4,168 cycles. With the worst-case scatter the last pass
+takes up to 1,024 + o cycles, and the interval is at most
+7 * 521 + 1,033 = 4,680 cycles, within 4,712.
+
+.. list-table:: Measured intervals between full pages (testbench, Verilator, ``m_axis_tready`` high)
+   :header-rows: 1
+
+   * - Bench run
+     - Pages
+     - Interval (cycles)
+   * - ``+test=workload``
+     - ten full pages of the workload
+     - 4,174 at most
+   * - ``+test=patterns``
+     - sorted, reverse, constant, periodic, distinct and signed pages
+     - 4,171 to 4,173
+   * - ``+test=patterns``
+     - one-bank pages
+     - 4,614, and 4,633 for the first one after another page
+
+The one-bank pages are the worst case. Their sorted order fills one index bank
+at a time, so the last pass writes one rank a cycle. ``FIGURE page_cycles`` is
+4,174 in the workload run and 4,633 in the patterns run.
 
 The output order costs nothing for full pages. After a page's last pass ends,
-the next page still runs six passes (at least 3,072 cycles) before its own last
-pass, and the encoder needs only a few hundred cycles for a full page. The wait
+the next page still runs seven passes (at least 3,584 cycles) before its own
+last pass, and the encoder needs about 650 cycles for a full page. The wait
 matters only for short pages, which the Calambac-DICT interface covers in its
 section "Throughput".
+
+**Run length.** ``RUN_LENGTH`` sets the size more than anything else, because
+the run former's network grows faster than the run length. It was chosen from
+trial placements of the same RTL at 4, 8 and 16, recorded in the runs
+``trial-rl4``, ``trial-rl8`` and ``trial-rl16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RUN_LENGTH``
+     - Placed cells
+     - Passes for a full page
+     - Required interval (cycles)
+   * - 4
+     - 49,682
+     - 8
+     - 4,712
+   * - 8
+     - 62,000
+     - 7
+     - 4,200
+   * - 16
+     - 100,745
+     - 6
+     - 4,200
+
+Four is clearly nearest the planned 50,000 cells, and 16 lies over the ceiling
+of 100,000. The cost is one merge pass a page.
 
 
 Clocks and resets
@@ -367,53 +427,56 @@ registers and their side of the crossings. The two are asynchronous.
 
 **Reset synchronizers.** Each reset enters its own ``cdict_reset_sync``, which
 synchronizes assertion and release. The raw reset goes only into the first of
-two synchronizing flops, which have no reset. The second one gives the
+two synchronizing flops, which have no reset. The synchronized reset gives the
 active-high ``reset_pins``, which clears the pin handshake registers
-(``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``). A third flop gives
-``reset_logic`` one cycle later, which resets everything else. Every flop takes
-one of them as a synchronous reset or has no reset at all (datapath and held
-data). The raw reset reaches no other flop, so
-that every functional flop can become a scan flop, because ASAP7 has no scan
-flop with an asynchronous reset. While ``scan_mode`` is 1 both outputs are held
-inactive.
+(``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``), and a third flop gives
+``reset_logic`` one cycle later, which resets everything else. On release
+``reset_pins`` is held until ``reset_logic`` falls. Every flop takes one of them
+as a synchronous reset or has no reset at all (datapath and held data). The raw
+reset reaches no other flop, so every functional flop can become a scan flop,
+because ASAP7 has no scan flop with an asynchronous reset. While ``scan_mode``
+is 1 both outputs are held inactive.
 
-A reset pulse is captured once the first stage samples it low. Then
-``reset_logic`` is active for at least one cycle, and every flop, including
-those behind clock gates, is reset. The minimum length of 8 ``clk`` cycles for
-``rst_n`` covers the synchronizer (up to three edges with a metastable first
-sample), ``reset_pins``, ``reset_logic`` and one gated edge, with two cycles to
-spare. For ``prst_n``, 4 ``pclk`` cycles give the first stage two clean samples
-with margin, and the chain then runs on by itself. Neither reset has to wait
-for the other side of a crossing, because each side's reset clears only its
-own request, acknowledge and control state.
+Counted from the first edge that samples the reset low (E1), transfers can
+still complete at E1 to E3, and none completes from E4 to the third edge after
+the release. The chain needs ``rst_n`` low for three ``clk`` cycles. The
+specified minimum of 8 covers a first sample that misses by an edge, with
+margin. For ``prst_n`` the minimum is 4 ``pclk`` cycles. Neither reset has to
+wait for the other side of a crossing, because each side's reset clears only
+its own request, acknowledge and control state.
 
 **Clock gates.** Gates are only instances of ``cdict_clock_gate``, which wraps
-the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` as test enable. Each unit that
-idles for long stretches has its own gate (input slice and run former outside
-loads, dedup and scatter outside last passes, and the encoder), enabled by
-``active | reset_logic`` so that a synchronous reset also reaches flops behind a
-closed gate. No gate sits in the select or feedback loops. Synthesis may infer
-further gates.
+the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` as test enable. The input
+slice, run former, dedup, scatter and encoder each have their own gate,
+enabled by ``active | reset_logic`` so that a synchronous reset also reaches
+flops behind a closed gate. No gate sits in the select or feedback loops.
 
 **Configuration crossing.** CTRL.SIGNED is one bit. It goes to clk through a
-``cdict_sync`` and comes back through another one as an echo. A CTRL write holds
-``apb_pready`` low until the echo equals the written value. When the write
-completes, the clk domain has therefore used the new value for at least one
-pclk cycle, and every page whose first beat is accepted later takes it. The
-synchronizers have no reset, so the clk domain keeps the current CTRL value
-through its own reset and uses it from the first cycle after.
+``cdict_sync`` and comes back through another one as an echo. A CTRL write that
+changes the value holds ``apb_pready`` low until the echo equals the written
+value. When the write completes, the clk domain has therefore used the new
+value for at least one pclk cycle, and every page whose first beat is accepted
+later takes it. The synchronizers have no reset, so the clk domain keeps the
+current CTRL value through its own reset and uses it from the first cycle
+after.
 
 **Status crossing.** Status goes from clk to pclk through a four-phase
 request and acknowledge handshake with held data. The clk side loads its held
-register (an enable mux, no reset) only while the handshake is idle and the clk
-domain is not in reset, and then raises the request. The pclk side captures the
-data on the synchronized request and raises the acknowledge. The clk side drops
-the request on the synchronized acknowledge, and the pclk side drops the
-acknowledge when it sees the request low. After a reset the clk side waits for
-the acknowledge to be low before a new request. Transfers repeat without pause,
-so the pclk copy is only a few pclk cycles old, and flag events that happen
-between transfers are collected and sent with the next one. The clk side counts
-PAGES and keeps LAST_PAGE from ``page_complete``.
+register only while the handshake is idle and the clk domain is not in reset,
+and then raises the request. The pclk side captures the data on the
+synchronized request and raises the acknowledge. The clk side drops the
+request on the synchronized acknowledge, and the pclk side drops the
+acknowledge when it sees the request low. Transfers repeat without pause, so
+the pclk copy is only a few pclk cycles old, and flag events that happen
+between transfers are collected and sent with the next one. The clk side
+counts PAGES and keeps LAST_PAGE from ``page_complete``.
+
+The held data has no reset and no gate, only an enable mux. After a clk reset
+the clk side waits for the acknowledge to be low and does not load the held
+register for 64 clk cycles (about six pclk cycles), because a request cut short
+by the reset can still be captured up to three pclk edges later. A ``prst_n``
+leaves the held register and a pending request alone, so the first capture
+after it can still carry values loaded before that reset.
 
 **Three cases that shaped the crossings.**
 
@@ -432,10 +495,13 @@ PAGES and keeps LAST_PAGE from ``page_complete``.
   the data while the other side samples it. The held registers use an enable
   mux and no reset instead, and so keep their value through the reset.
 
-**Scan.** There are 16 chains, 0 to 14 on ``clk`` and 15 on ``pclk``, stitched by
-location after global placement, with no chain ending on a synchronizer's first
-stage. In shift mode ``scan_en`` opens every clock gate and ``scan_mode`` holds
-both synchronized resets inactive. The RTL ties ``scan_out`` to 0 and reads
+**Scan.** There are 16 chains, 0 to 14 on ``clk`` (about 825 flops each) and 15
+on ``pclk`` (112 flops). Every flop becomes an ``SDFH`` scan flop after the
+floorplan, and the chains are stitched by location after global placement,
+with no chain ending on a synchronizer's first stage. The ``SDFH`` cells have
+only an inverted output, so a chain inverts its data at every flop. In shift
+mode ``scan_en`` opens every clock gate and ``scan_mode`` holds both
+synchronized resets inactive. The RTL ties ``scan_out`` to 0 and reads
 ``scan_in`` nowhere.
 
 
@@ -504,13 +570,13 @@ placement is cut in the RTL rather than left to repair.
    * - Path
      - Budget
    * - Select loop
-     - Head registers, one 65-bit compare, the select's fan-out to about 300
-       mux bits and the 2:1 muxes, back into the head registers, all in about
-       800 ps. This is the block's critical loop. The select register may be
-       duplicated to cut its fan-out.
+     - Registered compare results, a small mux by which heads were loaded, the
+       select table and its fan-out to the head and chosen-word muxes, back
+       into the head registers. The 65-bit compares sit outside the loop, a
+       cycle ahead.
    * - Feedback loop
-     - Held pair and chosen word, four parallel 65-bit compares and the table
-       mux, back into the held pair
+     - Registered compare results of the next word against the four possible
+       held elements, the merge table and the mux, back into the held pair
    * - SRAM read
      - About 254 ps clock to output with derates, one 2:1 buffer mux and a
        register, which leaves about 650 ps of derated delay for the mux and the
@@ -521,7 +587,8 @@ placement is cut in the RTL rather than left to repair.
        40 ps early, which covers most of the hold without padding.
    * - Stream inputs
      - 943 - 350 - 30 = 563 ps from the pin to its register, plus the clock
-       insertion delay of that register
+       insertion delay of that register. ``s_axis_tvalid`` and
+       ``s_axis_tlast`` pass one mux on the way to the ready registers.
    * - Stream outputs
      - 943 - 380 - 30 = 533 ps for the clock insertion delay of the register,
        its clock to output and the wire to the pin
@@ -543,7 +610,8 @@ The twelve macros take
    A_macro = 4 * 16.72 * 84 + 8 * 8.36 * 42 = 5,617.9 + 2,809.0 = 8,426.9 um2
 
 The outline is a 1.6:1 rectangle at 50% starting utilization, counting cells and
-macros. With A_cell the standard-cell area of the trial synthesis, the core is
+macros. With A_cell the standard-cell area of the synthesized netlist, the core
+is
 
 ::
 
@@ -551,11 +619,10 @@ macros. With A_cell the standard-cell area of the trial synthesis, the core is
    width  = sqrt(1.6 * A_core)
    height = sqrt(A_core / 1.6)
 
-A_cell comes from the trial synthesis and is recorded in the run table. A work
-bank stands as one column of its 84 um data macro on its 42 um position macro,
-126 um tall, so the core height must be at least 126 um plus the halos. Without
-halos this needs A_core >= 1.6 * 126^2 = 25,402 um2, which the formula gives
-for A_cell of 4,274 um2 or more.
+A work bank stands as one column of its 84 um data macro on its 42 um position
+macro, 126 um tall, so the core height must be at least 126 um plus the halos.
+Without halos this needs A_core >= 1.6 * 126^2 = 25,402 um2, which the formula
+gives for A_cell of 4,274 um2 or more.
 
 The macros have every pin on their left edge (M4), so they stand in columns
 along the west and east edges, on the placement grid and flush with the core
@@ -584,12 +651,12 @@ edge, with halos that keep their pin faces free.
 
 The stream pins lie on the north edge over the centre region in the page
 assembler's order, and the clocks, resets, APB and scan pins on the south edge
-with ``clk`` at its centre. Signals route on M1 to M7, and M8 and M9 carry only
-power. The grid has M1 and M2 follow-pins, M5 and M6 straps that also reach the
-macros' M4 pins, and an M8 and M9 mesh that feeds the block from the top. M6
-and M8 both run east to west, so the grid reaches M6 through via stacks where
-the M9 straps cross the M6 straps. The clk tree enters at the south centre and
-keeps its wire above the leaf level on M6 and M7.
+with ``clk`` at its centre. All ports are M5 pins. Signals route on M2 to M7,
+and M8 and M9 carry only power. The grid has M1 and M2 follow-pins, M5 and M6
+straps that also reach the macros' M4 pins, and an M8 and M9 mesh that feeds
+the block from the top. M6 and M8 both run east to west, so the grid reaches M6
+through via stacks where the M9 straps cross the M6 straps. The clk tree enters
+at the south centre and keeps its wire above the leaf level on M6 and M7.
 
 
 Power
@@ -598,28 +665,8 @@ Power
 For the grid we count 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32
 macro, each accessed every cycle, which gives 4 * 3.0 + 8 * 1.2 = 21.6 mW, or
 about 34 mA at 0.63 V. This is pessimistic, because the idle buffer and the
-index banks are not accessed every cycle. The cells add P_cell, the power of the
-final netlist on the workload run. The static drop must stay within 2.5% on each
+index banks are not accessed every cycle. The cells add the power of the final
+netlist on the workload run. The static drop must stay within 2.5% on each
 rail, which is 15.8 mV at the SS corner's 0.63 V. The block is fed at its own
-M8 and M9 pins, and the integration notes give its measured drop for the
+M8 and M9 pins, and the Calambac-DICT integration notes give its drop for the
 controller's budget.
-
-
-Open points
------------
-
-These figures have not yet been reported from the RTL or the trial run. The text
-above uses their budgets until then.
-
-* Latency of the input slice from the pins to ``pair_valid``.
-* Pipeline depth of the run former at ``RUN_LENGTH`` 4, 8 and 16.
-* Merger latency from the select to the destination write, and the pass
-  overhead o (budget 12 cycles).
-* Latency from the select to the scatter, r above, and the number of ranks that
-  arrive after ``scatter_hold`` (budget 12).
-* Depth and hold threshold of the scatter queues.
-* Read latency of the index store.
-* Encoder cycles for a full page and for a short page.
-* Latency of the output slice.
-* A_cell and the placed instance count of the trial run, which set the outline
-  and confirm ``RUN_LENGTH``.
