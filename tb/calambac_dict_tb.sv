@@ -389,6 +389,51 @@ module calambac_dict_tb;
       fail($sformatf("vectors of %s are inconsistent", page_label[page]));
       $finish;
     end
+    check_model(page);
+  endfunction
+
+  // The bench's own page model must give the output of the vector files.
+  function automatic void check_model(input int page);
+    logic [63:0]  values [$];
+    output_beat_t beats [$];
+    bit           keep_error;
+    int           dict;
+    int           width;
+    int           flags;
+    bit           ok;
+
+    keep_error = 1'b0;
+    for (int i = 0; i < page_input_beats[page]; i++) begin
+      int beat;
+      beat = page_input_first[page] + i;
+      if (input_keep[beat] == 16'h0000) begin
+        continue;
+      end
+      values.push_back(input_data[beat][63:0]);
+      if (input_keep[beat] != 16'h00ff || !input_last[beat]) begin
+        values.push_back(input_data[beat][127:64]);
+      end
+      keep_error |= input_keep[beat] != 16'hffff && input_keep[beat] != 16'h0000
+                    && !(input_keep[beat] == 16'h00ff && input_last[beat]);
+    end
+    flags = (keep_error ? 1 : 0) | ((values.size() > 1024) ? 2 : 0) | ((values.size() == 0) ? 4 : 0);
+    while (values.size() > 1024) begin
+      void'(values.pop_back());
+    end
+
+    model_page(values, page_order[page][0], beats, dict, width);
+    ok = dict == page_dict[page] && width == page_width[page] && flags == page_flags[page]
+         && values.size() == page_count[page] && beats.size() == page_output_beats[page];
+    for (int i = 0; i < beats.size() && ok; i++) begin
+      int beat;
+      beat = page_output_first[page] + i;
+      ok = beats[i].user === output_user[beat] && beats[i].last === output_last[beat]
+           && beats[i].keep === output_keep[beat] && beats[i].data === output_data[beat];
+    end
+    if (!ok) begin
+      fail($sformatf("the bench's page model disagrees with the vectors of %s", page_label[page]));
+      $finish;
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -494,6 +539,53 @@ module calambac_dict_tb;
       u_source.push_beat(input_data[beat], input_keep[beat], input_last[beat], id, i == 0);
     end
     pages_sent++;
+  endtask
+
+  // A page made up by the bench, with the expected output from its model.
+  // With either_order the page may also take the other order, but only as a
+  // whole.
+  task automatic queue_values(input logic [63:0] values [$], input bit order_signed, input string label,
+                              input bit either_order);
+    output_beat_t beats [$];
+    output_beat_t other_beats [$];
+    int           dict;
+    int           width;
+    int           id;
+
+    model_page(values, order_signed, beats, dict, width);
+    if (either_order) begin
+      model_page(values, !order_signed, other_beats, dict, width);
+    end else begin
+      other_beats = beats;
+    end
+    id = pages_sent;
+    u_scoreboard.expect_page_info(id, values.size(), dict, width, (values.size() == 0) ? 4 : 0,
+                                  $sformatf("%s, sent as page %0d", label, id));
+    foreach (beats[i]) begin
+      u_scoreboard.expect_either(beats[i].user, beats[i].last, beats[i].keep, beats[i].data, other_beats[i].data,
+                                 id, i);
+    end
+    if (values.size() == 0) begin
+      u_source.push_beat(128'h0, 16'h0000, 1'b1, id, 1'b1);
+    end
+    for (int i = 0; i < values.size(); i += 2) begin
+      logic last;
+      last = i + 2 >= values.size();
+      if (i + 1 < values.size()) begin
+        u_source.push_beat({values[i + 1], values[i]}, 16'hffff, last, id, i == 0);
+      end else begin
+        u_source.push_beat({64'h5eed_f111_0000_0000, values[i]}, 16'h00ff, 1'b1, id, i == 0);
+      end
+    end
+    pages_sent++;
+  endtask
+
+  task automatic send_values(input logic [63:0] values [$], input bit order_signed, input string label);
+    if (order_signed != ctrl_value) begin
+      wait_source_idle();
+      write_ctrl(order_signed);
+    end
+    queue_values(values, order_signed, label, 1'b0);
   endtask
 
   task automatic send_pages(input int first, input int count);
@@ -1101,6 +1193,59 @@ module calambac_dict_tb;
     for (int page = lane_first; page < lane_first + lane_count; page++) begin
       send_settled(page);
     end
+
+    // every order of the values inside a run, in both orders
+    send_run_orders(1'b0);
+    send_run_orders(1'b1);
+    wait_drained();
+    check_status_settled("eight-value pages in every run order");
+  endtask
+
+  // Value of a given rank among eight. Ranks 0 to 3 are negative in signed
+  // order, and the low bits differ between ranks too.
+  function automatic logic [63:0] ranked_value(input int rank, input bit order_signed);
+    logic [5:0] top;
+    top = order_signed ? ((rank < 4) ? 6'(60 + rank) : 6'(rank - 4)) : 6'(rank);
+    return {top, 58'(64'h9e37_79b9_7f4a_7c15 * (rank + 1))};
+  endfunction
+
+  // At RUN_LENGTH 4, pages of eight values take a single merge pass, so the
+  // merge sees each run of four as the run sorter leaves it. One run holds the ranks 0, 1, 6
+  // and 7 and the other the ranks 2 to 5, each in all 24 orders, so every
+  // compare of the sorter decides the order of some run.
+  task automatic send_run_orders(input bit order_signed);
+    int orders [$][4];
+    int outer [4] = '{0, 1, 6, 7};
+    int inner [4] = '{2, 3, 4, 5};
+
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (a != b && a != c && b != c) begin
+            int order [4];
+            order = '{a, b, c, 6 - a - b - c};
+            orders.push_back(order);
+          end
+        end
+      end
+    end
+
+    for (int split = 0; split < 2; split++) begin
+      foreach (orders[first]) begin
+        foreach (orders[second]) begin
+          logic [63:0] values [$];
+          for (int i = 0; i < 4; i++) begin
+            values.push_back(ranked_value((split == 0) ? outer[orders[first][i]] : inner[orders[first][i]], order_signed));
+          end
+          for (int i = 0; i < 4; i++) begin
+            values.push_back(ranked_value((split == 0) ? inner[orders[second][i]] : outer[orders[second][i]],
+                                          order_signed));
+          end
+          send_values(values, order_signed, $sformatf("run orders %0d and %0d, split %0d, order %0d",
+                                                       first, second, split, order_signed));
+        end
+      end
+    end
   endtask
 
   // empty, overlong and bad tkeep pages, flags and their clearing
@@ -1168,6 +1313,82 @@ module calambac_dict_tb;
     end
     wait_drained();
     check_status_settled("short pages in alternating order");
+    ctrl_write_at_first_beat();
+  endtask
+
+  // time at which the first beat of a page was accepted
+  function automatic realtime first_beat_time(input int id);
+    foreach (u_source.started_id[i]) begin
+      if (u_source.started_id[i] == id) begin
+        return u_source.started_time[i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // A CTRL write that changes SIGNED while a page's first beat is offered.
+  // The page takes the old order when its first beat was accepted before
+  // the write's access began, the new one when the write had completed, and
+  // either while the write was pending, but one order for the whole page.
+  task automatic ctrl_write_at_first_beat();
+    logic [63:0] values [$];
+    int          early_count;
+    int          pending_count;
+    int          late_count;
+
+    for (int rank = 0; rank < 8; rank++) begin
+      values.push_back(ranked_value((rank * 5 + 3) % 8, 1'b1));
+    end
+    early_count = 0;
+    pending_count = 0;
+    late_count = 0;
+
+    for (int step = 0; step < 96; step += 2) begin
+      logic    old_order;
+      int      id;
+      realtime accepted;
+      realtime decoded;
+      int      taken;
+
+      wait_drained();
+      old_order = ctrl_value;
+      id = pages_sent;
+      fork
+        write_ctrl(!old_order);
+        begin
+          repeat (step) @(posedge clk);
+          queue_values(values, old_order, $sformatf("CTRL write %0d clk cycles before a first beat", step), 1'b1);
+        end
+      join
+      wait_drained();
+
+      accepted = first_beat_time(id);
+      decoded = u_apb.last_start_time + PCLK_PERIOD_NS;
+      taken = u_scoreboard.order_taken.exists(id) ? u_scoreboard.order_taken[id] : -1;
+      if (accepted < 0.0 || taken < 0) begin
+        fail($sformatf("CTRL write %0d clk cycles before a first beat: the page was not seen", step));
+      end else if (accepted <= decoded) begin
+        early_count++;
+        if (taken == 1) begin
+          fail($sformatf("page accepted at %0t took the new order of a CTRL write decoded at %0t", accepted, decoded));
+        end
+      end else if (accepted > u_apb.last_end_time) begin
+        late_count++;
+        if (taken == 0) begin
+          fail($sformatf("page accepted at %0t kept the old order of a CTRL write completed at %0t",
+                         accepted, u_apb.last_end_time));
+        end
+      end else begin
+        pending_count++;
+      end
+    end
+    note($sformatf("CTRL write sweep: %0d first beats before the write, %0d while pending, %0d after",
+                   early_count, pending_count, late_count));
+    if (early_count == 0 || pending_count == 0 || late_count == 0) begin
+      fail($sformatf("the CTRL write sweep put %0d first beats before, %0d during and %0d after the write",
+                     early_count, pending_count, late_count));
+    end
+    check_status_settled("CTRL writes around first beats");
   endtask
 
   // full page then short page under back-pressure, random gaps
@@ -1442,6 +1663,22 @@ module calambac_dict_tb;
                                        (phase == 0) ? "dictionary" : "index"));
       end
     end
+
+    // rst_n at points around the end of a last pass, with the output held
+    // and then back-pressured, and a page at once after the reset
+    for (int step = 0; step < 12; step++) begin
+      send_page(busy_page);
+      u_sink.force_low = 1'b1;
+      wait_source_idle();
+      repeat (40) @(posedge clk);
+      set_traffic(0, 30);
+      repeat (5 * step) @(posedge clk);
+      pulse_clk_reset(0.1 + 0.07 * step, CLK_RESET_CYCLES, 1'b0);
+      set_traffic(0, 100);
+      queue_page((step % 2 == 0) ? small_page : medium_page);
+      wait_drained();
+    end
+    check_status_settled("rst_n around the end of a last pass");
 
     // rst_n at each point of the status transfers after a page completes
     start_polling();
@@ -1730,6 +1967,63 @@ module calambac_dict_tb;
       fail($sformatf("only %0d status reads while pages completed", poll_reads));
     end
     check_status_settled("after reads while pages completed");
+    clear_at_new_flag();
+  endtask
+
+  // STATUS write of EMPTY around the snapshot that brings a new EMPTY. A
+  // PAGES read before and after the write tells whether the snapshot came
+  // before the write (the flag ends clear) or after it (the flag ends set).
+  // When it lies between the reads it may have come in the write's own
+  // cycle, where the set wins, so either value is taken there.
+  task automatic clear_at_new_flag();
+    logic [63:0] no_values [$];
+    logic [31:0] value;
+    int          window;
+
+    window = 0;
+    for (int step = 0; step < 24; step++) begin
+      int          pages_before;
+      logic [31:0] pages_first;
+      logic [31:0] pages_second;
+      realtime     clear_decoded;
+
+      clear_flags(3'b100);
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+      pages_before = u_scoreboard.pages_since_reset;
+      queue_values(no_values, ctrl_value, "empty page for a clear at its snapshot", 1'b0);
+      wait_completions(1);
+      repeat (step / 2) @(posedge pclk);
+      #((step % 2) * 0.37 * PCLK_PERIOD_NS);
+
+      apb_read(PAGES_ADDRESS, pages_first, 1'b0);
+      clear_flags(3'b100);
+      clear_decoded = u_apb.last_start_time + PCLK_PERIOD_NS;
+      apb_read(PAGES_ADDRESS, pages_second, 1'b0);
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+      apb_read(STATUS_ADDRESS, value, 1'b0);
+
+      if (pages_first !== pages_before && pages_first !== pages_before + 1
+          || pages_second !== pages_before + 1 && pages_second !== pages_before
+          || pages_first === pages_before + 1 && pages_second !== pages_before + 1) begin
+        fail($sformatf("PAGES read %0d then %0d around a page completion, expected %0d then %0d",
+                       pages_first, pages_second, pages_before, pages_before + 1));
+      end else if (pages_first === pages_before + 1) begin
+        if (value[2] !== 1'b0) begin
+          fail($sformatf("EMPTY still set after a clear decoded at %0t, after its snapshot", clear_decoded));
+        end
+      end else if (pages_second === pages_before) begin
+        if (value[2] !== 1'b1) begin
+          fail($sformatf("EMPTY lost to a clear decoded at %0t, before its snapshot", clear_decoded));
+        end
+      end else begin
+        window++;
+      end
+    end
+    note($sformatf("clears around a new EMPTY: %0d of 24 between the reads around its snapshot", window));
+    if (window == 0) begin
+      fail("no clear of EMPTY came between the reads around its snapshot");
+    end
+    check_status_settled("clears around the snapshot of a new flag");
   endtask
 
   initial begin

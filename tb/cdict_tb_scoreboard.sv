@@ -15,6 +15,7 @@ module cdict_tb_scoreboard (
 
   // expected beats, in output order
   logic [127:0] expect_data [$];
+  logic [127:0] expect_other [$];
   logic [15:0]  expect_keep [$];
   logic         expect_user [$];
   logic         expect_last [$];
@@ -28,6 +29,15 @@ module cdict_tb_scoreboard (
   int           page_width [$];
   int           page_flags [$];
   string        page_label [$];
+
+  // A page queued with two expected outputs, one for each order, must match
+  // one of them in every beat. The matches so far of the page being sent,
+  // and for each completed page the one that it took (0 the first, 1 the
+  // second, 2 both alike).
+  bit           first_matches;
+  bit           other_matches;
+  bit           page_started;
+  int           order_taken [int];
 
   // completed pages (index page's last beat accepted)
   realtime      completion_time [$];
@@ -61,6 +71,9 @@ module cdict_tb_scoreboard (
     previous_full_valid = 1'b0;
     max_page_cycles = 0;
     page_intervals = 0;
+    page_started = 1'b0;
+    first_matches = 1'b1;
+    other_matches = 1'b1;
     errors = 0;
     beats_checked = 0;
   end
@@ -77,7 +90,14 @@ module cdict_tb_scoreboard (
 
   task automatic expect_output(input logic user, input logic last, input logic [15:0] keep,
                                input logic [127:0] data, input int id, input int beat);
+    expect_either(user, last, keep, data, data, id, beat);
+  endtask
+
+  task automatic expect_either(input logic user, input logic last, input logic [15:0] keep,
+                               input logic [127:0] data, input logic [127:0] other, input int id,
+                               input int beat);
     expect_data.push_back(data);
+    expect_other.push_back(other);
     expect_keep.push_back(keep);
     expect_user.push_back(user);
     expect_last.push_back(last);
@@ -88,6 +108,8 @@ module cdict_tb_scoreboard (
   // A reset of the clk domain drops every page in flight and restarts PAGES.
   task automatic clk_domain_reset();
     expect_data.delete();
+    expect_other.delete();
+    page_started = 1'b0;
     expect_keep.delete();
     expect_user.delete();
     expect_last.delete();
@@ -138,18 +160,37 @@ module cdict_tb_scoreboard (
       end else begin
         logic [127:0] masked_got;
         logic [127:0] masked_expected;
+        logic [127:0] masked_other;
 
         where = $sformatf("%s beat %0d", page_label[0], expect_beat[0]);
         for (int lane = 0; lane < 16; lane++) begin
           masked_got[8 * lane +: 8] = expect_keep[0][lane] ? tdata[8 * lane +: 8] : 8'h00;
           masked_expected[8 * lane +: 8] = expect_keep[0][lane] ? expect_data[0][8 * lane +: 8] : 8'h00;
+          masked_other[8 * lane +: 8] = expect_keep[0][lane] ? expect_other[0][8 * lane +: 8] : 8'h00;
         end
+
+        // matches of the page so far
+        if (!page_started) begin
+          first_matches = 1'b1;
+          other_matches = 1'b1;
+          page_started = 1'b1;
+        end
+        first_matches &= masked_got === masked_expected;
+        other_matches &= masked_got === masked_other;
+
         if (tuser !== expect_user[0] || tlast !== expect_last[0] || tkeep !== expect_keep[0]) begin
           report_error($sformatf("%s: got tuser %b tlast %b tkeep %h, expected tuser %b tlast %b tkeep %h",
                                  where, tuser, tlast, tkeep, expect_user[0], expect_last[0], expect_keep[0]));
-        end else if (masked_got !== masked_expected) begin
-          report_error($sformatf("%s: got tdata %h, expected %h (tkeep %h)",
-                                 where, tdata, expect_data[0], tkeep));
+        end else if (!first_matches && !other_matches) begin
+          if (expect_other[0] === expect_data[0]) begin
+            report_error($sformatf("%s: got tdata %h, expected %h (tkeep %h)",
+                                   where, tdata, expect_data[0], tkeep));
+          end else begin
+            report_error($sformatf("%s: got tdata %h, expected %h or %h, but one order for the whole page (tkeep %h)",
+                                   where, tdata, expect_data[0], expect_other[0], tkeep));
+          end
+          first_matches = 1'b1;
+          other_matches = 1'b1;
         end else if (outside !== '0) begin
           report_error($sformatf("%s: tdata %h is not zero outside tkeep %h", where, tdata, tkeep));
         end
@@ -185,6 +226,8 @@ module cdict_tb_scoreboard (
           end else begin
             previous_full_valid = 1'b0;
           end
+          order_taken[page_id[0]] = (first_matches && other_matches) ? 2 : first_matches ? 0 : 1;
+          page_started = 1'b0;
           void'(page_id.pop_front());
           void'(page_count.pop_front());
           void'(page_dict.pop_front());
@@ -194,6 +237,7 @@ module cdict_tb_scoreboard (
         end
 
         void'(expect_data.pop_front());
+        void'(expect_other.pop_front());
         void'(expect_keep.pop_front());
         void'(expect_user.pop_front());
         void'(expect_last.pop_front());
