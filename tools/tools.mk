@@ -13,6 +13,10 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout stages: OpenROAD Tcl on the router's command line
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
+# GDS: KLayout merges the kit's cell layouts into the final DEF
+KLAYOUT ?= klayout
+STREAM_RUN = $(KLAYOUT) -zz
+
 # Pictures need OpenROAD's own viewer, which the router lacks
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 
