@@ -28,6 +28,9 @@ export GRADE_FILE := $(GRADE)
 # From the clock tree on, the scan controls are left free so that the shift
 # paths get hold repair
 export LAYOUT_SDC := constraints/flow.sdc
+
+# The main sign-off mode, for the clock report and the hand-off views
+MAIN_SDC := constraints/func_aged.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl
 
@@ -144,9 +147,15 @@ $(REPORTS)/place_summary.txt: $(STAMPS)/reports
 reports: $(REPORTS)/place_summary.txt
 
 $(REPORTS)/place.png: $(STAMPS)/reports
+	PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ PICTURE_PIXELS=900 PICTURE_HIDDEN="M2 M3 M4 M5 M6 M7 M8 M9" \
 	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-picture: $(REPORTS)/place.png
+# The README's picture of the final layout: macros, rows and the M7 wire
+doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ PICTURE_PIXELS=640 PICTURE_HIDDEN="M2 M3 M4 M5 M6 M8 M9" \
+	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
+
+picture: $(REPORTS)/place.png doc/layout.png
 
 # CI: the flow through global placement, its checks, and the equivalence of
 # that netlist with the RTL
@@ -157,14 +166,30 @@ floorplan-check: $(FLOW)/5_1_global.odb
 	CHECK_DB=$(if $(wildcard $(FLOW)/5_place.odb),$(FLOW)/5_place.odb,$(FLOW)/5_1_global.odb) \
 	$(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 
+# Hand-off views of the final block: GDS, LEF abstract, Liberty and SPEF per
+# corner (one corner a session), netlist, constraints, pin order, the grade
+# file and the clock wire report
+HANDOFF := $(FLOW)/handoff
+HANDOFF_SDC := $(MAIN_SDC)
+
+handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_SDC) \
+	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$corner.log || exit 1; \
+	done
+	cp $(FLOW)/6_final.gds $(HANDOFF)/calambac_dict.gds
+	cp $(GRADE) $(HANDOFF)/long_life.tcl
+	cp $(REPORTS)/clock_report_slow.txt $(HANDOFF)/calambac_dict_clock_wire.txt
+
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
 clock-report: $(FLOW)/6_final.def
-	for corner in slow fast; do \
-	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=$(FLOW_SDC) \
+	status=0; for corner in slow fast; do \
+	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=$(MAIN_SDC) \
 	  CHECK_CORNER=$$corner CHECK_OUT=$(REPORTS) \
-	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
-	done
+	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || status=1; \
+	done; exit $$status
 
 equivalence: $(FLOW)/5_1_global.odb
 	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
@@ -176,7 +201,7 @@ ci-flow: $(FLOW)/5_1_global.odb
 
 # Everything that CI runs on a landing
 ci:
-	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 
@@ -188,12 +213,13 @@ cases:
 sim:
 	checks/sim_bench.sh
 
-# Sign-off of the last layout, then the project's own checks
-signoff: place
+# Sign-off of the final layout, then the project's own checks
+signoff: final
 	$(SIGNOFF) run signoff/calambac_dict.toml
-	CHECK_DB=$(FLOW)/5_place.odb $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
-	tclsh checks/slvt_share.tcl $(FLOW)/5_place.def
-	tclsh checks/derate_report.tcl $(FLOW)/5_place.v
+	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
+	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
+	$(MAKE) clock-report
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -50,6 +50,9 @@ set cells {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     dict set macros [$inst getName] $inst
@@ -127,7 +130,8 @@ dict for {name inst} $macros {
   }
 }
 
-# Work columns: data on position, west bank 0 and east bank 1, the outer
+# Work columns: data on position, within one step of the grid that puts
+# their pins on tracks, west bank 0 and east bank 1, the outer
 # column flush with the core edge, pin faces across one channel
 set site_um [um $site_width]
 foreach {bank side} {0 west 1 east} {
@@ -140,7 +144,7 @@ foreach {bank side} {0 west 1 east} {
     if {$data_face ne $position_face || $data_face eq "mixed"} {
       fail "work buffer $buffer bank $bank: data faces $data_face, position $position_face"
     }
-    if {[[$data getBBox] yMin] < [[$position getBBox] yMax] || [[$data getBBox] yMin] - [[$position getBBox] yMax] >= $row_height} {
+    if {[[$data getBBox] yMin] < [[$position getBBox] yMax] || [[$data getBBox] yMin] - [[$position getBBox] yMax] >= round($macro_grid * $dbu)} {
       fail "work buffer $buffer bank $bank: data macro does not sit on its position macro"
     }
     if {[[$position getBBox] yMin] != [$core yMin]} {

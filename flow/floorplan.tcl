@@ -83,9 +83,9 @@ proc on_grid {value origin pitch} {
 
 # A column is a data macro stacked on its position macro
 proc place_column {data position data_x position_x orient} {
-  global core_bottom core_left site_width row_height
+  global core_bottom core_left site_width macro_grid
   lassign [macro_size $position] position_width position_height
-  set data_y [expr {$core_bottom + ceil($position_height / $row_height - 1e-6) * $row_height}]
+  set data_y [expr {$core_bottom + ceil($position_height / $macro_grid - 1e-6) * $macro_grid}]
   place_macro -macro_name $position -location [list [on_grid $position_x $core_left $site_width] $core_bottom] \
     -orientation $orient -exact
   place_macro -macro_name $data -location [list [on_grid $data_x $core_left $site_width] $data_y] \
@@ -95,7 +95,7 @@ proc place_column {data position data_x position_x orient} {
 lassign [macro_size [dict get $macros work_0_0_data]] data_width data_height
 lassign [macro_size [dict get $macros work_0_0_pos]] position_width position_height
 lassign [macro_size [dict get $macros index_0]] index_width index_height
-set column_height [expr {ceil($position_height / $row_height - 1e-6) * $row_height + $data_height}]
+set column_height [expr {ceil($position_height / $macro_grid - 1e-6) * $macro_grid + $data_height}]
 if {$column_height + $macro_halo_y > $core_height} {
   error "floorplan: a bank column of $column_height um does not fit the core height of $core_height um"
 }

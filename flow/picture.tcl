@@ -1,18 +1,18 @@
-# Picture of the placed design for the README
+# Picture of a layout from its DEF: the placed design for the run records,
+# or the final one for the README
 
 source [file dirname [info script]]/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $::env(FLOW_OUT)/5_place.def
+read_def $::env(PICTURE_DEF)
 
-# About 900 pixels across; the upper grid layers are left out so that the
-# cells show
+# The upper grid layers are left out so that the cells and the signal wire show
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 set options {}
-foreach layer {M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer $::env(PICTURE_HIDDEN) {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution [expr {$width / 900.0}] {*}$options [file normalize $::env(FLOW_OUT)/reports/place.png]
+save_image -resolution [expr {$width / $::env(PICTURE_PIXELS)}] {*}$options [file normalize $::env(PICTURE_PNG)]

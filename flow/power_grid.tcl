@@ -1,5 +1,6 @@
 # Power grid: rails on M1 and M2, straps on M5 and M6 that also take the
-# macros' M4 pins, and an M8/M9 mesh that feeds the block from the top
+# macros' M4 pins, M7 straps that lead up, and an M8/M9 mesh that feeds the
+# block from the top
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
@@ -25,16 +26,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so M6 reaches the mesh through via stacks
-# where the M9 straps cross it. The wider cut pitch keeps V6 and V8 to the
-# deck's spacing, which the default via arrays break.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+# M6 and M8 both run east to west, so M6 reaches the mesh through M7 straps
+# that run under the M9 ones. The wider cut pitches keep V6 and V8 to the
+# deck's spacing, which the default via arrays break, and the M7 straps stay
+# under M7's widest shape of 0.64 um.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# Macros: their M4 pins meet the M5 straps that cross them
+# Macros: their M4 pins meet M5 straps that cross them. The core's M5 pitch
+# gives a 256x32 macro one strap of each net, which left the worst drop of
+# the block at those macros, so they get their own straps five times closer.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

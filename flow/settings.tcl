@@ -23,16 +23,30 @@ if {[info exists ::env(CELL_FLAVOURS)]} {
 }
 
 set cell_lefs {}
+set cell_gds {}
 set slow_libs {}
 foreach flavour $cell_flavours {
   set vt [dict get {L LVT R RVT SL SLVT} $flavour]
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
   lappend slow_libs \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Fast corner views of the same flavours, for hold from the clock tree on
+set fast_libs {}
+foreach flavour $cell_flavours {
+  set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
 }
 
 # the SRAM views are typical only; their Liberty goes last
@@ -55,7 +69,10 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 # Floorplan
 set core_utilization 0.50
 set core_aspect 1.6
-set core_margin 1.08
+# Rows, M2 tracks and the M4 tracks of the macro pins meet every 2.16 um, so
+# the core and every macro start on that grid and their pins lie on tracks
+set macro_grid 2.16
+set core_margin 2.16
 set max_placed_utilization 70
 
 # Work bank columns face each other across their read channel; the index
@@ -80,6 +97,7 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
+set macro_m5_pitch 1.08
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -90,7 +108,10 @@ set m8_offset 4.0
 set m9_width 1.6
 set m9_pitch 20.0
 set m9_offset 4.0
-set stack_cut_pitch 0.114
+set m7_width 0.544
+set m7_pitch 10.0
+set m7_offset 4.0
+set v6_cut_pitch 0.08
 set v8_cut_pitch 0.114
 
 # Placement
@@ -110,6 +131,44 @@ set sync_first_stage *meta_q*
 # buffered and the limits repaired
 set scan_control_ports {scan_en scan_mode}
 
+# Clock tree. Skew and insertion are aimed below the specification's 80 and
+# 350 ps, which must hold at every corner after routing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+set clock_max_slew 35
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# The SRAM clock pins join the register tree two levels above its leaves,
+# each through a buffer of its own, which puts them a little ahead of the
+# registers around them
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_levels 2
+set clock_max_wire 40
+set clock_max_chain 80
+
+# The stream outputs carry 4 fF in the functional modes and 10 fF in shift,
+# so the repairs from the clock tree on drive the larger load
+set repair_output_load 10
+
+# Repairs after the tree, at both corners. The margins cover the step from
+# estimated to extracted wires.
+set setup_margin 10
+
+# Clock buffers from weak to strong, for the ECO's clock transition repair
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set hold_margin 10
+set max_utilization 75
+
+# Routing. Detailed routing starts only from a global route whose setup
+# slack is above the gate.
+set route_adjustment 0.25
+set route_gate_wns -20
+set route_threads 8
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Reports
 set report_paths 10
 
@@ -123,6 +182,30 @@ proc read_kit {} {
   foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
   }
+}
+
+# Both corners, for the stages from the clock tree on: the SRAMs' typical
+# view serves at both
+proc read_kit_corners {} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Constraints of the stages from the clock tree on
+proc read_layout_constraints {} {
+  global repair_output_load
+  read_sdc $::env(LAYOUT_SDC)
+  set_load $repair_output_load [all_outputs]
 }
 
 # Wire values of the kit. M8 and M9 have no resistance in the kit's file,

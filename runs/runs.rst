@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every layout run that decided something, newest last. All four ran on the RTL
-of commit 5cd9b0a. Timing is the func_aged mode at the SS corner on placement
-estimates with ideal clocks, so the hold column is only a first look, and
-nothing is routed yet, so there is no DRC count. Overflow is the density
-overflow at which global placement stopped. Synthesized and placed cells are
+Every layout run that decided something, newest last. The four placement
+runs ran on the RTL of commit 5cd9b0a, with timing in the func_aged mode at
+the SS corner on placement estimates and ideal clocks, so their hold column
+is only a first look. Their overflow is the density overflow at which global
+placement stopped. The routed runs give sign-off's figures on extracted
+wires: setup in func_aged at SS, hold at FF, the overflow of global routing
+and the router's violation count as DRC. Synthesized and placed cells are
 standard cells without the twelve macros, and the placed count is taken after
 repair, without taps, fill or decap.
 
@@ -72,3 +74,51 @@ repair, without taps, fill or decap.
      - 85,661
      - 100,745
      - run_length_trial.rst
+   * - route-rl4-1
+     - 4
+     - routed, GDS
+     - +31.0
+     - 0
+     - +14.2
+     - 0 (global route)
+     - 0
+     - 9,742
+     - 47,361
+     - 61,695
+     - clock_tree_and_routing.rst
+   * - route-rl4-2
+     - 4
+     - whole sign-off
+     - +40.0
+     - 0
+     - +8.2
+     - 0 (global route)
+     - 0 (router), 937 (deck)
+     - 9,711
+     - 47,361
+     - 57,981
+     - first_signoff.rst
+   * - route-rl4-3
+     - 4
+     - routed, decks
+     - +33.8
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 9,729
+     - 47,361
+     - 61,593
+     - grid_drc_and_drop.rst
+   * - route-rl4-4
+     - 4
+     - whole sign-off
+     - +37.3
+     - 0
+     - +13.8
+     - 0 (global route)
+     - 0
+     - 9,769
+     - 47,361
+     - 58,872
+     - grid_drc_and_drop.rst

@@ -91,3 +91,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+  "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+  "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]",
+]
+reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writable register has a field above bit 2 (CTRL uses bit 0, STATUS's write-one-to-clear flags bits 0 to 2)"
+
+# Supply feed points on the M9 straps under the pads of a bump array, 40 um
+# a rail, the rails alternating along each column, each pad 16 um wide
+# (written by flow/power_sources.tcl)
+[power]
+sources.VDD = [["M9", 6.160, 4.000], ["M9", 6.160, 8.000], ["M9", 6.160, 12.000], ["M9", 6.160, 16.000], ["M9", 46.160, 4.000], ["M9", 46.160, 8.000], ["M9", 46.160, 12.000], ["M9", 46.160, 16.000], ["M9", 86.160, 4.000], ["M9", 86.160, 8.000], ["M9", 86.160, 12.000], ["M9", 86.160, 16.000], ["M9", 126.160, 4.000], ["M9", 126.160, 8.000], ["M9", 126.160, 12.000], ["M9", 126.160, 16.000], ["M9", 166.160, 4.000], ["M9", 166.160, 8.000], ["M9", 166.160, 12.000], ["M9", 166.160, 16.000], ["M9", 206.160, 4.000], ["M9", 206.160, 8.000], ["M9", 206.160, 12.000], ["M9", 206.160, 16.000], ["M9", 6.160, 44.000], ["M9", 6.160, 48.000], ["M9", 6.160, 52.000], ["M9", 6.160, 56.000], ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000], ["M9", 86.160, 44.000], ["M9", 86.160, 48.000], ["M9", 86.160, 52.000], ["M9", 86.160, 56.000], ["M9", 126.160, 44.000], ["M9", 126.160, 48.000], ["M9", 126.160, 52.000], ["M9", 126.160, 56.000], ["M9", 166.160, 44.000], ["M9", 166.160, 48.000], ["M9", 166.160, 52.000], ["M9", 166.160, 56.000], ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000], ["M9", 6.160, 84.000], ["M9", 6.160, 88.000], ["M9", 6.160, 92.000], ["M9", 6.160, 96.000], ["M9", 46.160, 84.000], ["M9", 46.160, 88.000], ["M9", 46.160, 92.000], ["M9", 46.160, 96.000], ["M9", 86.160, 84.000], ["M9", 86.160, 88.000], ["M9", 86.160, 92.000], ["M9", 86.160, 96.000], ["M9", 126.160, 84.000], ["M9", 126.160, 88.000], ["M9", 126.160, 92.000], ["M9", 126.160, 96.000], ["M9", 166.160, 84.000], ["M9", 166.160, 88.000], ["M9", 166.160, 92.000], ["M9", 166.160, 96.000], ["M9", 206.160, 84.000], ["M9", 206.160, 88.000], ["M9", 206.160, 92.000], ["M9", 206.160, 96.000], ["M9", 6.160, 124.000], ["M9", 6.160, 128.000], ["M9", 6.160, 132.000], ["M9", 6.160, 136.000], ["M9", 46.160, 124.000], ["M9", 46.160, 128.000], ["M9", 46.160, 132.000], ["M9", 46.160, 136.000], ["M9", 86.160, 124.000], ["M9", 86.160, 128.000], ["M9", 86.160, 132.000], ["M9", 86.160, 136.000], ["M9", 126.160, 124.000], ["M9", 126.160, 128.000], ["M9", 126.160, 132.000], ["M9", 126.160, 136.000], ["M9", 166.160, 124.000], ["M9", 166.160, 128.000], ["M9", 166.160, 132.000], ["M9", 166.160, 136.000], ["M9", 206.160, 124.000], ["M9", 206.160, 128.000], ["M9", 206.160, 132.000], ["M9", 206.160, 136.000]]
+sources.VSS = [["M9", 16.160, 24.000], ["M9", 16.160, 28.000], ["M9", 16.160, 32.000], ["M9", 16.160, 36.000], ["M9", 56.160, 24.000], ["M9", 56.160, 28.000], ["M9", 56.160, 32.000], ["M9", 56.160, 36.000], ["M9", 96.160, 24.000], ["M9", 96.160, 28.000], ["M9", 96.160, 32.000], ["M9", 96.160, 36.000], ["M9", 136.160, 24.000], ["M9", 136.160, 28.000], ["M9", 136.160, 32.000], ["M9", 136.160, 36.000], ["M9", 176.160, 24.000], ["M9", 176.160, 28.000], ["M9", 176.160, 32.000], ["M9", 176.160, 36.000], ["M9", 216.160, 24.000], ["M9", 216.160, 28.000], ["M9", 216.160, 32.000], ["M9", 216.160, 36.000], ["M9", 16.160, 64.000], ["M9", 16.160, 68.000], ["M9", 16.160, 72.000], ["M9", 16.160, 76.000], ["M9", 56.160, 64.000], ["M9", 56.160, 68.000], ["M9", 56.160, 72.000], ["M9", 56.160, 76.000], ["M9", 96.160, 64.000], ["M9", 96.160, 68.000], ["M9", 96.160, 72.000], ["M9", 96.160, 76.000], ["M9", 136.160, 64.000], ["M9", 136.160, 68.000], ["M9", 136.160, 72.000], ["M9", 136.160, 76.000], ["M9", 176.160, 64.000], ["M9", 176.160, 68.000], ["M9", 176.160, 72.000], ["M9", 176.160, 76.000], ["M9", 216.160, 64.000], ["M9", 216.160, 68.000], ["M9", 216.160, 72.000], ["M9", 216.160, 76.000], ["M9", 16.160, 104.000], ["M9", 16.160, 108.000], ["M9", 16.160, 112.000], ["M9", 16.160, 116.000], ["M9", 56.160, 104.000], ["M9", 56.160, 108.000], ["M9", 56.160, 112.000], ["M9", 56.160, 116.000], ["M9", 96.160, 104.000], ["M9", 96.160, 108.000], ["M9", 96.160, 112.000], ["M9", 96.160, 116.000], ["M9", 136.160, 104.000], ["M9", 136.160, 108.000], ["M9", 136.160, 112.000], ["M9", 136.160, 116.000], ["M9", 176.160, 104.000], ["M9", 176.160, 108.000], ["M9", 176.160, 112.000], ["M9", 176.160, 116.000], ["M9", 216.160, 104.000], ["M9", 216.160, 108.000], ["M9", 216.160, 112.000], ["M9", 216.160, 116.000]]

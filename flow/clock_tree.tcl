@@ -1,0 +1,226 @@
+# Clock trees, the SRAM clock pins, and the repairs that need real clocks
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_kit_corners
+read_db $::env(FLOW_OUT)/5_place.odb
+read_layout_constraints
+set_kit_rc
+set_dont_use $dont_use_cells
+
+# Above the leaf level the clock wire stays on the grade's layers
+set grade_mode rules
+source $::env(GRADE_FILE)
+set_routing_layers -signal $signal_layers -clock $grade_clock_layer_range
+set_wire_rc -clock -layers $grade_clock_layers
+run_hook clock_tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The tree builder gives SRAMs a tree of their own, clocked well ahead of the
+# registers, so their clock pins leave the clock nets until the tree stands
+set macro_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $macro_clock_pin]
+  dict set macro_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -no_inverters
+
+# Nets of the tree below a net, through its buffers, and through clock
+# gates too if asked
+proc tree_nets {net {through {^BUF}}} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp $through [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL" && $output ni $found} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Leaf nets of the registers that drive an SRAM's inputs, through buffers
+proc input_register_leaves {inst} {
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      if {[string match SDF* [[$source getMaster] getName]]} {
+        set leaf [[$source findITerm CLK] getNet]
+        if {$leaf ni $leaves} {
+          lappend leaves $leaf
+        }
+        break
+      }
+      if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [[$source getFirstInput] getNet]
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM clock pin gets a buffer of its own on the net two levels above a
+# leaf of the registers at its inputs (the leaf whose buffer is nearest to
+# its clock pin), within the tree of the net that it had. Its 25 fF would
+# slow that net's edges, and a leaf net would put it behind a full leaf of
+# registers. The buffer stands beside the driver of that net, so the way to
+# the SRAM is driven by the buffer and not by the trunk.
+dict for {name net_name} $macro_nets {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm $macro_clock_pin]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set subtree [tree_nets [$block findNet $net_name]]
+  set candidates {}
+  foreach net [input_register_leaves $inst] {
+    if {$net in $subtree} {
+      lappend candidates $net
+    }
+  }
+  if {![llength $candidates]} {
+    set candidates $subtree
+  }
+  set best ""
+  set best_distance Inf
+  foreach net $candidates {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      incr registers [is_register_clock $iterm]
+    }
+    if {!$registers} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no leaf buffer under $net_name for $name"
+  }
+
+  # Near the chosen net one buffer beside its driver serves. A far SRAM
+  # gets a chain from there to its pin, a buffer every clock_max_chain at
+  # most, with the trunk layers between them.
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set above [[[[driver_of $best] getInst] getFirstInput] getNet]
+    if {$above ni $subtree} {
+      break
+    }
+    set best $above
+  }
+  lassign [[[driver_of $best] getInst] getLocation] driver_x driver_y
+  set length [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+  set buffers [expr {$length <= $clock_max_wire ? 1 : int(ceil($length / $clock_max_chain)) + 1}]
+  $pin connect $best
+  set load [get_pins $name/$macro_clock_pin]
+  set stages [expr {max(1, $buffers - 1)}]
+  for {set stage [expr {$buffers - 1}]} {$stage >= 0} {incr stage -1} {
+    set x [expr {($driver_x + ($pin_x - $driver_x) * $stage / double($stages)) / $dbu}]
+    set y [expr {($driver_y + ($pin_y - $driver_y) * $stage / double($stages)) / $dbu}]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $load -location [list $x $y] \
+      -buffer_name clkbuf_macro -net_name clknet_macro
+    set driver [get_pins -of_objects [get_nets [[$pin getNet] getName]] -filter "direction == output"]
+    set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    set pin [[$block findInst [get_full_name [get_cells -of_objects $driver]]] findITerm A]
+  }
+  puts [format "clock tree: %s from %s, %.1f um from the nearest leaf buffer" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# Every net of the tree that reaches no register or SRAM is held to the
+# grade's layers by name too, as the router's clock layers may not cover
+# the nets into the clock gates
+set trunk_nets {}
+foreach port {clk pclk} {
+  foreach net [tree_nets [[$block findBTerm $port] getNet] {^(BUF|ICG)}] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ([is_register_clock $iterm] || [[[$iterm getInst] getMaster] isBlock])} {
+        set leaf 1
+      }
+    }
+    if {!$leaf && [driver_of $net] ne ""} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+}
+set_net_routing -layers $grade_clock_layer_range [get_nets $trunk_nets]
+puts "clock tree: [llength $trunk_nets] nets above the leaf level on $grade_clock_layer_range"
+
+# Real clocks from here on, and port budgets that follow the tree
+set ::clock_tree_built 1
+read_layout_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Limits, then setup and hold at both corners
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 3
+}
+report_clock_skew
+report_clock_latency
+
+# New buffers take their supplies from the stored connection rules
+global_connect
+
+write_db $::env(FLOW_OUT)/6_1_clock.odb
+write_def $::env(FLOW_OUT)/6_1_clock.def

@@ -1,0 +1,152 @@
+# ECO on the routed design: the last setup, hold and slew misses on
+# extracted wires, repaired in place and routed again where they changed
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_kit_corners
+read_db $::env(FLOW_OUT)/6_3_route.odb
+set ::clock_tree_built 1
+read_layout_constraints
+set_kit_rc
+set_dont_use $dont_use_cells
+
+set grade_mode rules
+source $::env(GRADE_FILE)
+set_routing_layers -signal $signal_layers -clock $grade_clock_layer_range
+run_hook eco
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+
+# Timing on the extracted wires, as sign-off reads them
+proc extract {name} {
+  global platform_dir reports
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $reports/$name.spef
+  read_spef $reports/$name.spef
+}
+
+proc misses {} {
+  set slews 0
+  foreach check {max_slew max_capacitance max_fanout} {
+    report_check_types -$check -violators > [file join $::reports eco_limits.rpt]
+    set channel [open [file join $::reports eco_limits.rpt]]
+    incr slews [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+  }
+  return [list [worst_slack -max] [worst_slack -min] $slews]
+}
+
+extract eco_before
+lassign [misses] setup_before hold_before limits_before
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit misses" $setup_before $hold_before $limits_before]
+
+if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+  puts "eco: nothing to repair"
+} else {
+  # Pins and places of every net, to find the nets that the repair touches
+  proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set items {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+      }
+      dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+  }
+  set pins_before [net_pins]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Clock nets are left alone by the limit repair, so a clock net over its
+  # transition limit gets the next stronger buffer as its driver
+  report_check_types -max_slew -violators > $reports/eco_clock_slew.rpt
+  set channel [open $reports/eco_clock_slew.rpt]
+  set slew_report [read $channel]
+  close $channel
+  set stronger {}
+  for {set index 0} {$index < [llength $clock_sizes] - 1} {incr index} {
+    dict set stronger [lindex $clock_sizes $index] [lindex $clock_sizes [expr {$index + 1}]]
+  }
+  set resized {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![llength [get_property $pin clocks]]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[dict exists $stronger $master] && $driver ni $resized} {
+          $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+          lappend resized $driver
+        }
+      }
+    }
+  }
+  puts "eco: [llength $resized] clock drivers made stronger"
+
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+  # Only new and resized cells move; the rest are held where they are routed
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net whose pins changed or moved are routed afresh
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets rerouted"
+  global_route -end_incremental
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+
+  extract eco_after
+  lassign [misses] setup_after hold_after limits_after
+  puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d limit misses" $setup_after $hold_after $limits_after]
+}
+
+write_db $::env(FLOW_OUT)/6_4_eco.odb
+write_def $::env(FLOW_OUT)/6_4_eco.def

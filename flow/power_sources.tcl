@@ -1,0 +1,80 @@
+# Supply feed points on the M9 straps, as a bump array above the block
+# would give them, printed as the [power] sources of the sign-off configuration
+#
+# Usage: the router on this script with FLOW_OUT and PLATFORM_DIR set as for
+# the flow; it reads 6_final.odb and prints TOML lines.
+
+source [file dirname [info script]]/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $::env(FLOW_OUT)/6_final.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+
+# Each rail's bumps stand on a square grid, in the same columns for both
+# rails and offset by half a pitch from each other along a column, so every
+# corner of the core has a bump of each rail near it. A bump's pad is
+# centred on the nearest strap of its net and feeds every strap of that net
+# that it covers along its whole width, so each gets four points across the
+# pad.
+set bump_pitch 40.0
+set bump_offsets {VDD {0.25 0.25} VSS {0.25 0.75}}
+set pad_width 16.0
+set pad_points {-6.0 -2.0 2.0 6.0}
+
+# Centres of each net's M9 straps, which run north to south
+proc strap_centres {name} {
+  set centres {}
+  foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $centres]} {
+    error "power sources: $name has no M9 strap"
+  }
+  return $centres
+}
+
+dict for {net offset} $bump_offsets {
+  lassign $offset x_offset y_offset
+  set straps [strap_centres $net]
+  set points {}
+  for {set y [expr {$y_offset * $bump_pitch}]} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {$x_offset * $bump_pitch}]} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
+      # The pad is centred on the nearest strap of its net
+      set pad_x ""
+      foreach strap $straps {
+        set centre [expr {[lindex $strap 0] / double($dbu)}]
+        if {$pad_x eq "" || abs($centre - $x) < abs($pad_x - $x)} {
+          set pad_x $centre
+        }
+      }
+      foreach strap $straps {
+        lassign $strap centre bottom top
+        if {abs($centre / double($dbu) - $pad_x) > $pad_width / 2.0} {
+          continue
+        }
+        foreach step $pad_points {
+          set point_y [expr {$y + $step}]
+          set point_dbu [expr {round($point_y * $dbu)}]
+          if {$point_dbu >= $bottom && $point_dbu <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {$centre / double($dbu)}] $point_y]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "power sources: no pad of $net lies over one of its straps"
+  }
+  puts "sources.$net = \[[join $points {, }]\]"
+}
