@@ -219,7 +219,7 @@ signoff: final
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report
+	$(MAKE) clock-report scan-check xcheck
 
 clean-flow:
 	rm -rf $(FLOW)
