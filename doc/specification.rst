@@ -653,9 +653,12 @@ The stream pins lie on the north edge over the centre region in the page
 assembler's order, and the clocks, resets, APB and scan pins on the south edge
 with ``clk`` at its centre. All ports are M5 pins. Signals route on M2 to M7,
 and M8 and M9 carry only power. The grid has M1 and M2 follow-pins, M5 and M6
-straps that also reach the macros' M4 pins, and an M8 and M9 mesh that feeds
-the block from the top. M6 and M8 both run east to west, so the grid reaches M6
-through via stacks where the M9 straps cross the M6 straps. The clk tree enters
+straps that also reach the macros' M4 pins, M7 straps every 10 um a net that
+join M6 to the mesh, and an M8 and M9 mesh that feeds the block from the top.
+M6 and M8 both run east to west, so via stacks from M6 to M9 could stand only
+where the M9 straps cross the M6 straps. With such stacks alone the VSS drop
+reached 3.52%, and the M7 straps brought it to 2.00% for about 11% of M7's
+tracks (runs ``route-rl4-3`` and ``route-rl4-4``). The clk tree enters
 at the south centre and keeps its wire above the leaf level on M6 and M7.
 
 
