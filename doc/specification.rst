@@ -5,8 +5,8 @@ Calambac-DICT is the sort-based dictionary encoder for the column chunks of the
 computational-storage SSD controller, which carries four of them. It sorts each
 page of up to 1,024 64-bit values, keeps every distinct value once, and returns
 the dictionary and the index page that the Calambac-DICT interface describes.
-The block is one flat hard macro on ASAP7 with about 50,000 placed cells and 12
-SRAM macros. It closes at 943 ps (1.06 GHz) at the SS corner with the long-life
+The block is one flat hard macro on ASAP7, planned at about 50,000 placed cells,
+with 12 SRAM macros. It closes at 943 ps (1.06 GHz) at the SS corner with the long-life
 aging grade applied.
 
 We sort by merging. A run former sorts short runs of ``RUN_LENGTH`` values as
@@ -17,6 +17,10 @@ value's rank is written by its position into four index banks. The encoder then
 reads the ranks in position order and packs the index page. ``RUN_LENGTH`` is a
 power of two from 4 to 16. It is set to 4, the value whose trial placement
 came nearest the planned size, which gives eight passes for a full page.
+
+The RTL is frozen at commit 2f83c05, after the first full pass through routing
+and sign-off. A later change to it needs a reason from a report, a review or a
+failing test, and is recorded with that reason in ``runs/``.
 
 
 Data flow
