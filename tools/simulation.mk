@@ -11,3 +11,9 @@ SIM_RUN = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_GATE_RUN = $(SIM_RUN) -nospecify
 
 export SIM_RUN SIM_GATE_RUN
+
+# The testbench compiled to a program, with Verilator's options, as sign-off
+# runs it (checks/sim_bench.sh)
+BENCH_BUILD_RUN = $(POPPY) verilate
+
+export BENCH_BUILD_RUN
