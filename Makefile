@@ -201,9 +201,12 @@ ci-flow: $(FLOW)/5_1_global.odb
 
 # Everything that CI runs on a landing
 ci:
+	python3 model/check_model.py
+	$(MAKE) sim
 	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
+	$(MAKE) scan-check xcheck
 
 # Test vectors and the testbench
 cases:

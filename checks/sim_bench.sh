@@ -4,12 +4,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench/verilator
+build=build/bench/compiled
 budget_s=40
 
-for command in verilator python3 make; do
+for command in python3 make; do
   command -v "$command" >/dev/null || { echo "sim_bench: $command is not installed" >&2; exit 1; }
 done
+
+# The compiling simulator comes from the make include of the tools.
+if [ -z "${BENCH_BUILD_RUN:-}" ]; then
+  echo "sim_bench: BENCH_BUILD_RUN is not set (run it through make sim)" >&2
+  exit 1
+fi
 
 # The run list and the RTL come from design.json.
 mkdir -p "$build"
@@ -46,7 +52,7 @@ EOF
 
 top=$(cat "$build/top.txt")
 echo "sim_bench: building $top"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_BUILD_RUN --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module "$top" -f "$build/files.f" --Mdir "$build/obj" -o simv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "sim_bench: build failed" >&2; exit 1; }

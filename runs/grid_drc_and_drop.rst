@@ -33,8 +33,8 @@ figure                             route-rl4-2   route-rl4-3   route-rl4-4
 grid from M6 up                    stacks        stacks, 2     M7 straps
                                                  columns
 DRC rules failed                   2 (937)       0             0
-VSS drop, offset arrays           3.16%         3.52%         2.66%
-VDD drop, offset arrays           1.88%         2.33%         1.44%
+VSS drop, offset arrays            3.16%         3.52%         2.66%
+VDD drop, offset arrays            1.88%         2.33%         1.44%
 setup slack (ps)                   +40.0         +33.8         +37.3
 hold slack (ps)                    +8.2          +9.8          +13.8
 placed cells                       57,981        61,593        58,872
