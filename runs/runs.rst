@@ -122,3 +122,15 @@ repair, without taps, fill or decap.
      - 47,361
      - 58,872
      - grid_drc_and_drop.rst
+   * - clean-a82cb97
+     - 4
+     - whole sign-off from a clean checkout
+     - +37.3
+     - 0
+     - +13.8
+     - 0 (global route)
+     - 0
+     - 9,769
+     - 47,361
+     - 58,872
+     - clean_signoff.rst
