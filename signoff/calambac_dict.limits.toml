@@ -75,12 +75,18 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.2
 
-# a 1,024-value page in steady state
+# a 1,024-value page: 4,200 cycles at RUN_LENGTH 8, and one more 512-cycle
+# pass for each halving, so 4,712 at the RUN_LENGTH of 4 that the size set
 [[goal]]
 figure = "bench_page_cycles"
-max = 4200
+max = 4712
 
 # the same bound on every run that measures it
 [[goal]]
 figure = "bench_max_page_cycles"
-max = 4200
+max = 4712
+
+# outline frozen with the RTL: 1.6:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33213
