@@ -41,9 +41,33 @@ if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layer
 }
 
 # Outline and utilization
+foreach {name value expected} [list "die width" [um [$die dx]] $die_width "die height" [um [$die dy]] $die_height \
+    "core width" [um [$core dx]] $core_width "core height" [um [$core dy]] $core_height] {
+  if {abs($value - $expected) > 0.001} {
+    fail [format "%s %.3f um, not the frozen %.3f um" $name $value $expected]
+  }
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $core_aspect) > 0.02} {
   fail [format "core aspect %.3f, not %.1f" $aspect $core_aspect]
+}
+
+# Starting utilization, as the floorplan stage measured it on the synthesized netlist
+set start_report [file join [file dirname $::env(CHECK_DB)] reports floorplan_start.txt]
+set start_utilization ""
+if {[file exists $start_report]} {
+  set channel [open $start_report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^start_utilization_pct ([0-9.]+)$} $line -> value]} {
+      set start_utilization $value
+    }
+  }
+  close $channel
+}
+if {$start_utilization eq ""} {
+  fail "no starting utilization in $start_report"
+} elseif {abs($start_utilization - 100.0 * $core_utilization) > 0.5} {
+  fail [format "starting utilization %.2f%%, not within half a point of %.0f%%" $start_utilization [expr {100.0 * $core_utilization}]]
 }
 set used 0.0
 set cells {}
@@ -488,5 +512,5 @@ foreach failure $failures {
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }
-puts [format "floorplan check: PASS (%s, utilization %.1f%%, %d ports, %d scan flops in chains of %s)" \
-  [file tail $::env(CHECK_DB)] $utilization [llength [$block getBTerms]] $scan_flops [join $chain_lengths /]]
+puts [format "floorplan check: PASS (%s, die %.3f x %.3f um, starting utilization %s%%, utilization %.1f%%, %d ports, %d scan flops in chains of %s)" \
+  [file tail $::env(CHECK_DB)] [um [$die dx]] [um [$die dy]] $start_utilization $utilization [llength [$block getBTerms]] $scan_flops [join $chain_lengths /]]

@@ -614,19 +614,27 @@ The twelve macros take
    A_macro = 4 * 16.72 * 84 + 8 * 8.36 * 42 = 5,617.9 + 2,809.0 = 8,426.9 um2
 
 The outline is a 1.6:1 rectangle at 50% starting utilization, counting cells and
-macros. With A_cell the standard-cell area of the synthesized netlist, the core
-is
+macros, and it is frozen with the RTL. The synthesized netlist of the frozen
+RTL has A_cell = 7,355.7 um2 of standard cells, so
 
 ::
 
-   A_core = (A_cell + A_macro) / 0.5 = 2 * A_cell + 16,853.8 um2
-   width  = sqrt(1.6 * A_core)
-   height = sqrt(A_core / 1.6)
+   A_core = (A_cell + A_macro) / 0.5 = (7,355.7 + 8,426.9) / 0.5 = 31,565.2 um2
+   width  = sqrt(1.6 * A_core) = 224.73 um  ->  4,162 sites of 0.054 um = 224.748 um
+   height = A_core / width     = 140.45 um  ->  521 rows of 0.27 um    = 140.670 um
+
+Both sides are rounded up to whole sites and rows, which gives a core of
+31,615.3 um2 at 1.598:1. A margin of 2.16 um on every side (eight rows) holds
+the pins and the outer rails, so the die is 229.068 x 144.99 um, or 33,212.6
+um2. These numbers are fixed in the flow's settings, so a change in synthesis
+moves neither the outline, the pins nor the abstract. The floorplan stage
+reports the starting utilization that the netlist gives inside this outline
+(49.92% for the frozen netlist), and the floorplan check fails when it strays
+by more than half a point from 50%.
 
 A work bank stands as one column of its 84 um data macro on its 42 um position
-macro, 126 um tall, so the core height must be at least 126 um plus the halos.
-Without halos this needs A_core >= 1.6 * 126^2 = 25,402 um2, which the formula
-gives for A_cell of 4,274 um2 or more.
+macro, 126 um tall, so the core height must be at least 126 um plus the halos,
+which the 140.67 um core leaves with 14 um to spare.
 
 The macros have every pin on their left edge (M4), so they stand in columns
 along the west and east edges, on the placement grid and flush with the core

@@ -11,7 +11,7 @@ run_hook floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area at the planned utilization
+# Fixed outline; the netlist gives its starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
@@ -33,14 +33,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_count [expr {int(ceil(sqrt($core_area * $core_aspect) / $site_width))}]
-set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
-set core_width [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height $core_margin $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: $size um is not a whole number of $pitch um steps"
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $start_utilization]
+file mkdir $::env(FLOW_OUT)/reports
+set report [open $::env(FLOW_OUT)/reports/floorplan_start.txt w]
+puts $report [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f\nstart_utilization_pct %.2f" \
+  $cell_area $macro_area $core_width $core_height $start_utilization]
+close $report
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

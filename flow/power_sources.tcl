@@ -17,16 +17,8 @@ set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
-# Each rail's bumps stand on a square grid, in the same columns for both
-# rails and offset by half a pitch from each other along a column, so every
-# corner of the core has a bump of each rail near it. A bump's pad is
-# centred on the nearest strap of its net and feeds every strap of that net
-# that it covers along its whole width, so each gets four points across the
-# pad.
-set bump_pitch 40.0
-set bump_offsets {VDD {0.25 0.25} VSS {0.25 0.75}}
-set pad_width 16.0
-set pad_points {-6.0 -2.0 2.0 6.0}
+# A bump's pad is centred on the nearest strap of its net and feeds every
+# strap of that net that it covers, at points along the strap across the pad
 
 # Centres of each net's M9 straps, which run north to south
 proc strap_centres {name} {
@@ -60,10 +52,10 @@ dict for {net offset} $bump_offsets {
       }
       foreach strap $straps {
         lassign $strap centre bottom top
-        if {abs($centre / double($dbu) - $pad_x) > $pad_width / 2.0} {
+        if {abs($centre / double($dbu) - $pad_x) > $bump_pad_width / 2.0} {
           continue
         }
-        foreach step $pad_points {
+        foreach step $bump_pad_points {
           set point_y [expr {$y + $step}]
           set point_dbu [expr {round($point_y * $dbu)}]
           if {$point_dbu >= $bottom && $point_dbu <= $top} {

@@ -66,13 +66,19 @@ set dont_use_cells {
 }
 set clock_gate_cell ICGx1_ASAP7_75t_L
 
-# Floorplan
+# Floorplan. The outline is frozen with the RTL: the frozen netlist's 7,355.7
+# um2 of cells and 8,426.9 um2 of macros at 50% and 1.6:1, snapped up to whole
+# sites and rows (Calambac-DICT specification, section Floorplan).
 set core_utilization 0.50
 set core_aspect 1.6
+set core_width 224.748
+set core_height 140.67
 # Rows, M2 tracks and the M4 tracks of the macro pins meet every 2.16 um, so
 # the core and every macro start on that grid and their pins lie on tracks
 set macro_grid 2.16
 set core_margin 2.16
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set max_placed_utilization 70
 
 # Work bank columns face each other across their read channel; the index
@@ -113,6 +119,14 @@ set m7_pitch 10.0
 set m7_offset 4.0
 set v6_cut_pitch 0.08
 set v8_cut_pitch 0.114
+
+# Supply bumps of the controller over the block: one bump of each rail every
+# 50 um, the two rails' arrays offset by half a pitch both ways, each bump a
+# 16 um pad. Offsets are in pitches from the die's south-west corner.
+set bump_pitch 50.0
+set bump_offsets {VDD {0.25 0.25} VSS {0.75 0.75}}
+set bump_pad_width 16.0
+set bump_pad_points {-6.0 -2.0 2.0 6.0}
 
 # Placement
 set place_density 0.62
