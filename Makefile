@@ -150,10 +150,10 @@ $(REPORTS)/place.png: $(STAMPS)/reports
 	PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ PICTURE_PIXELS=900 PICTURE_HIDDEN="M2 M3 M4 M5 M6 M7 M8 M9" \
 	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-# The README's picture of the final layout: macros, rows and the M7 wire
-doc/layout.png: $(FLOW)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ PICTURE_PIXELS=640 PICTURE_HIDDEN="M2 M3 M4 M5 M6 M8 M9" \
-	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
+# The README's picture of the final layout: cell density, the macros by
+# buffer and bank, and the clock trunks on M6 and M7, without the grid
+doc/layout.png: $(FLOW)/6_final.def flow/picture.py
+	python3 flow/picture.py $(FLOW)/6_final.def $@ 900 $(call kit_files,$$cell_lefs $$macro_lefs) 2>&1 | tee $(LOGS)/layout_picture.log
 
 picture: $(REPORTS)/place.png doc/layout.png
 
