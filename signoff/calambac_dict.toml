@@ -111,3 +111,100 @@ reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writabl
 [power]
 sources.VDD = [["M9", 6.160, 4.000], ["M9", 6.160, 8.000], ["M9", 6.160, 12.000], ["M9", 6.160, 16.000], ["M9", 46.160, 4.000], ["M9", 46.160, 8.000], ["M9", 46.160, 12.000], ["M9", 46.160, 16.000], ["M9", 86.160, 4.000], ["M9", 86.160, 8.000], ["M9", 86.160, 12.000], ["M9", 86.160, 16.000], ["M9", 126.160, 4.000], ["M9", 126.160, 8.000], ["M9", 126.160, 12.000], ["M9", 126.160, 16.000], ["M9", 166.160, 4.000], ["M9", 166.160, 8.000], ["M9", 166.160, 12.000], ["M9", 166.160, 16.000], ["M9", 206.160, 4.000], ["M9", 206.160, 8.000], ["M9", 206.160, 12.000], ["M9", 206.160, 16.000], ["M9", 6.160, 44.000], ["M9", 6.160, 48.000], ["M9", 6.160, 52.000], ["M9", 6.160, 56.000], ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000], ["M9", 86.160, 44.000], ["M9", 86.160, 48.000], ["M9", 86.160, 52.000], ["M9", 86.160, 56.000], ["M9", 126.160, 44.000], ["M9", 126.160, 48.000], ["M9", 126.160, 52.000], ["M9", 126.160, 56.000], ["M9", 166.160, 44.000], ["M9", 166.160, 48.000], ["M9", 166.160, 52.000], ["M9", 166.160, 56.000], ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000], ["M9", 6.160, 84.000], ["M9", 6.160, 88.000], ["M9", 6.160, 92.000], ["M9", 6.160, 96.000], ["M9", 46.160, 84.000], ["M9", 46.160, 88.000], ["M9", 46.160, 92.000], ["M9", 46.160, 96.000], ["M9", 86.160, 84.000], ["M9", 86.160, 88.000], ["M9", 86.160, 92.000], ["M9", 86.160, 96.000], ["M9", 126.160, 84.000], ["M9", 126.160, 88.000], ["M9", 126.160, 92.000], ["M9", 126.160, 96.000], ["M9", 166.160, 84.000], ["M9", 166.160, 88.000], ["M9", 166.160, 92.000], ["M9", 166.160, 96.000], ["M9", 206.160, 84.000], ["M9", 206.160, 88.000], ["M9", 206.160, 92.000], ["M9", 206.160, 96.000], ["M9", 6.160, 124.000], ["M9", 6.160, 128.000], ["M9", 6.160, 132.000], ["M9", 6.160, 136.000], ["M9", 46.160, 124.000], ["M9", 46.160, 128.000], ["M9", 46.160, 132.000], ["M9", 46.160, 136.000], ["M9", 86.160, 124.000], ["M9", 86.160, 128.000], ["M9", 86.160, 132.000], ["M9", 86.160, 136.000], ["M9", 126.160, 124.000], ["M9", 126.160, 128.000], ["M9", 126.160, 132.000], ["M9", 126.160, 136.000], ["M9", 166.160, 124.000], ["M9", 166.160, 128.000], ["M9", 166.160, 132.000], ["M9", 166.160, 136.000], ["M9", 206.160, 124.000], ["M9", 206.160, 128.000], ["M9", 206.160, 132.000], ["M9", 206.160, 136.000]]
 sources.VSS = [["M9", 16.160, 24.000], ["M9", 16.160, 28.000], ["M9", 16.160, 32.000], ["M9", 16.160, 36.000], ["M9", 56.160, 24.000], ["M9", 56.160, 28.000], ["M9", 56.160, 32.000], ["M9", 56.160, 36.000], ["M9", 96.160, 24.000], ["M9", 96.160, 28.000], ["M9", 96.160, 32.000], ["M9", 96.160, 36.000], ["M9", 136.160, 24.000], ["M9", 136.160, 28.000], ["M9", 136.160, 32.000], ["M9", 136.160, 36.000], ["M9", 176.160, 24.000], ["M9", 176.160, 28.000], ["M9", 176.160, 32.000], ["M9", 176.160, 36.000], ["M9", 216.160, 24.000], ["M9", 216.160, 28.000], ["M9", 216.160, 32.000], ["M9", 216.160, 36.000], ["M9", 16.160, 64.000], ["M9", 16.160, 68.000], ["M9", 16.160, 72.000], ["M9", 16.160, 76.000], ["M9", 56.160, 64.000], ["M9", 56.160, 68.000], ["M9", 56.160, 72.000], ["M9", 56.160, 76.000], ["M9", 96.160, 64.000], ["M9", 96.160, 68.000], ["M9", 96.160, 72.000], ["M9", 96.160, 76.000], ["M9", 136.160, 64.000], ["M9", 136.160, 68.000], ["M9", 136.160, 72.000], ["M9", 136.160, 76.000], ["M9", 176.160, 64.000], ["M9", 176.160, 68.000], ["M9", 176.160, 72.000], ["M9", 176.160, 76.000], ["M9", 216.160, 64.000], ["M9", 216.160, 68.000], ["M9", 216.160, 72.000], ["M9", 216.160, 76.000], ["M9", 16.160, 104.000], ["M9", 16.160, 108.000], ["M9", 16.160, 112.000], ["M9", 16.160, 116.000], ["M9", 56.160, 104.000], ["M9", 56.160, 108.000], ["M9", 56.160, 112.000], ["M9", 56.160, 116.000], ["M9", 96.160, 104.000], ["M9", 96.160, 108.000], ["M9", 96.160, 112.000], ["M9", 96.160, 116.000], ["M9", 136.160, 104.000], ["M9", 136.160, 108.000], ["M9", 136.160, 112.000], ["M9", 136.160, 116.000], ["M9", 176.160, 104.000], ["M9", 176.160, 108.000], ["M9", 176.160, 112.000], ["M9", 176.160, 116.000], ["M9", 216.160, 104.000], ["M9", 216.160, 108.000], ["M9", 216.160, 112.000], ["M9", 216.160, 116.000]]
+
+# Faults in the project's own checks
+[[fault]]
+name = "model_unsigned_order"
+patch = "tests/faults/model_unsigned_order.patch"
+command = "python3 model/check_model.py"
+says = "FAIL -1, 0, 1 in two's-complement order"
+
+[[fault]]
+name = "reset_output_beat"
+patch = "tests/faults/output_beat_no_reset.patch"
+command = "make -o build/flow/5_1_global.odb xcheck THREADS=4"
+says = "reset xcheck: FAIL rtl"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "ci_unmatched_constraint"
+patch = "tests/faults/reset_bound_unmatched.patch"
+command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
+says = "constraint matches nothing: get_pins u_clk_reset.u_sync.sync_q*/D"
+needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
+name = "ci_unconstrained_endpoint"
+patch = "tests/faults/apb_outputs_unconstrained.patch"
+command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
+says = "ci check: FAIL timing setup: Warning: There are 34 unconstrained endpoints"
+needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
+name = "floorplan_turned_macro"
+build = "make -f tests/faults/faults.mk turned-macro"
+command = "make -o build/flow/5_1_global.odb floorplan-check THREADS=4"
+says = "floorplan check: FAIL index banks 0 and 1 do not face each other"
+needs = ["build/flow/5_place.odb"]
+
+[[fault]]
+name = "floorplan_pin_wrong_edge"
+build = "make -f tests/faults/faults.mk pin-wrong-edge"
+command = "make -o build/flow/5_1_global.odb floorplan-check THREADS=4"
+says = "floorplan check: FAIL port m_axis_tvalid is on the south edge, not north"
+needs = ["build/flow/5_place.odb"]
+
+[[fault]]
+name = "floorplan_moved_outline"
+build = "make -f tests/faults/faults.mk moved-outline"
+command = "make -o build/flow/5_1_global.odb floorplan-check THREADS=4"
+says = "floorplan check: FAIL die width 230.148 um, not the frozen 229.068 um"
+needs = ["build/flow/5_place.odb"]
+
+[[fault]]
+name = "scan_hop_skipped"
+build = "python3 tests/faults/scan_netlist.py hop"
+command = "make -o build/flow/5_1_global.odb scan-check THREADS=4"
+says = "cannot be traced"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_netlist.py enable"
+command = "make -o build/flow/5_1_global.odb scan-check THREADS=4"
+says = "SCAN FAIL: 1 of 16 chains do not shift"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+name = "clock_trunk_on_m4"
+build = "make -f tests/faults/faults.mk trunk-on-m4"
+command = "make -o build/flow/6_final.def clock-report THREADS=4"
+says = "with a piece of 5.00 um (clknet_3_0_0_clk on M4)"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name = "clock_leaf_skew"
+build = "python3 tests/faults/clock_leaf_slow.py"
+command = "make -o build/flow/6_final.def clock-report THREADS=4"
+says = "clock report: FAIL clk skew"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/slvt_over_share.py"
+command = "tclsh checks/slvt_share.tcl build/flow/6_final.def"
+says = "slvt_share: FAIL SLVT is"
+needs = ["build/flow/6_final.def"]
+release = true
+
+[[fault]]
+name = "derate_unmultiplied"
+build = "tclsh tests/faults/unmultiplied_derate.tcl"
+command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
+says = "has a late derate of 1.0600, not 1.113"
+needs = ["build/flow/6_final.v"]
+release = true
