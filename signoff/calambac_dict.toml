@@ -167,7 +167,6 @@ build = "python3 tests/faults/scan_netlist.py hop"
 command = "make -o build/flow/5_1_global.odb scan-check THREADS=4"
 says = "cannot be traced"
 needs = ["build/flow/6_final.v"]
-release = true
 
 [[fault]]
 name = "scan_enable_tied"
@@ -175,7 +174,6 @@ build = "python3 tests/faults/scan_netlist.py enable"
 command = "make -o build/flow/5_1_global.odb scan-check THREADS=4"
 says = "SCAN FAIL: 1 of 16 chains do not shift"
 needs = ["build/flow/6_final.v"]
-release = true
 
 [[fault]]
 name = "clock_trunk_on_m4"
@@ -183,7 +181,6 @@ build = "make -f tests/faults/faults.mk trunk-on-m4"
 command = "make -o build/flow/6_final.def clock-report THREADS=4"
 says = "with a piece of 5.00 um (clknet_3_0_0_clk on M4)"
 needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
-release = true
 
 [[fault]]
 name = "clock_leaf_skew"
@@ -191,7 +188,6 @@ build = "python3 tests/faults/clock_leaf_slow.py"
 command = "make -o build/flow/6_final.def clock-report THREADS=4"
 says = "clock report: FAIL clk skew"
 needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
-release = true
 
 [[fault]]
 name = "slvt_over_share"
@@ -199,7 +195,6 @@ build = "python3 tests/faults/slvt_over_share.py"
 command = "tclsh checks/slvt_share.tcl build/flow/6_final.def"
 says = "slvt_share: FAIL SLVT is"
 needs = ["build/flow/6_final.def"]
-release = true
 
 [[fault]]
 name = "derate_unmultiplied"
@@ -207,4 +202,3 @@ build = "tclsh tests/faults/unmultiplied_derate.tcl"
 command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
 says = "has a late derate of 1.0600, not 1.113"
 needs = ["build/flow/6_final.v"]
-release = true
