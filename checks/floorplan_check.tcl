@@ -341,7 +341,10 @@ if {[dict get $north_x [lindex $north 0]] < $west_columns || [dict get $north_x 
   fail "north ports reach over the bank columns"
 }
 
-# Routing layers: M8 and M9 carry only the supply nets
+# Routing layers: M8 and M9 carry only the supply nets, in special and in
+# routed wire
+set routed_shape [odb::dbShape]
+set routed_shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -351,6 +354,17 @@ foreach net [$block getNets] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
         fail "signal net [$net getName] has wire on [[$shape getTechLayer] getName]"
       }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $routed_shapes begin $wire
+  while {[$routed_shapes next $routed_shape]} {
+    if {![$routed_shape isVia] && [[$routed_shape getTechLayer] getName] in {M8 M9}} {
+      fail "signal net [$net getName] is routed on [[$routed_shape getTechLayer] getName]"
+      break
     }
   }
 }
