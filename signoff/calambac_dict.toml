@@ -141,6 +141,20 @@ says = "ci check: FAIL timing setup: Warning: There are 34 unconstrained endpoin
 needs = ["build/flow/5_1_global.odb"]
 
 [[fault]]
+name = "ci_macro_off_grid"
+build = "make -f tests/faults/faults.mk macro-off-grid"
+command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
+says = "ci check: FAIL macro u_work_buffer0.u_bank0_data.u_macro is off the placement grid"
+needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
+name = "ci_supply_pin_open"
+build = "make -f tests/faults/faults.mk supply-pin-open"
+command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
+says = "/VDD is not on a POWER net"
+needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
 name = "floorplan_turned_macro"
 build = "make -f tests/faults/faults.mk turned-macro"
 command = "make -o build/flow/5_1_global.odb floorplan-check THREADS=4"
@@ -160,6 +174,13 @@ build = "make -f tests/faults/faults.mk moved-outline"
 command = "make -o build/flow/5_1_global.odb floorplan-check THREADS=4"
 says = "floorplan check: FAIL die width 230.148 um, not the frozen 229.068 um"
 needs = ["build/flow/5_place.odb"]
+
+[[fault]]
+name = "floorplan_signal_on_m8"
+build = "make -f tests/faults/faults.mk signal-on-m8"
+command = "make -f tests/faults/faults.mk final-floorplan-check"
+says = "floorplan check: FAIL signal net m_axis_tvalid is routed on M8"
+needs = ["build/flow/6_final.odb"]
 
 [[fault]]
 name = "scan_hop_skipped"
