@@ -11,13 +11,40 @@ set failures {}
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# A query that finds nothing is an error while the constraints are read
+# A query that finds nothing is an error while the constraints are read. So
+# is one name of a list that finds nothing, which the timer only warns about
+# while the rest of the list matches.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query flow_$query
   proc $query {args} [string map [list QUERY $query] {
     set found [flow_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
+    if {"-quiet" in $args} {
+      return $found
+    }
+    if {![llength $found]} {
       error "constraint matches nothing: QUERY $args"
+    }
+    if {"-of_objects" in $args || "-regexp" in $args} {
+      return $found
+    }
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-filter -hsc}} {
+        lappend options $word [lindex $args [incr index]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    if {[llength $patterns] > 1} {
+      foreach pattern $patterns {
+        if {![llength [flow_QUERY {*}$options $pattern]]} {
+          error "constraint matches nothing: QUERY $pattern, in QUERY $args"
+        }
+      }
     }
     return $found
   }]
