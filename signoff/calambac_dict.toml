@@ -134,6 +134,13 @@ says = "constraint matches nothing: get_pins u_clk_reset.u_sync.sync_q*/D"
 needs = ["build/flow/5_1_global.odb"]
 
 [[fault]]
+name = "ci_half_matched_list"
+patch = "tests/faults/scan_control_misspelled.patch"
+command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
+says = "constraint matches nothing: get_ports scan_mod, in get_ports {scan_en scan_mod}"
+needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
 name = "ci_unconstrained_endpoint"
 patch = "tests/faults/apb_outputs_unconstrained.patch"
 command = "make -o build/flow/5_1_global.odb ci-check THREADS=4"
