@@ -35,7 +35,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan scan grid global place clock global-route route eco final \
-        handoff reports picture ci ci-flow ci-check floorplan-check clock-report \
+        handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
         equivalence cases sim signoff clean-flow FORCE
 
 all: reports
@@ -166,21 +166,38 @@ floorplan-check: $(FLOW)/5_1_global.odb
 	CHECK_DB=$(if $(wildcard $(FLOW)/5_place.odb),$(FLOW)/5_place.odb,$(FLOW)/5_1_global.odb) \
 	$(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 
-# Hand-off views of the final block: GDS, LEF abstract, Liberty and SPEF per
-# corner (one corner a session), netlist, constraints, pin order, the grade
-# file and the clock wire report
+# Hand-off views of the final block: GDS, LEF abstract, netlist, SPEF per
+# corner, the SDC of every mode with the grade file it sources, a timing
+# model per functional mode and corner (one corner a session), the pin order
+# and the clock wire report. The views are checked, and the list of files
+# with their sizes closes the recipe.
 HANDOFF := $(FLOW)/handoff
-HANDOFF_SDC := $(MAIN_SDC)
+HANDOFF_SESSIONS := func_aged:slow func:slow shift_aged:slow shift:slow func_aged:fast func:fast
 
 handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
-	@mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$corner.log || exit 1; \
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for session in $(HANDOFF_SESSIONS); do \
+	  HANDOFF_MODE=$${session%:*} HANDOFF_CORNER=$${session#*:} HANDOFF_OUT=$(HANDOFF) \
+	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$${session/:/_}.log || exit 1; \
 	done
 	cp $(FLOW)/6_final.gds $(HANDOFF)/calambac_dict.gds
 	cp $(GRADE) $(HANDOFF)/long_life.tcl
 	cp $(REPORTS)/clock_report_slow.txt $(HANDOFF)/calambac_dict_clock_wire.txt
+	python3 checks/model_budgets.py $(HANDOFF) $(REPORTS) 2>&1 | tee $(LOGS)/model_budgets.log
+	python3 checks/abstract_check.py $(HANDOFF) 2>&1 | tee $(LOGS)/abstract_check.log
+	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name calambac_dict_files.txt -printf '%f %s\n' | sort > calambac_dict_files.txt.new
+	mv $(HANDOFF)/calambac_dict_files.txt.new $(HANDOFF)/calambac_dict_files.txt
+	cat $(HANDOFF)/calambac_dict_files.txt
+
+# The committed text views, refreshed from the hand-off
+VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
+         calambac_dict_func_ss.lib calambac_dict_func_ff.lib \
+         calambac_dict_func_aged_ss.lib calambac_dict_func_aged_ff.lib
+
+views: handoff
+	mkdir -p views
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -217,7 +234,7 @@ sim:
 	checks/sim_bench.sh
 
 # Sign-off of the final layout, then the project's own checks
-signoff: final
+signoff: final handoff
 	$(SIGNOFF) run signoff/calambac_dict.toml
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
