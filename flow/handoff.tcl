@@ -71,12 +71,13 @@ if {$mode eq "func_aged"} {
 }
 read_spef $spef
 
-# A written view starts with the writer's own stamp; ours takes its place
+# A written view starts with a comment line that stamps the writer; ours
+# takes its place
 proc replace_stamp {path header} {
   set channel [open $path]
   set lines [split [read $channel] \n]
   close $channel
-  if {![string match *generated-by* [lindex $lines 0]]} {
+  if {![regexp {^(#.*|/\*.*\*/)$} [lindex $lines 0]]} {
     error "handoff: [file tail $path] does not start with the writer's stamp"
   }
   set channel [open $path w]
