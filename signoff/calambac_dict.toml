@@ -111,3 +111,49 @@ reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writabl
 [power]
 sources.VDD = [["M9", 6.160, 4.000], ["M9", 6.160, 8.000], ["M9", 6.160, 12.000], ["M9", 6.160, 16.000], ["M9", 46.160, 4.000], ["M9", 46.160, 8.000], ["M9", 46.160, 12.000], ["M9", 46.160, 16.000], ["M9", 86.160, 4.000], ["M9", 86.160, 8.000], ["M9", 86.160, 12.000], ["M9", 86.160, 16.000], ["M9", 126.160, 4.000], ["M9", 126.160, 8.000], ["M9", 126.160, 12.000], ["M9", 126.160, 16.000], ["M9", 166.160, 4.000], ["M9", 166.160, 8.000], ["M9", 166.160, 12.000], ["M9", 166.160, 16.000], ["M9", 206.160, 4.000], ["M9", 206.160, 8.000], ["M9", 206.160, 12.000], ["M9", 206.160, 16.000], ["M9", 6.160, 44.000], ["M9", 6.160, 48.000], ["M9", 6.160, 52.000], ["M9", 6.160, 56.000], ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000], ["M9", 86.160, 44.000], ["M9", 86.160, 48.000], ["M9", 86.160, 52.000], ["M9", 86.160, 56.000], ["M9", 126.160, 44.000], ["M9", 126.160, 48.000], ["M9", 126.160, 52.000], ["M9", 126.160, 56.000], ["M9", 166.160, 44.000], ["M9", 166.160, 48.000], ["M9", 166.160, 52.000], ["M9", 166.160, 56.000], ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000], ["M9", 6.160, 84.000], ["M9", 6.160, 88.000], ["M9", 6.160, 92.000], ["M9", 6.160, 96.000], ["M9", 46.160, 84.000], ["M9", 46.160, 88.000], ["M9", 46.160, 92.000], ["M9", 46.160, 96.000], ["M9", 86.160, 84.000], ["M9", 86.160, 88.000], ["M9", 86.160, 92.000], ["M9", 86.160, 96.000], ["M9", 126.160, 84.000], ["M9", 126.160, 88.000], ["M9", 126.160, 92.000], ["M9", 126.160, 96.000], ["M9", 166.160, 84.000], ["M9", 166.160, 88.000], ["M9", 166.160, 92.000], ["M9", 166.160, 96.000], ["M9", 206.160, 84.000], ["M9", 206.160, 88.000], ["M9", 206.160, 92.000], ["M9", 206.160, 96.000], ["M9", 6.160, 124.000], ["M9", 6.160, 128.000], ["M9", 6.160, 132.000], ["M9", 6.160, 136.000], ["M9", 46.160, 124.000], ["M9", 46.160, 128.000], ["M9", 46.160, 132.000], ["M9", 46.160, 136.000], ["M9", 86.160, 124.000], ["M9", 86.160, 128.000], ["M9", 86.160, 132.000], ["M9", 86.160, 136.000], ["M9", 126.160, 124.000], ["M9", 126.160, 128.000], ["M9", 126.160, 132.000], ["M9", 126.160, 136.000], ["M9", 166.160, 124.000], ["M9", 166.160, 128.000], ["M9", 166.160, 132.000], ["M9", 166.160, 136.000], ["M9", 206.160, 124.000], ["M9", 206.160, 128.000], ["M9", 206.160, 132.000], ["M9", 206.160, 136.000]]
 sources.VSS = [["M9", 16.160, 24.000], ["M9", 16.160, 28.000], ["M9", 16.160, 32.000], ["M9", 16.160, 36.000], ["M9", 56.160, 24.000], ["M9", 56.160, 28.000], ["M9", 56.160, 32.000], ["M9", 56.160, 36.000], ["M9", 96.160, 24.000], ["M9", 96.160, 28.000], ["M9", 96.160, 32.000], ["M9", 96.160, 36.000], ["M9", 136.160, 24.000], ["M9", 136.160, 28.000], ["M9", 136.160, 32.000], ["M9", 136.160, 36.000], ["M9", 176.160, 24.000], ["M9", 176.160, 28.000], ["M9", 176.160, 32.000], ["M9", 176.160, 36.000], ["M9", 216.160, 24.000], ["M9", 216.160, 28.000], ["M9", 216.160, 32.000], ["M9", 216.160, 36.000], ["M9", 16.160, 64.000], ["M9", 16.160, 68.000], ["M9", 16.160, 72.000], ["M9", 16.160, 76.000], ["M9", 56.160, 64.000], ["M9", 56.160, 68.000], ["M9", 56.160, 72.000], ["M9", 56.160, 76.000], ["M9", 96.160, 64.000], ["M9", 96.160, 68.000], ["M9", 96.160, 72.000], ["M9", 96.160, 76.000], ["M9", 136.160, 64.000], ["M9", 136.160, 68.000], ["M9", 136.160, 72.000], ["M9", 136.160, 76.000], ["M9", 176.160, 64.000], ["M9", 176.160, 68.000], ["M9", 176.160, 72.000], ["M9", 176.160, 76.000], ["M9", 216.160, 64.000], ["M9", 216.160, 68.000], ["M9", 216.160, 72.000], ["M9", 216.160, 76.000], ["M9", 16.160, 104.000], ["M9", 16.160, 108.000], ["M9", 16.160, 112.000], ["M9", 16.160, 116.000], ["M9", 56.160, 104.000], ["M9", 56.160, 108.000], ["M9", 56.160, 112.000], ["M9", 56.160, 116.000], ["M9", 96.160, 104.000], ["M9", 96.160, 108.000], ["M9", 96.160, 112.000], ["M9", 96.160, 116.000], ["M9", 136.160, 104.000], ["M9", 136.160, 108.000], ["M9", 136.160, 112.000], ["M9", 136.160, 116.000], ["M9", 176.160, 104.000], ["M9", 176.160, 108.000], ["M9", 176.160, 112.000], ["M9", 176.160, 116.000], ["M9", 216.160, 104.000], ["M9", 216.160, 108.000], ["M9", 216.160, 112.000], ["M9", 216.160, 116.000]]
+
+# Committed hand-off views, refreshed by make views and proven equal to the
+# ones that make handoff builds
+[[rebuilt]]
+committed = "views/calambac_dict.lef"
+built = "build/flow/handoff/calambac_dict.lef"
+
+[[rebuilt]]
+committed = "views/calambac_dict_pins.txt"
+built = "build/flow/handoff/calambac_dict_pins.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_clock_wire.txt"
+built = "build/flow/handoff/calambac_dict_clock_wire.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ss.lib"
+built = "build/flow/handoff/calambac_dict_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ff.lib"
+built = "build/flow/handoff/calambac_dict_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ss.lib"
+built = "build/flow/handoff/calambac_dict_func_aged_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ff.lib"
+built = "build/flow/handoff/calambac_dict_func_aged_ff.lib"
+
+# Checks of the hand-off views, each seen to fail on a damaged view
+[[fault]]
+name = "handoff_underated_outputs"
+build = "python3 tests/faults/handoff_underated_outputs.py"
+command = "python3 checks/model_budgets.py"
+says = "above the flat block's"
+needs = ["build/flow/handoff/calambac_dict_func_ss.lib", "build/flow/handoff/calambac_dict_func_ff.lib",
+         "build/flow/handoff/calambac_dict_func_aged_ss.lib", "build/flow/handoff/calambac_dict_func_aged_ff.lib"]
+
+[[fault]]
+name = "handoff_pin_off_edge"
+build = "python3 tests/faults/handoff_pin_off_edge.py"
+command = "python3 checks/abstract_check.py"
+says = "clk does not touch the south edge"
+needs = ["build/flow/handoff/calambac_dict.gds"]
