@@ -240,9 +240,10 @@ def check_model(mode, corner, session):
         early, late = trees[clock]
         arcs = {}
         for timing in pin.each("timing"):
-            if timing.attrs.get("related_pin") != clock:
-                continue
             kind = timing.attrs.get("timing_type")
+            if timing.attrs.get("related_pin") != clock:
+                fail(f"{label}: {name} has a {kind} arc to {timing.attrs.get('related_pin')}, not to {clock}")
+                continue
             tables = [group for group in timing.groups if group.kind in (
                 "rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
             if kind in ("setup_rising", "hold_rising"):
@@ -250,6 +251,7 @@ def check_model(mode, corner, session):
             elif kind == "rising_edge":
                 key = "early" if "sdf_cond" in timing.attrs else "late"
             else:
+                fail(f"{label}: {name} has a {kind} arc, which the check does not read")
                 continue
             total = load + float(pin.attrs.get("capacitance", 0.0))
             values = [table_value(table, templates, 0.0, total) for table in tables]

@@ -1,7 +1,4 @@
-# Hand-off views of the final block in one mode at one corner: the mode's
-# constraints, and in the functional modes its timing model and port slacks.
-# The func_aged session at the slow corner also writes the parasitics, the
-# abstract, the netlist and the pin order; the fast one its own parasitics.
+# Hand-off views of the final block, one mode at one corner a session
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
