@@ -186,7 +186,7 @@ handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
 	cp $(REPORTS)/clock_report_slow.txt $(HANDOFF)/calambac_dict_clock_wire.txt
 	python3 checks/model_budgets.py $(HANDOFF) $(REPORTS) 2>&1 | tee $(LOGS)/model_budgets.log
 	python3 checks/abstract_check.py $(HANDOFF) 2>&1 | tee $(LOGS)/abstract_check.log
-	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name calambac_dict_files.txt -printf '%f %s\n' | sort > calambac_dict_files.txt.new
+	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name 'calambac_dict_files.txt*' -printf '%f %s\n' | sort > calambac_dict_files.txt.new
 	mv $(HANDOFF)/calambac_dict_files.txt.new $(HANDOFF)/calambac_dict_files.txt
 	cat $(HANDOFF)/calambac_dict_files.txt
 
