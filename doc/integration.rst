@@ -1,70 +1,73 @@
 Calambac-DICT integration notes
 ===============================
 
-Calambac-DICT is delivered as one flat hard macro on ASAP7, placed four times
-in the controller. Its streams face the page assembler on the north edge, and
-its clocks, resets, APB and scan ports are on the south edge. The block uses
-every metal layer up to M9, with signals on M2 to M7 and its own power grid on
-M8 and M9, so the controller should route no signal across it. The outline, the
-cell count and the timing of the last layout run are in the README's table.
-What the ports do is specified in the Calambac-DICT interface.
+Calambac-DICT is one flat hard macro on ASAP7, 229.068 um wide and 144.99 um
+tall, and the controller places four of them. Each block has two clocks, two
+resets, two AXI4-Stream ports facing the page assembler on its north edge, and
+an APB port and sixteen scan chains on its south edge. It carries its own power
+grid up to M9 and is fed from the controller's bumps straight above it, so the
+controller routes nothing across it. What the ports do is specified in the
+Calambac-DICT interface, and these notes cover what the controller needs
+around the block.
+
+Every figure below names the run that made it. Run ``handoff-f316df3`` is
+``make final``, ``make clock-report`` and ``make handoff`` of commit f316df3
+with an empty build folder, followed by sign-off's power check alone, the
+floorplan check and two timers reading back the hand-off SDC. Its layout has
+the same 58,872 placed cells and the same clock skew and insertion delay as run
+``clean-a82cb97``, whose sign-off figures are in the run record "Sign-off from
+a clean checkout".
 
 
-Ports and edges
----------------
+Pins and edges
+--------------
 
-Every port is an M5 pin on the die edge.
+Every signal pin is an M5 rectangle of 0.024 by 0.084 um that touches the die
+edge, on an M5 track. The stream pins sit on the north edge over the centre of
+the block, between the work bank columns, and everything else is on the south
+edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
+``views/``) gives every pin's centre, layer and direction.
 
-.. list-table::
+.. list-table:: Pin groups (run ``handoff-f316df3``, x of the pin centres in um)
    :header-rows: 1
-   :widths: 26 10 12 52
+   :widths: 30 10 20 10 30
 
    * - Ports
      - Edge
-     - Clock
-     - Budget in the functional modes
+     - x
+     - Pins
+     - Order, west to east
    * - ``s_axis_*``, ``m_axis_*``
      - north
-     - ``clk``
-     - 350 ps input delay, 380 ps output delay, driven by a
-       ``BUFx4_ASAP7_75t_L``, 4 fF load. Each port has a register next to its
-       pin. ``s_axis_tvalid`` and ``s_axis_tlast`` also pass one mux on the
-       way to the ready registers.
+     - 58.764 to 170.316
+     - 295
+     - for each byte b from 0 to 15, ``s_axis_tdata[8b]`` to ``[8b+7]`` and
+       then ``m_axis_tdata[8b]`` to ``[8b+7]``, then ``s_axis_tkeep[0]`` to
+       ``[15]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``m_axis_tkeep[0]`` to ``[15]``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid`` and ``m_axis_tready``
    * - ``apb_*``
-     - south, west part
-     - ``pclk``
-     - 5 ns in and out, 10 fF load
+     - south
+     - 58.764 to 79.644
+     - 81
+     - ``apb_paddr[0]`` to ``[11]``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to
+       ``[31]``, ``apb_pready``, ``apb_pslverr``
    * - ``pclk``, ``prst_n``, ``clk``, ``rst_n``
-     - south, centre
-     -
-     - Clocks and asynchronous resets, see below
-   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - south, east part
-     - ``clk``, ``pclk``
-     - ``scan_en`` and ``scan_mode`` are static and 0 in functional
-       operation. Chains 0 to 14 are on ``clk``, chain 15 on ``pclk``.
+     - south
+     - 111.180 to 116.220
+     - 4
+     - in this order, 1.68 um apart
+   * - ``scan_*``
+     - south
+     - 149.436 to 170.316
+     - 34
+     - ``scan_en``, ``scan_mode``, then ``scan_in[c]`` and ``scan_out[c]``
+       for each chain c from 0 to 15
 
-In the shift modes both clocks run at 10 ns and every port has 5 ns in and out.
-
-The pins of the north edge follow the page assembler's order and are spread
-evenly over the centre region, west to east:
-
-1. for each byte b from 0 to 15, ``s_axis_tdata[8b]`` to
-   ``s_axis_tdata[8b+7]`` and then ``m_axis_tdata[8b]`` to
-   ``m_axis_tdata[8b+7]``, bit 0 first
-2. ``s_axis_tkeep[0]`` to ``s_axis_tkeep[15]``, ``s_axis_tlast``,
-   ``s_axis_tvalid``, ``s_axis_tready``
-3. ``m_axis_tkeep[0]`` to ``m_axis_tkeep[15]``, ``m_axis_tuser``,
-   ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-
-That makes 295 pins. On the south edge the APB pins run west to east as
-``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_psel``, ``apb_penable``,
-``apb_pwrite``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``,
-``apb_pready`` and ``apb_pslverr``. Then come ``pclk``, ``prst_n``, ``clk`` at
-the centre of the edge and ``rst_n``, between the two pairs of index banks.
-The scan pins follow east of the index banks as ``scan_en``, ``scan_mode`` and
-the pairs ``scan_in[c]``, ``scan_out[c]`` for c from 0 to 15. The hand-off's pin
-file gives each pin's exact place.
+The clock enters at the south centre. ``clk`` sits at x = 114.540 um, on the
+M5 track next to the die's centre line at 114.534 um, in the 10 um gap between
+the two pairs of index banks, and the clk tree starts right behind it.
 
 
 Clocks and resets
@@ -77,110 +80,499 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 943 ps (1.06 GHz) in the functional modes, 10 ns in shift. The tree
-       enters at the south centre.
+     - 943 ps (1.06 GHz) in the functional modes, 10 ns in shift
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
-     - Active low, asynchronous, at least 8 ``clk`` cycles, with ``clk``
+     - Active low, asynchronous, at least 8 ``clk`` cycles long, with ``clk``
        running
    * - ``prst_n``
-     - Active low, asynchronous, at least 4 ``pclk`` cycles, with ``pclk``
-       running
+     - Active low, asynchronous, at least 4 ``pclk`` cycles long, with
+       ``pclk`` running
 
-Each reset enters a synchronizer of its own, which takes both its assertion
-and its release on the domain's clock. Transfers on the domain's ports can
-still complete at the first three edges after the reset is sampled low, and
-none completes from the fourth edge to the third edge after the release. The
-two resets can overlap in any way. ``rst_n`` alone keeps CTRL, and ``prst_n``
-alone lets the pages in flight finish. A page whose first beat is accepted 6
-``pclk`` cycles or more after ``prst_n`` falls uses CTRL = 0. Both resets go
-only to the first stage of their synchronizers, and the block bounds each to
-one period of its clock from the pin. The controller has no other timing to
-meet on them.
+Each reset enters a synchronizer of its own and acts synchronously, so its
+clock must run while it is low. Counting the edges of the domain's clock from
+the first one that samples the reset low, transfers on the domain's ports can
+still complete at the first three edges, none completes from the fourth edge
+to the third edge after the release, and the first transfer after the reset
+can complete at the fourth edge after it. The resets may overlap in any way, as
+long as each meets its own minimum. The block bounds each raw reset to one
+period of its clock from the pin to the first synchronizer stage, and the
+controller has no other timing to meet on them.
 
-In shift mode ``scan_en`` = 1 opens every clock gate and ``scan_mode`` = 1 holds
-both synchronized resets inactive. The 16 chains are about 825 flops long on
-``clk`` and 112 on ``pclk``. The scan flops have only an inverted output, so
-the data inverts at every flop along a chain. The pattern generator takes the
-chain order and the polarity from the hand-off netlist.
+A reset of one domain alone leaves the other domain running, as the table
+shows. The Calambac-DICT interface gives the full case list in its section
+"Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n`` alone
+     - ``prst_n`` alone
+   * - Input stream
+     - The page being received is dropped, and the next accepted beat starts
+       a new page.
+     - Not affected
+   * - Pages in flight
+     - All are dropped. An output page that is partly sent ends without
+       ``tlast``.
+     - They continue, each with the order it latched.
+   * - APB accesses
+     - Work as usual, CTRL writes included
+     - An access pending at the fourth edge is held and completes after the
+       release.
+   * - CTRL
+     - Kept, and used by the clk domain from the first cycle after the reset
+     - Reset to 0. A page whose first beat is accepted 6 ``pclk`` cycles or
+       more after ``prst_n`` falls is unsigned until CTRL is written again.
+   * - STATUS flags
+     - Kept. The flags of a page that completed less than 20 ``pclk``
+       cycles before ``rst_n`` fell may be lost.
+     - Cleared
+   * - PAGES, LAST_PAGE, BUSY
+     - Read 0 from the first snapshot after the release, and PAGES counts
+       again from 0.
+     - Read 0 until the first snapshot after the release, then the clk
+       domain's values again. The first snapshot can still be from before the
+       reset.
+
+**Crossings.** Only three things cross between ``clk`` and ``pclk``, and all
+of them stay inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Crossing
+     - Direction
+     - Structure
+   * - CTRL.SIGNED
+     - ``pclk`` to ``clk``
+     - A two-flop synchronizer without reset, and a second one that echoes the
+       value back to ``pclk``. A CTRL write that changes the bit holds
+       ``apb_pready`` low until the echo matches, so it takes three wait
+       states.
+   * - Status (PAGES, LAST_PAGE, BUSY, flag events)
+     - ``clk`` to ``pclk``
+     - A four-phase request and acknowledge handshake, each through a
+       two-flop synchronizer, with held data. The held register has neither
+       reset nor clock gate and is loaded only while the handshake is idle,
+       and ``pclk`` captures it on the synchronized request.
+   * - ``rst_n``, ``prst_n``
+     - into their own domain
+     - Two synchronizing flops without reset, then the reset of the pin
+       registers and, one cycle later, the reset of the rest of the domain
+
+The SDC of every mode bounds each crossing to one ``clk`` period and drops its
+hold check, with a written reason beside each exception. Those exceptions name
+pins inside the block, so they hold at the controller as long as its flat
+timing reads the block's SDC.
+
+
+Timing at the ports
+-------------------
+
+The block was closed to the specification's port budgets in the modes
+``func`` and ``func_aged`` at both corners. The budgets count from the mean
+clock arrival at the block's registers. In the hand-off SDC each port delay
+therefore names, as its reference pin, the register whose arrival lies nearest
+that mean at the slow corner (``u_dedup.previous_rank_q[0]`` in ``func_aged``
+and ``u_dedup.previous_key_q[19]`` in ``func`` for ``clk``, and
+``u_apb_regs.pages_q[0]`` for ``pclk``).
+
+.. list-table:: Port budgets of the functional modes
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``, 943 ps
+     - 350 ps
+     - 380 ps
+     - 4 fF
+   * - ``apb_*``
+     - ``pclk``, 10 ns
+     - 5 ns
+     - 5 ns
+     - 10 fF
+
+Both clocks have 30 ps of setup and 8 ps of hold uncertainty, and the minimum
+input and output delays are 0. The specification drives every input with a
+``BUFx4_ASAP7_75t_L``. The models and the hand-off SDC leave that driver out,
+because the controller times its own drivers. The scan ports get half a
+period of their clock on each side in the functional modes, and ``scan_en``
+and ``scan_mode`` are held at 0 there, so the models have no arcs from them.
+
+**Timing models.** There is one model for each functional mode and corner,
+``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``,
+``calambac_dict_func_aged_ss.lib`` and ``calambac_dict_func_aged_ff.lib``.
+Each is written in a session of its own with only that corner's Liberty
+loaded, because with both corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top. The model's header names
+the derates and the SRAM views it rests on. Note that the model writer leaves
+the derates off the clock-to-output and clock tree arcs while its setup and
+hold arcs carry them, so the hand-off flow scales those tables by the cell
+derates after writing.
+
+The table gives each interface's arcs, with the clock at the block's pin, no
+driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
+clock tree rows give the block's earliest and latest register clock arrival
+as the models carry them.
+
+.. list-table:: Model arcs in ps (run ``handoff-f316df3``)
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Interface and arc
+     - ``func`` SS
+     - ``func_aged`` SS
+     - ``func`` FF
+     - ``func_aged`` FF
+   * - ``clk`` tree
+     - 180.5 to 259.5
+     - 180.5 to 275.1
+     - 114.9 to 160.8
+     - 114.9 to 170.4
+   * - ``pclk`` tree
+     - 55.0 to 66.3
+     - 55.0 to 70.3
+     - 33.4 to 40.9
+     - 33.4 to 43.3
+   * - Stream input setup
+     - 9.1 to 195.5
+     - 21.3 to 216.9
+     - -26.3 to 82.9
+     - -20.5 to 93.3
+   * - Stream input hold
+     - 71.1 to 118.2
+     - 84.5 to 130.8
+     - 73.6 to 87.7
+     - 81.2 to 95.0
+   * - Stream clock to output, latest
+     - 391.6 to 537.8
+     - 415.1 to 570.1
+     - 215.6 to 285.4
+     - 228.6 to 302.5
+   * - Stream clock to output, earliest
+     - 330.5 to 463.4
+     - 330.5 to 463.4
+     - 185.3 to 247.1
+     - 185.3 to 247.1
+   * - APB input setup
+     - 117.4 to 550.9
+     - 125.2 to 584.3
+     - 51.9 to 250.6
+     - 55.7 to 265.8
+   * - APB input hold
+     - -145.8 to 4.0
+     - -142.1 to 7.5
+     - -64.6 to 6.6
+     - -62.5 to 8.6
+   * - APB clock to output, latest
+     - 254.7 to 319.0
+     - 270.0 to 338.1
+     - 127.7 to 157.3
+     - 135.3 to 166.8
+   * - APB clock to output, earliest
+     - 210.5 to 271.1
+     - 210.5 to 271.1
+     - 109.3 to 137.2
+     - 109.3 to 137.2
+
+The check holds every arc to its budget. An input's setup arc plus its input
+delay, and an output's clock to output plus its output delay, must fit the
+period less the setup uncertainty, and the hold arcs must leave the hold
+uncertainty. Because the budgets count from the register clock, the check
+shifts each arc by the model's clock tree, taking whichever end of the tree
+is worse for that check. It then compares every port's slack with the flat
+routed block in the same mode and corner (the router's timer on the extracted
+wires, through the ports). The model may never be more than 1 ps better than
+the flat block, and may be worse by no more than the spread of its clock tree,
+since the flat timing counts from one register near the mean and the model
+only knows the earliest and the latest.
+
+.. list-table:: Worst port slack in ps, model and flat block (run ``handoff-f316df3``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup, ``func_aged`` SS
+     - Hold, ``func_aged`` FF
+     - Setup, ``func`` SS
+     - Hold, ``func`` FF
+   * - Stream inputs
+     - +71.0 (flat +83.6)
+     - +11.9 (flat +29.4)
+     - +108.0 (flat +117.7)
+     - +19.2 (flat +37.3)
+   * - Stream outputs
+     - +143.4 (flat +185.9)
+     - +6.9 (flat +23.1)
+     - +175.7 (flat +213.9)
+     - +16.5 (flat +28.1)
+   * - APB inputs
+     - +4,315.4 (flat +4,316.3)
+     - +16.8 (flat +18.4)
+     - +4,352.8 (flat +4,353.3)
+     - +18.8 (flat +20.4)
+   * - APB outputs
+     - +4,686.8 (flat +4,694.1)
+     - +58.0 (flat +61.6)
+     - +4,706.0 (flat +4,711.1)
+     - +60.4 (flat +62.8)
+
+Every port meets its budget in both models at both corners, and the model
+lies below the flat block by at most 42.8 ps (stream outputs, ``func_aged``
+SS). Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
+no arc, because no register reads them, and the flat block does not time
+them either. No port has a path to or from an SRAM, so none of these figures
+rests on the SRAMs' typical-only views.
+
+**What the figures leave out.**
+
+* The resets, the clocks and the scan ports have arcs in the models but no
+  budget. The model writer drops exceptions that end on a pin (``-to``), so
+  the reset arcs do not carry the one-period bound of the crossings, and the
+  controller should not time ``rst_n`` and ``prst_n`` against them.
+* The shift modes have no model. Shift timing at the top should use the
+  netlist and SPEF with ``calambac_dict_shift.sdc`` and
+  ``calambac_dict_shift_aged.sdc``.
+* The kit has one set of extraction rules, so both SPEF files hold the same
+  wires, and the fast corner's wires are no faster than the slow one's.
+* Timers differ in how they read an output delay with a reference pin. The
+  router's timer takes the reference register's early arrival with
+  reconvergence credit, which the check above uses, and the open timer
+  ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS, it reads
+  ``m_axis_tlast`` 42.3 ps better than the router (run ``handoff-f316df3``).
+  The router's figure is the safe one.
+* The models are meant for budgets and placement. Hold at the top should be
+  signed off flat, with the block's netlist, SPEF and SDC.
+
+
+Scan
+----
+
+Scan is stitched after placement into 16 chains. The scan flops
+(``SDFHx1``) have only an inverted output, so the data inverts at every flop
+along a chain, and the pattern generator takes the chain order and polarity
+from the hand-off netlist.
+
+.. list-table:: Scan chains (floorplan check on run ``handoff-f316df3``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 824
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 825
+   * - 15
+     - ``pclk``
+     - 112
+
+That makes 12,483 scan flops. Chain c shifts from ``scan_in[c]`` to
+``scan_out[c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+     - Ports
+   * - Functional (``func``, ``func_aged``)
+     - 0
+     - 0
+     - ``clk`` 943 ps, ``pclk`` 10 ns
+     - budgets above
+   * - Shift (``shift``, ``shift_aged``)
+     - 1
+     - 1
+     - both 10 ns
+     - 5 ns in and out on every port
+
+In shift, ``scan_en`` opens every clock gate and ``scan_mode`` holds both
+synchronized resets inactive. Both controls are static and change only
+between modes, so they have no timing of their own.
 
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the SS corner. Its
-pins are the straps of its M8 and M9 mesh, 1.6 um wide, with a strap of each
-net every 20 um on both layers and the two nets 10 um apart. M8 runs east to
-west and M9 north to south. The controller connects its grid to these straps,
-preferably to M9 from above.
+grid ends in a mesh of M8 straps running east to west and M9 straps running
+north to south, 1.6 um wide, with a strap of each net every 20 um on both
+layers and the two nets 10 um apart.
 
-The block's static drop is limited to 2.5% of the supply on each rail
-(15.8 mV). Sign-off measures it at the workload run's power, with the twelve
-SRAMs counted at 3.0 mW for each 256x128 macro and 1.2 mW for each 256x32
-macro, and with feed points on the M9 straps. The feed points stand where a
-bump array of 50 um pitch for each rail would feed the block, the two rails'
-arrays offset by half a pitch, each bump a 16 um pad on the nearest strap of
-its net. The controller's grid from its supply to those points has a drop of
-its own, which adds to the block's. The controller's budget must therefore
-leave the block its own drop (for the last run, see the README's table), which
-is never more than 2.5%. If the controller feeds the block at other
-points than the bump array above, the block's drop should be measured again
-with those points.
+**Feed model.** The block is fed from the controller's bumps straight above
+it, as ``flow/settings.tcl`` sets them in its section "Supply bumps". Each
+rail has one bump every 50 um in both directions, the two rails' arrays are
+offset by half a pitch, and each bump is a 16 um pad centred on the M9 strap
+of its net nearest to the bump. The abstract's supply pins are exactly where
+those pads cover the net's M8 and M9 straps, so the controller connects there
+from above M9.
+
+.. list-table:: Supply pads of the abstract (run ``handoff-f316df3``, centres in um)
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - x of the M9 strap
+     - y
+   * - VDD
+     - 15
+     - 6.16, 66.16, 106.16, 166.16, 206.16
+     - 12.5, 62.5, 112.5
+   * - VSS
+     - 12
+     - 36.16, 96.16, 136.16, 196.16
+     - 37.5, 87.5, 137.5 (clipped at the north edge)
+
+The static drop is limited to 2.5% of the supply on each rail (15.8 mV).
+**Pending figure.** The block's static drop at this 50 um feed model is to be
+filled from the closing run. The controller's grid from its supply to the
+pads drops on top of that, so the controller's budget must leave the block
+its own share. If the controller feeds the block anywhere else, the drop must
+be measured again with those points.
+
+**Power at the workload.** Sign-off's power check on the workload run gives
+the power below. The SRAMs have no power model of their own beyond the kit's
+typical-only views and the figures that the sign-off configuration gives
+them, so their share is an estimate. Note that the specification sized the
+grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
+each 256x32 macro), well below this estimate.
+
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``handoff-f316df3``)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - SRAMs (estimate)
+     - 57.5
+   * - Registers
+     - 7.4
+   * - Clock network
+     - 3.8
+   * - Other logic
+     - 3.1
+   * - Total
+     - 71.8
+
+Leakage is 1.6 mW of the total at TT. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+
+Routing keep-outs
+-----------------
+
+The abstract obstructs M1 to M9 over the whole die. The controller must route
+no wire across the block on any layer, and it reaches the block only at the
+signal pins on its north and south edges, on M5 from outside the die, and at
+the supply pads from above M9. The M5 track in front of each signal pin should
+stay free for that pin's wire. The block keeps a margin of 2.16 um between its
+core and the die edge, which holds the pins and the outer rails.
+
+
+What the controller provides
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Requirement
+   * - Clocks
+     - ``clk`` at 943 ps and ``pclk`` at 10 ns on the south pins. The
+       controller's tree should bring each block's clock pin ahead of its own
+       registers by the block's clock tree (the models' clock tree arcs), so
+       that the budgets, which count from the block's registers, hold.
+   * - Resets
+     - ``rst_n`` low for at least 8 ``clk`` cycles and ``prst_n`` for at
+       least 4 ``pclk`` cycles, each with its clock running
+   * - Scan controls
+     - ``scan_en`` and ``scan_mode`` at 0 in functional operation, both at 1
+       in shift
+   * - Port timing
+     - The budgets above, with drivers no weaker than ``BUFx4_ASAP7_75t_L``
+       and loads of at most 4 fF on the stream outputs and 10 fF on the APB
+       outputs
+   * - Supply
+     - VDD and VSS pads at the feed model above, or a new drop measurement
+       for other points
+   * - Routing
+     - No wire over the block, as in the obstructions of the abstract
+   * - Sign-off
+     - Flat timing of hold with the block's netlist, SPEF and SDC of each
+       mode, with the grade file beside the SDC
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the final layout in ``build/flow/handoff/``.
+``make handoff`` writes the views of the final layout into
+``build/flow/handoff/``, checks the models (``checks/model_budgets.py``) and
+the abstract against the GDS and the pin file (``checks/abstract_check.py``),
+and lists every file with its size in ``calambac_dict_files.txt``. Every
+file is generated from the routed database, so a new layout needs only a new
+``make handoff``. ``make views`` also copies the text views that a reviewer
+reads into ``views/``, and sign-off's ``rebuilt`` check proves the committed
+copies equal to the built ones.
 
-.. list-table::
+.. list-table:: Hand-off files (run ``handoff-f316df3``)
    :header-rows: 1
-   :widths: 36 64
+   :widths: 36 14 50
 
    * - File
+     - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - Layout, with the kit's cell layouts merged in. The SRAM macros have no
-       layout in the kit and stay black boxes.
+     - 105,375,992
+     - Layout with the kit's cell layouts merged in. The SRAMs have no layout
+       in the kit and stay black boxes.
    * - ``calambac_dict.lef``
-     - Abstract: outline, pins and obstructions
-   * - ``calambac_dict_slow.lib``, ``calambac_dict_fast.lib``
-     - Timing models at the slow and the fast corner
+     - 70,933
+     - Abstract with outline, pins and obstructions
    * - ``calambac_dict.v``
+     - 23,035,617
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
+     - 69,009,285 and 69,009,333
      - Parasitics of the final layout
-   * - ``calambac_dict.sdc``
-     - The ``func_aged`` constraints as the views were written
-   * - ``calambac_dict_pins.txt``
-     - Every port with its edge, place, layer and direction
+   * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
+     - 1,025,716 and 1,073,305
+     - Timing models of ``func``
+   * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
+     - 1,031,243 and 1,067,663
+     - Timing models of ``func_aged``
+   * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
+     - 157,164 and 157,173
+     - Constraints of the functional modes
+   * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
+     - 157,649 and 157,658
+     - Constraints of the shift modes
    * - ``long_life.tcl``
-     - The long-life grade file that every SDC sources
+     - 2,427
+     - The long-life grade file, which every SDC sources from its own folder
+   * - ``calambac_dict_pins.txt``
+     - 25,148
+     - Every signal pin with its edge, centre, layer and direction
    * - ``calambac_dict_clock_wire.txt``
-     - Clock wire length by layer and the clock targets at the slow corner
+     - 2,017
+     - Clock wire by layer and the clock targets at the slow corner
 
-
-Timing model caveats
---------------------
-
-* Both models are written in the ``func_aged`` mode, with its OCV and aging
-  derates loaded and the clocks propagated. The fast model therefore carries
-  the aging on its late paths as well, which is how the block checks hold.
-* The shift modes are not modelled. In ``func_aged`` the scan ports have half
-  a period of their clock on each side, and ``scan_en`` and ``scan_mode`` are
-  held at 0, so the models have no arcs from them. Shift timing at the top
-  should use the netlist and SPEF with the block's shift constraints.
-* The ports' driving cell is left out of the constraints while the models are
-  written, because it would otherwise be counted into every arc and make hold
-  at the top look better than it is.
-* Each corner is written in a session of its own, so the fast model cannot
-  take the slow clock-to-output.
-* The kit has one set of extraction rules, so both SPEF files hold the same
-  wires, and the fast corner's wires are no faster than the slow one's.
-* The SRAMs have only a typical view, which serves at both corners with its
-  own derate.
-* The crossings between ``clk`` and ``pclk`` and the reset synchronizers are
-  inside the block and have no arcs at the ports.
-* The models are meant for budgets and placement at the top. Hold at the top
-  should be signed off flat, with the block's netlist and SPEF.
+Each SDC is the mode's constraints as the timer holds them on the routed
+block, without the driving cells, and it leaves the derates and transition
+limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
+back with the grade file, the ``func_aged`` SDC gave the same slack at every
+port as the mode's own constraints, to within 0.001 ps, in the router's timer
+(run ``handoff-f316df3``).
