@@ -230,3 +230,49 @@ build = "tclsh tests/faults/unmultiplied_derate.tcl"
 command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
 says = "has a late derate of 1.0600, not 1.113"
 needs = ["build/flow/6_final.v"]
+
+# Committed hand-off views, refreshed by make views and proven equal to the
+# ones that make handoff builds
+[[rebuilt]]
+committed = "views/calambac_dict.lef"
+built = "build/flow/handoff/calambac_dict.lef"
+
+[[rebuilt]]
+committed = "views/calambac_dict_pins.txt"
+built = "build/flow/handoff/calambac_dict_pins.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_clock_wire.txt"
+built = "build/flow/handoff/calambac_dict_clock_wire.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ss.lib"
+built = "build/flow/handoff/calambac_dict_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ff.lib"
+built = "build/flow/handoff/calambac_dict_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ss.lib"
+built = "build/flow/handoff/calambac_dict_func_aged_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ff.lib"
+built = "build/flow/handoff/calambac_dict_func_aged_ff.lib"
+
+# Checks of the hand-off views, each seen to fail on a damaged view
+[[fault]]
+name = "handoff_underated_outputs"
+build = "python3 tests/faults/handoff_underated_outputs.py"
+command = "python3 checks/model_budgets.py"
+says = "above the flat block's"
+needs = ["build/flow/handoff/calambac_dict_func_ss.lib", "build/flow/handoff/calambac_dict_func_ff.lib",
+         "build/flow/handoff/calambac_dict_func_aged_ss.lib", "build/flow/handoff/calambac_dict_func_aged_ff.lib"]
+
+[[fault]]
+name = "handoff_pin_off_edge"
+build = "python3 tests/faults/handoff_pin_off_edge.py"
+command = "python3 checks/abstract_check.py"
+says = "clk does not touch the south edge"
+needs = ["build/flow/handoff/calambac_dict.gds"]
