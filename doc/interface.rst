@@ -300,6 +300,30 @@ is ``tdata[8j+7:8j]``. ``m_axis_tkeep`` is ``16'hffff`` except on the last beat,
 where it covers exactly the remaining bytes, contiguous from lane 0. An index
 page of 3 bytes is one beat with ``tkeep`` = ``16'h0007``.
 
+**Index page latency.** When ``m_axis_tready`` has been high since the first
+beat of a dictionary page was offered, the first beat of its index page is
+accepted the number of ``clk`` cycles below after the dictionary's last beat,
+counted between the two accepting edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Cycles from the dictionary's last beat to the first index beat
+   * - empty (n = 0)
+     - 10
+   * - one value
+     - 20
+   * - two values or more
+     - 20 or more
+
+Beyond one value the figure depends on the values. The encoder reads the ranks
+once before it sends anything, a long first run is measured before its header
+goes out, and ranks queued for one index bank delay the encoder's start. In the
+``+test=patterns`` run, 1,024 distinct values took 401 cycles and 1,024 equal
+values 652. Back-pressure during the dictionary page can shorten the figure,
+because the encoder keeps working while the dictionary beats wait.
+
 
 Index page format
 -----------------

@@ -2081,6 +2081,7 @@ module calambac_dict_tb;
     end
     $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d APB accesses",
              pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, u_apb.accesses);
+    $display("bench: %0d index page latencies checked", u_scoreboard.latencies_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

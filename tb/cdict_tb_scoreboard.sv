@@ -57,6 +57,20 @@ module cdict_tb_scoreboard (
   longint       max_page_cycles;
   int           page_intervals;
 
+  // Index page latency, counted from the edge that accepts the dictionary's
+  // last beat to the one that accepts the index page's first beat. It is
+  // judged only when m_axis_tready has been high since the dictionary page's
+  // first beat was offered.
+  localparam int EMPTY_INDEX_LATENCY = 10;
+  localparam int INDEX_LATENCY = 20;
+
+  typedef enum int {LATENCY_IDLE, LATENCY_DICTIONARY, LATENCY_INDEX} latency_phase_t;
+  latency_phase_t latency_phase;
+  longint       stalled_cycle;
+  longint       dictionary_offered_cycle;
+  longint       dictionary_end_cycle;
+  int           latencies_checked;
+
   int           errors;
   longint       beats_checked;
   bit           verbose = 1'b0;
@@ -74,6 +88,11 @@ module cdict_tb_scoreboard (
     page_started = 1'b0;
     first_matches = 1'b1;
     other_matches = 1'b1;
+    latency_phase = LATENCY_IDLE;
+    stalled_cycle = -1;
+    dictionary_offered_cycle = 0;
+    dictionary_end_cycle = 0;
+    latencies_checked = 0;
     errors = 0;
     beats_checked = 0;
   end
@@ -125,6 +144,7 @@ module cdict_tb_scoreboard (
     pages_since_reset = 0;
     last_word = '0;
     previous_full_valid = 1'b0;
+    latency_phase = LATENCY_IDLE;
   endtask
 
   function automatic int pending_beats();
@@ -137,8 +157,42 @@ module cdict_tb_scoreboard (
     $error("output mismatch");
   endfunction
 
+  function automatic void check_latency(input int count, input longint latency);
+    latencies_checked++;
+    if (count == 0 && latency != EMPTY_INDEX_LATENCY) begin
+      report_error($sformatf("%s: index page %0d cycles after the dictionary page, expected %0d for an empty page",
+                             page_label[0], latency, EMPTY_INDEX_LATENCY));
+    end else if (count == 1 && latency != INDEX_LATENCY) begin
+      report_error($sformatf("%s: index page %0d cycles after the dictionary page, expected %0d for one value",
+                             page_label[0], latency, INDEX_LATENCY));
+    end else if (count > 1 && latency < INDEX_LATENCY) begin
+      report_error($sformatf("%s: index page %0d cycles after the dictionary page, expected %0d or more",
+                             page_label[0], latency, INDEX_LATENCY));
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    // index page latency
+    if (tready !== 1'b1) begin
+      stalled_cycle = cycle;
+    end
+    if (latency_phase == LATENCY_IDLE && tvalid === 1'b1 && tuser === 1'b0) begin
+      latency_phase = LATENCY_DICTIONARY;
+      dictionary_offered_cycle = cycle;
+    end
+    if (tvalid === 1'b1 && tready === 1'b1) begin
+      if (latency_phase == LATENCY_DICTIONARY && tuser === 1'b0 && tlast === 1'b1) begin
+        latency_phase = LATENCY_INDEX;
+        dictionary_end_cycle = cycle;
+      end else if (latency_phase == LATENCY_INDEX && tuser === 1'b1) begin
+        latency_phase = LATENCY_IDLE;
+        if (stalled_cycle < dictionary_offered_cycle && page_count.size() > 0) begin
+          check_latency(page_count[0], cycle - dictionary_end_cycle);
+        end
+      end
+    end
 
     if (tvalid === 1'b1 && tready === 1'b1) begin
       logic [127:0] outside;
