@@ -17,3 +17,10 @@ export SIM_RUN SIM_GATE_RUN
 BENCH_BUILD_RUN = $(POPPY) verilate
 
 export BENCH_BUILD_RUN
+
+# Testbench runs from a random start: the design's flops and SRAM words take
+# two-state values drawn from the seed put in place of SEED, and the bench
+# stays in four states (checks/random_start.sh)
+SIM_RANDOM_START = --two-state-module calambac_dict --two-state=random:SEED
+
+export SIM_RANDOM_START
