@@ -236,3 +236,8 @@ scan-check: $(FLOW)/5_1_global.odb
 
 xcheck: $(FLOW)/5_1_global.odb
 	checks/reset_xcheck.sh 2>&1 | tee $(LOGS)/reset_xcheck.log
+
+# Testbench runs from a random start of every flop and SRAM word
+.PHONY: random-start
+random-start:
+	checks/random_start.sh

@@ -85,7 +85,8 @@
       "+test=reset_clk",
       "+test=reset_pclk",
       "+test=reset_both",
-      "+test=apb"
+      "+test=apb",
+      "+test=random_start +start=both +seed=17 +verilator+rand+reset+2 +verilator+seed+17"
     ],
     "seconds": 5
   },

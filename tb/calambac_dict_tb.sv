@@ -463,10 +463,17 @@ module calambac_dict_tb;
     last_pclk_reset_time = 0.0;
   end
 
-  // drive the pins from reset at time zero
+  // Drive the pins from reset at time zero. A random start can leave one
+  // domain out of reset, so that the other reset acts alone (+start=clk or
+  // +start=pclk names the one applied first).
   initial begin
+    string start;
     rst_n = 1'b0;
     prst_n = 1'b0;
+    if ($test$plusargs("test=random_start") && $value$plusargs("start=%s", start)) begin
+      rst_n = (start == "pclk");
+      prst_n = (start == "clk");
+    end
   end
 
   // ------------------------------------------------------------------
@@ -811,7 +818,8 @@ module calambac_dict_tb;
         prst_n = 1'b1;
       end
     join
-    u_monitor.enabled = 1'b1;
+    u_monitor.clk_enabled = 1'b1;
+    u_monitor.pclk_enabled = 1'b1;
     u_sink.force_low = 1'b0;
     repeat (2) @(posedge pclk);
   endtask
@@ -1408,6 +1416,37 @@ module calambac_dict_tb;
     send_pages(lane_first, lane_count);
     wait_drained();
     check_status_settled("short pages under heavy back-pressure");
+    load_behind_waiting_page();
+  endtask
+
+  // A page that waits for its last pass holds only the buffer it reads, so
+  // the next page loads into the other one. The index page of the first page
+  // is held at the pins while the second runs its passes and the third loads.
+  task automatic load_behind_waiting_page();
+    int held_page;
+    int waiting_page;
+    int loading_page;
+    held_page = busiest_short_page(0, 200);
+    waiting_page = find_page(0, 9, 200, -1);
+    loading_page = find_page(0, 1, 200, -1);
+    if (index_beats(held_page) < 3) begin
+      fail("no short page with three index beats or more");
+      return;
+    end
+    set_traffic(0, 100);
+    send_page(held_page);
+    wait_output_pending(index_beats(held_page) - 1);
+    u_sink.force_low = 1'b1;
+    queue_page(waiting_page);
+    queue_page(loading_page);
+    repeat (2000) @(posedge clk);
+    if (!u_source.idle()) begin
+      fail($sformatf("%s not taken while the page before it waited for its last pass",
+                     page_label[loading_page]));
+    end
+    u_sink.force_low = 1'b0;
+    wait_drained();
+    check_status_settled("a page loaded behind one that waits for its last pass");
   endtask
 
   // random pages with random gaps and back-pressure
@@ -1856,6 +1895,135 @@ module calambac_dict_tb;
     send_settled(medium_page);
   endtask
 
+  // ------------------------------------------------------------------
+  // random start
+
+  // Resets applied at time zero, each held for its minimum number of edges
+  // and released at the given fraction of a period after the last one.
+  task automatic power_up_clk_reset(input real phase);
+    clk_reset_times.push_back(0.0);
+    repeat (RESET_FIRST_EDGE) @(posedge clk);
+    #(0.01);
+    u_scoreboard.clk_domain_reset();
+    clk_reset_window_times.push_back($realtime);
+    repeat (CLK_RESET_CYCLES - RESET_FIRST_EDGE) @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b1;
+    clk_reset_release_times.push_back($realtime);
+  endtask
+
+  task automatic power_up_pclk_reset(input real phase);
+    int clear_index;
+    pclk_reset_times.push_back(0.0);
+    last_pclk_reset_time = 0.0;
+    ctrl_value = 1'b0;
+    clear_index = clear_starts.size();
+    clear_starts.push_back(0.0);
+    clear_ends.push_back(-1.0);
+    clear_masks.push_back(3'b111);
+    repeat (PCLK_RESET_CYCLES) @(posedge pclk);
+    #(phase * PCLK_PERIOD_NS);
+    prst_n = 1'b1;
+    pclk_reset_release_times.push_back($realtime);
+    clear_ends[clear_index] = $realtime;
+  endtask
+
+  // The first page after rst_n, offered from its release. Its order is
+  // free, because CTRL may still hold its start value.
+  task automatic first_page_after_clk_reset(input string where);
+    u_monitor.clk_enabled = 1'b1;
+    u_sink.force_low = 1'b0;
+    queue_page(order_free_page);
+    check_first_beat(where);
+    wait_drained();
+  endtask
+
+  // Every flop and SRAM word starts from a value that the simulator draws
+  // from its seed. Each reset is applied at its minimum length, first alone
+  // (+start=clk or +start=pclk) or both together (+start=both), then both
+  // together with pages moving, and the first page after each is checked.
+  task automatic run_random_start();
+    string start;
+    real   phase;
+    bit    found;
+    run_limit_ns = 300000.0;
+    if (!$value$plusargs("start=%s", start)) begin
+      start = "both";
+    end
+    phase = reset_phases[seed % 5];
+    load_reset_pages();
+    set_traffic(0, 100);
+    u_sink.force_low = 1'b1;
+
+    case (start)
+      "both": begin
+        u_monitor.clk_enabled = 1'b1;
+        u_monitor.pclk_enabled = 1'b1;
+        fork
+          begin
+            power_up_clk_reset(phase);
+            first_page_after_clk_reset("both resets from the random start");
+          end
+          power_up_pclk_reset(1.0 - phase);
+        join
+        check_status_settled("both resets from the random start");
+      end
+      "clk": begin
+        // the pclk domain keeps its random state until prst_n
+        u_monitor.clk_enabled = 1'b1;
+        power_up_clk_reset(phase);
+        first_page_after_clk_reset("rst_n alone from the random start");
+        u_monitor.pclk_enabled = 1'b1;
+        pulse_pclk_reset(1.0 - phase, PCLK_RESET_CYCLES);
+        check_first_access(PAGES_ADDRESS, "prst_n alone from the random start");
+        check_status_settled("prst_n alone from the random start");
+      end
+      "pclk": begin
+        // The clk domain runs from its random state until rst_n, and the
+        // pclk side may capture status from it in that time, so the flags
+        // are cleared once rst_n has been applied.
+        u_monitor.pclk_enabled = 1'b1;
+        power_up_pclk_reset(phase);
+        check_first_access(VERSION_ADDRESS, "prst_n alone from the random start");
+        u_monitor.clk_enabled = 1'b1;
+        pulse_clk_reset(1.0 - phase, CLK_RESET_CYCLES, 1'b0);
+        first_page_after_clk_reset("rst_n alone from the random start");
+        repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+        clear_flags(3'b111);
+        check_status_settled("rst_n alone from the random start");
+      end
+      default: begin
+        fail($sformatf("unknown start %s", start));
+      end
+    endcase
+
+    // both together at their minimum lengths, with pages moving
+    write_ctrl(1'b1);
+    send_page(signed_medium_page);
+    send_page(signed_full_page);
+    wait_both_streams(found);
+    if (!found) begin
+      fail("no cycle in which both streams moved");
+    end
+    @(posedge clk);
+    #(phase * period_ns);
+    fork
+      begin
+        clk_reset_now(CLK_RESET_CYCLES, 1'b1);
+        queue_page(order_free_page);
+        check_first_beat("both resets together after the random start");
+      end
+      begin
+        pclk_reset_now(PCLK_RESET_CYCLES);
+        check_first_access(VERSION_ADDRESS, "both resets together after the random start");
+      end
+    join
+    wait_drained();
+    check_status_settled("both resets together after the random start");
+    send_settled(small_page);
+    send_settled(signed_small_page);
+  endtask
+
   // register map, pslverr, W1C, BUSY and reads while PAGES moves
   task automatic run_apb();
     logic [31:0] value;
@@ -2049,7 +2217,9 @@ module calambac_dict_tb;
     run_limit_ns = 0.0;
 
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    initial_reset();
+    if (test_name != "random_start") begin
+      initial_reset();
+    end
 
     case (test_name)
       "workload":     run_workload();
@@ -2063,6 +2233,7 @@ module calambac_dict_tb;
       "reset_pclk":   run_reset_pclk();
       "reset_both":   run_reset_both();
       "apb":          run_apb();
+      "random_start": run_random_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

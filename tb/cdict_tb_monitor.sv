@@ -27,8 +27,9 @@ module cdict_tb_monitor #(
   input logic         apb_pslverr
 );
 
-  // set by the bench once the first reset has acted
-  bit     enabled = 1'b0;
+  // set by the bench for each domain once its first reset has been applied
+  bit     clk_enabled = 1'b0;
+  bit     pclk_enabled = 1'b0;
   int     errors;
 
   // edges seen with each reset low (E1 is the first), and after its release (R1 is the first)
@@ -111,7 +112,7 @@ module cdict_tb_monitor #(
     s_transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
     m_transfer = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
 
-    if (enabled) begin
+    if (clk_enabled) begin
       // no transfer while the reset is in effect
       if (in_reset) begin
         if (s_transfer) begin
@@ -215,7 +216,7 @@ module cdict_tb_monitor #(
                    && pclk_last_reset_length >= RESET_FIRST_EDGE);
     transfer = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
 
-    if (enabled) begin
+    if (pclk_enabled) begin
       if (in_reset && transfer) begin
         report_error($sformatf("APB transfer completed at %s of prst_n", edge_name));
       end
