@@ -657,6 +657,19 @@ each meets its own minimum.
 A page whose first beat is accepted less than 6 ``pclk`` cycles after
 ``prst_n`` falls uses either the old CTRL value or 0.
 
+**Power-up.** At power-up every flop and SRAM word can hold any value, so both
+resets must be applied once, each for at least its minimum length. They can
+come together or one after the other. Once ``rst_n`` has been applied, the
+streams behave as after any reset, whatever the pclk domain holds, and a page
+whose first beat is accepted before ``prst_n`` has acted takes the power-up
+value of CTRL as its order. Once ``prst_n`` has been applied, the registers
+read their reset values. When ``prst_n`` is released before ``rst_n`` has been
+applied, the pclk side can capture status from the clk domain's power-up
+state in between, so STATUS flags can be set without a page. PAGES, LAST_PAGE
+and BUSY are right again from the first snapshot after the release of
+``rst_n``, but the flags stay set until they are cleared, so software that
+releases ``prst_n`` first clears STATUS once both resets have been applied.
+
 
 Where requests meet
 -------------------
