@@ -34,6 +34,13 @@ module calambac_dict_tb;
   // both ways, which takes at least two pclk cycles in the echo synchronizer.
   localparam int CTRL_CHANGE_MIN_WAITS = 2;
   localparam int CTRL_RESET_PCLK_CYCLES = 6;
+
+  // After rst_n the clk side loads no status snapshot for 64 clk cycles, and
+  // a snapshot takes three pclk edges to be captured and one more to be read,
+  // so a read that completes sooner after the release still shows the values
+  // from before the reset.
+  localparam int STATUS_GUARD_CYCLES = 64;
+  localparam int STATUS_CAPTURE_PCLK_CYCLES = 4;
   localparam int HANG_CYCLES = 40000;
 
   localparam real PCLK_PERIOD_NS = 10.0;
@@ -951,6 +958,25 @@ module calambac_dict_tb;
     return 1'b0;
   endfunction
 
+  // whether a read that completes at the given time can show the values
+  // that the given rst_n started
+  function automatic bit after_status_guard(input int reset_index, input realtime when);
+    if (reset_index >= clk_reset_release_times.size()) begin
+      return 1'b0;
+    end
+    return when >= clk_reset_release_times[reset_index] + STATUS_GUARD_CYCLES * period_ns
+                    + STATUS_CAPTURE_PCLK_CYCLES * PCLK_PERIOD_NS;
+  endfunction
+
+  function automatic bit inside_status_guard(input realtime when);
+    foreach (clk_reset_times[i]) begin
+      if (clk_reset_times[i] <= when && !after_status_guard(i, when)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // after prst_n the mirrors read 0 until the next status transfer
   function automatic bit mirrors_may_be_zero(input realtime when);
     foreach (pclk_reset_times[i]) begin
@@ -979,11 +1005,14 @@ module calambac_dict_tb;
       end
       foreach (clk_reset_window_times[i]) begin
         if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
-            && value === pages_at(clk_reset_window_times[i])) begin
+            && after_status_guard(i, when) && value === pages_at(clk_reset_window_times[i])) begin
           legal = 1'b1;
         end
       end
-      if (!legal) begin
+      if (!legal && inside_status_guard(when)) begin
+        fail($sformatf("PAGES read %0d at %0t, a value from after an rst_n before its first snapshot can be read",
+                       value, when));
+      end else if (!legal) begin
         fail($sformatf("PAGES read %0d at %0t, expected %0d then, or a value of the last %0.0f ns",
                        value, when, pages_at(when), when - oldest));
       end
@@ -996,11 +1025,15 @@ module calambac_dict_tb;
         end
       end
       foreach (clk_reset_window_times[i]) begin
-        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when && value === 0) begin
+        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
+            && after_status_guard(i, when) && value === 0) begin
           legal = 1'b1;
         end
       end
-      if (!legal) begin
+      if (!legal && inside_status_guard(when)) begin
+        fail($sformatf("LAST_PAGE read %h at %0t, a value from after an rst_n before its first snapshot can be read",
+                       value, when));
+      end else if (!legal) begin
         fail($sformatf("LAST_PAGE read %h at %0t, expected %h then, or a value of the last %0.0f ns",
                        value, when, word_at(when), when - oldest));
       end
