@@ -1,46 +1,195 @@
 Mutant survivors
 ================
 
-Sign-off's mutant check, default draw, on commit 45663a9 (run ``bench2/fn``
-of ``signoff run signoff/calambac_dict.toml --only bench,mutants -j 4``):
-30 of 30 caught over all modules (bar 26) and 16 of 20 in control logic
-(bar 14). Before the bench's second round it caught 29 of 30; the survivor
-then was the run former's first compare of the pad flag, which later merges
-repaired on every page large enough to reach it. The ``edges`` run now sends
-eight-value pages in every order of both runs and catches it.
+Sign-off's mutant check draws 30 mutants over all modules (bar 26) and 20 more
+in control logic (bar 14). We keep two draws: the default one and a second one
+from ``--seed 2``. This record gives every survivor of both draws, what it
+changes at the ports, and the test that now catches it or why no test can.
 
-The four control survivors that remain were each run through all eleven bench
-runs with the page completion times printed and compared with the design
-without the mutant. Three gave identical traces and one moved only a latency.
+On commit 45663a9 the default draw caught 30 of 30 and 16 of 20 (run
+``bench2/fn`` of ``signoff run signoff/calambac_dict.toml --only
+bench,mutants -j 4``). Before the bench's second round it caught 29 of 30, and
+the survivor then was the run former's first compare of the pad flag. The
+``edges`` run sends eight-value pages in every order of both runs and catches
+it. On commit 7d024d4 the second draw (``--seed 2``, run ``mutants_seed2_base``)
+caught 29 of 30 and 17 of 20 and left four survivors, numbered in that draw.
+
+
+How the survivors were judged
+-----------------------------
+
+Each survivor was applied to a copy of the RTL outside the repository and
+run through the twelve bench runs of ``design.json`` and 15 random-start runs
+(starts ``both``, ``clk`` and ``pclk``, seeds 1 to 4 and 17), all with
+``+verbose``, in the simulator's Verilator-compatible build. The
+verbose log has every page completion with its time and every status check, so
+we compared each log with the one of the unchanged RTL. Where all 27 logs are
+identical and a reading of the RTL shows why, the survivor is called
+equivalent. The others now fail a run, and the table names the first failing
+message.
+
+Sign-off starts its mutant runs from all ones (``+verilator+rand+reset+1``).
+The ``random_start`` run adds ``+verilator+rand+reset+2 +verilator+seed+17``
+after that, so this one run starts every flop and SRAM word from values drawn
+from seed 17, in the bench check and in every mutant run alike.
+
+
+Default draw
+------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 20 38 28
 
    * - Survivor
      - Change
      - What it changes at the ports
+     - Now
    * - 90, ``cdict_sequencer.sv:143``
      - ``pending_buffer_q`` loses its reset
      - Nothing. It is read only while a page is loading, and the first pair of
-       a page reloads it in the edge that starts the load, before any load word.
+       a page reloads it in the edge that starts the load, before any load
+       word. This holds from a random start too.
+     - Equivalent. All 27 logs identical.
    * - 91, ``cdict_sequencer.sv:294``
      - ``finish_dict_q`` loads on every ``dict_count_valid``
      - Nothing. ``dict_count_valid`` follows only the end of a last pass, which
        is always in the count state.
+     - Equivalent. All 27 logs identical.
    * - 103, ``cdict_sequencer.sv:267``
      - the guard before the encoder start is loaded with 2 instead of 0
-     - Every index page leaves one clk cycle earlier. Contents and status are
-       the same. The specification bounds the page interval only from above,
-       so no test fixes this latency. This is a gap of the bench, listed here.
+     - The index page leaves one or two clk cycles sooner, 18 cycles after the
+       dictionary's last beat for one value instead of 20, and 8 instead of
+       10 for an empty page. Contents and status are the same.
+     - Caught by the index page latency check in eight of the twelve runs.
+       ``edges``: "edge_lengths.txt page 0 (1 value), sent as page 0: index
+       page 18 cycles after the dictionary page, expected 20 for one value".
    * - 110, ``cdict_dedup_rank.sv:126``
      - dedup's clock-gate enable loses its reset term
-     - Nothing after a reset from any state that the design reaches: the gate
-       closes only with the dictionary buffer empty and its pointers equal.
-       It differs only from a power-up state with the gate closed and unequal
-       pointers, which the bench cannot choose.
+     - After a reset from a start with the gate closed and the FIFO pointers
+       unequal, the FIFO keeps its pointers and level, and the first
+       dictionary beat after the reset is the OR of stale entries.
+     - Caught by ``random_start`` from seed 17 in sign-off, and by
+       ``make random-start`` from seed 3 with the starts ``both`` and
+       ``clk``: "bad_tkeep.txt page 6 (a page of one 16'h000f beat), sent as
+       page 0 beat 0: got tdata ffffffffdfff6f7b...".
 
-A second draw (``--seed 2``, for information) caught 29 of 30 and 17 of 20.
-Its survivors were not analysed: dedup's gate ``start`` stuck at 1, a bit of
-the status handshake's ``guard_q``, the count-state match for ``guard_q``
-inverted, and ``~active_last_q`` inverted in the sequencer's buffer-in-use
-term (``cdict_sequencer.sv:120``), which may be a real gap of the bench.
+
+Second draw
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 38 28
+
+   * - Survivor
+     - Change
+     - What it changes at the ports
+     - Now
+   * - 2, ``cdict_dedup_rank.sv:120``
+     - ``start`` stuck at 1 in dedup's ``active_q``, so its gate stays open
+       outside a reset
+     - Nothing. Every flop behind the gate loads only on ``merged_valid``, the
+       stage valid flags or a FIFO push or pop, which are all low outside a
+       last pass, and the gate closes only after the FIFO has drained. The
+       extra edges reload the values held. It is a power-saving enable.
+     - Equivalent. All 27 logs identical.
+   * - 90, ``cdict_status_cdc.sv:112``
+     - bit 3 of the status handshake's ``guard_q`` stuck at 1
+     - The guard after ``rst_n`` lasts 32 clk cycles instead of 64, so the
+       first status snapshot after the reset reaches PAGES, LAST_PAGE and BUSY
+       about 30 ns sooner. A stale capture from before the reset still ends
+       first in simulation, so no read is torn.
+     - Caught by ``reset_clk``. Status reads must show the values from before
+       an ``rst_n`` until 64 clk cycles and four pclk cycles after its
+       release: "LAST_PAGE read 00000000 at 15333217, a value from after an
+       rst_n before its first snapshot can be read".
+   * - 95, ``cdict_sequencer.sv:267``
+     - the count state's case match inverted for ``guard_q`` alone, so the
+       guard is cleared in the idle state instead of the count state
+     - Nothing. The count state is entered only from the idle state, which
+       lasts at least one cycle because a last pass starts only with the
+       finish state idle, and reset clears the guard. The guard is 0 on
+       entering the scatter state either way.
+     - Equivalent. All 27 logs identical.
+   * - 104, ``cdict_sequencer.sv:120``
+     - ``~active_last_q`` inverted in the buffer-in-use term
+     - A page that waits for its last pass holds both work buffers, so the
+       next page cannot load until that pass starts. This breaks the
+       specification's rule that a page loads while the page before it waits
+       for its last pass. The other half of the change never shows, because
+       the other passes run back to back and the merger's own term covers
+       both buffers.
+     - Caught by ``backpressure +seed=1``, which holds one index page at the
+       pins while the next page waits and a third loads: "full_then_short.txt
+       page 1 (10 values right behind it) not taken while the page before it
+       waited for its last pass".
+
+
+New checks seen to fail
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Index page latency (scoreboard, every run)
+     - default draw's survivor 103 in a copy of the RTL
+     - eight of twelve runs fail
+   * - ``random_start`` run and ``make random-start``
+     - ``checks/random_start.sh --fault``, which takes the reset term off
+       dedup's gate enable in a copy of the RTL under ``build/``
+     - 2 of 12 runs fail (``both`` and ``clk`` from seed 3), and the script
+       exits 1
+   * - Load behind a waiting page (``backpressure``)
+     - second draw's survivor 104 in a copy of the RTL
+     - the ``backpressure`` run fails
+   * - Status reads before the first snapshot after ``rst_n`` (``reset_clk``)
+     - second draw's survivor 90 in a copy of the RTL
+     - the ``reset_clk`` run fails
+
+The bound on status reads leaves about 3 ns of margin against the earliest
+snapshot that the RTL can deliver. In the reset runs the margin seen was
+larger: a bound of 64 clk cycles and seven pclk cycles failed on the
+unchanged RTL, and one with six passed.
+
+
+Final verdicts
+--------------
+
+Both draws were run again on commit 01b3339, which has every test above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Command and run folder
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Survivors
+   * - default
+     - ``signoff run signoff/calambac_dict.toml --only
+       design,bench,coverage,mutants -j 4``, run ``tb_final``
+     - 30 of 30, 2 more proved equivalent, 1 set aside
+     - 18 of 20, 1 more proved equivalent
+     - 90 and 91, both equivalent
+   * - second
+     - ``signoff run signoff/calambac_dict.toml --only mutants --seed 2
+       -j 4``, run ``mutants_seed2``
+     - 29 of 30
+     - 19 of 20
+     - 2 and 95, both equivalent
+
+Both runs end in SIGNOFF PARTIAL, with every check that was run passing. In
+``tb_final`` all twelve bench runs passed, taking 1.8 s of simulation
+together, and coverage reached 99.8% of lines and of branches. The two lines
+not reached are the sequencer's default arm of the finish state, which no
+state code leads to. In the default draw the index page latency check now
+catches survivor 103 and the ``random_start`` run catches 110. In the second
+draw ``reset_clk`` catches 90 and ``backpressure +seed=1`` catches 104.
+Gate-level simulation was not run. The ``random_start`` entry sets
+Verilator's start after sign-off's own options, so its gate-level runs would
+probably all start from seed 17 rather than from sign-off's draws. This was
+not checked.
