@@ -1961,12 +1961,28 @@ module calambac_dict_tb;
     clear_ends[clear_index] = $realtime;
   endtask
 
+  // A start from unknown values, as a four-state simulator gives without a
+  // drawn start, shows as unknown outputs before the first clock edge.
+  bit unknown_start;
+
+  initial begin
+    #(0.5);
+    unknown_start = $isunknown({s_axis_tready, m_axis_tvalid, apb_pready});
+  end
+
   // The first page after rst_n, offered from its release. Its order is
-  // free, because CTRL may still hold its start value.
+  // free, because CTRL may still hold its start value. From an unknown start
+  // that value is unknown, so the page is an empty one, whose output has no
+  // order.
   task automatic first_page_after_clk_reset(input string where);
+    logic [63:0] no_values [$];
     u_monitor.clk_enabled = 1'b1;
     u_sink.force_low = 1'b0;
-    queue_page(order_free_page);
+    if (unknown_start) begin
+      queue_values(no_values, 1'b0, "empty page after a reset from an unknown start", 1'b1);
+    end else begin
+      queue_page(order_free_page);
+    end
     check_first_beat(where);
     wait_drained();
   endtask
@@ -2006,8 +2022,13 @@ module calambac_dict_tb;
         u_monitor.clk_enabled = 1'b1;
         power_up_clk_reset(phase);
         first_page_after_clk_reset("rst_n alone from the random start");
-        u_monitor.pclk_enabled = 1'b1;
-        pulse_pclk_reset(1.0 - phase, PCLK_RESET_CYCLES);
+        fork
+          pulse_pclk_reset(1.0 - phase, PCLK_RESET_CYCLES);
+          begin
+            wait (prst_n === 1'b0);
+            u_monitor.pclk_enabled = 1'b1;
+          end
+        join
         check_first_access(PAGES_ADDRESS, "prst_n alone from the random start");
         check_status_settled("prst_n alone from the random start");
       end
@@ -2018,8 +2039,13 @@ module calambac_dict_tb;
         u_monitor.pclk_enabled = 1'b1;
         power_up_pclk_reset(phase);
         check_first_access(VERSION_ADDRESS, "prst_n alone from the random start");
-        u_monitor.clk_enabled = 1'b1;
-        pulse_clk_reset(1.0 - phase, CLK_RESET_CYCLES, 1'b0);
+        fork
+          pulse_clk_reset(1.0 - phase, CLK_RESET_CYCLES, 1'b0);
+          begin
+            wait (rst_n === 1'b0);
+            u_monitor.clk_enabled = 1'b1;
+          end
+        join
         first_page_after_clk_reset("rst_n alone from the random start");
         repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
         clear_flags(3'b111);
