@@ -320,8 +320,8 @@ counted between the two accepting edges:
 Beyond one value the figure depends on the values. The encoder reads the ranks
 once before it sends anything, a long first run is measured before its header
 goes out, and ranks queued for one index bank delay the encoder's start. In the
-``+test=patterns`` run, 1,024 distinct values took 401 cycles and 1,024 equal
-values 652. Back-pressure during the dictionary page can shorten the figure,
+``+test=patterns`` run, which prints each figure with ``+verbose``, 1,024
+distinct values took 401 cycles and 1,024 equal values 652. Back-pressure during the dictionary page can shorten the figure,
 because the encoder keeps working while the dictionary beats wait.
 
 

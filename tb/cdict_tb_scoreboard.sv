@@ -159,6 +159,9 @@ module cdict_tb_scoreboard (
 
   function automatic void check_latency(input int count, input longint latency);
     latencies_checked++;
+    if (verbose) begin
+      $display("bench: %s: index page %0d cycles after its dictionary page", page_label[0], latency);
+    end
     if (count == 0 && latency != EMPTY_INDEX_LATENCY) begin
       report_error($sformatf("%s: index page %0d cycles after the dictionary page, expected %0d for an empty page",
                              page_label[0], latency, EMPTY_INDEX_LATENCY));
