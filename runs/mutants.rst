@@ -159,7 +159,7 @@ unchanged RTL, and one with six passed.
 Final verdicts
 --------------
 
-Both draws were run again on commit 01b3339, which has every test above.
+Both draws were run again on commit 72e30dc, which has every test above.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Both draws were run again on commit 01b3339, which has every test above.
      - 2 and 95, both equivalent
 
 Both runs end in SIGNOFF PARTIAL, with every check that was run passing. In
-``tb_final`` all twelve bench runs passed, taking 1.8 s of simulation
+``tb_final`` all twelve bench runs passed, taking 2.2 s of simulation
 together, and coverage reached 99.8% of lines and of branches. The two lines
 not reached are the sequencer's default arm of the finish state, which no
 state code leads to. In the default draw the index page latency check now
