@@ -300,6 +300,30 @@ is ``tdata[8j+7:8j]``. ``m_axis_tkeep`` is ``16'hffff`` except on the last beat,
 where it covers exactly the remaining bytes, contiguous from lane 0. An index
 page of 3 bytes is one beat with ``tkeep`` = ``16'h0007``.
 
+**Index page latency.** When ``m_axis_tready`` has been high since the first
+beat of a dictionary page was offered, the first beat of its index page is
+accepted the number of ``clk`` cycles below after the dictionary's last beat,
+counted between the two accepting edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Cycles from the dictionary's last beat to the first index beat
+   * - empty (n = 0)
+     - 10
+   * - one value
+     - 20
+   * - two values or more
+     - 20 or more
+
+Beyond one value the figure depends on the values. The encoder reads the ranks
+once before it sends anything, a long first run is measured before its header
+goes out, and ranks queued for one index bank delay the encoder's start. In the
+``+test=patterns`` run, which prints each figure with ``+verbose``, 1,024
+distinct values took 401 cycles and 1,024 equal values 652. Back-pressure during the dictionary page can shorten the figure,
+because the encoder keeps working while the dictionary beats wait.
+
 
 Index page format
 -----------------
@@ -632,6 +656,19 @@ each meets its own minimum.
 
 A page whose first beat is accepted less than 6 ``pclk`` cycles after
 ``prst_n`` falls uses either the old CTRL value or 0.
+
+**Power-up.** At power-up every flop and SRAM word can hold any value, so both
+resets must be applied once, each for at least its minimum length. They can
+come together or one after the other. Once ``rst_n`` has been applied, the
+streams behave as after any reset, whatever the pclk domain holds, and a page
+whose first beat is accepted before ``prst_n`` has acted takes the power-up
+value of CTRL as its order. Once ``prst_n`` has been applied, the registers
+read their reset values. When ``prst_n`` is released before ``rst_n`` has been
+applied, the pclk side can capture status from the clk domain's power-up
+state in between, so STATUS flags can be set without a page. PAGES, LAST_PAGE
+and BUSY are right again from the first snapshot after the release of
+``rst_n``, but the flags stay set until they are cleared, so software that
+releases ``prst_n`` first clears STATUS once both resets have been applied.
 
 
 Where requests meet

@@ -34,6 +34,13 @@ module calambac_dict_tb;
   // both ways, which takes at least two pclk cycles in the echo synchronizer.
   localparam int CTRL_CHANGE_MIN_WAITS = 2;
   localparam int CTRL_RESET_PCLK_CYCLES = 6;
+
+  // After rst_n the clk side loads no status snapshot for 64 clk cycles, and
+  // a snapshot takes three pclk edges to be captured and one more to be read,
+  // so a read that completes sooner after the release still shows the values
+  // from before the reset.
+  localparam int STATUS_GUARD_CYCLES = 64;
+  localparam int STATUS_CAPTURE_PCLK_CYCLES = 4;
   localparam int HANG_CYCLES = 40000;
 
   localparam real PCLK_PERIOD_NS = 10.0;
@@ -463,10 +470,17 @@ module calambac_dict_tb;
     last_pclk_reset_time = 0.0;
   end
 
-  // drive the pins from reset at time zero
+  // Drive the pins from reset at time zero. A random start can leave one
+  // domain out of reset, so that the other reset acts alone (+start=clk or
+  // +start=pclk names the one applied first).
   initial begin
+    string start;
     rst_n = 1'b0;
     prst_n = 1'b0;
+    if ($test$plusargs("test=random_start") && $value$plusargs("start=%s", start)) begin
+      rst_n = (start == "pclk");
+      prst_n = (start == "clk");
+    end
   end
 
   // ------------------------------------------------------------------
@@ -811,7 +825,8 @@ module calambac_dict_tb;
         prst_n = 1'b1;
       end
     join
-    u_monitor.enabled = 1'b1;
+    u_monitor.clk_enabled = 1'b1;
+    u_monitor.pclk_enabled = 1'b1;
     u_sink.force_low = 1'b0;
     repeat (2) @(posedge pclk);
   endtask
@@ -943,6 +958,25 @@ module calambac_dict_tb;
     return 1'b0;
   endfunction
 
+  // whether a read that completes at the given time can show the values
+  // that the given rst_n started
+  function automatic bit after_status_guard(input int reset_index, input realtime when);
+    if (reset_index >= clk_reset_release_times.size()) begin
+      return 1'b0;
+    end
+    return when >= clk_reset_release_times[reset_index] + STATUS_GUARD_CYCLES * period_ns
+                    + STATUS_CAPTURE_PCLK_CYCLES * PCLK_PERIOD_NS;
+  endfunction
+
+  function automatic bit inside_status_guard(input realtime when);
+    foreach (clk_reset_times[i]) begin
+      if (clk_reset_times[i] <= when && !after_status_guard(i, when)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // after prst_n the mirrors read 0 until the next status transfer
   function automatic bit mirrors_may_be_zero(input realtime when);
     foreach (pclk_reset_times[i]) begin
@@ -971,11 +1005,14 @@ module calambac_dict_tb;
       end
       foreach (clk_reset_window_times[i]) begin
         if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
-            && value === pages_at(clk_reset_window_times[i])) begin
+            && after_status_guard(i, when) && value === pages_at(clk_reset_window_times[i])) begin
           legal = 1'b1;
         end
       end
-      if (!legal) begin
+      if (!legal && inside_status_guard(when)) begin
+        fail($sformatf("PAGES read %0d at %0t, a value from after an rst_n before its first snapshot can be read",
+                       value, when));
+      end else if (!legal) begin
         fail($sformatf("PAGES read %0d at %0t, expected %0d then, or a value of the last %0.0f ns",
                        value, when, pages_at(when), when - oldest));
       end
@@ -988,11 +1025,15 @@ module calambac_dict_tb;
         end
       end
       foreach (clk_reset_window_times[i]) begin
-        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when && value === 0) begin
+        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
+            && after_status_guard(i, when) && value === 0) begin
           legal = 1'b1;
         end
       end
-      if (!legal) begin
+      if (!legal && inside_status_guard(when)) begin
+        fail($sformatf("LAST_PAGE read %h at %0t, a value from after an rst_n before its first snapshot can be read",
+                       value, when));
+      end else if (!legal) begin
         fail($sformatf("LAST_PAGE read %h at %0t, expected %h then, or a value of the last %0.0f ns",
                        value, when, word_at(when), when - oldest));
       end
@@ -1408,6 +1449,37 @@ module calambac_dict_tb;
     send_pages(lane_first, lane_count);
     wait_drained();
     check_status_settled("short pages under heavy back-pressure");
+    load_behind_waiting_page();
+  endtask
+
+  // A page that waits for its last pass holds only the buffer it reads, so
+  // the next page loads into the other one. The index page of the first page
+  // is held at the pins while the second runs its passes and the third loads.
+  task automatic load_behind_waiting_page();
+    int held_page;
+    int waiting_page;
+    int loading_page;
+    held_page = busiest_short_page(0, 200);
+    waiting_page = find_page(0, 9, 200, -1);
+    loading_page = find_page(0, 1, 200, -1);
+    if (index_beats(held_page) < 3) begin
+      fail("no short page with three index beats or more");
+      return;
+    end
+    set_traffic(0, 100);
+    send_page(held_page);
+    wait_output_pending(index_beats(held_page) - 1);
+    u_sink.force_low = 1'b1;
+    queue_page(waiting_page);
+    queue_page(loading_page);
+    repeat (2000) @(posedge clk);
+    if (!u_source.idle()) begin
+      fail($sformatf("%s not taken while the page before it waited for its last pass",
+                     page_label[loading_page]));
+    end
+    u_sink.force_low = 1'b0;
+    wait_drained();
+    check_status_settled("a page loaded behind one that waits for its last pass");
   endtask
 
   // random pages with random gaps and back-pressure
@@ -1856,6 +1928,161 @@ module calambac_dict_tb;
     send_settled(medium_page);
   endtask
 
+  // ------------------------------------------------------------------
+  // random start
+
+  // Resets applied at time zero, each held for its minimum number of edges
+  // and released at the given fraction of a period after the last one.
+  task automatic power_up_clk_reset(input real phase);
+    clk_reset_times.push_back(0.0);
+    repeat (RESET_FIRST_EDGE) @(posedge clk);
+    #(0.01);
+    u_scoreboard.clk_domain_reset();
+    clk_reset_window_times.push_back($realtime);
+    repeat (CLK_RESET_CYCLES - RESET_FIRST_EDGE) @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b1;
+    clk_reset_release_times.push_back($realtime);
+  endtask
+
+  task automatic power_up_pclk_reset(input real phase);
+    int clear_index;
+    pclk_reset_times.push_back(0.0);
+    last_pclk_reset_time = 0.0;
+    ctrl_value = 1'b0;
+    clear_index = clear_starts.size();
+    clear_starts.push_back(0.0);
+    clear_ends.push_back(-1.0);
+    clear_masks.push_back(3'b111);
+    repeat (PCLK_RESET_CYCLES) @(posedge pclk);
+    #(phase * PCLK_PERIOD_NS);
+    prst_n = 1'b1;
+    pclk_reset_release_times.push_back($realtime);
+    clear_ends[clear_index] = $realtime;
+  endtask
+
+  // A start from unknown values, as a four-state simulator gives without a
+  // drawn start, shows as unknown outputs before the first clock edge.
+  bit unknown_start;
+
+  initial begin
+    #(0.5);
+    unknown_start = $isunknown({s_axis_tready, m_axis_tvalid, apb_pready});
+  end
+
+  // The first page after rst_n, offered from its release. Its order is
+  // free, because CTRL may still hold its start value. From an unknown start
+  // that value is unknown, so the page is an empty one, whose output has no
+  // order.
+  task automatic first_page_after_clk_reset(input string where);
+    logic [63:0] no_values [$];
+    u_monitor.clk_enabled = 1'b1;
+    u_sink.force_low = 1'b0;
+    if (unknown_start) begin
+      queue_values(no_values, 1'b0, "empty page after a reset from an unknown start", 1'b1);
+    end else begin
+      queue_page(order_free_page);
+    end
+    check_first_beat(where);
+    wait_drained();
+  endtask
+
+  // Every flop and SRAM word starts from a value that the simulator draws
+  // from its seed. Each reset is applied at its minimum length, first alone
+  // (+start=clk or +start=pclk) or both together (+start=both), then both
+  // together with pages moving, and the first page after each is checked.
+  task automatic run_random_start();
+    string start;
+    real   phase;
+    bit    found;
+    run_limit_ns = 300000.0;
+    if (!$value$plusargs("start=%s", start)) begin
+      start = "both";
+    end
+    phase = reset_phases[seed % 5];
+    load_reset_pages();
+    set_traffic(0, 100);
+    u_sink.force_low = 1'b1;
+
+    case (start)
+      "both": begin
+        u_monitor.clk_enabled = 1'b1;
+        u_monitor.pclk_enabled = 1'b1;
+        fork
+          begin
+            power_up_clk_reset(phase);
+            first_page_after_clk_reset("both resets from the random start");
+          end
+          power_up_pclk_reset(1.0 - phase);
+        join
+        check_status_settled("both resets from the random start");
+      end
+      "clk": begin
+        // the pclk domain keeps its random state until prst_n
+        u_monitor.clk_enabled = 1'b1;
+        power_up_clk_reset(phase);
+        first_page_after_clk_reset("rst_n alone from the random start");
+        fork
+          pulse_pclk_reset(1.0 - phase, PCLK_RESET_CYCLES);
+          begin
+            wait (prst_n === 1'b0);
+            u_monitor.pclk_enabled = 1'b1;
+          end
+        join
+        check_first_access(PAGES_ADDRESS, "prst_n alone from the random start");
+        check_status_settled("prst_n alone from the random start");
+      end
+      "pclk": begin
+        // The clk domain runs from its random state until rst_n, and the
+        // pclk side may capture status from it in that time, so the flags
+        // are cleared once rst_n has been applied.
+        u_monitor.pclk_enabled = 1'b1;
+        power_up_pclk_reset(phase);
+        check_first_access(VERSION_ADDRESS, "prst_n alone from the random start");
+        fork
+          pulse_clk_reset(1.0 - phase, CLK_RESET_CYCLES, 1'b0);
+          begin
+            wait (rst_n === 1'b0);
+            u_monitor.clk_enabled = 1'b1;
+          end
+        join
+        first_page_after_clk_reset("rst_n alone from the random start");
+        repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+        clear_flags(3'b111);
+        check_status_settled("rst_n alone from the random start");
+      end
+      default: begin
+        fail($sformatf("unknown start %s", start));
+      end
+    endcase
+
+    // both together at their minimum lengths, with pages moving
+    write_ctrl(1'b1);
+    send_page(signed_medium_page);
+    send_page(signed_full_page);
+    wait_both_streams(found);
+    if (!found) begin
+      fail("no cycle in which both streams moved");
+    end
+    @(posedge clk);
+    #(phase * period_ns);
+    fork
+      begin
+        clk_reset_now(CLK_RESET_CYCLES, 1'b1);
+        queue_page(order_free_page);
+        check_first_beat("both resets together after the random start");
+      end
+      begin
+        pclk_reset_now(PCLK_RESET_CYCLES);
+        check_first_access(VERSION_ADDRESS, "both resets together after the random start");
+      end
+    join
+    wait_drained();
+    check_status_settled("both resets together after the random start");
+    send_settled(small_page);
+    send_settled(signed_small_page);
+  endtask
+
   // register map, pslverr, W1C, BUSY and reads while PAGES moves
   task automatic run_apb();
     logic [31:0] value;
@@ -2049,7 +2276,9 @@ module calambac_dict_tb;
     run_limit_ns = 0.0;
 
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    initial_reset();
+    if (test_name != "random_start") begin
+      initial_reset();
+    end
 
     case (test_name)
       "workload":     run_workload();
@@ -2063,6 +2292,7 @@ module calambac_dict_tb;
       "reset_pclk":   run_reset_pclk();
       "reset_both":   run_reset_both();
       "apb":          run_apb();
+      "random_start": run_random_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2081,6 +2311,7 @@ module calambac_dict_tb;
     end
     $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d APB accesses",
              pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, u_apb.accesses);
+    $display("bench: %0d index page latencies checked", u_scoreboard.latencies_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
