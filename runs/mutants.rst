@@ -31,7 +31,11 @@ message.
 Sign-off starts its mutant runs from all ones (``+verilator+rand+reset+1``).
 The ``random_start`` run adds ``+verilator+rand+reset+2 +verilator+seed+17``
 after that, so this one run starts every flop and SRAM word from values drawn
-from seed 17, in the bench check and in every mutant run alike.
+from seed 17, in the bench check and in every mutant run alike. Seed 17 was
+picked by trying seeds in the sign-off's own mutant build until one exposed
+survivor 110, so that run is a directed test with a random start, not an
+independent draw. The project's own ``make random-start`` runs seeds 1 to 4,
+which were not picked.
 
 
 Default draw
