@@ -223,7 +223,7 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
-	$(MAKE) scan-check xcheck
+	$(MAKE) scan-check xcheck random-start
 
 # Test vectors and the testbench
 cases:
@@ -233,13 +233,16 @@ cases:
 sim:
 	checks/sim_bench.sh
 
-# Sign-off of the final layout, then the project's own checks
+# Sign-off of the final layout, then the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final handoff
-	$(SIGNOFF) run signoff/calambac_dict.toml
+	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report scan-check xcheck
+	$(MAKE) clock-report scan-check xcheck random-start
 
 clean-flow:
 	rm -rf $(FLOW)
