@@ -297,9 +297,133 @@ if {$mode eq "func_aged" && $corner eq "slow"} {
     }
     $pin setPlacementStatus FIRM
   }
-  write_abstract_lef -bloat_occupied_layers $out/calambac_dict.lef
-  replace_stamp $out/calambac_dict.lef [list \
+  set lef_path $out/calambac_dict.lef
+  write_abstract_lef -bloat_occupied_layers $lef_path
+
+  # The writer's obstructions cover the whole die on every layer, pins
+  # included, and many routers then take the pins as blocked. On each pin
+  # layer we cut a window out of the obstruction around every pin shape, grown
+  # by the layer's minimum spacing and clipped to the die, so a signal pin's
+  # window runs from the die edge to its inner end plus spacing.
+  set channel [open $lef_path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set tech [ord::get_db_tech]
+  set units 0
+  set section ""
+  set windows {}
+  foreach line $lines {
+    set words [string map {; ""} $line]
+    switch -regexp -- $line {
+      {^\s*DATABASE MICRONS } { set units [lindex $words 2] }
+      {^\s*PIN } { set section pin }
+      {^\s*OBS$} { set section obs }
+      {^\s*LAYER } { set layer [lindex $words 1] }
+      {^\s*RECT } {
+        if {$section eq "pin"} {
+          set spacing [expr {round([[$tech findLayer $layer] getSpacing] * $units / double([$tech getDbUnitsPerMicron]))}]
+          lassign [lmap value [lrange $words 1 4] {expr {round($value * $units)}}] x1 y1 x2 y2
+          dict lappend windows $layer [list \
+            [expr {max($x1 - $spacing, 0)}] [expr {max($y1 - $spacing, 0)}] \
+            [expr {min($x2 + $spacing, round($die_width * $units))}] [expr {min($y2 + $spacing, round($die_height * $units))}]]
+        }
+      }
+    }
+  }
+  if {!$units || ![dict size $windows]} {
+    error "handoff: no units or no pin shapes read from [file tail $lef_path]"
+  }
+
+  # An obstruction less the windows, as the rectangles of horizontal bands,
+  # each carried up while the band above has the same gap
+  proc cut_windows {rect windows} {
+    lassign $rect left bottom right top
+    set cuts {}
+    set levels [list $bottom $top]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      set x1 [expr {max($x1, $left)}]
+      set y1 [expr {max($y1, $bottom)}]
+      set x2 [expr {min($x2, $right)}]
+      set y2 [expr {min($y2, $top)}]
+      if {$x1 < $x2 && $y1 < $y2} {
+        lappend cuts [list $x1 $y1 $x2 $y2]
+        lappend levels $y1 $y2
+      }
+    }
+    set levels [lsort -integer -unique $levels]
+    set pieces {}
+    set open {}
+    foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+      set spans {}
+      foreach cut $cuts {
+        lassign $cut x1 y1 x2 y2
+        if {$y1 <= $low && $y2 >= $high} {
+          lappend spans [list $x1 $x2]
+        }
+      }
+      set x $left
+      set gaps {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {$x1 > $x} {
+          lappend gaps [list $x $x1]
+        }
+        set x [expr {max($x, $x2)}]
+      }
+      if {$x < $right} {
+        lappend gaps [list $x $right]
+      }
+      set next {}
+      foreach gap $gaps {
+        dict set next $gap [expr {[dict exists $open $gap] ? [dict get $open $gap] : $low}]
+      }
+      dict for {gap start} $open {
+        if {![dict exists $next $gap]} {
+          lappend pieces [list [lindex $gap 0] $start [lindex $gap 1] $low]
+        }
+      }
+      set open $next
+    }
+    dict for {gap start} $open {
+      lappend pieces [list [lindex $gap 0] $start [lindex $gap 1] $top]
+    }
+    return $pieces
+  }
+
+  set result {}
+  set section ""
+  set cut_layers {}
+  foreach line $lines {
+    set words [string map {; ""} $line]
+    if {[regexp {^\s*OBS$} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER } $line]} {
+      set layer [lindex $words 1]
+    } elseif {$section eq "obs" && [regexp {^(\s*)RECT } $line -> indent] && [dict exists $windows $layer]} {
+      set rect [lmap value [lrange $words 1 4] {expr {round($value * $units)}}]
+      foreach piece [cut_windows $rect [dict get $windows $layer]] {
+        set numbers [lmap value $piece {regsub {\.?0+$} [format %.6f [expr {$value / double($units)}]] ""}]
+        lappend result "${indent}RECT  [join $numbers] ;"
+      }
+      dict incr cut_layers $layer
+      continue
+    }
+    lappend result $line
+  }
+  if {[dict size $cut_layers] != [dict size $windows]} {
+    error "handoff: pins on [lsort [dict keys $windows]] but obstructions cut on [lsort [dict keys $cut_layers]]"
+  }
+  set channel [open $lef_path w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  dict for {layer shapes} $windows {
+    puts "handoff: [llength $shapes] pin windows in the $layer obstruction"
+  }
+
+  replace_stamp $lef_path [list \
     "# Calambac-DICT abstract, written by flow/handoff.tcl from 6_final.odb. Signal pins on M5 at" \
     "# the die edge, supply pins under the bump pads (pitch $bump_pitch um, pad $bump_pad_width um), and" \
-    "# obstructions over the whole die on every layer that the block uses."]
+    "# obstructions over the whole die on every layer that the block uses, open around each pin" \
+    "# by the layer's minimum spacing."]
 }
