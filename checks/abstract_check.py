@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# The hand-off abstract against the GDS and the pin order: size, pin names, layers and edges
+# The hand-off abstract against the GDS and the pin order: size, pin names, layers, edges and
+# the obstructions' windows around the pins
 #
 # Usage: python3 checks/abstract_check.py [HANDOFF_DIR]   (PLATFORM_DIR set as for the flow)
 
@@ -35,9 +36,48 @@ def finish():
         sys.exit(1)
 
 
-for path in (lef_path, gds_path, pins_path, platform / "KLayout" / "asap7.lyt"):
+settings_path = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+tech_match = re.search(r"^set tech_lef \$platform_dir/(\S+)$", settings_path.read_text(), re.M)
+if tech_match is None:
+    fail("the flow settings set no tech_lef under the platform")
+    finish()
+tech_path = platform / tech_match.group(1)
+
+for path in (lef_path, gds_path, pins_path, tech_path, platform / "KLayout" / "asap7.lyt"):
     if not path.is_file():
         fail(f"no file {path}")
+finish()
+
+# Minimum spacing of each metal, from its SPACING rules and the smallest entry
+# of its parallel run length table
+spacing = {}
+tech_text = tech_path.read_text()
+for name in BLOCKED_LAYERS:
+    block = re.search(rf"^\s*LAYER {name}\s*\n(.*?)^\s*END {name}\b", tech_text, re.M | re.S)
+    if block is None:
+        fail(f"the technology LEF has no layer {name}")
+        continue
+    words = re.sub(r'"[^"]*"|#[^\n]*', " ", block.group(1)).replace(";", " ; ").split()
+    values = []
+    for index, word in enumerate(words):
+        if word == "SPACING" and re.fullmatch(r"[\d.]+", words[index + 1]):
+            values.append(float(words[index + 1]))
+        elif word == "SPACINGTABLE":
+            if words[index + 1] != "PARALLELRUNLENGTH":
+                fail(f"{name} has a spacing table of kind {words[index + 1]}, which this check does not read")
+                continue
+            end = words.index(";", index)
+            rows = " ".join(words[index + 2:end]).split("WIDTH")
+            lengths = len(rows[0].split())
+            for row in rows[1:]:
+                entries = row.split()
+                if len(entries) != lengths + 1:
+                    fail(f"{name} has a spacing table row 'WIDTH {row.strip()}' for {lengths} run lengths")
+                values.extend(float(entry) for entry in entries[1:])
+    if not values:
+        fail(f"the technology LEF gives {name} no spacing")
+    else:
+        spacing[name] = min(values)
 finish()
 
 # Layer numbers from the kit's stream map
@@ -208,13 +248,34 @@ for layer in SUPPLY_LAYERS:
     if not (power & ground).is_empty():
         fail(f"VDD and VSS shapes overlap on {layer}")
 
-# Obstructions over the whole die on every metal
+# Obstructions over the whole die on every metal, less a window around each
+# pin shape of the layer: the shape grown by the layer's minimum spacing and
+# clipped to the die
+die_region = db.Region(to_box((0, 0, width, height)))
+window_count = {}
 for layer in BLOCKED_LAYERS:
-    boxes = db.Region([to_box(box) for box in obstructions.get(layer, [])])
-    if not (db.Region(to_box((0, 0, width, height))) - boxes).is_empty():
-        fail(f"the obstructions leave part of {layer} open")
+    blocked = db.Region([to_box(box) for box in obstructions.get(layer, [])])
+    grow = round(spacing[layer] / dbu)
+    windows = db.Region()
+    for name, pin in sorted(pins.items()):
+        for shape_layer, box in pin["shapes"]:
+            if shape_layer != layer:
+                continue
+            shape = db.Region(to_box(box))
+            window = shape.sized(grow) & die_region
+            windows += window
+            window_count[layer] = window_count.get(layer, 0) + 1
+            if not (shape & blocked).is_empty():
+                fail(f"{name} shape {box} lies under an obstruction on {layer}")
+            elif not (window & blocked).is_empty():
+                fail(f"{name} shape {box} has an obstruction on {layer} closer than the spacing of {spacing[layer]} um")
+    stray = die_region - blocked - windows
+    if not stray.is_empty():
+        fail(f"the obstructions leave part of {layer} open away from the pins, "
+             f"{stray.area() * dbu * dbu:.4f} um2 within {stray.bbox().to_dtype(dbu)}")
 
 finish()
 print(f"abstract check: PASS, {width} x {height} um, {len(signals)} signal pins "
       f"({', '.join(f'{count} {edge}' for edge, count in sorted(edges.items()))}), "
-      f"supply pins on {' and '.join(sorted(SUPPLY_LAYERS))}, obstructions on M1 to M9")
+      f"supply pins on {' and '.join(sorted(SUPPLY_LAYERS))}, obstructions on M1 to M9 open only around "
+      f"{', '.join(f'{count} pin shapes on {layer}' for layer, count in sorted(window_count.items()))}")
