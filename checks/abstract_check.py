@@ -266,9 +266,9 @@ for layer in BLOCKED_LAYERS:
             windows += window
             window_count[layer] = window_count.get(layer, 0) + 1
             if not (shape & blocked).is_empty():
-                fail(f"{name} shape {box} lies under an obstruction on {layer}")
+                fail(f"{name} on {layer} lies under an obstruction at {box}")
             elif not (window & blocked).is_empty():
-                fail(f"{name} shape {box} has an obstruction on {layer} closer than the spacing of {spacing[layer]} um")
+                fail(f"{name} on {layer} has an obstruction closer than the spacing of {spacing[layer]} um at {box}")
     stray = die_region - blocked - windows
     if not stray.is_empty():
         fail(f"the obstructions leave part of {layer} open away from the pins, "

@@ -276,3 +276,10 @@ build = "python3 tests/faults/handoff_pin_off_edge.py"
 command = "python3 checks/abstract_check.py"
 says = "clk does not touch the south edge"
 needs = ["build/flow/handoff/calambac_dict.gds"]
+
+[[fault]]
+name = "handoff_pin_under_obstruction"
+build = "python3 tests/faults/handoff_pin_under_obstruction.py"
+command = "python3 checks/abstract_check.py"
+says = "clk on M5 lies under an obstruction"
+needs = ["build/flow/handoff/calambac_dict.gds"]
