@@ -48,8 +48,8 @@ for path in (lef_path, gds_path, pins_path, tech_path, platform / "KLayout" / "a
         fail(f"no file {path}")
 finish()
 
-# Minimum spacing of each metal, from its SPACING rules and the smallest entry
-# of its parallel run length table
+# Spacing of each metal to wide metal, from its SPACING rules and the largest
+# entry of its parallel run length table
 spacing = {}
 tech_text = tech_path.read_text()
 for name in BLOCKED_LAYERS:
@@ -77,7 +77,7 @@ for name in BLOCKED_LAYERS:
     if not values:
         fail(f"the technology LEF gives {name} no spacing")
     else:
-        spacing[name] = min(values)
+        spacing[name] = max(values)
 finish()
 
 # Layer numbers from the kit's stream map
@@ -249,7 +249,7 @@ for layer in SUPPLY_LAYERS:
         fail(f"VDD and VSS shapes overlap on {layer}")
 
 # Obstructions over the whole die on every metal, less a window around each
-# pin shape of the layer: the shape grown by the layer's minimum spacing and
+# pin shape of the layer: the shape grown by the layer's spacing to wide metal and
 # clipped to the die
 die_region = db.Region(to_box((0, 0, width, height)))
 window_count = {}

@@ -476,10 +476,11 @@ Routing keep-outs
 
 The abstract obstructs M1 to M9 over the whole die, except for a window around
 every pin on the pin's own layer. A window is the pin shape grown by the
-layer's minimum spacing in the ASAP7 technology (0.024 um on M5, 0.04 um on M8
-and M9) and clipped to the die. A signal pin's window therefore runs from the
-die edge to 0.024 um past the pin's inner end, and each supply pin piece under
-a pad is open with 0.04 um all round it. The controller must route no wire
+layer's spacing to wide metal in the ASAP7 technology (0.072 um on M5, 1.0 um
+on M8 and M9), because a router may take the obstruction for wide metal, and
+clipped to the die. A signal pin's window therefore runs from the die edge to
+0.072 um past the pin's inner end, and each supply pin piece under a pad is
+open with 1.0 um all round it. The controller must route no wire
 across the block on any layer, and it reaches the block only at the signal
 pins on its north and south edges, on M5 from outside the die, and at the
 supply pads from above M9. The M5 track in front of each signal pin should

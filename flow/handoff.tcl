@@ -303,8 +303,10 @@ if {$mode eq "func_aged" && $corner eq "slow"} {
   # The writer's obstructions cover the whole die on every layer, pins
   # included, and many routers then take the pins as blocked. On each pin
   # layer we cut a window out of the obstruction around every pin shape, grown
-  # by the layer's minimum spacing and clipped to the die, so a signal pin's
-  # window runs from the die edge to its inner end plus spacing.
+  # by the layer's spacing to wide metal and clipped to the die, so a signal
+  # pin's window runs from the die edge to its inner end plus that spacing. A
+  # router may take the obstruction for wide metal, so the minimum spacing
+  # would not do.
   set channel [open $lef_path]
   set lines [split [read $channel] \n]
   close $channel
@@ -321,7 +323,8 @@ if {$mode eq "func_aged" && $corner eq "slow"} {
       {^\s*LAYER } { set layer [lindex $words 1] }
       {^\s*RECT } {
         if {$section eq "pin"} {
-          set spacing [expr {round([[$tech findLayer $layer] getSpacing] * $units / double([$tech getDbUnitsPerMicron]))}]
+          set wide [expr {1000 * [$tech getDbUnitsPerMicron]}]
+          set spacing [expr {round([[$tech findLayer $layer] getSpacing $wide $wide] * $units / double([$tech getDbUnitsPerMicron]))}]
           lassign [lmap value [lrange $words 1 4] {expr {round($value * $units)}}] x1 y1 x2 y2
           dict lappend windows $layer [list \
             [expr {max($x1 - $spacing, 0)}] [expr {max($y1 - $spacing, 0)}] \
@@ -425,5 +428,5 @@ if {$mode eq "func_aged" && $corner eq "slow"} {
     "# Calambac-DICT abstract, written by flow/handoff.tcl from 6_final.odb. Signal pins on M5 at" \
     "# the die edge, supply pins under the bump pads (pitch $bump_pitch um, pad $bump_pad_width um), and" \
     "# obstructions over the whole die on every layer that the block uses, open around each pin" \
-    "# by the layer's minimum spacing."]
+    "# by the layer's spacing to wide metal."]
 }
