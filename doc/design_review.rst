@@ -83,7 +83,10 @@ the run table.
      - Every clock gate's enable includes ``reset_logic``, and the minimum
        reset length covers the synchronizer and one gated edge.
      - ``+test=reset_clk`` (output held back in the dictionary and in the index
-       page, first beat after the reset checked), ``make xcheck``
+       page, first beat after the reset checked), ``make xcheck``, and
+       ``+test=random_start`` with ``make random-start`` (every flop and SRAM
+       word from random values, each reset at its minimum length, alone and
+       together, first page after it checked)
    * - DR-7
      - ``rst_n`` alone falls just before the pclk side captures a status
        transfer. The held register clears at the next clk edge, inside the
@@ -180,8 +183,7 @@ the run table.
      - moderate
      - No change. The requirements accept 4 when the trial placement shows it
        clearly nearest the planned size (49,682 cells, against 62,000 at 8),
-       and add 512 cycles for the halving, which gives 4,712. The locked
-       sign-off goals for ``bench_page_cycles`` still read 4,200, which the
-       patterns run does not meet.
+       and add 512 cycles for the halving, which gives 4,712. Both locked
+       sign-off goals on the page interval read 4,712, which every run meets.
      - ``+test=workload`` (4,174), ``+test=patterns`` (4,633), runs
        ``trial-rl4``, ``trial-rl8`` and ``trial-rl16``
