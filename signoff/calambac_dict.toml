@@ -105,9 +105,10 @@ names = [
 ]
 reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writable register has a field above bit 2 (CTRL uses bit 0, STATUS's write-one-to-clear flags bits 0 to 2)"
 
-# Supply feed points on the M9 straps under the pads of a bump array, 40 um
-# a rail, the rails alternating along each column, each pad 16 um wide
-# (written by flow/power_sources.tcl)
+# Supply feed points under the controller's bump array: one bump of each
+# rail every 50 um, the rails' arrays offset by half a pitch both ways, and
+# each 16 um pad on the nearest M9 strap of its net, fed at four points along
+# every strap of that net under it (written by flow/power_sources.tcl)
 [power]
-sources.VDD = [["M9", 6.160, 4.000], ["M9", 6.160, 8.000], ["M9", 6.160, 12.000], ["M9", 6.160, 16.000], ["M9", 46.160, 4.000], ["M9", 46.160, 8.000], ["M9", 46.160, 12.000], ["M9", 46.160, 16.000], ["M9", 86.160, 4.000], ["M9", 86.160, 8.000], ["M9", 86.160, 12.000], ["M9", 86.160, 16.000], ["M9", 126.160, 4.000], ["M9", 126.160, 8.000], ["M9", 126.160, 12.000], ["M9", 126.160, 16.000], ["M9", 166.160, 4.000], ["M9", 166.160, 8.000], ["M9", 166.160, 12.000], ["M9", 166.160, 16.000], ["M9", 206.160, 4.000], ["M9", 206.160, 8.000], ["M9", 206.160, 12.000], ["M9", 206.160, 16.000], ["M9", 6.160, 44.000], ["M9", 6.160, 48.000], ["M9", 6.160, 52.000], ["M9", 6.160, 56.000], ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000], ["M9", 86.160, 44.000], ["M9", 86.160, 48.000], ["M9", 86.160, 52.000], ["M9", 86.160, 56.000], ["M9", 126.160, 44.000], ["M9", 126.160, 48.000], ["M9", 126.160, 52.000], ["M9", 126.160, 56.000], ["M9", 166.160, 44.000], ["M9", 166.160, 48.000], ["M9", 166.160, 52.000], ["M9", 166.160, 56.000], ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000], ["M9", 6.160, 84.000], ["M9", 6.160, 88.000], ["M9", 6.160, 92.000], ["M9", 6.160, 96.000], ["M9", 46.160, 84.000], ["M9", 46.160, 88.000], ["M9", 46.160, 92.000], ["M9", 46.160, 96.000], ["M9", 86.160, 84.000], ["M9", 86.160, 88.000], ["M9", 86.160, 92.000], ["M9", 86.160, 96.000], ["M9", 126.160, 84.000], ["M9", 126.160, 88.000], ["M9", 126.160, 92.000], ["M9", 126.160, 96.000], ["M9", 166.160, 84.000], ["M9", 166.160, 88.000], ["M9", 166.160, 92.000], ["M9", 166.160, 96.000], ["M9", 206.160, 84.000], ["M9", 206.160, 88.000], ["M9", 206.160, 92.000], ["M9", 206.160, 96.000], ["M9", 6.160, 124.000], ["M9", 6.160, 128.000], ["M9", 6.160, 132.000], ["M9", 6.160, 136.000], ["M9", 46.160, 124.000], ["M9", 46.160, 128.000], ["M9", 46.160, 132.000], ["M9", 46.160, 136.000], ["M9", 86.160, 124.000], ["M9", 86.160, 128.000], ["M9", 86.160, 132.000], ["M9", 86.160, 136.000], ["M9", 126.160, 124.000], ["M9", 126.160, 128.000], ["M9", 126.160, 132.000], ["M9", 126.160, 136.000], ["M9", 166.160, 124.000], ["M9", 166.160, 128.000], ["M9", 166.160, 132.000], ["M9", 166.160, 136.000], ["M9", 206.160, 124.000], ["M9", 206.160, 128.000], ["M9", 206.160, 132.000], ["M9", 206.160, 136.000]]
-sources.VSS = [["M9", 16.160, 24.000], ["M9", 16.160, 28.000], ["M9", 16.160, 32.000], ["M9", 16.160, 36.000], ["M9", 56.160, 24.000], ["M9", 56.160, 28.000], ["M9", 56.160, 32.000], ["M9", 56.160, 36.000], ["M9", 96.160, 24.000], ["M9", 96.160, 28.000], ["M9", 96.160, 32.000], ["M9", 96.160, 36.000], ["M9", 136.160, 24.000], ["M9", 136.160, 28.000], ["M9", 136.160, 32.000], ["M9", 136.160, 36.000], ["M9", 176.160, 24.000], ["M9", 176.160, 28.000], ["M9", 176.160, 32.000], ["M9", 176.160, 36.000], ["M9", 216.160, 24.000], ["M9", 216.160, 28.000], ["M9", 216.160, 32.000], ["M9", 216.160, 36.000], ["M9", 16.160, 64.000], ["M9", 16.160, 68.000], ["M9", 16.160, 72.000], ["M9", 16.160, 76.000], ["M9", 56.160, 64.000], ["M9", 56.160, 68.000], ["M9", 56.160, 72.000], ["M9", 56.160, 76.000], ["M9", 96.160, 64.000], ["M9", 96.160, 68.000], ["M9", 96.160, 72.000], ["M9", 96.160, 76.000], ["M9", 136.160, 64.000], ["M9", 136.160, 68.000], ["M9", 136.160, 72.000], ["M9", 136.160, 76.000], ["M9", 176.160, 64.000], ["M9", 176.160, 68.000], ["M9", 176.160, 72.000], ["M9", 176.160, 76.000], ["M9", 216.160, 64.000], ["M9", 216.160, 68.000], ["M9", 216.160, 72.000], ["M9", 216.160, 76.000], ["M9", 16.160, 104.000], ["M9", 16.160, 108.000], ["M9", 16.160, 112.000], ["M9", 16.160, 116.000], ["M9", 56.160, 104.000], ["M9", 56.160, 108.000], ["M9", 56.160, 112.000], ["M9", 56.160, 116.000], ["M9", 96.160, 104.000], ["M9", 96.160, 108.000], ["M9", 96.160, 112.000], ["M9", 96.160, 116.000], ["M9", 136.160, 104.000], ["M9", 136.160, 108.000], ["M9", 136.160, 112.000], ["M9", 136.160, 116.000], ["M9", 176.160, 104.000], ["M9", 176.160, 108.000], ["M9", 176.160, 112.000], ["M9", 176.160, 116.000], ["M9", 216.160, 104.000], ["M9", 216.160, 108.000], ["M9", 216.160, 112.000], ["M9", 216.160, 116.000]]
+sources.VDD = [["M9", 6.160, 6.500], ["M9", 6.160, 10.500], ["M9", 6.160, 14.500], ["M9", 6.160, 18.500], ["M9", 66.160, 6.500], ["M9", 66.160, 10.500], ["M9", 66.160, 14.500], ["M9", 66.160, 18.500], ["M9", 106.160, 6.500], ["M9", 106.160, 10.500], ["M9", 106.160, 14.500], ["M9", 106.160, 18.500], ["M9", 166.160, 6.500], ["M9", 166.160, 10.500], ["M9", 166.160, 14.500], ["M9", 166.160, 18.500], ["M9", 206.160, 6.500], ["M9", 206.160, 10.500], ["M9", 206.160, 14.500], ["M9", 206.160, 18.500], ["M9", 6.160, 56.500], ["M9", 6.160, 60.500], ["M9", 6.160, 64.500], ["M9", 6.160, 68.500], ["M9", 66.160, 56.500], ["M9", 66.160, 60.500], ["M9", 66.160, 64.500], ["M9", 66.160, 68.500], ["M9", 106.160, 56.500], ["M9", 106.160, 60.500], ["M9", 106.160, 64.500], ["M9", 106.160, 68.500], ["M9", 166.160, 56.500], ["M9", 166.160, 60.500], ["M9", 166.160, 64.500], ["M9", 166.160, 68.500], ["M9", 206.160, 56.500], ["M9", 206.160, 60.500], ["M9", 206.160, 64.500], ["M9", 206.160, 68.500], ["M9", 6.160, 106.500], ["M9", 6.160, 110.500], ["M9", 6.160, 114.500], ["M9", 6.160, 118.500], ["M9", 66.160, 106.500], ["M9", 66.160, 110.500], ["M9", 66.160, 114.500], ["M9", 66.160, 118.500], ["M9", 106.160, 106.500], ["M9", 106.160, 110.500], ["M9", 106.160, 114.500], ["M9", 106.160, 118.500], ["M9", 166.160, 106.500], ["M9", 166.160, 110.500], ["M9", 166.160, 114.500], ["M9", 166.160, 118.500], ["M9", 206.160, 106.500], ["M9", 206.160, 110.500], ["M9", 206.160, 114.500], ["M9", 206.160, 118.500]]
+sources.VSS = [["M9", 36.160, 31.500], ["M9", 36.160, 35.500], ["M9", 36.160, 39.500], ["M9", 36.160, 43.500], ["M9", 96.160, 31.500], ["M9", 96.160, 35.500], ["M9", 96.160, 39.500], ["M9", 96.160, 43.500], ["M9", 136.160, 31.500], ["M9", 136.160, 35.500], ["M9", 136.160, 39.500], ["M9", 136.160, 43.500], ["M9", 196.160, 31.500], ["M9", 196.160, 35.500], ["M9", 196.160, 39.500], ["M9", 196.160, 43.500], ["M9", 36.160, 81.500], ["M9", 36.160, 85.500], ["M9", 36.160, 89.500], ["M9", 36.160, 93.500], ["M9", 96.160, 81.500], ["M9", 96.160, 85.500], ["M9", 96.160, 89.500], ["M9", 96.160, 93.500], ["M9", 136.160, 81.500], ["M9", 136.160, 85.500], ["M9", 136.160, 89.500], ["M9", 136.160, 93.500], ["M9", 196.160, 81.500], ["M9", 196.160, 85.500], ["M9", 196.160, 89.500], ["M9", 196.160, 93.500], ["M9", 36.160, 131.500], ["M9", 36.160, 135.500], ["M9", 36.160, 139.500], ["M9", 96.160, 131.500], ["M9", 96.160, 135.500], ["M9", 96.160, 139.500], ["M9", 136.160, 131.500], ["M9", 136.160, 135.500], ["M9", 136.160, 139.500], ["M9", 196.160, 131.500], ["M9", 196.160, 135.500], ["M9", 196.160, 139.500]]
