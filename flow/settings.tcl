@@ -108,12 +108,16 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
-set m8_width 1.6
-set m8_pitch 20.0
-set m8_offset 4.0
-set m9_width 1.6
-set m9_pitch 20.0
-set m9_offset 4.0
+# M8 and M9 carry only the grid, so their straps take most of both layers.
+# They stay under M8's widest shape of 2 um, and the two nets stand 1.28 um
+# apart, over the 1 um that the technology LEF asks beside straps this wide.
+# A 16 um bump pad then covers three straps of its net.
+set m8_width 1.92
+set m8_pitch 6.4
+set m8_offset 1.0
+set m9_width 1.92
+set m9_pitch 6.4
+set m9_offset 1.0
 set m7_width 0.544
 set m7_pitch 10.0
 set m7_offset 4.0

@@ -110,5 +110,5 @@ reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writabl
 # each 16 um pad on the nearest M9 strap of its net, fed at four points along
 # every strap of that net under it (written by flow/power_sources.tcl)
 [power]
-sources.VDD = [["M9", 6.160, 6.500], ["M9", 6.160, 10.500], ["M9", 6.160, 14.500], ["M9", 6.160, 18.500], ["M9", 66.160, 6.500], ["M9", 66.160, 10.500], ["M9", 66.160, 14.500], ["M9", 66.160, 18.500], ["M9", 106.160, 6.500], ["M9", 106.160, 10.500], ["M9", 106.160, 14.500], ["M9", 106.160, 18.500], ["M9", 166.160, 6.500], ["M9", 166.160, 10.500], ["M9", 166.160, 14.500], ["M9", 166.160, 18.500], ["M9", 206.160, 6.500], ["M9", 206.160, 10.500], ["M9", 206.160, 14.500], ["M9", 206.160, 18.500], ["M9", 6.160, 56.500], ["M9", 6.160, 60.500], ["M9", 6.160, 64.500], ["M9", 6.160, 68.500], ["M9", 66.160, 56.500], ["M9", 66.160, 60.500], ["M9", 66.160, 64.500], ["M9", 66.160, 68.500], ["M9", 106.160, 56.500], ["M9", 106.160, 60.500], ["M9", 106.160, 64.500], ["M9", 106.160, 68.500], ["M9", 166.160, 56.500], ["M9", 166.160, 60.500], ["M9", 166.160, 64.500], ["M9", 166.160, 68.500], ["M9", 206.160, 56.500], ["M9", 206.160, 60.500], ["M9", 206.160, 64.500], ["M9", 206.160, 68.500], ["M9", 6.160, 106.500], ["M9", 6.160, 110.500], ["M9", 6.160, 114.500], ["M9", 6.160, 118.500], ["M9", 66.160, 106.500], ["M9", 66.160, 110.500], ["M9", 66.160, 114.500], ["M9", 66.160, 118.500], ["M9", 106.160, 106.500], ["M9", 106.160, 110.500], ["M9", 106.160, 114.500], ["M9", 106.160, 118.500], ["M9", 166.160, 106.500], ["M9", 166.160, 110.500], ["M9", 166.160, 114.500], ["M9", 166.160, 118.500], ["M9", 206.160, 106.500], ["M9", 206.160, 110.500], ["M9", 206.160, 114.500], ["M9", 206.160, 118.500]]
-sources.VSS = [["M9", 36.160, 31.500], ["M9", 36.160, 35.500], ["M9", 36.160, 39.500], ["M9", 36.160, 43.500], ["M9", 96.160, 31.500], ["M9", 96.160, 35.500], ["M9", 96.160, 39.500], ["M9", 96.160, 43.500], ["M9", 136.160, 31.500], ["M9", 136.160, 35.500], ["M9", 136.160, 39.500], ["M9", 136.160, 43.500], ["M9", 196.160, 31.500], ["M9", 196.160, 35.500], ["M9", 196.160, 39.500], ["M9", 196.160, 43.500], ["M9", 36.160, 81.500], ["M9", 36.160, 85.500], ["M9", 36.160, 89.500], ["M9", 36.160, 93.500], ["M9", 96.160, 81.500], ["M9", 96.160, 85.500], ["M9", 96.160, 89.500], ["M9", 96.160, 93.500], ["M9", 136.160, 81.500], ["M9", 136.160, 85.500], ["M9", 136.160, 89.500], ["M9", 136.160, 93.500], ["M9", 196.160, 81.500], ["M9", 196.160, 85.500], ["M9", 196.160, 89.500], ["M9", 196.160, 93.500], ["M9", 36.160, 131.500], ["M9", 36.160, 135.500], ["M9", 36.160, 139.500], ["M9", 96.160, 131.500], ["M9", 96.160, 135.500], ["M9", 96.160, 139.500], ["M9", 136.160, 131.500], ["M9", 136.160, 135.500], ["M9", 136.160, 139.500], ["M9", 196.160, 131.500], ["M9", 196.160, 135.500], ["M9", 196.160, 139.500]]
+sources.VDD = [["M9", 15.960, 6.500], ["M9", 15.960, 10.500], ["M9", 15.960, 14.500], ["M9", 15.960, 18.500], ["M9", 9.560, 6.500], ["M9", 9.560, 10.500], ["M9", 9.560, 14.500], ["M9", 9.560, 18.500], ["M9", 3.160, 6.500], ["M9", 3.160, 10.500], ["M9", 3.160, 14.500], ["M9", 3.160, 18.500], ["M9", 67.160, 6.500], ["M9", 67.160, 10.500], ["M9", 67.160, 14.500], ["M9", 67.160, 18.500], ["M9", 60.760, 6.500], ["M9", 60.760, 10.500], ["M9", 60.760, 14.500], ["M9", 60.760, 18.500], ["M9", 54.360, 6.500], ["M9", 54.360, 10.500], ["M9", 54.360, 14.500], ["M9", 54.360, 18.500], ["M9", 118.360, 6.500], ["M9", 118.360, 10.500], ["M9", 118.360, 14.500], ["M9", 118.360, 18.500], ["M9", 111.960, 6.500], ["M9", 111.960, 10.500], ["M9", 111.960, 14.500], ["M9", 111.960, 18.500], ["M9", 105.560, 6.500], ["M9", 105.560, 10.500], ["M9", 105.560, 14.500], ["M9", 105.560, 18.500], ["M9", 169.560, 6.500], ["M9", 169.560, 10.500], ["M9", 169.560, 14.500], ["M9", 169.560, 18.500], ["M9", 163.160, 6.500], ["M9", 163.160, 10.500], ["M9", 163.160, 14.500], ["M9", 163.160, 18.500], ["M9", 156.760, 6.500], ["M9", 156.760, 10.500], ["M9", 156.760, 14.500], ["M9", 156.760, 18.500], ["M9", 220.760, 6.500], ["M9", 220.760, 10.500], ["M9", 220.760, 14.500], ["M9", 220.760, 18.500], ["M9", 214.360, 6.500], ["M9", 214.360, 10.500], ["M9", 214.360, 14.500], ["M9", 214.360, 18.500], ["M9", 207.960, 6.500], ["M9", 207.960, 10.500], ["M9", 207.960, 14.500], ["M9", 207.960, 18.500], ["M9", 15.960, 56.500], ["M9", 15.960, 60.500], ["M9", 15.960, 64.500], ["M9", 15.960, 68.500], ["M9", 9.560, 56.500], ["M9", 9.560, 60.500], ["M9", 9.560, 64.500], ["M9", 9.560, 68.500], ["M9", 3.160, 56.500], ["M9", 3.160, 60.500], ["M9", 3.160, 64.500], ["M9", 3.160, 68.500], ["M9", 67.160, 56.500], ["M9", 67.160, 60.500], ["M9", 67.160, 64.500], ["M9", 67.160, 68.500], ["M9", 60.760, 56.500], ["M9", 60.760, 60.500], ["M9", 60.760, 64.500], ["M9", 60.760, 68.500], ["M9", 54.360, 56.500], ["M9", 54.360, 60.500], ["M9", 54.360, 64.500], ["M9", 54.360, 68.500], ["M9", 118.360, 56.500], ["M9", 118.360, 60.500], ["M9", 118.360, 64.500], ["M9", 118.360, 68.500], ["M9", 111.960, 56.500], ["M9", 111.960, 60.500], ["M9", 111.960, 64.500], ["M9", 111.960, 68.500], ["M9", 105.560, 56.500], ["M9", 105.560, 60.500], ["M9", 105.560, 64.500], ["M9", 105.560, 68.500], ["M9", 169.560, 56.500], ["M9", 169.560, 60.500], ["M9", 169.560, 64.500], ["M9", 169.560, 68.500], ["M9", 163.160, 56.500], ["M9", 163.160, 60.500], ["M9", 163.160, 64.500], ["M9", 163.160, 68.500], ["M9", 156.760, 56.500], ["M9", 156.760, 60.500], ["M9", 156.760, 64.500], ["M9", 156.760, 68.500], ["M9", 220.760, 56.500], ["M9", 220.760, 60.500], ["M9", 220.760, 64.500], ["M9", 220.760, 68.500], ["M9", 214.360, 56.500], ["M9", 214.360, 60.500], ["M9", 214.360, 64.500], ["M9", 214.360, 68.500], ["M9", 207.960, 56.500], ["M9", 207.960, 60.500], ["M9", 207.960, 64.500], ["M9", 207.960, 68.500], ["M9", 15.960, 106.500], ["M9", 15.960, 110.500], ["M9", 15.960, 114.500], ["M9", 15.960, 118.500], ["M9", 9.560, 106.500], ["M9", 9.560, 110.500], ["M9", 9.560, 114.500], ["M9", 9.560, 118.500], ["M9", 3.160, 106.500], ["M9", 3.160, 110.500], ["M9", 3.160, 114.500], ["M9", 3.160, 118.500], ["M9", 67.160, 106.500], ["M9", 67.160, 110.500], ["M9", 67.160, 114.500], ["M9", 67.160, 118.500], ["M9", 60.760, 106.500], ["M9", 60.760, 110.500], ["M9", 60.760, 114.500], ["M9", 60.760, 118.500], ["M9", 54.360, 106.500], ["M9", 54.360, 110.500], ["M9", 54.360, 114.500], ["M9", 54.360, 118.500], ["M9", 118.360, 106.500], ["M9", 118.360, 110.500], ["M9", 118.360, 114.500], ["M9", 118.360, 118.500], ["M9", 111.960, 106.500], ["M9", 111.960, 110.500], ["M9", 111.960, 114.500], ["M9", 111.960, 118.500], ["M9", 105.560, 106.500], ["M9", 105.560, 110.500], ["M9", 105.560, 114.500], ["M9", 105.560, 118.500], ["M9", 169.560, 106.500], ["M9", 169.560, 110.500], ["M9", 169.560, 114.500], ["M9", 169.560, 118.500], ["M9", 163.160, 106.500], ["M9", 163.160, 110.500], ["M9", 163.160, 114.500], ["M9", 163.160, 118.500], ["M9", 156.760, 106.500], ["M9", 156.760, 110.500], ["M9", 156.760, 114.500], ["M9", 156.760, 118.500], ["M9", 220.760, 106.500], ["M9", 220.760, 110.500], ["M9", 220.760, 114.500], ["M9", 220.760, 118.500], ["M9", 214.360, 106.500], ["M9", 214.360, 110.500], ["M9", 214.360, 114.500], ["M9", 214.360, 118.500], ["M9", 207.960, 106.500], ["M9", 207.960, 110.500], ["M9", 207.960, 114.500], ["M9", 207.960, 118.500]]
+sources.VSS = [["M9", 44.760, 31.500], ["M9", 44.760, 35.500], ["M9", 44.760, 39.500], ["M9", 44.760, 43.500], ["M9", 38.360, 31.500], ["M9", 38.360, 35.500], ["M9", 38.360, 39.500], ["M9", 38.360, 43.500], ["M9", 31.960, 31.500], ["M9", 31.960, 35.500], ["M9", 31.960, 39.500], ["M9", 31.960, 43.500], ["M9", 95.960, 31.500], ["M9", 95.960, 35.500], ["M9", 95.960, 39.500], ["M9", 95.960, 43.500], ["M9", 89.560, 31.500], ["M9", 89.560, 35.500], ["M9", 89.560, 39.500], ["M9", 89.560, 43.500], ["M9", 83.160, 31.500], ["M9", 83.160, 35.500], ["M9", 83.160, 39.500], ["M9", 83.160, 43.500], ["M9", 140.760, 31.500], ["M9", 140.760, 35.500], ["M9", 140.760, 39.500], ["M9", 140.760, 43.500], ["M9", 134.360, 31.500], ["M9", 134.360, 35.500], ["M9", 134.360, 39.500], ["M9", 134.360, 43.500], ["M9", 127.960, 31.500], ["M9", 127.960, 35.500], ["M9", 127.960, 39.500], ["M9", 127.960, 43.500], ["M9", 191.960, 31.500], ["M9", 191.960, 35.500], ["M9", 191.960, 39.500], ["M9", 191.960, 43.500], ["M9", 185.560, 31.500], ["M9", 185.560, 35.500], ["M9", 185.560, 39.500], ["M9", 185.560, 43.500], ["M9", 179.160, 31.500], ["M9", 179.160, 35.500], ["M9", 179.160, 39.500], ["M9", 179.160, 43.500], ["M9", 44.760, 81.500], ["M9", 44.760, 85.500], ["M9", 44.760, 89.500], ["M9", 44.760, 93.500], ["M9", 38.360, 81.500], ["M9", 38.360, 85.500], ["M9", 38.360, 89.500], ["M9", 38.360, 93.500], ["M9", 31.960, 81.500], ["M9", 31.960, 85.500], ["M9", 31.960, 89.500], ["M9", 31.960, 93.500], ["M9", 95.960, 81.500], ["M9", 95.960, 85.500], ["M9", 95.960, 89.500], ["M9", 95.960, 93.500], ["M9", 89.560, 81.500], ["M9", 89.560, 85.500], ["M9", 89.560, 89.500], ["M9", 89.560, 93.500], ["M9", 83.160, 81.500], ["M9", 83.160, 85.500], ["M9", 83.160, 89.500], ["M9", 83.160, 93.500], ["M9", 140.760, 81.500], ["M9", 140.760, 85.500], ["M9", 140.760, 89.500], ["M9", 140.760, 93.500], ["M9", 134.360, 81.500], ["M9", 134.360, 85.500], ["M9", 134.360, 89.500], ["M9", 134.360, 93.500], ["M9", 127.960, 81.500], ["M9", 127.960, 85.500], ["M9", 127.960, 89.500], ["M9", 127.960, 93.500], ["M9", 191.960, 81.500], ["M9", 191.960, 85.500], ["M9", 191.960, 89.500], ["M9", 191.960, 93.500], ["M9", 185.560, 81.500], ["M9", 185.560, 85.500], ["M9", 185.560, 89.500], ["M9", 185.560, 93.500], ["M9", 179.160, 81.500], ["M9", 179.160, 85.500], ["M9", 179.160, 89.500], ["M9", 179.160, 93.500], ["M9", 44.760, 131.500], ["M9", 44.760, 135.500], ["M9", 44.760, 139.500], ["M9", 38.360, 131.500], ["M9", 38.360, 135.500], ["M9", 38.360, 139.500], ["M9", 31.960, 131.500], ["M9", 31.960, 135.500], ["M9", 31.960, 139.500], ["M9", 95.960, 131.500], ["M9", 95.960, 135.500], ["M9", 95.960, 139.500], ["M9", 89.560, 131.500], ["M9", 89.560, 135.500], ["M9", 89.560, 139.500], ["M9", 83.160, 131.500], ["M9", 83.160, 135.500], ["M9", 83.160, 139.500], ["M9", 140.760, 131.500], ["M9", 140.760, 135.500], ["M9", 140.760, 139.500], ["M9", 134.360, 131.500], ["M9", 134.360, 135.500], ["M9", 134.360, 139.500], ["M9", 127.960, 131.500], ["M9", 127.960, 135.500], ["M9", 127.960, 139.500], ["M9", 191.960, 131.500], ["M9", 191.960, 135.500], ["M9", 191.960, 139.500], ["M9", 185.560, 131.500], ["M9", 185.560, 135.500], ["M9", 185.560, 139.500], ["M9", 179.160, 131.500], ["M9", 179.160, 135.500], ["M9", 179.160, 139.500]]
