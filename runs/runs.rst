@@ -134,3 +134,27 @@ repair, without taps, fill or decap.
      - 47,361
      - 58,872
      - clean_signoff.rst
+   * - grid-50-1
+     - 4
+     - routed, power and ir at the 50 um bumps
+     - +37.3
+     - 0
+     - +13.8
+     - 0 (global route)
+     - 0
+     - 9,769
+     - 47,361
+     - 58,872
+     - grid_50um_drop.rst
+   * - grid-50-2
+     - 4
+     - routed, power, ir, routing, drc, slack and electrical
+     - +43.8
+     - 0
+     - +13.6
+     - 0 (global route)
+     - 0
+     - 9,806
+     - 47,361
+     - 62,543
+     - grid_50um_drop.rst
