@@ -26,10 +26,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so M6 reaches the mesh through M7 straps
-# that run under the M9 ones. The wider cut pitches keep V6 and V8 to the
-# deck's spacing, which the default via arrays break, and the M7 straps stay
-# under M7's widest shape of 0.64 um.
+# M6 and M8 both run east to west, so M6 reaches the mesh through M7 straps.
+# The wider cut pitches keep V6 and V8 to the deck's spacing, which the
+# default via arrays break, and the M7 straps stay under M7's widest shape of
+# 0.64 um.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
