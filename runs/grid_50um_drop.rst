@@ -11,8 +11,10 @@ Runs ``grid-50-1`` and ``grid-50-2`` were built by ``make final THREADS=4``
 from the netlist of the frozen RTL, the same ``1_synth.v`` as
 ``clean-a82cb97``. For each, ``flow/power_sources.tcl`` printed the feed
 points from the routed design, and ``signoff run --only power,ir`` read the
-drop. ``grid-50-2`` was then judged by ``--only routing,drc`` and ``--only
-slack,electrical``.
+drop. ``grid-50-2`` was then judged by ``--only routing,drc``, ``--only
+slack,electrical``, ``--only grid,macros,lvs`` and ``--only
+placement,antenna,clocks``, each of which passed (antenna is not applicable
+on this kit).
 
 Where the drop accrues
 ----------------------
@@ -117,11 +119,14 @@ between runs of the same netlist and floorplan, and cell area moved 0.4%.
 Not checked
 -----------
 
-Only power, ir, routing, drc, slack and electrical were run on
-``grid-50-2``. LVS, antenna, the clock checks and the whole sign-off were
-not, and the layout needs a whole run before hand-off. The drc check drew 69
-of the die's 345 windows. Its markers in the stock rules rose (V7.M8.AUX.2
-from 9,471 to 36,015), because there are three times as many M7 and M8
-crossings. Those rules are not judged. Current density was not judged
-either, since the kit gives no limits. The layer split comes from a scratch
-solve that is not part of the project.
+No whole sign-off was run on ``grid-50-2``, so the function, logic and
+project checks and the remaining timing checks (corners, parasitics, sdc,
+constrained, exceptions) were not repeated on it, and the layout needs a
+whole run before hand-off. That run will also find ``runs/signoff.csv`` out
+of date for the drop and the placed count.
+
+The drc check drew 69 of the die's 345 windows. Its markers in stock rules,
+which are not judged, rose with the three times as many M7 and M8 crossings
+(V7.M8.AUX.2 from 9,471 in the windows of ``clean-a82cb97`` to 36,015).
+Current density was not judged, since the kit gives no limits. The layer
+split comes from a scratch solve that is not part of the project.

@@ -148,7 +148,7 @@ repair, without taps, fill or decap.
      - grid_50um_drop.rst
    * - grid-50-2
      - 4
-     - routed, power, ir, routing, drc, slack and electrical
+     - routed, layout and timing checks but no whole sign-off
      - +43.8
      - 0
      - +13.6
