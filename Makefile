@@ -99,7 +99,7 @@ STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_GDS = $(call kit_files,$$cell_gds)
 
 $(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
-	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_1_clock.odb: $(STAMPS)/clock
 	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
 

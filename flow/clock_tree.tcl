@@ -198,6 +198,56 @@ puts "clock tree: [llength $trunk_nets] nets above the leaf level on $grade_cloc
 set ::clock_tree_built 1
 read_layout_constraints
 estimate_parasitics -placement
+
+# Chains again, now by leaf of the tree. Stitched by location before the
+# tree, a chain crossed between flops of unrelated leaves at about one hop
+# in eight, and each such hop needed hold buffers for the skew and the aged
+# derate on the clock paths below the point where they part.
+source [file dirname [info script]]/scan_stitch.tcl
+set domains [scan_domains $block $scan_clock_chains]
+set leaf_paths {}
+dict for {clock flops} $domains {
+  foreach flop $flops {
+    set leaf [[[lindex $flop 0] findITerm CLK] getNet]
+    if {![dict exists $leaf_paths $leaf]} {
+      dict set leaf_paths $leaf [leaf_ancestry $leaf]
+    }
+  }
+}
+set chains {}
+dict for {clock range} $scan_clock_chains {
+  lassign $range first last
+  set chain $first
+  foreach order [leaf_chains [dict get $domains $clock] [expr {$last - $first + 1}] $scan_band_height \
+      $leaf_paths $scan_leaf_ratio $scan_leaf_allowance $scan_leaf_weight] {
+    dict set chains $chain [end_off_sync $order $sync_first_stage]
+    incr chain
+  }
+}
+set removed [restitch $block $chains]
+dict for {chain order} $chains {
+  set changes 0
+  set losing 0
+  set length 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    lassign [[lindex $order $index-1] getLocation] x0 y0
+    lassign [[lindex $order $index] getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set from [[[lindex $order $index-1] findITerm CLK] getNet]
+    set to [[[lindex $order $index] findITerm CLK] getNet]
+    if {$to ne $from} {
+      incr changes
+      if {[hop_loss $leaf_paths $from $to $scan_leaf_ratio] > $scan_leaf_allowance} {
+        incr losing
+      }
+    }
+  }
+  puts [format "scan stitch: chain %d, %d flops, %d changes of leaf, %d of them losing more than %.0f ps of hold, %.0f um between flops" \
+    $chain [llength $order] $changes $losing $scan_leaf_allowance [expr {double($length) / $dbu}]]
+}
+puts "scan stitch: $removed buffers of the old hops removed"
+estimate_parasitics -placement
+
 report_clock_skew
 report_clock_latency
 

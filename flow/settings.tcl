@@ -141,6 +141,15 @@ set scan_clock_chains {clk {0 14} pclk {15 15}}
 set scan_band_height 2.16
 set sync_first_stage *meta_q*
 
+# After the clock tree a chain runs leaf by leaf. A hop into another leaf
+# loses hold, since below the net where the two clock paths part the aged
+# modes time the capture side late (1.113) and the launch side early (0.95).
+# Up to scan_leaf_allowance ps of that loss goes free, and each ps beyond it
+# weighs as much as scan_leaf_weight um of wire in the order of the leaves.
+set scan_leaf_ratio [expr {1.113 / 0.95}]
+set scan_leaf_allowance 10.0
+set scan_leaf_weight 4.0
+
 # Scan controls, held at their functional value except while the ports are
 # buffered and the limits repaired
 set scan_control_ports {scan_en scan_mode}
