@@ -255,7 +255,12 @@ report_clock_latency
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# The kit's delay cells fall under the dont-use pattern of the fractional
+# drives. Hold repair on the tree may use them, as one pads a short path
+# where it would take two or three buffers; later stages keep them barred.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 
