@@ -134,3 +134,39 @@ repair, without taps, fill or decap.
      - 47,361
      - 58,872
      - clean_signoff.rst
+   * - scan-hold-0
+     - 4
+     - routed, GDS, sign-off of slack, clocks, electrical, crossings
+     - +37.3
+     - 0
+     - +13.8
+     - not read
+     - 0
+     - 9,769
+     - 47,361
+     - 58,872
+     - scan_hold_buffers.rst
+   * - scan-hold-1
+     - 4
+     - routed, GDS, sign-off of slack, clocks, electrical, crossings
+     - +34.0
+     - 0
+     - +9.5
+     - not read
+     - 0
+     - 9,643
+     - 47,361
+     - 57,293
+     - scan_hold_buffers.rst
+   * - scan-hold-2
+     - 4
+     - routed, GDS, sign-off of slack, clocks, electrical, crossings
+     - +34.2
+     - 0
+     - +13.3
+     - not read
+     - 0
+     - 9,614
+     - 47,361
+     - 57,198
+     - scan_hold_buffers.rst
