@@ -123,6 +123,27 @@ under the margin in that mode and corner fall from 505 to 50, and the
 register and SRAM inputs stay as they were. The hops between flops are 24,237 um
 in all, against 25,828 um before.
 
+The price of a change of leaf was tried at the clock tree stage, with the
+delay cells below, on the leaf order before the chain ends were moved to the
+southmost leaves. A heavier price on the lost hold takes hold buffers off the
+scan hops but lengthens the hops, and the limit repair then adds about as
+many slew buffers, so the flow keeps an allowance of 10 ps and 4 um of wire
+for each ps beyond it.
+
+=====================================  =========  =========  =========  =========
+clock tree stage                       wire only  10 ps,     0 ps,      0 ps,
+                                                  4 um/ps    20 um/ps   60 um/ps
+=====================================  =========  =========  =========  =========
+hops between unrelated leaves < 10 ps  44         36         25         22
+hold buffers on scan hops              74         64         50         47
+hold buffers, all                      677        669        652        649
+slew buffers of the limit repair       176        184        219        240
+=====================================  =========  =========  =========  =========
+
+Starting each leaf's bands from the corner nearest to the flop before it cut
+the hops at changes of leaf from 4,487 to 4,010 um. It saved 7 slew buffers
+and cost 17 hold buffers, as the shorter hops hold less, so it was dropped.
+
 In ``scan-hold-2`` the hold repair of the clock tree stage may also use the
 kit's delay cells (HB1xp67 to HB4xp67, LVT and RVT). They fall under the
 dont-use pattern of the fractional drives, and have timing views and layouts
