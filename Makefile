@@ -84,7 +84,7 @@ $(FLOW)/4_grid.odb: $(STAMPS)/grid
 	$(PNR_RUN) flow/power_grid.tcl 2>&1 | tee $(LOGS)/4_grid.log
 
 $(STAMPS)/global: FORCE | $(FLOW)/4_grid.odb
-	$(call stamp,$(FLOW)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/4_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/5_1_global.odb: $(STAMPS)/global
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
 
@@ -99,7 +99,7 @@ STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_GDS = $(call kit_files,$$cell_gds)
 
 $(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
-	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_1_clock.odb: $(STAMPS)/clock
 	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
 
