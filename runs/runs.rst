@@ -160,7 +160,7 @@ repair, without taps, fill or decap.
      - scan_hold_buffers.rst
    * - scan-hold-2
      - 4
-     - routed, GDS, sign-off of slack, clocks, electrical, crossings
+     - routed, GDS, sign-off of slack, clocks, electrical, crossings, drc, lvs
      - +34.2
      - 0
      - +13.3

@@ -207,9 +207,12 @@ with ``CHECK_LEGAL=1`` and on ``5_place.odb``.
 Open and not checked
 --------------------
 
-- Only the slack, clocks, electrical and crossings checks of sign-off ran on
-  these layouts. DRC, LVS, IR drop, equivalence and the gate-level simulation
-  of the routed netlist were not run on them.
+- Sign-off ran only its slack, clocks, electrical and crossings checks on
+  these layouts, and on ``scan-hold-2``, whose delay cells are new to the
+  block, also drc and lvs (``build/signoff/scan_2_decks``). Both passed: the
+  deck on 69 of the die's 345 windows, and lvs by tracing the metal to the
+  cells' pins, as the kit has no LVS deck. IR drop, equivalence and the
+  gate-level simulation of the routed netlist were not run.
 - The remaining hold buffers are mostly functional: 740 on SRAM inputs, 287 on
   the stream inputs at the input slice and 124 on other register inputs. Of
   those on scan hops, 38 pad the chain heads against the ``scan_in`` budget,
