@@ -108,20 +108,21 @@ fifteen stripes of 824 or 825 clk flops. In its stripe a chain starts in the
 leaf that reaches furthest south, climbs the leaves of the stripe's west half,
 comes back down those of the east half and ends in the other southmost leaf.
 It runs through each leaf in one go, so the chains change leaf 540 times in
-all, where the baseline's changed leaf at 4,548 of its 12,467 hops. The order of the leaves in each half is then
-improved one leaf at a time against the wire between them and the hold that
-each change of leaf loses, estimated from the clock arrivals of the two
-leaves and of the net where their paths part. The pclk chain is built the
-same way, and no chain ends on a synchronizer's first stage. The old hops'
-buffers that drove nothing afterwards (78) are removed.
+all, where the baseline's changed leaf at 4,548 of its 12,467 hops. The order
+of the leaves in each half is then improved one leaf at a time against the
+wire between them and the hold that each change of leaf loses, estimated from
+the clock arrivals of the two leaves and of the net where their paths part.
+The pclk chain is built the same way, and no chain ends on a synchronizer's
+first stage. The old hops' buffers that drove nothing afterwards (78) are
+removed.
 
 After the new stitching (the clock tree stage of ``scan-hold-1`` and
 ``scan-hold-2``, timed before its hold repair) 11,927 hops stay inside one
 leaf, 324 go between sibling leaves and 216 between unrelated ones, of which
 36 are under 10 ps at FF in ``shift_aged`` and one under 0. The scan inputs
-under the margin in that mode and corner fall from 505 to 50, and the
-register and SRAM inputs stay as they were. The hops between flops are 24,237 um
-in all, against 25,828 um before.
+under the margin in that mode and corner fall from 505 to 50, and the register
+and SRAM inputs stay as they were. The hops between flops are 24,237 um in
+all, against 25,828 um before.
 
 The price of a change of leaf was tried at the clock tree stage, with the
 delay cells below, on the leaf order before the chain ends were moved to the
@@ -182,7 +183,7 @@ hold, shift, FF / SS (ps)                 +13.8 / +39.0    +11.7 / +36.9    +13.
 
 The ECO stage pads hold to the 10 ps margin whenever any limit misses. In
 ``scan-hold-2`` one clock pin at 50.34 ps against its 50 ps limit started it,
-and it added 305 hold buffers, 53 of them on scan hops, where ``scan-hold-1``
+and it added 305 hold buffers, 57 of them on scan hops, where ``scan-hold-1``
 met every limit and the ECO changed nothing. Between these two runs the
 delay cells are therefore judged at global route, where they save 407 hold
 buffers and 400 placed cells.
