@@ -35,6 +35,24 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -no_inverters
 
+# The root buffer of each clock stands a fixed distance inside its port. Left
+# where the tree builder puts it, it can land in the row at the pin, and the
+# router then joins the two with a jog on M3 that breaks the grade's layer
+# rule for the trunk.
+foreach port {clk pclk} {
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    error "clock tree: $port drives [llength $loads] cells, not one root buffer"
+  }
+  set root [lindex $loads 0]
+  set pin_box [$bterm getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+  set root_y [expr {round(($core_margin + $clock_root_inset) * $dbu)}]
+  $root setLocation $root_x $root_y
+  puts [format "clock tree: %s root buffer %s at %.2f um from the die edge" $port [$root getName] [expr {$root_y / double($dbu)}]]
+}
+
 # Nets of the tree below a net, through its buffers, and through clock
 # gates too if asked
 proc tree_nets {net {through {^BUF}}} {
@@ -254,7 +272,11 @@ report_clock_latency
 # Limits, then setup and hold at both corners
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# Only the failing paths are repaired here, a few cells at a time. The
+# repair over all cells took in some 4,300 buffers for no gain in one run and
+# none in the next of the same netlist, so the sizing of every cell waits for
+# the repairs on global-route estimates, which close setup with sizing alone.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -few_cells
 # The kit's delay cells fall under the dont-use pattern of the fractional
 # drives. Hold repair on the tree may use them, as one pads a short path
 # where it would take two or three buffers; later stages keep them barred.

@@ -162,6 +162,8 @@ set scan_control_ports {scan_en scan_mode}
 # 350 ps, which must hold at every corner after routing.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Distance from the core edge to each clock's root buffer over its port, twelve rows
+set clock_root_inset 3.24
 set clock_max_skew 50
 set clock_max_slew 35
 set clock_cluster_size 24
