@@ -357,7 +357,8 @@ rests on the SRAMs' typical-only views.
 Scan
 ----
 
-Scan is stitched after placement into 16 chains. The scan flops
+Scan is stitched into 16 chains once the clock tree stands, each running
+through one clock leaf at a time. The scan flops
 (``SDFHx1``) have only an inverted output, so the data inverts at every flop
 along a chain, and the pattern generator takes the chain order and polarity
 from the hand-off netlist.

@@ -727,7 +727,7 @@ Scan
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode``
 at 1 both synchronized resets are held inactive, and with ``scan_en`` at 1 every
-clock gate passes the clock. The 16 chains are stitched after placement, chains
+clock gate passes the clock. The 16 chains are stitched after the clock tree, chains
 0 to 14 on ``clk`` and chain 15 on ``pclk``, and each shifts at 10 ns. The scan
 flops have only an inverted output, so the data inverts at every flop along a
 chain.

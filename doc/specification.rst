@@ -501,8 +501,10 @@ after it can still carry values loaded before that reset.
 
 **Scan.** There are 16 chains, 0 to 14 on ``clk`` (about 825 flops each) and 15
 on ``pclk`` (112 flops). Every flop becomes an ``SDFH`` scan flop after the
-floorplan, and the chains are stitched by location after global placement,
-with no chain ending on a synchronizer's first stage. The ``SDFH`` cells have
+floorplan. The chains are stitched by location after global placement and
+stitched again once the clock tree stands, so that a chain runs through each
+clock leaf in one go and its hops between flops of one leaf need no hold
+padding. No chain ends on a synchronizer's first stage. The ``SDFH`` cells have
 only an inverted output, so a chain inverts its data at every flop. In shift
 mode ``scan_en`` opens every clock gate and ``scan_mode`` holds both
 synchronized resets inactive. The RTL ties ``scan_out`` to 0 and reads

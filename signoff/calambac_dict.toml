@@ -90,7 +90,7 @@ reason = "held status, loaded only while the handshake is idle and captured by p
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+reason = "scan flops are swapped in after the floorplan, chained by location after global placement and chained again by clock leaf after the clock tree"
 
 # APB inputs that no register reads
 [[allow]]
