@@ -194,3 +194,15 @@ repair, without taps, fill or decap.
      - 47,361
      - 57,198
      - scan_hold_buffers.rst
+   * - close-084bf89
+     - 4
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +60.7
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 9,591
+     - 47,361
+     - 57,205
+     - closure.rst
