@@ -10,13 +10,14 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-Every figure below names the run that made it. Run ``handoff-f316df3`` is
-``make final``, ``make clock-report`` and ``make handoff`` of commit f316df3
-with an empty build folder, followed by sign-off's power check alone, the
-floorplan check and two timers reading back the hand-off SDC. Its layout has
-the same 58,872 placed cells and the same clock skew and insertion delay as run
-``clean-a82cb97``, whose sign-off figures are in the run record "Sign-off from
-a clean checkout".
+Every figure below names the run that made it. Run ``close-084bf89`` is
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 084bf89, which
+rebuilt the block from synthesis to GDS, wrote the hand-off and passed the
+whole sign-off. The run record "Closing layout" describes it. The layout has
+57,205 placed cells, and the clk tree has 52.0 ps of skew and 294.1 ps of
+insertion delay at SS (32.0 and 179.4 ps at FF). Two readbacks of the hand-off
+SDC were not repeated on it and are quoted from run ``handoff-f316df3``, which
+wrote the hand-off of commit f316df3 on an earlier layout.
 
 
 Pins and edges
@@ -28,7 +29,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``handoff-f316df3``, x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-084bf89``, x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -67,7 +68,8 @@ edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 
 The clock enters at the south centre. ``clk`` sits at x = 114.540 um, on the
 M5 track next to the die's centre line at 114.534 um, in the 10 um gap between
-the two pairs of index banks, and the clk tree starts right behind it.
+the two pairs of index banks, and the clk tree starts right behind it with a
+root buffer 3.24 um inside the core edge.
 
 
 Clocks and resets
@@ -178,9 +180,9 @@ The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
 clock arrival at the block's registers. In the hand-off SDC each port delay
 therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner (``u_dedup.previous_rank_q[0]`` in ``func_aged``
-and ``u_dedup.previous_key_q[19]`` in ``func`` for ``clk``, and
-``u_apb_regs.pages_q[0]`` for ``pclk``).
+that mean at the slow corner. In run ``close-084bf89`` that is
+``u_merger.u_feedback.held_q[0]`` for ``clk`` in both modes and
+``u_apb_regs.last_page_q[10]`` for ``pclk``.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -224,7 +226,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``handoff-f316df3``)
+.. list-table:: Model arcs in ps (run ``close-084bf89``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -234,55 +236,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 180.5 to 259.5
-     - 180.5 to 275.1
-     - 114.9 to 160.8
-     - 114.9 to 170.4
+     - 191.6 to 269.6
+     - 191.6 to 285.8
+     - 118.9 to 166.4
+     - 118.9 to 176.4
    * - ``pclk`` tree
-     - 55.0 to 66.3
-     - 55.0 to 70.3
-     - 33.4 to 40.9
-     - 33.4 to 43.3
+     - 50.2 to 67.2
+     - 50.2 to 71.2
+     - 30.0 to 43.5
+     - 30.0 to 46.2
    * - Stream input setup
-     - 9.1 to 195.5
-     - 21.3 to 216.9
-     - -26.3 to 82.9
-     - -20.5 to 93.3
+     - -26.7 to 179.1
+     - -16.8 to 200.7
+     - -43.6 to 71.1
+     - -39.0 to 82.0
    * - Stream input hold
-     - 71.1 to 118.2
-     - 84.5 to 130.8
-     - 73.6 to 87.7
-     - 81.2 to 95.0
+     - 91.0 to 138.2
+     - 104.7 to 151.9
+     - 85.4 to 101.9
+     - 93.0 to 109.5
    * - Stream clock to output, latest
-     - 391.6 to 537.8
-     - 415.1 to 570.1
-     - 215.6 to 285.4
-     - 228.6 to 302.5
+     - 415.8 to 565.8
+     - 440.8 to 599.7
+     - 227.9 to 304.2
+     - 241.6 to 322.4
    * - Stream clock to output, earliest
-     - 330.5 to 463.4
-     - 330.5 to 463.4
-     - 185.3 to 247.1
-     - 185.3 to 247.1
+     - 350.8 to 483.4
+     - 350.8 to 483.4
+     - 196.2 to 263.0
+     - 196.2 to 263.0
    * - APB input setup
-     - 117.4 to 550.9
-     - 125.2 to 584.3
-     - 51.9 to 250.6
-     - 55.7 to 265.8
+     - 115.6 to 523.3
+     - 123.0 to 555.0
+     - 52.9 to 243.2
+     - 56.6 to 258.5
    * - APB input hold
-     - -145.8 to 4.0
-     - -142.1 to 7.5
-     - -64.6 to 6.6
-     - -62.5 to 8.6
+     - -153.6 to 5.6
+     - -150.3 to 8.9
+     - -66.9 to 6.9
+     - -65.1 to 8.8
    * - APB clock to output, latest
-     - 254.7 to 319.0
-     - 270.0 to 338.1
-     - 127.7 to 157.3
-     - 135.3 to 166.8
+     - 250.8 to 314.4
+     - 265.8 to 333.3
+     - 124.6 to 155.7
+     - 132.1 to 165.1
    * - APB clock to output, earliest
-     - 210.5 to 271.1
-     - 210.5 to 271.1
-     - 109.3 to 137.2
-     - 109.3 to 137.2
+     - 207.0 to 262.2
+     - 207.0 to 262.2
+     - 106.4 to 135.3
+     - 106.4 to 135.3
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -296,7 +298,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``handoff-f316df3``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``close-084bf89``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -306,28 +308,28 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +71.0 (flat +83.6)
-     - +11.9 (flat +29.4)
-     - +108.0 (flat +117.7)
-     - +19.2 (flat +37.3)
+     - +76.6 (flat +99.1)
+     - +1.3 (flat +21.9)
+     - +114.3 (flat +134.0)
+     - +9.0 (flat +29.5)
    * - Stream outputs
-     - +143.4 (flat +185.9)
-     - +6.9 (flat +23.1)
-     - +175.7 (flat +213.9)
-     - +16.5 (flat +28.1)
+     - +124.9 (flat +163.2)
+     - +11.8 (flat +26.4)
+     - +158.8 (flat +191.5)
+     - +21.7 (flat +32.3)
    * - APB inputs
-     - +4,315.4 (flat +4,316.3)
-     - +16.8 (flat +18.4)
-     - +4,352.8 (flat +4,353.3)
-     - +18.8 (flat +20.4)
+     - +4,343.7 (flat +4,344.7)
+     - +13.2 (flat +20.2)
+     - +4,379.5 (flat +4,379.9)
+     - +15.1 (flat +22.0)
    * - APB outputs
-     - +4,686.8 (flat +4,694.1)
-     - +58.0 (flat +61.6)
-     - +4,706.0 (flat +4,711.1)
-     - +60.4 (flat +62.8)
+     - +4,687.0 (flat +4,700.4)
+     - +52.2 (flat +56.1)
+     - +4,705.9 (flat +4,716.7)
+     - +54.8 (flat +57.1)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 42.8 ps (stream outputs, ``func_aged``
+lies below the flat block by at most 38.5 ps (stream outputs, ``func_aged``
 SS). Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
@@ -347,9 +349,10 @@ rests on the SRAMs' typical-only views.
 * Timers differ in how they read an output delay with a reference pin. The
   router's timer takes the reference register's early arrival with
   reconvergence credit, which the check above uses, and the open timer
-  ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS, it reads
-  ``m_axis_tlast`` 42.3 ps better than the router (run ``handoff-f316df3``).
-  The router's figure is the safe one.
+  ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
+  earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
+  (run ``handoff-f316df3``). That comparison was not repeated on run
+  ``close-084bf89``. The router's figure is the safe one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -363,7 +366,7 @@ through one clock leaf at a time. The scan flops
 along a chain, and the pattern generator takes the chain order and polarity
 from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check on run ``handoff-f316df3``)
+.. list-table:: Scan chains (floorplan check on run ``close-084bf89``)
    :header-rows: 1
 
    * - Chains
@@ -411,39 +414,60 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the SS corner. Its
 grid ends in a mesh of M8 straps running east to west and M9 straps running
-north to south, 1.6 um wide, with a strap of each net every 20 um on both
-layers and the two nets 10 um apart.
+north to south, 1.92 um wide, with a strap of each net every 6.4 um on both
+layers and the two nets 1.28 um apart.
 
 **Feed model.** The block is fed from the controller's bumps straight above
 it, as ``flow/settings.tcl`` sets them in its section "Supply bumps". Each
 rail has one bump every 50 um in both directions, the two rails' arrays are
 offset by half a pitch, and each bump is a 16 um pad centred on the M9 strap
-of its net nearest to the bump. The abstract's supply pins are exactly where
-those pads cover the net's M8 and M9 straps, so the controller connects there
-from above M9.
+of its net nearest to the bump, so it covers three M9 straps of that net.
+The abstract's supply pins are exactly where those pads cover the net's M8 and
+M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``handoff-f316df3``, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-084bf89``, centres in um)
    :header-rows: 1
 
    * - Net
      - Pads
-     - x of the M9 strap
+     - x of the middle M9 strap
      - y
    * - VDD
      - 15
-     - 6.16, 66.16, 106.16, 166.16, 206.16
+     - 9.56 (clipped at the west edge), 60.76, 111.96, 163.16, 214.36
      - 12.5, 62.5, 112.5
    * - VSS
      - 12
-     - 36.16, 96.16, 136.16, 196.16
+     - 38.36, 89.56, 134.36, 185.56
      - 37.5, 87.5, 137.5 (clipped at the north edge)
 
 The static drop is limited to 2.5% of the supply on each rail (15.8 mV).
-**Pending figure.** The block's static drop at this 50 um feed model is to be
-filled from the closing run. The controller's grid from its supply to the
-pads drops on top of that, so the controller's budget must leave the block
-its own share. If the controller feeds the block anywhere else, the drop must
-be measured again with those points.
+Sign-off's drop check solves the grid at this feed model with the workload's
+power below, fed at 180 points on VDD and 132 on VSS under the pads. It
+solves at the TT supply of 0.70 V, so the percentages are the figures to
+compare with the limit.
+
+.. list-table:: Static drop at the 50 um feed model (run ``close-084bf89``)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - At 0.70 V
+     - Worst point (x, y in um)
+   * - VDD
+     - 1.05%
+     - 7.33 mV
+     - ``clkbuf_macro133490`` (179.064, 35.91)
+   * - VSS
+     - 1.09%
+     - 7.62 mV
+     - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
+
+The drop rests on the estimated SRAM power below, so it is an estimate too.
+The controller's grid from its supply to the pads drops on top of it, so the
+controller's drop budget must set aside 1.05% of the supply on VDD and 1.09%
+on VSS for the block. If the controller feeds the block anywhere else, the
+drop must be measured again with those points.
 
 **Power at the workload.** Sign-off's power check on the workload run gives
 the power below. The SRAMs have no power model of their own beyond the kit's
@@ -452,7 +476,7 @@ them, so their share is an estimate. Note that the specification sized the
 grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
 each 256x32 macro), well below this estimate.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``handoff-f316df3``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-084bf89``)
    :header-rows: 1
 
    * - Part
@@ -464,7 +488,7 @@ each 256x32 macro), well below this estimate.
    * - Clock network
      - 3.8
    * - Other logic
-     - 3.1
+     - 3.0
    * - Total
      - 71.8
 
@@ -535,7 +559,7 @@ file is generated from the routed database, so a new layout needs only a new
 reads into ``views/``, and sign-off's ``rebuilt`` check proves the committed
 copies equal to the built ones.
 
-.. list-table:: Hand-off files (run ``handoff-f316df3``)
+.. list-table:: Hand-off files (run ``close-084bf89``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -543,29 +567,29 @@ copies equal to the built ones.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 105,375,992
+     - 105,722,212
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
-     - 70,933
+     - 98,661
      - Abstract with outline, pins and obstructions
    * - ``calambac_dict.v``
-     - 23,035,617
+     - 23,142,393
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 69,009,285 and 69,009,333
+     - 68,533,171 and 68,533,215
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,025,716 and 1,073,305
+     - 1,027,789 and 1,036,149
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,031,243 and 1,067,663
+     - 1,028,126 and 1,038,314
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 157,164 and 157,173
+     - 159,952 and 159,961
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 157,649 and 157,658
+     - 160,437 and 160,446
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -574,12 +598,13 @@ copies equal to the built ones.
      - 25,148
      - Every signal pin with its edge, centre, layer and direction
    * - ``calambac_dict_clock_wire.txt``
-     - 2,017
+     - 2,020
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
 block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
-back with the grade file, the ``func_aged`` SDC gave the same slack at every
-port as the mode's own constraints, to within 0.001 ps, in the router's timer
-(run ``handoff-f316df3``).
+back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
+same slack at every port as the mode's own constraints, to within 0.001 ps, in
+the router's timer (run ``handoff-f316df3``). Run ``close-084bf89`` did not
+repeat that readback.
