@@ -441,7 +441,8 @@ M9 straps, so the controller connects there from above M9.
      - 38.36, 89.56, 134.36, 185.56
      - 37.5, 87.5, 137.5 (clipped at the north edge)
 
-The static drop is limited to 2.5% of the supply on each rail (15.8 mV).
+The static drop is limited to 2.5% of the supply on each rail (15.8 mV at the
+SS corner's 0.63 V, 17.5 mV at TT).
 Sign-off's drop check solves the grid at this feed model with the workload's
 power below, fed at 180 points on VDD and 132 on VSS under the pads. It
 solves at the TT supply of 0.70 V, so the percentages are the figures to

@@ -206,3 +206,27 @@ repair, without taps, fill or decap.
      - 47,361
      - 57,205
      - closure.rst
+   * - clean-70a3720
+     - 4
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +60.7
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 9,591
+     - 47,361
+     - 57,205
+     - clean_signoff.rst
+   * - release-70a3720
+     - 4
+     - release run in the same clone, SIGNOFF PASS
+     - +60.7
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 9,591
+     - 47,361
+     - 57,205
+     - clean_signoff.rst
