@@ -670,10 +670,15 @@ and M8 and M9 carry only power. The grid has M1 and M2 follow-pins, M5 and M6
 straps that also reach the macros' M4 pins, M7 straps every 10 um a net that
 join M6 to the mesh, and an M8 and M9 mesh that feeds the block from the top.
 M6 and M8 both run east to west, so via stacks from M6 to M9 could stand only
-where the M9 straps cross the M6 straps. With such stacks alone the VSS drop
-reached 3.52%, and the M7 straps brought it to 2.00% for about 11% of M7's
-tracks (runs ``route-rl4-3`` and ``route-rl4-4``). The clk tree enters
-at the south centre and keeps its wire above the leaf level on M6 and M7.
+where the M9 straps cross the M6 straps, and the M7 straps take about 11% of
+M7's tracks instead (runs ``route-rl4-3`` and ``route-rl4-4``). The block is
+fed from the controller's bumps, one of each rail every 50 um, the two arrays
+offset by half a pitch. A pad's current spreads over the top mesh, so M8 and
+M9 carry straps 1.92 um wide every 6.4 um a net, 58% of each layer, which
+keeps the drop near 1.1% on both rails (runs ``grid-50-2`` and
+``close-084bf89``). The clk tree enters at the south centre, with its root
+buffer 3.24 um inside the core edge, and keeps its wire above the leaf level on
+M6 and M7.
 
 
 Power
