@@ -136,10 +136,12 @@ the run table.
        grid could not reach M6 from M8 directly.
      - moderate
      - No change to the limit. The block has one level, and 2.5% per rail is
-       its own limit when fed at its M8 and M9 pins. The integration notes give
-       the measured drop. The grid reaches M6 through via stacks where the M9
-       straps cross the M6 straps.
-     - Sign-off ir check, with the figure in the README
+       its own limit when fed at the controller's bumps, one of each rail
+       every 50 um. The block takes about 1.1% of it, and the integration
+       notes ask the controller to leave that share. M7 straps join M6 to the
+       mesh, and M8 and M9 straps every 6.4 um a net spread each pad's current.
+     - Sign-off ir check at the 50 um bump model (runs ``grid-50-2`` and
+       ``close-084bf89``), with the figure in the README
    * - DR-12
      - With the aged late derate of 11.3% a register-to-register path has about
        800 ps, not 830 ps.
