@@ -166,3 +166,14 @@ Several expected texts hold names and figures of this layout (the clock nets
 clknet_3_0_0_clk and clknet_leaf_9_clk, the 34 APB endpoints, the frozen die
 width). A layout that renames those nets stops the damage script with an error,
 which sign-off counts as a miss, so the fault has to be revisited then.
+
+On the released layout
+----------------------
+
+The hand-off added three faults of its own (``handoff_underated_outputs``,
+``handoff_pin_off_edge`` and ``handoff_pin_under_obstruction``, in the
+integration notes' checks of the timing models and the abstract). All twenty
+faults were caught again in the whole runs ``close-084bf89`` and
+``clean-70a3720`` and in the release run ``release-70a3720``
+(``PASS  faults  20 of 20 items passed``), with the clock nets named above
+still in the layout.
