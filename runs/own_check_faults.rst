@@ -171,8 +171,8 @@ On the released layout
 ----------------------
 
 The hand-off added three faults of its own (``handoff_underated_outputs``,
-``handoff_pin_off_edge`` and ``handoff_pin_under_obstruction``, in the
-integration notes' checks of the timing models and the abstract). All twenty
+``handoff_pin_off_edge`` and ``handoff_pin_under_obstruction``, on the
+checks of the timing models and of the abstract). All twenty
 faults were caught again in the whole runs ``close-084bf89`` and
 ``clean-70a3720`` and in the release run ``release-70a3720``
 (``PASS  faults  20 of 20 items passed``), with the clock nets named above
