@@ -98,11 +98,14 @@ Further DRC draws
 
 Since the deck runs on a fifth of the die a run, and both runs above drew the
 same windows, ``signoff run signoff/calambac_dict.toml --only drc --seed N``
-ran in the same clone for N from 2 to 6, each with its own output folder. Each
-passed with 0 violations (``PASS  drc  3 of 3 items passed``) and from 72,981
-to 73,603 markers in 13 stock rules. Counting the windows by the place of
-their clipped shapes, the seven runs together covered 187 of the 345 windows,
-so 158 windows have not been checked by the deck.
+ran in the same clone for N from 2 to 14, each with its own output folder.
+Each passed with 0 violations (``PASS  drc  3 of 3 items passed``) and from
+70,173 to 73,603 markers in 13 or 14 stock rules. Counting the windows by the
+place of their clipped shapes (a count made outside the repository), the
+first five draws and the clean run covered 187 of the 345 windows and all
+fourteen 225, so 120 windows have not been checked by the deck. The draws
+repeat windows more often than independent draws would, so further seeds add
+little.
 
 Earlier run clean-a82cb97
 -------------------------
