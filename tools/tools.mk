@@ -10,7 +10,9 @@ SIGNOFF ?= signoff
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 
-# Layout stages: OpenROAD Tcl on the router's command line
+# Layout stages: OpenROAD Tcl on the router's command line, with the
+# router's own options and commands in a settings hook
+export FLOW_HOOK_SETTINGS := tools/layout_options.tcl
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # GDS: KLayout merges the kit's cell layouts into the final DEF
