@@ -32,10 +32,11 @@ export LAYOUT_SDC := constraints/flow.sdc
 # The main sign-off mode, for the clock report and the hand-off views
 MAIN_SDC := constraints/func_aged.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route eco final \
         handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
+        estimate-error cell-groups \
         equivalence cases sim signoff clean-flow FORCE
 
 all: reports
@@ -89,22 +90,22 @@ $(FLOW)/5_1_global.odb: $(STAMPS)/global
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
 
 $(STAMPS)/place: FORCE | $(FLOW)/5_1_global.odb
-	$(call stamp,$(FLOW)/5_1_global.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_1_global.odb flow/place.tcl flow/size_drivers.tcl flow/buffer_trees.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/5_place.odb: $(STAMPS)/place
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 # 6. Clock tree, routing, ECO and the final views
-kit_files = $(shell echo 'source $(SETTINGS); puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+kit_files = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_GDS = $(call kit_files,$$cell_gds)
 
 $(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
-	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_1_clock.odb: $(STAMPS)/clock
 	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
 
 $(STAMPS)/global_route: FORCE | $(FLOW)/6_1_clock.odb
-	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_2_global_route.odb: $(STAMPS)/global_route
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_2_global_route.log
 
@@ -207,6 +208,26 @@ clock-report: $(FLOW)/6_final.def
 	  CHECK_CORNER=$$corner CHECK_OUT=$(REPORTS) \
 	  $(PNR_RUN) checks/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || status=1; \
 	done; exit $$status
+
+# Estimate-to-routed error of transitions on the final layout: the placement
+# estimate of the final database and the global-route estimate of its
+# global-route checkpoint, each against the extracted wires
+ESTIMATE_TABLES := $(REPORTS)/estimate_error
+estimate-error: $(FLOW)/6_final.def
+	mkdir -p $(ESTIMATE_TABLES)
+	ESTIMATE_DB=$(FLOW)/6_final.odb ESTIMATE_FROM=placement ESTIMATE_OUT=$(ESTIMATE_TABLES)/placement.tsv \
+	  $(PNR_RUN) flow/estimate_error.tcl 2>&1 | tee $(LOGS)/estimate_error_placement.log
+	ESTIMATE_DB=$(FLOW)/6_2_global_route.odb ESTIMATE_FROM=global_routing ESTIMATE_OUT=$(ESTIMATE_TABLES)/global_route.tsv \
+	  $(PNR_RUN) flow/estimate_error.tcl 2>&1 | tee $(LOGS)/estimate_error_global_route.log
+	ESTIMATE_DB=$(FLOW)/6_final.odb ESTIMATE_FROM=$(FLOW)/6_final.spef ESTIMATE_OUT=$(ESTIMATE_TABLES)/routed.tsv \
+	  $(PNR_RUN) flow/estimate_error.tcl 2>&1 | tee $(LOGS)/estimate_error_routed.log
+	python3 flow/estimate_error.py $(ESTIMATE_TABLES)/placement.tsv $(ESTIMATE_TABLES)/routed.tsv
+	python3 flow/estimate_error.py $(ESTIMATE_TABLES)/global_route.tsv $(ESTIMATE_TABLES)/routed.tsv
+
+# Cells, area and power by group, from the sign-off power check's instance table
+cell-groups: $(FLOW)/6_final.def
+	python3 flow/cell_groups.py $(BUILD)/signoff/calambac_dict/power/instances.tsv $(FLOW)/6_final.def \
+	  $(call kit_files,$$cell_lefs $$macro_lefs)
 
 equivalence: $(FLOW)/5_1_global.odb
 	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log

@@ -1,12 +1,15 @@
 # Clock trees, the SRAM clock pins, and the repairs that need real clocks
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/size_drivers.tcl
+source [file dirname [info script]]/macro_clock_lead.tcl
+source [file dirname [info script]]/clock_sizes.tcl
 set_thread_count $threads
 read_kit_corners
 read_db $::env(FLOW_OUT)/5_place.odb
 read_layout_constraints
 set_kit_rc
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 
 # Above the leaf level the clock wire stays on the grade's layers
 set grade_mode rules
@@ -209,12 +212,24 @@ foreach port {clk pclk} {
     }
   }
 }
-set_net_routing -layers $grade_clock_layer_range [get_nets $trunk_nets]
+hold_nets_to_layers $trunk_nets $grade_clock_layer_range
 puts "clock tree: [llength $trunk_nets] nets above the leaf level on $grade_clock_layer_range"
 
 # Real clocks from here on, and port budgets that follow the tree
 set ::clock_tree_built 1
 read_layout_constraints
+estimate_parasitics -placement
+
+# The tree builder sizes its buffers from its own tables and left many a
+# buffer stronger than its load needs: each takes the weakest size that keeps
+# its pins within the tree's transition aim (flow/clock_sizes.tcl)
+size_clock_buffers $block $clock_sizes $clock_max_slew
+estimate_parasitics -placement
+
+# SRAMs that lead the registers by too much get a buffer in front of their
+# clock pins (flow/macro_clock_lead.tcl); global routing checks them again
+macro_clock_lead_control $block -placement
+detailed_placement
 estimate_parasitics -placement
 
 # Chains again, now by leaf of the tree. Stitched by location before the
@@ -269,17 +284,21 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Limits, then setup and hold at both corners
-repair_design
+# Limits, drivers sized first, then setup and hold at both corners
+size_weak_drivers [expr {$grade_max_transition_data * (100 - $size_slew_margin) / 100.0}] [driver_sizes $layout_dont_use_cells]
+set_dont_use $slew_repair_dont_use
+repair_design -slew_margin $place_slew_margin {*}$repair_design_options
+unset_dont_use $slew_repair_dont_use
+set_dont_use $layout_dont_use_cells
 estimate_parasitics -placement
 # Only the failing paths are repaired here, a few cells at a time. The
 # repair over all cells took in some 4,300 buffers for no gain in one run and
 # none in the next of the same netlist, so the sizing of every cell waits for
 # the repairs on global-route estimates, which close setup with sizing alone.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -few_cells
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_failing_options
 # The kit's delay cells fall under the dont-use pattern of the fractional
-# drives. Hold repair on the tree may use them, as one pads a short path
-# where it would take two or three buffers; later stages keep them barred.
+# drives. Hold repair may use them, here and after global routing and in the
+# ECO, as one pads a short path where it would take two or three buffers.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_dont_use $hold_delay_cells

@@ -42,7 +42,7 @@ extract eco_before
 lassign [misses] setup_before hold_before limits_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limit misses" $setup_before $hold_before $limits_before]
 
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+if {$setup_before >= $route_setup_margin && $hold_before >= $route_hold_margin && $limits_before == 0} {
   puts "eco: nothing to repair"
 } else {
   # Pins and places of every net, to find the nets that the repair touches
@@ -104,8 +104,13 @@ if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
   puts "eco: [llength $resized] clock drivers made stronger"
 
   repair_design
-  repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+  set_dont_use $hold_delay_cells
+  # Hold repair may size cells on paths that had setup to spare; the setup
+  # margin is won back on the failing paths alone
+  repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
 
   # Only new and resized cells move; the rest are held where they are routed
   set held {}

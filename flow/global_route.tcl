@@ -1,13 +1,16 @@
 # Global routing, and the repairs on its wires
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/size_drivers.tcl
+source [file dirname [info script]]/macro_clock_lead.tcl
+source [file dirname [info script]]/clock_sizes.tcl
 set_thread_count $threads
 read_kit_corners
 read_db $::env(FLOW_OUT)/6_1_clock.odb
 set ::clock_tree_built 1
 read_layout_constraints
 set_kit_rc
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 
 set grade_mode rules
 source $::env(GRADE_FILE)
@@ -22,9 +25,23 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt
 # Repairs on the routed estimates; the routes of the nets they touch follow
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# The SRAMs' clock lead again, on the routed estimates of the tree
+macro_clock_lead_control [ord::get_db_block] -global_routing
+# Clock nets over the grade's clock limit less the route margin get stronger
+# drivers here, where the ECO did it in release 1.0
+strengthen_clock_buffers [ord::get_db_block] $clock_sizes \
+  [expr {$grade_max_transition_clock * (100 - $route_slew_margin) / 100.0}]
+size_weak_drivers [expr {$grade_max_transition_data * (100 - $route_slew_margin) / 100.0}] \
+  [driver_sizes $layout_dont_use_cells]
+set_dont_use $slew_repair_dont_use
+repair_design -slew_margin $route_slew_margin {*}$repair_design_options
+unset_dont_use $slew_repair_dont_use
+set_dont_use $layout_dont_use_cells
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
+# No hold repair here: the global-route estimates of the SRAMs' clock paths
+# and of the scan hops between leaves read hold up to several ps off the
+# extracted wires either way, and padding on them took some 400 cells that
+# the ECO then found unneeded or short. The ECO pads hold on extracted wires.
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 check_placement -verbose

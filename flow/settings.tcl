@@ -132,6 +132,39 @@ set bump_offsets {VDD {0.25 0.25} VSS {0.75 0.75}}
 set bump_pad_width 16.0
 set bump_pad_points {-6.0 -2.0 2.0 6.0}
 
+# From placement on, the scan flops may take their stronger sizes (SDFHx2 to
+# x4, same threshold voltage), so that a flop whose output fans out is sized
+# before it is buffered; the negative-edge SDFL stays barred
+set layout_dont_use_cells [concat [lsearch -all -inline -not $dont_use_cells SDF*] {SDFL*}]
+
+# Transition repair. The margins come from the estimate-to-routed error
+# measured on release 1.0 (Calambac-DICT release 1.1 record, section
+# Transition margins): for nets estimated within 20 ps of the 100 ps limit,
+# routed transitions came out at most 4.8% over the placement estimate and
+# 4.0% over the global-route estimate.
+set place_slew_margin 5
+set route_slew_margin 4
+# Weak drivers are sized before the repairs to this margin under the limit
+set size_slew_margin 5
+# Limit repair buffers with x6f and stronger: a chain of small buffers on a
+# net of high fan-out took two to three times as many cells
+set slew_repair_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
+# Options of the tool in use, which its settings hook sets: extra options of
+# the limit repair, and those that confine a setup repair to the cells of
+# failing paths
+set repair_design_options {}
+set repair_failing_options {}
+
+# Scan enable and nets of over 32 loads: planned trees by region
+# (flow/buffer_trees.tcl), each leaf buffer for at most 48 loads near it and
+# each buffer above for at most six below it
+set fanout_tree_min_loads 32
+set scan_enable_port scan_en
+set scan_enable_leaf_loads 48
+set scan_enable_leaf_cell BUFx12f_ASAP7_75t_R
+set scan_enable_group 6
+set scan_enable_group_cell BUFx16f_ASAP7_75t_R
+
 # Placement
 set place_density 0.62
 set place_seed 1
@@ -176,6 +209,12 @@ set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_levels 2
 set clock_max_wire 40
+# An SRAM may lead the mean register arrival at SS by this much, on the
+# placement estimates of the tree stage and again on global routes; beyond
+# it, buffers go in front of its clock pin, at most this many. Routed, the
+# lead came out up to 18 ps longer than estimated at the tree stage.
+set macro_clock_lead 35
+set macro_clock_delays 4
 set clock_max_chain 80
 
 # The stream outputs carry 4 fF in the functional modes and 10 fF in shift,
@@ -186,9 +225,23 @@ set repair_output_load 10
 # estimated to extracted wires.
 set setup_margin 10
 
-# Clock buffers from weak to strong, for the ECO's clock transition repair
+# Clock buffers from weak to strong: the tree's buffers take the weakest
+# that their load allows, and global routing and the ECO step up those over
+# the clock transition limit
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set hold_margin 10
+
+# Hold. The clock tree stage repairs only the ends that miss hold on its
+# estimates (margin 0); global routing repairs none, and the ECO pads every
+# end to route_hold_margin on extracted wires, where the estimates of the
+# SRAMs' clock paths and of scan hops between leaves no longer err. Sign-off's
+# target is +10 ps; on two trial layouts it read the final hold 0.2 ps under
+# the flow's (Calambac-DICT release 1.1 record, section Hold).
+set hold_margin 0
+set route_hold_margin 11
+# Setup repair after the tree takes the failing paths alone, to a margin
+# that leaves the +30 ps target of the func_aged mode at SS with room
+# (sign-off read 6 ps more setup slack than the flow on the trial layouts).
+set route_setup_margin 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set max_utilization 75
@@ -256,3 +309,11 @@ proc run_hook {name} {
     uplevel #0 [list source $::env($variable)]
   }
 }
+
+# Holds nets to a range of routing layers. OpenROAD has no command for a
+# single net's layers, so the tool in use defines this in its settings hook.
+proc hold_nets_to_layers {nets layers} {
+  error "hold_nets_to_layers: the router in use has no layer range for single nets; its settings hook must define this"
+}
+
+run_hook settings
