@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Give one clk leaf net of the final SPEF ten times its extracted resistance and capacitance."""
+"""Give one clk leaf net of the final SPEF thirty times its extracted resistance and capacitance."""
 
 import os
 import re
 
 SPEF = "build/flow/6_final.spef"
 NET = "clknet_leaf_9_clk"
-FACTOR = 10.0
+FACTOR = 30.0
 
 text = open(SPEF).read()
 mapped = re.search(r"^(\*\d+) " + re.escape(NET) + r"$", text, re.M)
