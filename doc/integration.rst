@@ -10,14 +10,16 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-Every figure below names the run that made it. Run ``close-084bf89`` is
-``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 084bf89, which
-rebuilt the block from synthesis to GDS, wrote the hand-off and passed the
-whole sign-off. The run record "Closing layout" describes it. The layout has
-57,205 placed cells, and the clk tree has 52.0 ps of skew and 294.1 ps of
-insertion delay at SS (32.0 and 179.4 ps at FF). Two readbacks of the hand-off
-SDC were not repeated on it and are quoted from run ``handoff-f316df3``, which
-wrote the hand-off of commit f316df3 on an earlier layout.
+Every figure below names the run that made it. These notes describe release
+1.1. Run ``close-a58be53`` is ``make signoff SIGNOFF_ARGS=--record THREADS=8``
+on commit a58be53, which rebuilt the block from synthesis to GDS, wrote the
+hand-off and passed the whole sign-off. The Calambac-DICT release 1.1 record
+describes it. The layout has 53,014 placed cells, and the clk tree has 63.6 ps
+of skew and 283.9 ps of insertion delay at SS (35.3 and 168.3 ps at FF). The
+outline, the pins and the abstract (LEF and pin file) are those of release
+1.0, byte for byte. Two readbacks of the hand-off SDC were not repeated on it
+and are quoted from run ``handoff-f316df3``, which wrote the hand-off of
+commit f316df3 on an earlier layout.
 
 
 Pins and edges
@@ -29,7 +31,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-084bf89``, x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-a58be53``, the same as release 1.0; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -180,9 +182,9 @@ The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
 clock arrival at the block's registers. In the hand-off SDC each port delay
 therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner. In run ``close-084bf89`` that is
-``u_merger.u_feedback.held_q[0]`` for ``clk`` in both modes and
-``u_apb_regs.last_page_q[10]`` for ``pclk``.
+that mean at the slow corner. In run ``close-a58be53`` that is
+``u_encoder.dict_count_q[0]`` for ``clk`` in both modes and
+``u_apb_regs.last_page_q[11]`` for ``pclk``.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -226,7 +228,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``close-084bf89``)
+.. list-table:: Model arcs in ps (run ``close-a58be53``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -236,55 +238,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 191.6 to 269.6
-     - 191.6 to 285.8
-     - 118.9 to 166.4
-     - 118.9 to 176.4
+     - 175.1 to 259.1
+     - 175.1 to 274.6
+     - 107.5 to 155.3
+     - 107.5 to 164.6
    * - ``pclk`` tree
-     - 50.2 to 67.2
-     - 50.2 to 71.2
-     - 30.0 to 43.5
-     - 30.0 to 46.2
+     - 53.7 to 66.6
+     - 53.7 to 70.6
+     - 32.1 to 41.2
+     - 32.1 to 43.7
    * - Stream input setup
-     - -26.7 to 179.1
-     - -16.8 to 200.7
-     - -43.6 to 71.1
-     - -39.0 to 82.0
+     - -10.3 to 204.6
+     - 0.4 to 226.0
+     - -29.6 to 88.9
+     - -24.9 to 99.6
    * - Stream input hold
-     - 91.0 to 138.2
-     - 104.7 to 151.9
-     - 85.4 to 101.9
-     - 93.0 to 109.5
+     - 83.9 to 121.7
+     - 97.3 to 135.1
+     - 76.2 to 90.2
+     - 83.5 to 97.5
    * - Stream clock to output, latest
-     - 415.8 to 565.8
-     - 440.8 to 599.7
-     - 227.9 to 304.2
-     - 241.6 to 322.4
+     - 392.5 to 477.9
+     - 416.1 to 506.6
+     - 216.1 to 256.1
+     - 229.1 to 271.5
    * - Stream clock to output, earliest
-     - 350.8 to 483.4
-     - 350.8 to 483.4
-     - 196.2 to 263.0
-     - 196.2 to 263.0
+     - 335.0 to 395.5
+     - 335.0 to 395.5
+     - 186.2 to 219.1
+     - 186.2 to 219.1
    * - APB input setup
-     - 115.6 to 523.3
-     - 123.0 to 555.0
-     - 52.9 to 243.2
-     - 56.6 to 258.5
+     - 120.8 to 507.6
+     - 128.8 to 539.2
+     - 56.7 to 240.2
+     - 60.7 to 255.3
    * - APB input hold
-     - -153.6 to 5.6
-     - -150.3 to 8.9
-     - -66.9 to 6.9
-     - -65.1 to 8.8
+     - -135.9 to -1.0
+     - -132.3 to 2.5
+     - -61.7 to 3.4
+     - -59.7 to 5.4
    * - APB clock to output, latest
-     - 250.8 to 314.4
-     - 265.8 to 333.3
-     - 124.6 to 155.7
-     - 132.1 to 165.1
+     - 251.3 to 299.0
+     - 266.4 to 317.0
+     - 127.2 to 152.6
+     - 134.8 to 161.7
    * - APB clock to output, earliest
-     - 207.0 to 262.2
-     - 207.0 to 262.2
-     - 106.4 to 135.3
-     - 106.4 to 135.3
+     - 208.9 to 251.8
+     - 208.9 to 251.8
+     - 109.7 to 132.7
+     - 109.7 to 132.7
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -298,7 +300,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``close-084bf89``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``close-a58be53``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -308,28 +310,28 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +76.6 (flat +99.1)
-     - +1.3 (flat +21.9)
-     - +114.3 (flat +134.0)
-     - +9.0 (flat +29.5)
+     - +62.4 (flat +87.0)
+     - +2.0 (flat +16.1)
+     - +99.3 (flat +121.1)
+     - +9.3 (flat +23.5)
    * - Stream outputs
-     - +124.9 (flat +163.2)
-     - +11.8 (flat +26.4)
-     - +158.8 (flat +191.5)
-     - +21.7 (flat +32.3)
+     - +201.5 (flat +239.9)
+     - +13.6 (flat +35.5)
+     - +230.2 (flat +263.7)
+     - +22.9 (flat +40.7)
    * - APB inputs
-     - +4,343.7 (flat +4,344.7)
-     - +13.2 (flat +20.2)
-     - +4,379.5 (flat +4,379.9)
-     - +15.1 (flat +22.0)
+     - +4,360.1 (flat +4,364.5)
+     - +18.6 (flat +19.3)
+     - +4,395.8 (flat +4,399.8)
+     - +20.7 (flat +21.3)
    * - APB outputs
-     - +4,687.0 (flat +4,700.4)
-     - +52.2 (flat +56.1)
-     - +4,705.9 (flat +4,716.7)
-     - +54.8 (flat +57.1)
+     - +4,706.7 (flat +4,712.2)
+     - +58.0 (flat +64.4)
+     - +4,724.6 (flat +4,728.0)
+     - +60.5 (flat +65.6)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 38.5 ps (stream outputs, ``func_aged``
+lies below the flat block by at most 38.9 ps (stream outputs, ``func_aged``
 SS). Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
@@ -352,7 +354,7 @@ rests on the SRAMs' typical-only views.
   ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
   earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
   (run ``handoff-f316df3``). That comparison was not repeated on run
-  ``close-084bf89``. The router's figure is the safe one.
+  ``close-a58be53``. The router's figure is the safe one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -362,11 +364,11 @@ Scan
 
 Scan is stitched into 16 chains once the clock tree stands, each running
 through one clock leaf at a time. The scan flops
-(``SDFHx1``) have only an inverted output, so the data inverts at every flop
+(``SDFHx1`` to ``SDFHx4``, sized to their loads) have only an inverted output, so the data inverts at every flop
 along a chain, and the pattern generator takes the chain order and polarity
 from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check on run ``close-084bf89``)
+.. list-table:: Scan chains (floorplan check on run ``close-a58be53``)
    :header-rows: 1
 
    * - Chains
@@ -425,7 +427,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-084bf89``, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-a58be53``, centres in um)
    :header-rows: 1
 
    * - Net
@@ -448,7 +450,7 @@ power below, fed at 180 points on VDD and 132 on VSS under the pads. It
 solves at the TT supply of 0.70 V, so the percentages are the figures to
 compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (run ``close-084bf89``)
+.. list-table:: Static drop at the 50 um feed model (run ``close-a58be53``)
    :header-rows: 1
 
    * - Rail
@@ -456,17 +458,17 @@ compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 1.05%
-     - 7.33 mV
-     - ``clkbuf_macro133490`` (179.064, 35.91)
+     - 0.69%
+     - 4.82 mV
+     - ``clkbuf_leaf_76_clk`` (135.108, 10.53)
    * - VSS
      - 1.09%
-     - 7.62 mV
+     - 7.63 mV
      - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 1.05% of the supply on VDD and 1.09%
+controller's drop budget must set aside 0.69% of the supply on VDD and 1.09%
 on VSS for the block. If the controller feeds the block anywhere else, the
 drop must be measured again with those points.
 
@@ -477,7 +479,7 @@ them, so their share is an estimate. Note that the specification sized the
 grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
 each 256x32 macro), well below this estimate.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-084bf89``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-a58be53``)
    :header-rows: 1
 
    * - Part
@@ -485,13 +487,13 @@ each 256x32 macro), well below this estimate.
    * - SRAMs (estimate)
      - 57.5
    * - Registers
-     - 7.4
+     - 7.8
    * - Clock network
      - 3.8
    * - Other logic
-     - 3.0
+     - 2.6
    * - Total
-     - 71.8
+     - 71.7
 
 Leakage is 1.6 mW of the total at TT. The activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -560,7 +562,7 @@ file is generated from the routed database, so a new layout needs only a new
 reads into ``views/``, and sign-off's ``rebuilt`` check proves the committed
 copies equal to the built ones.
 
-.. list-table:: Hand-off files (run ``close-084bf89``)
+.. list-table:: Hand-off files (run ``close-a58be53``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -568,29 +570,29 @@ copies equal to the built ones.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 105,722,212
+     - 110,784,598
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
      - 98,661
      - Abstract with outline, pins and obstructions
    * - ``calambac_dict.v``
-     - 23,142,393
+     - 24,134,193
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 68,533,171 and 68,533,215
+     - 67,111,660 and 67,111,708
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,027,789 and 1,036,149
+     - 1,069,408 and 1,086,606
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,028,126 and 1,038,314
+     - 1,074,992 and 1,084,526
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 159,952 and 159,961
+     - 157,348 and 157,357
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 160,437 and 160,446
+     - 157,833 and 157,842
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -599,7 +601,7 @@ copies equal to the built ones.
      - 25,148
      - Every signal pin with its edge, centre, layer and direction
    * - ``calambac_dict_clock_wire.txt``
-     - 2,020
+     - 2,017
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
@@ -607,5 +609,5 @@ block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
 back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
-the router's timer (run ``handoff-f316df3``). Run ``close-084bf89`` did not
+the router's timer (run ``handoff-f316df3``). Run ``close-a58be53`` did not
 repeat that readback.

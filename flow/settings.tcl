@@ -212,7 +212,9 @@ set clock_max_wire 40
 # An SRAM may lead the mean register arrival at SS by this much, on the
 # placement estimates of the tree stage and again on global routes; beyond
 # it, buffers go in front of its clock pin, at most this many. Routed, the
-# lead came out up to 18 ps longer than estimated at the tree stage.
+# lead came out up to 22.5 ps longer than on the tree stage's estimates and
+# 19.4 ps longer than on global routes (release 1.1 record, section Clock
+# tree), which leaves the 80 ps skew limit some 16 ps in hand.
 set macro_clock_lead 35
 set macro_clock_delays 4
 set clock_max_chain 80

@@ -230,3 +230,39 @@ repair, without taps, fill or decap.
      - 47,361
      - 57,205
      - clean_signoff.rst
+   * - r11-1
+     - 4
+     - routed, GDS (flow's figures, release 1.1 step 1)
+     - +35.6
+     - 0
+     - +12.8
+     - not read
+     - not read
+     - not read
+     - 47,361
+     - 53,208
+     - release_1_1.rst
+   * - r11-4
+     - 4
+     - routed, GDS (flow's figures, step 4; clk skew 87.1 ps, over the limit)
+     - +36.7
+     - 0
+     - +13.4
+     - not read
+     - not read
+     - not read
+     - 47,361
+     - 53,147
+     - release_1_1.rst
+   * - close-a58be53
+     - 4
+     - whole sign-off, SIGNOFF PASS, recorded (release 1.1)
+     - +46.7
+     - 0
+     - +13.4
+     - 0 (2 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 9,244
+     - 47,361
+     - 53,014
+     - release_1_1.rst
