@@ -350,6 +350,52 @@ The layout of ``close-a58be53`` (``doc/layout.png``):
    :alt: Routed layout of release 1.1
 
 
+Release runs
+------------
+
+Release 1.1 is commit 49bf3a7. In a fresh clone of it, with an empty build
+folder and eight threads, ``make signoff`` (run ``clean-49bf3a7``) rebuilt
+every stage from synthesis to GDS and the hand-off, ran the whole sign-off
+and the project's own checks in 15.9 minutes. Its figures line is
+``close-a58be53``'s to the last digit, and the record check found all 16
+main figures within 2% of ``runs/signoff.csv``::
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  faults       20 of 20 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_page_cycles=4174 synth_cells=47361 die_area_um2=33213 core_area_um2=31615
+     cell_area_um2=9244.4 wire_length_um=4.205e+05 power_mw=71.691 period_ns=0.943
+     setup_slack_ns=0.046656 hold_slack_ns=0.013443 ...
+   SIGNOFF PASS calambac_dict: 31 passed; not applicable: frozen, antenna, levels
+   floorplan check: PASS (6_final.odb, ..., starting utilization 49.92%, utilization 56.4%, ...)
+   slvt_share: PASS, SLVT is 0.00% of cells (at most 25%)
+   derate_report: PASS, every mode has the grade's products
+   clock report: PASS (slow corner)
+   clock report: PASS (fast corner)
+   model budgets: PASS (func and func_aged at SS and FF)
+   abstract check: PASS, 229.068 x 144.99 um, 414 signal pins (295 north, 119 south), ...
+   scan shift: PASS, 16 chains of 824/825/.../825/112 flops, 921 shift cycles
+   reset xcheck: PASS
+   random start: 12 of 12 runs passed
+
+The hand-off that the same recipe wrote listed the same 16 files with the
+same sizes as ``close-a58be53``'s (integration notes, section Hand-off
+views), and the clone's ``views/`` stayed equal to the committed ones.
+``signoff run signoff/calambac_dict.toml --release`` then ran once in the
+same clone (run ``release-49bf3a7``, 12.3 minutes)::
+
+   PASS  faults       20 of 20 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS calambac_dict: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars judge sign-off's own checks. The project's row for the
+placed count in ``signoff/pending`` has a key of the project's own, which
+sign-off does not judge, so the release run passing does not close it.
+
+CI (``bash .ci/run`` in another fresh clone of 49bf3a7, with an empty
+``HOME``) passed in 5.0 minutes (run ``ci-49bf3a7``).
+
 What is open
 ------------
 

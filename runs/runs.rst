@@ -266,3 +266,27 @@ repair, without taps, fill or decap.
      - 47,361
      - 53,014
      - release_1_1.rst
+   * - clean-49bf3a7
+     - 4
+     - whole sign-off from a clean checkout, SIGNOFF PASS (release 1.1)
+     - +46.7
+     - 0
+     - +13.4
+     - 0 (2 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 9,244
+     - 47,361
+     - 53,014
+     - release_1_1.rst
+   * - release-49bf3a7
+     - 4
+     - release run in the same clone, SIGNOFF PASS
+     - +46.7
+     - 0
+     - +13.4
+     - 0 (2 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 9,244
+     - 47,361
+     - 53,014
+     - release_1_1.rst
