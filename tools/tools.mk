@@ -27,3 +27,7 @@ EQUIVALENCE_RUN = tools/equivalence.sh
 
 # Versions, for the run records
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version; $(OPENROAD) -version
+
+# Register census: synthesis with every enable as a clock gate
+CENSUS_SCRIPT := tools/census.tcl
+CENSUS_RUN = $(GATESYN) $(CENSUS_SCRIPT)
