@@ -36,7 +36,7 @@ SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route eco final \
         handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
-        estimate-error cell-groups \
+        estimate-error cell-groups census \
         equivalence cases sim signoff clean-flow FORCE
 
 all: reports
@@ -228,6 +228,18 @@ estimate-error: $(FLOW)/6_final.def
 cell-groups: $(FLOW)/6_final.def
 	python3 flow/cell_groups.py $(BUILD)/signoff/calambac_dict/power/instances.tsv $(FLOW)/6_final.def \
 	  $(call kit_files,$$cell_lefs $$macro_lefs)
+
+# Register census: flops by unit and enable class, each enable's duty on the
+# workload and, given the instance power and register record of a sign-off
+# run (CENSUS_POWER, CENSUS_RECORD), an estimate of what gating would save
+CENSUS := $(BUILD)/census
+census: | $(GRADE)
+	mkdir -p $(CENSUS)
+	CENSUS_OUT=$(CENSUS) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_SDC_DIRS="/opt/signoff $(dir $(GRADE))" $(CENSUS_RUN) 2>&1 | tee $(CENSUS)/synthesis.log
+	python3 flow/register_census.py $(CENSUS) \
+	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER) --record $(CENSUS_RECORD)) > $(CENSUS)/census.txt
+	head -20 $(CENSUS)/census.txt
 
 equivalence: $(FLOW)/5_1_global.odb
 	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
