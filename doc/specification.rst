@@ -451,9 +451,11 @@ its own request, acknowledge and control state.
 
 **Clock gates.** Gates are only instances of ``cdict_clock_gate``, which wraps
 the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` as test enable. The input
-slice, run former, dedup, scatter and encoder each have their own gate,
+slice, run former, dedup, scatter and encoder each have their own unit gate,
 enabled by ``active | reset_logic`` so that a synchronous reset also reaches
-flops behind a closed gate. No gate sits in the select or feedback loops.
+flops behind a closed gate. Register groups that hold most of the time have
+gates of their own, as the section Register clock gating lists. No gate sits
+in the select or feedback loops.
 
 **Configuration crossing.** CTRL.SIGNED is one bit. It goes to clk through a
 ``cdict_sync`` and comes back through another one as an echo. A CTRL write that
@@ -510,6 +512,132 @@ mode ``scan_en`` opens every clock gate and ``scan_mode`` holds both
 synchronized resets inactive. The RTL ties ``scan_out`` to 0 and reads
 ``scan_in`` nowhere.
 
+
+Register clock gating
+---------------------
+
+Release 1.1 spent most of its logic power on register clock pins. The sign-off
+power table of run ``close-a58be53`` gives 14.20 mW of logic power on the
+workload: 7.81 mW in the 12,483 registers, nearly all of it at their clock
+pins, 3.76 mW in the clock tree and 2.6 mW in everything else. Only the five
+unit gates cut the clock, and every other register that holds its value does
+so through an enable mux, clocked every cycle. This report is the reason for
+the register gates below.
+
+**Census.** ``make census`` synthesizes the RTL with every register enable
+turned into a gate, runs the workload on that netlist and counts, for each
+enable, the clk edges in which it is high. Of the 12,483 registers in release
+1.1, 650 load in every cycle, 927 load whenever their unit gate is open, 10,761
+sit behind an enable of their own and 145 were only reset on the workload.
+The estimate scales each register's measured power by the share of clk edges
+that would still reach it, so it overstates the saving by the registers' data
+switching and leaves out the gates' own power. The run record of release 1.2
+gives the whole table.
+
+**Which groups get a gate.** A group gets a gate when it has at least 16 bits,
+its enable is high in at most half of the workload's cycles, and the estimate
+saves at least 10 uW. The ``ICGx1`` clock pin loads the tree with 2.19 fF,
+about as much as four and a half ``SDFHx1`` clock pins (0.48 fF each), and the
+gate adds a branch to the tree, so a gate on fewer bits, or on an enable that
+is mostly high, saves little or nothing. A gated register loses its enable
+mux, and its D input takes the new data directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 30 10 16
+
+   * - Group
+     - Bits
+     - Gates
+     - Enable
+     - Duty
+     - Estimate (uW)
+   * - Prefetch queue entries, each stream (``entry_q``)
+     - 5 x 150
+     - 5 each
+     - ``crossing_valid_q & write_select_q[i]``
+     - 0.094
+     - 844 each
+   * - Prefetch queue crossing register (``crossing_word_q``)
+     - 150
+     - 1 each
+     - ``push_valid``, the read register's valid flop
+     - 0.471
+     - 171, 164
+   * - Stream read register (``word_q``)
+     - 150
+     - 1 each
+     - ``pending_q[1]``
+     - 0.471
+     - 121, 111
+   * - Work buffer write data, each bank (``data_q``, ``pos_q``)
+     - 160
+     - 2 each
+     - ``write_hit[bank] | load_hit[bank]``
+     - 0.235
+     - 323, 316
+   * - Dedup FIFO entries (``entry_q``)
+     - 12 x 131
+     - 12
+     - ``push & write_select_q[i]``
+     - 0.002
+     - 227
+   * - Output skid register (``skid_beat_q``)
+     - 146
+     - 1
+     - ``in_fire``
+     - 0.041
+     - 172
+   * - Sequencer page contexts (``context_q``)
+     - 2 x 19
+     - 2
+     - ``page_ctx_valid`` and the pending parity
+     - 0.000
+     - 49
+
+The gates are named by their group: ``u_queue_a.g_entry[i].u_entry_gate`` and
+``u_queue_a.u_crossing_gate`` in the merger (and the same under
+``u_queue_b``), ``u_stream_a.u_word_gate``, ``u_work_buffer0.g_bank[b].u_write_gate``,
+``u_dedup.g_entry[i].u_entry_gate``, ``u_output_slice.u_skid_gate`` and
+``u_sequencer.g_context[i].u_context_gate``. A gate's clock pulses in exactly
+the cycles whose edge finds its enable high, or ``scan_en`` high.
+
+The duties and estimates are those of the census on release 1.1 (run
+``census-f667879``), per stream, buffer or group. Together they estimate 3.3
+mW at the registers. The smaller groups of the census (encoder packer, index
+store, run former and scatter queues, each under 90 uW) stay on their unit
+gate and enable mux in this release.
+
+**Not gated.** The stream heads and the chosen word in the select loop keep
+their enable mux, because their enable is the compare result of the same
+cycle, which limits setup. The feedback loop's registers load in 94% of the
+cycles and would save nothing. The held status registers of the crossing keep
+their enable mux and have no gate, as the section Clocks and resets requires.
+The pin registers keep theirs, because their enable reads ``m_axis_tready``.
+The SRAMs are not clock-gated: each macro's ``ce`` is asserted only in a cycle
+in which its bank register holds a read or a write.
+
+**One gate a group.** Where a gated group lies inside a unit with a unit gate,
+its gate takes ``clk`` and its own enable, which implies that the unit is
+active, instead of a second gate behind the unit gate. One gate keeps the
+insertion delay of the group equal to that of its neighbours and leaves the
+tree one level of gating to balance.
+
+**Reset.** No gated group has a reset. Its registers are data, read only
+behind a valid flag that is reset on its own, so a closed gate during reset
+leaves nothing visible. A group with a synchronous reset would need
+``reset_logic`` in its enable, as the unit gates have.
+
+**Enables.** Every enable is a flop or at most four levels of logic after
+flops, and none depends on an input port or on the select compare of the same
+cycle. The gate's clock pin sits one branch above its registers, so its
+enable must arrive by the gate's clock edge, which comes earlier than that of
+its registers by the branch below the gate (about 40 ps). The enable budget
+is 943 - 30 - 40 - 30 (the gate's setup) = 843 ps at SS, which these enables
+meet with a wide margin.
+
+**Scan.** ``scan_en`` is the test enable of every gate, so shift clocks every
+register in every cycle.
 
 Modes and aging grade
 ---------------------
@@ -598,6 +726,9 @@ placement is cut in the RTL rather than left to repair.
    * - Stream outputs
      - 943 - 380 - 30 = 533 ps for the clock insertion delay of the register,
        its clock to output and the wire to the pin
+   * - Clock gate enables
+     - A flop and at most four levels of logic, by the gate's clock edge
+       (section Register clock gating)
    * - APB
      - 5 ns in and out of a 10 ns period, which is not critical
 
