@@ -247,6 +247,7 @@ module calambac_dict
   ) u_sequencer (
     .clk                 (clk),
     .reset_logic         (clk_reset_logic),
+    .scan_en             (scan_en),
     .load_grant          (load_grant),
     .load_target         (load_target),
     .pair_valid          (pair_valid),
@@ -282,6 +283,7 @@ module calambac_dict
   ) u_merger (
     .clk                (clk),
     .reset_logic        (clk_reset_logic),
+    .scan_en            (scan_en),
     .pass_start         (pass_start),
     .pass_source        (pass_source),
     .pass_last          (pass_last),
@@ -324,6 +326,7 @@ module calambac_dict
   ) u_work_buffer0 (
     .clk           (clk),
     .reset_logic   (clk_reset_logic),
+    .scan_en       (scan_en),
     .read_a_valid  (read_a_valid),
     .read_a_buffer (read_a_buffer),
     .read_a_addr   (read_a_addr),
@@ -349,6 +352,7 @@ module calambac_dict
   ) u_work_buffer1 (
     .clk           (clk),
     .reset_logic   (clk_reset_logic),
+    .scan_en       (scan_en),
     .read_a_valid  (read_a_valid),
     .read_a_buffer (read_a_buffer),
     .read_a_addr   (read_a_addr),
@@ -445,6 +449,7 @@ module calambac_dict
     .clk             (clk),
     .reset_pins      (clk_reset_pins),
     .reset_logic     (clk_reset_logic),
+    .scan_en         (scan_en),
     .dict_valid      (dict_valid),
     .dict_ready      (dict_ready),
     .dict_data       (dict_data),

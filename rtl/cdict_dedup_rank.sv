@@ -308,13 +308,20 @@ module cdict_dedup_rank
   assign pop = dict_ready & (level_q != '0);
   assign level_next = level_q + LEVEL_BITS'(push) - LEVEL_BITS'(pop);
 
-  always_ff @(posedge gated_clk) begin
-    if (push) begin
-      for (int index = 0; index < FIFO_DEPTH; index++) begin
-        if (write_select_q[index]) begin
-          entry_q[index] <= {push_data, push_code, push_last};
-        end
-      end
+  // Each entry has its own gate on the free clock, which folds in the unit
+  // gate's enable: a push happens only while the unit is active.
+  for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    cdict_clock_gate u_entry_gate (
+      .clk_i         (clk),
+      .enable_i      (push & write_select_q[index]),
+      .test_enable_i (scan_en),
+      .clk_o         (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[index] <= {push_data, push_code, push_last};
     end
   end
 

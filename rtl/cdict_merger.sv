@@ -11,6 +11,7 @@ module cdict_merger
 ) (
   input  logic           clk,
   input  logic           reset_logic,
+  input  logic           scan_en,
 
   // pass set-up from the sequencer
   input  logic           pass_start,
@@ -91,6 +92,7 @@ module cdict_merger
   cdict_stream_reader u_stream_a (
     .clk               (clk),
     .reset_logic       (reset_logic),
+    .scan_en           (scan_en),
     .pass_start        (pass_start),
     .pass_source       (pass_source),
     .pass_stream_words (pass_stream_words),
@@ -107,6 +109,7 @@ module cdict_merger
   cdict_stream_reader u_stream_b (
     .clk               (clk),
     .reset_logic       (reset_logic),
+    .scan_en           (scan_en),
     .pass_start        (pass_start),
     .pass_source       (pass_source),
     .pass_stream_words (pass_stream_words),
@@ -124,6 +127,7 @@ module cdict_merger
   cdict_prefetch_queue u_queue_a (
     .clk         (clk),
     .reset_logic (reset_logic),
+    .scan_en     (scan_en),
     .push_valid  (read_a_word_valid),
     .push_word   (read_a_word),
     .pop         (pop_a),
@@ -135,6 +139,7 @@ module cdict_merger
   cdict_prefetch_queue u_queue_b (
     .clk         (clk),
     .reset_logic (reset_logic),
+    .scan_en     (scan_en),
     .push_valid  (read_b_word_valid),
     .push_word   (read_b_word),
     .pop         (pop_b),

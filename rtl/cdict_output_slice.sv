@@ -7,6 +7,7 @@ module cdict_output_slice (
   input  logic         clk,
   input  logic         reset_pins,
   input  logic         reset_logic,
+  input  logic         scan_en,
 
   // dictionary beats from dedup
   input  logic         dict_valid,
@@ -48,6 +49,7 @@ module cdict_output_slice (
   logic [BEAT_BITS-1:0] in_beat;
   logic                 out_open;
   logic                 out_fire;
+  logic                 skid_clk;
 
   // page order
   assign in_ready = ~skid_valid_q;
@@ -90,10 +92,15 @@ module cdict_output_slice (
   // Load on every accepted beat, so m_axis_tready reaches only the pin
   // registers and the two valid flags. Nothing reads the copy unless
   // skid_valid_q is set.
-  always_ff @(posedge clk) begin
-    if (in_fire) begin
-      skid_beat_q <= in_beat;
-    end
+  cdict_clock_gate u_skid_gate (
+    .clk_i         (clk),
+    .enable_i      (in_fire),
+    .test_enable_i (scan_en),
+    .clk_o         (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat_q <= in_beat;
   end
 
   // pin registers

@@ -11,6 +11,7 @@ module cdict_prefetch_queue
 ) (
   input  logic                clk,
   input  logic                reset_logic,
+  input  logic                scan_en,
 
   // from the read register
   input  logic                push_valid,
@@ -37,6 +38,7 @@ module cdict_prefetch_queue
   logic                  take_stored;
   logic                  keep_crossing;
   logic [LEVEL_BITS-1:0] level_next;
+  logic                  crossing_clk;
 
   // crossing register
   always_ff @(posedge clk) begin
@@ -47,10 +49,15 @@ module cdict_prefetch_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      crossing_word_q <= push_word;
-    end
+  cdict_clock_gate u_crossing_gate (
+    .clk_i         (clk),
+    .enable_i      (push_valid),
+    .test_enable_i (scan_en),
+    .clk_o         (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
+    crossing_word_q <= push_word;
   end
 
   // The select compares the front a cycle ahead, so the front mux runs from a
@@ -79,11 +86,18 @@ module cdict_prefetch_queue
   // select fans out only to the pointers. The slot is free: credits keep the
   // FIFO from being full while a word crosses, except when the head is empty
   // and the front leaves in the same cycle.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (crossing_valid_q && write_select_q[index]) begin
-        entry_q[index] <= crossing_word_q;
-      end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    cdict_clock_gate u_entry_gate (
+      .clk_i         (clk),
+      .enable_i      (crossing_valid_q & write_select_q[index]),
+      .test_enable_i (scan_en),
+      .clk_o         (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[index] <= crossing_word_q;
     end
   end
 

@@ -10,6 +10,7 @@ module cdict_sequencer
 ) (
   input  logic                  clk,
   input  logic                  reset_logic,
+  input  logic                  scan_en,
 
   // load side
   output logic                  load_grant,
@@ -172,9 +173,18 @@ module cdict_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (page_ctx_valid) begin
-      context_q[pending_parity_q] <= page_ctx;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_context
+    logic context_clk;
+
+    cdict_clock_gate u_context_gate (
+      .clk_i         (clk),
+      .enable_i      (page_ctx_valid & (pending_parity_q == 1'(slot))),
+      .test_enable_i (scan_en),
+      .clk_o         (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      context_q[slot] <= page_ctx;
     end
   end
 

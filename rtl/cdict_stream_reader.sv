@@ -10,6 +10,7 @@ module cdict_stream_reader
 ) (
   input  logic           clk,
   input  logic           reset_logic,
+  input  logic           scan_en,
 
   // pass set-up
   input  logic           pass_start,
@@ -42,6 +43,7 @@ module cdict_stream_reader
   logic           word_valid_q;
   element_t [1:0] word_q;
   logic           credit;
+  logic           word_clk;
 
   // issue
   assign credit = (outstanding_q != 3'(CREDITS)) | dequeue;
@@ -94,10 +96,15 @@ module cdict_stream_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_q[1]) begin
-      word_q <= pending_source_q[1] ? buffer1_word : buffer0_word;
-    end
+  cdict_clock_gate u_word_gate (
+    .clk_i         (clk),
+    .enable_i      (pending_q[1]),
+    .test_enable_i (scan_en),
+    .clk_o         (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= pending_source_q[1] ? buffer1_word : buffer0_word;
   end
 
   assign word_valid = word_valid_q;

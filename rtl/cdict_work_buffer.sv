@@ -8,6 +8,7 @@ module cdict_work_buffer
 ) (
   input  logic           clk,
   input  logic           reset_logic,
+  input  logic           scan_en,
 
   // stream reads, A on bank 0 and B on bank 1
   input  logic           read_a_valid,
@@ -84,20 +85,32 @@ module cdict_work_buffer
   end
 
   // The schedule never sends two requests to one bank in a cycle, so the
-  // order of this mux is arbitrary.
+  // order of these muxes is arbitrary.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (write_hit[bank]) begin
         addr_q[bank] <= write_addr;
-        data_q[bank] <= write_data_word;
-        pos_q[bank] <= write_pos_word;
       end else if (load_hit[bank]) begin
         addr_q[bank] <= load_addr;
-        data_q[bank] <= load_data_word;
-        pos_q[bank] <= load_pos_word;
       end else if (read_hit[bank]) begin
         addr_q[bank] <= read_addr[bank];
       end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic write_clk;
+
+    cdict_clock_gate u_write_gate (
+      .clk_i         (clk),
+      .enable_i      (write_hit[bank] | load_hit[bank]),
+      .test_enable_i (scan_en),
+      .clk_o         (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      data_q[bank] <= write_hit[bank] ? write_data_word : load_data_word;
+      pos_q[bank] <= write_hit[bank] ? write_pos_word : load_pos_word;
     end
   end
 
