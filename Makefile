@@ -36,7 +36,7 @@ SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route eco final \
         handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
-        estimate-error cell-groups census \
+        estimate-error cell-groups census gating-bench \
         equivalence cases sim signoff clean-flow FORCE
 
 all: reports
@@ -265,6 +265,23 @@ cases:
 
 sim:
 	checks/sim_bench.sh
+
+# Clock gate bench: each register gate pulses in exactly the cycles of its enable
+GATING_BENCH := $(BUILD)/bench/gating
+GATING_FILES := $(RTL) $(sort $(wildcard tb/models/*)) tb/cdict_tb_pkg.sv tb/cdict_tb_stream_source.sv \
+  tb/cdict_tb_stream_sink.sv tb/cdict_tb_scoreboard.sv tb/cdict_tb_apb_master.sv tests/gating/cdict_gating_tb.sv
+gating-bench:
+	mkdir -p $(GATING_BENCH)
+	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module cdict_gating_tb $(GATING_FILES) \
+	  --Mdir $(GATING_BENCH)/obj -o simv > $(GATING_BENCH)/build.log 2>&1
+	for seed in 1 2; do \
+	  $(GATING_BENCH)/obj/simv +seed=$$seed +period_ns=0.943 > $(GATING_BENCH)/seed$$seed.log 2>&1 \
+	    || { grep -m5 "BENCH FAIL" $(GATING_BENCH)/seed$$seed.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(GATING_BENCH)/seed$$seed.log || exit 1; \
+	  ! grep -q "BENCH FAIL" $(GATING_BENCH)/seed$$seed.log || exit 1; \
+	  echo "gating bench: seed $$seed BENCH PASS"; \
+	done
 
 # Sign-off of the final layout, then the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.

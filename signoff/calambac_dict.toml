@@ -54,6 +54,27 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Register clock gates: each gate pulses in exactly the cycles of its enable
+[[extra_bench]]
+top = "cdict_gating_tb"
+files = [
+  "rtl/cdict_pkg.sv", "rtl/calambac_dict.sv", "rtl/cdict_apb_regs.sv", "rtl/cdict_bit_packer.sv",
+  "rtl/cdict_bitonic_sorter.sv", "rtl/cdict_byte_packer.sv", "rtl/cdict_clock_gate.sv",
+  "rtl/cdict_compare_exchange.sv", "rtl/cdict_dedup_rank.sv", "rtl/cdict_dest_writer.sv",
+  "rtl/cdict_encoder.sv", "rtl/cdict_feedback_merge.sv", "rtl/cdict_index_store.sv",
+  "rtl/cdict_input_slice.sv", "rtl/cdict_key_compare.sv", "rtl/cdict_load_writer.sv",
+  "rtl/cdict_merger.sv", "rtl/cdict_output_slice.sv", "rtl/cdict_prefetch_queue.sv",
+  "rtl/cdict_rank_queue.sv", "rtl/cdict_reset_sync.sv", "rtl/cdict_run_former.sv",
+  "rtl/cdict_scatter.sv", "rtl/cdict_select.sv", "rtl/cdict_sequencer.sv",
+  "rtl/cdict_sram_256x128.sv", "rtl/cdict_sram_256x32.sv", "rtl/cdict_status_cdc.sv",
+  "rtl/cdict_stream_reader.sv", "rtl/cdict_sync.sv", "rtl/cdict_work_buffer.sv",
+  "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram7_256x32.v", "tb/models/fakeram_256x128.v",
+  "tb/cdict_tb_pkg.sv", "tb/cdict_tb_stream_source.sv", "tb/cdict_tb_stream_sink.sv",
+  "tb/cdict_tb_scoreboard.sv", "tb/cdict_tb_apb_master.sv",
+  "tests/gating/cdict_gating_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -119,6 +140,12 @@ name = "model_unsigned_order"
 patch = "tests/faults/model_unsigned_order.patch"
 command = "python3 model/check_model.py"
 says = "FAIL -1, 0, 1 in two's-complement order"
+
+[[fault]]
+name = "gating_skid_always_open"
+patch = "tests/faults/skid_gate_always_open.patch"
+command = "make gating-bench"
+says = "BENCH FAIL gate u_output_slice.u_skid_gate"
 
 [[fault]]
 name = "reset_output_beat"
