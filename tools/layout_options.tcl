@@ -12,3 +12,8 @@ set repair_failing_options {-few_cells}
 proc hold_nets_to_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Hold repair pads only the ends that miss its margin. By default it also
+# pads ends that meet the margin narrowly, which with the register clock
+# gates of release 1.2 took 1,502 delay cells for 43 missing ends.
+set repair_hold_options {-hold_missed_only}
