@@ -126,6 +126,8 @@ proc input_register_leaves {inst} {
 # slow that net's edges, and a leaf net would put it behind a full leaf of
 # registers. The buffer stands beside the driver of that net, so the way to
 # the SRAM is driven by the buffer and not by the trunk.
+estimate_parasitics -placement
+set register_mean [mean_register_arrival $block]
 dict for {name net_name} $macro_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm $macro_clock_pin]
@@ -165,10 +167,49 @@ dict for {name net_name} $macro_nets {
     error "clock tree: no leaf buffer under $net_name for $name"
   }
 
+  # Registers behind a clock gate have no leaf in the free tree, so an SRAM
+  # whose write data is gated may find no leaf nearby, and a chain from a far
+  # leaf clocks it late. It joins instead the net of the free tree from which
+  # the chain to its pin, at macro_chain_delay a buffer, brings it closest
+  # to macro_clock_lead ahead of the mean register without being later. The
+  # lead control below trims what is left.
+  set levels $macro_clock_levels
+  if {$best_distance > $clock_max_wire * $dbu} {
+    set target [expr {$register_mean - $macro_clock_lead}]
+    set chosen ""
+    set chosen_arrival -Inf
+    foreach net $subtree {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set chain [expr {$length <= $clock_max_wire ? 1 : int(ceil($length / $clock_max_chain)) + 1}]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set arrival [expr {$arrival + $chain * $macro_chain_delay}]
+      if {$arrival <= $target && $arrival > $chosen_arrival} {
+        set chosen $net
+        set chosen_arrival $arrival
+      }
+    }
+    if {$chosen ne ""} {
+      lassign [[[driver_of $chosen] getInst] getLocation] x y
+      puts [format "clock tree: %s has no leaf within reach, joins %s for about %.1f ps, %.1f um off" $name \
+        [$chosen getName] $chosen_arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+      set best $chosen
+      set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set levels 0
+    }
+  }
+
   # Near the chosen net one buffer beside its driver serves. A far SRAM
   # gets a chain from there to its pin, a buffer every clock_max_chain at
   # most, with the trunk layers between them.
-  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+  for {set level 0} {$level < $levels} {incr level} {
     set above [[[[driver_of $best] getInst] getFirstInput] getNet]
     if {$above ni $subtree} {
       break
@@ -300,7 +341,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # drives. Hold repair may use them, here and after global routing and in the
 # ECO, as one pads a short path where it would take two or three buffers.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$repair_hold_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose

@@ -106,7 +106,7 @@ if {$setup_before >= $route_setup_margin && $hold_before >= $route_hold_margin &
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization {*}$repair_hold_options
   set_dont_use $hold_delay_cells
   # Hold repair may size cells on paths that had setup to spare; the setup
   # margin is won back on the failing paths alone

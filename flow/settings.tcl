@@ -150,10 +150,12 @@ set size_slew_margin 5
 # net of high fan-out took two to three times as many cells
 set slew_repair_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
 # Options of the tool in use, which its settings hook sets: extra options of
-# the limit repair, and those that confine a setup repair to the cells of
-# failing paths
+# the limit repair, those that confine a setup repair to the cells of
+# failing paths, and those that confine a hold repair to the ends that miss
+# its margin
 set repair_design_options {}
 set repair_failing_options {}
+set repair_hold_options {}
 
 # Scan enable and nets of over 32 loads: planned trees by region
 # (flow/buffer_trees.tcl), each leaf buffer for at most 48 loads near it and
@@ -218,6 +220,9 @@ set clock_max_wire 40
 set macro_clock_lead 35
 set macro_clock_delays 4
 set clock_max_chain 80
+# Delay of one buffer of an SRAM's clock chain at SS, with its wire, on the
+# placement estimates
+set macro_chain_delay 30
 
 # The stream outputs carry 4 fF in the functional modes and 10 fF in shift,
 # so the repairs from the clock tree on drive the larger load
@@ -233,13 +238,15 @@ set setup_margin 10
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Hold. The clock tree stage repairs only the ends that miss hold on its
-# estimates (margin 0); global routing repairs none, and the ECO pads every
-# end to route_hold_margin on extracted wires, where the estimates of the
-# SRAMs' clock paths and of scan hops between leaves no longer err. Sign-off's
-# target is +10 ps; on two trial layouts it read the final hold 0.2 ps under
-# the flow's (Calambac-DICT release 1.1 record, section Hold).
+# estimates (margin 0); global routing repairs none, and the ECO pads the
+# ends under route_hold_margin on extracted wires, where the estimates of the
+# SRAMs' clock paths and of scan hops between leaves no longer err. Both pad
+# only the ends that miss (repair_hold_options). Sign-off's target is +10 ps.
+# Routing the ECO's changes took up to 0.7 ps off the padded ends, and
+# sign-off read the final hold up to 0.6 ps under the flow's (Calambac-DICT
+# release 1.2 record, section Hold), so the ECO aims at 13 ps.
 set hold_margin 0
-set route_hold_margin 11
+set route_hold_margin 13
 # Setup repair after the tree takes the failing paths alone, to a margin
 # that leaves the +30 ps target of the func_aged mode at SS with room
 # (sign-off read 6 ps more setup slack than the flow on the trial layouts).
