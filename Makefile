@@ -36,7 +36,7 @@ SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route eco final \
         handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
-        estimate-error cell-groups census gating-bench \
+        estimate-error cell-groups census gating-bench gate-report \
         equivalence cases sim signoff clean-flow FORCE
 
 all: reports
@@ -202,6 +202,16 @@ views: handoff
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
+# Register gates in the functional modes: enable slack and insertion behind
+# each gate. In the shift modes scan_en holds every gate open, so there is no
+# enable to time.
+gate-report: $(FLOW)/6_final.def
+	for mode in func_aged func; do for corner in slow fast; do \
+	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_CORNER=$$corner CHECK_OUT=$(REPORTS) \
+	  $(PNR_RUN) checks/gate_report.tcl 2>&1 | tee $(LOGS)/gate_report_$${mode}_$$corner.log | tail -2 || exit 1; \
+	done; done
+
 clock-report: $(FLOW)/6_final.def
 	status=0; for corner in slow fast; do \
 	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=$(MAIN_SDC) \
@@ -292,7 +302,7 @@ signoff: final handoff
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report scan-check xcheck random-start
+	$(MAKE) clock-report gate-report scan-check xcheck random-start
 
 clean-flow:
 	rm -rf $(FLOW)
