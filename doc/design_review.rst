@@ -6,6 +6,9 @@ through it step by step, and by recomputing its budgets. Every finding below
 came with a failing case. DR-1 to DR-12 were found in the first round, and
 DR-13 to DR-15 when the fixed design was reviewed again. DR-16 records the
 throughput cost of setting ``RUN_LENGTH`` to 4 after the trial placements.
+DR-17 to DR-20 came from the same kind of review of the register clock gating
+of release 1.2 (specification, section Register clock gating), held on the
+plan while its RTL was written.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -189,3 +192,50 @@ the run table.
        sign-off goals on the page interval read 4,712, which every run meets.
      - ``+test=workload`` (4,174), ``+test=patterns`` (4,633), runs
        ``trial-rl4``, ``trial-rl8`` and ``trial-rl16``
+   * - DR-17
+     - A gate whose enable is stuck at 1 reloads its registers in cycles in
+       which nothing reads them. With ``u_stream_a.u_word_gate`` open in every
+       cycle, ``word_q`` reloads after ``crossing_word_q`` has taken the good
+       word, so every output stays the same and a functional bench cannot
+       catch the mutant. The crossing and bank write gates behave the same.
+     - moderate
+     - A clock gate bench outside the testbench checks, for every gate of
+       the plan at every clk edge, that its clock pulses exactly when the
+       enable that the specification gives is high, and that the group's
+       registers change only in those cycles. Sign-off runs it as an extra
+       bench, so it counts in the mutant check.
+     - ``make gating-bench`` (seeds 1 and 2), its planted fault
+       ``gating_skid_always_open``, and the sign-off bench and mutants checks
+   * - DR-18
+     - A gate whose test enable is tied to 0 in the RTL passes every functional
+       run, because those hold ``scan_en`` at 0. Only the netlist scan shift
+       would show it.
+     - moderate
+     - The clock gate bench raises ``scan_en`` for 16 cycles at the end of
+       each run and requires every gate of the plan to pulse in each of them.
+     - ``make gating-bench``, ``make scan-check``
+   * - DR-19
+     - The census estimate of 3.3 mW scales each register's whole measured
+       power by the share of edges it would lose, so it counts data switching
+       that a gate cannot remove, and it leaves out the gates' own power. At
+       most 0.68 uW a register is clock power, which bounds the saving of the
+       planned groups at about 1.8 mW. A data-heavy 16-bit group at duty 0.5
+       passes the 10 uW rule on this estimate while saving almost nothing.
+     - minor
+     - The specification states the estimate as an upper bound and gives
+       the clock-only bound beside it; the rule is applied per gate after the
+       gate's own power. The measured drop decides: registers went from 7.81
+       to the figure of the release 1.2 record on the same workload.
+     - Sign-off power check of the release 1.2 layout (``make cell-groups``),
+       release 1.2 record, section Power
+   * - DR-20
+     - The plan counts the branch below a gate as about 40 ps. One ICGx1
+       cannot drive 150 clock pins within the 50 ps clock transition, so the
+       tree puts one or two buffer levels under each gate, and the branch is
+       nearer 90 ps at SS, which shortens the enable budget.
+     - minor
+     - The specification gives the branch as the gate with its buffers and
+       the budget recomputed from the measured insertion behind each gate.
+       The enables still meet it by a wide margin.
+     - ``make gate-report`` (enable slack and insertion behind every gate, in
+       ``func`` and ``func_aged`` at both corners), sign-off slack check

@@ -529,14 +529,17 @@ turned into a gate, runs the workload on that netlist and counts, for each
 enable, the clk edges in which it is high. Of the 12,483 registers in release
 1.1, 650 load in every cycle, 927 load whenever their unit gate is open, 10,761
 sit behind an enable of their own and 145 were only reset on the workload.
-The estimate scales each register's measured power by the share of clk edges
-that would still reach it, so it overstates the saving by the registers' data
-switching and leaves out the gates' own power. The run record of release 1.2
-gives the whole table.
+The census estimate scales each register's whole measured power by the share
+of clk edges that it would lose. It is an upper bound, because it counts data
+switching, which a gate does not remove, and it leaves out the gates' own
+power. Counting clock power alone (at most 0.68 uW a register, the 7.81 mW
+spread over the registers clocked in every cycle) bounds the saving of the
+planned groups at about 1.8 mW. The run record of release 1.2 gives the whole
+table and the measured saving.
 
 **Which groups get a gate.** A group gets a gate when it has at least 16 bits,
-its enable is high in at most half of the workload's cycles, and the estimate
-saves at least 10 uW. The ``ICGx1`` clock pin loads the tree with 2.19 fF,
+its enable is high in at most half of the workload's cycles, and the clock
+power that it saves, less the gate's own, is at least 10 uW a gate. The ``ICGx1`` clock pin loads the tree with 2.19 fF,
 about as much as four and a half ``SDFHx1`` clock pins (0.48 fF each), and the
 gate adds a branch to the tree, so a gate on fewer bits, or on an enable that
 is mostly high, saves little or nothing. A gated register loses its enable
@@ -630,11 +633,15 @@ leaves nothing visible. A group with a synchronous reset would need
 
 **Enables.** Every enable is a flop or at most four levels of logic after
 flops, and none depends on an input port or on the select compare of the same
-cycle. The gate's clock pin sits one branch above its registers, so its
-enable must arrive by the gate's clock edge, which comes earlier than that of
-its registers by the branch below the gate (about 40 ps). The enable budget
-is 943 - 30 - 40 - 30 (the gate's setup) = 843 ps at SS, which these enables
-meet with a wide margin.
+cycle. The enable must arrive by the gate's own clock edge, which comes
+earlier than that of its registers by the branch below the gate: the gate
+and the one or two buffer levels that its 19 to 160 clock pins need. On the
+routed block that branch takes 60 to 165 ps at SS. In ``func_aged`` the budget
+is therefore about 943 - 30 (uncertainty) - 30 (the gate's setup) - 165 -
+0.163 x 150 (the aged derate on the clock path that the enable's flop does
+not share) = 690 ps, against under 250 ps for a flop, four levels of logic
+and 100 um of wire. ``make gate-report`` gives each gate's enable slack and
+the insertion behind it.
 
 **Scan.** ``scan_en`` is the test enable of every gate, so shift clocks every
 register in every cycle.
