@@ -97,7 +97,7 @@ module cdict_dedup_rank
   logic                  push_last;
   logic                  final_push;
 
-  logic [ENTRY_BITS-1:0] entry_q [FIFO_DEPTH];
+  logic [ENTRY_BITS-1:0] entry_word [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] write_select_q;
   logic [FIFO_DEPTH-1:0] read_select_q;
   logic [LEVEL_BITS-1:0] level_q;
@@ -311,7 +311,8 @@ module cdict_dedup_rank
   // Each entry has its own gate on the free clock, which folds in the unit
   // gate's enable: a push happens only while the unit is active.
   for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_entry
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
 
     cdict_clock_gate u_entry_gate (
       .clk_i         (clk),
@@ -321,8 +322,10 @@ module cdict_dedup_rank
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[index] <= {push_data, push_code, push_last};
+      entry_q <= {push_data, push_code, push_last};
     end
+
+    assign entry_word[index] = entry_q;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -346,7 +349,7 @@ module cdict_dedup_rank
   always_comb begin
     front = '0;
     for (int index = 0; index < FIFO_DEPTH; index++) begin
-      front = front | ({ENTRY_BITS{read_select_q[index]}} & entry_q[index]);
+      front = front | ({ENTRY_BITS{read_select_q[index]}} & entry_word[index]);
     end
   end
 

@@ -28,7 +28,7 @@ module cdict_prefetch_queue
 
   logic                  crossing_valid_q;
   element_t [1:0]        crossing_word_q;
-  element_t [1:0]        entry_q [DEPTH];
+  element_t [1:0]        entry_word [DEPTH];
   logic [DEPTH-1:0]      write_select_q;
   logic [DEPTH-1:0]      read_select_q;
   logic [DEPTH-1:0]      key_select_q;
@@ -66,14 +66,14 @@ module cdict_prefetch_queue
   always_comb begin
     front_word = stored_q ? '0 : crossing_word_q;
     for (int index = 0; index < DEPTH; index++) begin
-      front_word = front_word | ({2 * ELEMENT_BITS{read_select_q[index]}} & entry_q[index]);
+      front_word = front_word | ({2 * ELEMENT_BITS{read_select_q[index]}} & entry_word[index]);
     end
   end
 
   always_comb begin
     front_key = key_crossing_q ? {crossing_word_q[0].pad, crossing_word_q[0].key} : '0;
     for (int index = 0; index < DEPTH; index++) begin
-      front_key = front_key | ({VALUE_BITS + 1{key_select_q[index]}} & {entry_q[index][0].pad, entry_q[index][0].key});
+      front_key = front_key | ({VALUE_BITS + 1{key_select_q[index]}} & {entry_word[index][0].pad, entry_word[index][0].key});
     end
   end
 
@@ -87,7 +87,8 @@ module cdict_prefetch_queue
   // FIFO from being full while a word crosses, except when the head is empty
   // and the front leaves in the same cycle.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clk;
+    logic           entry_clk;
+    element_t [1:0] entry_q;
 
     cdict_clock_gate u_entry_gate (
       .clk_i         (clk),
@@ -97,8 +98,10 @@ module cdict_prefetch_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[index] <= crossing_word_q;
+      entry_q <= crossing_word_q;
     end
+
+    assign entry_word[index] = entry_q;
   end
 
   // The read select is kept at zero while nothing is stored, so the front

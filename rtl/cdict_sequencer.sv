@@ -60,7 +60,7 @@ module cdict_sequencer
     FINISH_SCATTER
   } finish_state_t;
 
-  page_context_t context_q [2];
+  page_context_t context_word [2];
   logic          write_parity_q;
 
   logic pending_loading_q;
@@ -174,7 +174,8 @@ module cdict_sequencer
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_context
-    logic context_clk;
+    logic          context_clk;
+    page_context_t context_q;
 
     cdict_clock_gate u_context_gate (
       .clk_i         (clk),
@@ -184,8 +185,10 @@ module cdict_sequencer
     );
 
     always_ff @(posedge context_clk) begin
-      context_q[slot] <= page_ctx;
+      context_q <= page_ctx;
     end
+
+    assign context_word[slot] = context_q;
   end
 
   assign pending_ready = pending_loading_q & pending_ctx_q & pending_loaded_q;
@@ -195,7 +198,7 @@ module cdict_sequencer
   assign from_active = active_valid_q;
   assign candidate_valid = active_valid_q | pending_ready;
   assign candidate_pass = from_active ? active_pass_q : 4'd1;
-  assign candidate_count = from_active ? active_count_q : context_q[pending_parity_q].pass_count;
+  assign candidate_count = from_active ? active_count_q : context_word[pending_parity_q].pass_count;
   assign candidate_source = from_active ? active_source_q : pending_buffer_q;
   assign candidate_parity = from_active ? active_parity_q : pending_parity_q;
   assign candidate_last = from_active ? active_last_q : pending_single_q;
@@ -299,7 +302,7 @@ module cdict_sequencer
   // then holds until the page has left the block.
   always_ff @(posedge clk) begin
     if (!index_pending_q) begin
-      finish_ctx_q <= context_q[candidate_parity];
+      finish_ctx_q <= context_word[candidate_parity];
     end
     if (finish_state_q == FINISH_COUNT && dict_count_valid) begin
       finish_dict_q <= dict_count;
