@@ -52,7 +52,11 @@ if {abs($aspect - $core_aspect) > 0.02} {
   fail [format "core aspect %.3f, not %.1f" $aspect $core_aspect]
 }
 
-# Starting utilization, as the floorplan stage measured it on the synthesized netlist
+# Starting utilization, as the floorplan stage measured it on the synthesized
+# netlist. The outline was frozen with the RTL at 50% of that netlist's cells
+# (release 1.0). A later netlist with fewer cells starts lower in the same
+# outline, which the frozen width and height above hold; it may not start
+# higher.
 set start_report [file join [file dirname $::env(CHECK_DB)] reports floorplan_start.txt]
 set start_utilization ""
 if {[file exists $start_report]} {
@@ -66,8 +70,8 @@ if {[file exists $start_report]} {
 }
 if {$start_utilization eq ""} {
   fail "no starting utilization in $start_report"
-} elseif {abs($start_utilization - 100.0 * $core_utilization) > 0.5} {
-  fail [format "starting utilization %.2f%%, not within half a point of %.0f%%" $start_utilization [expr {100.0 * $core_utilization}]]
+} elseif {$start_utilization > 100.0 * $core_utilization + 0.5} {
+  fail [format "starting utilization %.2f%%, over %.0f%% by more than half a point" $start_utilization [expr {100.0 * $core_utilization}]]
 }
 set used 0.0
 set cells {}

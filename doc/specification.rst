@@ -769,8 +769,10 @@ the pins and the outer rails, so the die is 229.068 x 144.99 um, or 33,212.6
 um2. These numbers are fixed in the flow's settings, so a change in synthesis
 moves neither the outline, the pins nor the abstract. The floorplan stage
 reports the starting utilization that the netlist gives inside this outline
-(49.92% for the frozen netlist), and the floorplan check fails when it strays
-by more than half a point from 50%.
+(49.92% for the frozen netlist), and the floorplan check fails when it lies
+more than half a point over 50%. Release 1.2 removed the enable muxes of the
+gated registers, so its netlist starts at 47.90% in the same outline, which
+stays as frozen.
 
 A work bank stands as one column of its 84 um data macro on its 42 um position
 macro, 126 um tall, so the core height must be at least 126 um plus the halos,
