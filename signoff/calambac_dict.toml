@@ -235,7 +235,7 @@ needs = ["build/flow/6_final.v"]
 name = "clock_trunk_on_m4"
 build = "make -f tests/faults/faults.mk trunk-on-m4"
 command = "make -o build/flow/6_final.def clock-report THREADS=4"
-says = "with a piece of 5.00 um (clknet_3_0_0_clk on M4)"
+says = "with a piece of 5.00 um (clknet_0_clk on M4)"
 needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 
 [[fault]]

@@ -1,10 +1,18 @@
-# deliberate test bug: the clk trunk net clknet_3_0_0_clk gets 5 um of M4 beside its first M6 piece
+# deliberate test bug: the clk trunk net out of the root buffer gets 5 um of M4 beside its first M6 piece
 read_db build/flow/6_final.odb
 set block [ord::get_db_block]
-set net [$block findNet clknet_3_0_0_clk]
-if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-  error "trunk on M4: clknet_3_0_0_clk is missing or not routed"
+set loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $loads] != 1} {
+  error "trunk on M4: clk drives [llength $loads] cells, not one root buffer"
 }
+set net [[[lindex $loads 0] getInst] getFirstOutput]
+if {$net ne "NULL"} {
+  set net [$net getNet]
+}
+if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+  error "trunk on M4: the root buffer's output net is missing or not routed"
+}
+set name [$net getName]
 
 # start of the first M6 piece
 set shape [odb::dbShape]
@@ -19,7 +27,7 @@ while {[$shapes next $shape]} {
   }
 }
 if {$start eq ""} {
-  error "trunk on M4: clknet_3_0_0_clk has no M6 wire"
+  error "trunk on M4: $name has no M6 wire"
 }
 lassign $start x y
 set length [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
