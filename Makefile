@@ -100,12 +100,12 @@ STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_GDS = $(call kit_files,$$cell_gds)
 
 $(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
-	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_1_clock.odb: $(STAMPS)/clock
 	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
 
 $(STAMPS)/global_route: FORCE | $(FLOW)/6_1_clock.odb
-	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/6_2_global_route.odb: $(STAMPS)/global_route
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_2_global_route.log
 

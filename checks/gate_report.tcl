@@ -60,7 +60,9 @@ file mkdir $::env(CHECK_OUT)
 set out $::env(CHECK_OUT)/gate_report_${mode}_$corner.txt
 set report [open $out w]
 puts $report "# Written by checks/gate_report.tcl from [file tail $::env(CHECK_DB)], mode $mode, corner $corner"
-puts $report [format "%-48s %5s %9s %9s %9s %9s %9s" gate flops setup_ps hold_ps gate_clk_ps insert_min insert_max]
+puts $report [format "%-48s %5s %9s %9s %9s %9s %9s %9s %9s" gate flops setup_ps hold_ps gate_clk_ps insert_min insert_max \
+  spread_um offset_um]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 set gates 0
 set worst_setup ""
@@ -93,9 +95,25 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend failures "$name: no $kind slack at its enable ($value)"
     }
   }
+  # Spread of the registers (half the perimeter of their box) and the
+  # distance from the gate to their centre
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[[ord::get_db_block] findInst [lindex [split $sink /] 0]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set spread [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  set centre_x [expr {([tcl::mathop::+ {*}$xs]) / double([llength $xs])}]
+  set centre_y [expr {([tcl::mathop::+ {*}$ys]) / double([llength $ys])}]
+  lassign [$inst getLocation] gate_x gate_y
+  set offset [expr {(abs($gate_x - $centre_x) + abs($gate_y - $centre_y)) / double($dbu)}]
   set latencies [lsort -real $latencies]
-  puts $report [format "%-48s %5d %9.1f %9.1f %9.1f %9.1f %9.1f" $name [llength $sinks] $setup $hold $gate_clock \
-    [lindex $latencies 0] [lindex $latencies end]]
+  puts $report [format "%-48s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name [llength $sinks] $setup $hold $gate_clock \
+    [lindex $latencies 0] [lindex $latencies end] $spread $offset]
   if {$worst_setup eq "" || $setup < $worst_setup} {
     set worst_setup $setup
   }

@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/size_drivers.tcl
 source [file dirname [info script]]/macro_clock_lead.tcl
 source [file dirname [info script]]/clock_sizes.tcl
+source [file dirname [info script]]/gate_clones.tcl
 set_thread_count $threads
 read_kit_corners
 read_db $::env(FLOW_OUT)/5_place.odb
@@ -32,6 +33,11 @@ foreach inst [$block getInsts] {
   dict set macro_nets [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
+
+# Clock gates whose registers lie far apart are cloned, one copy for each
+# part of them, and every gate stands at the centre of its registers
+puts "gate clones: [clone_spread_gates $block $gate_clone_spread $gate_smallest_group] made"
+detailed_placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew \

@@ -203,6 +203,15 @@ set clock_max_skew 50
 set clock_max_slew 35
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# A clock gate whose registers spread over more than four leaf clusters
+# (half the perimeter of their box) is cloned, one copy for each part, so
+# that no branch below a gate crosses a large part of the block. A part keeps
+# at least the specification's smallest gated group. Cloning from three
+# clusters on (120 um) made 32 clones for 0.13 mW more clock tree power than
+# from four (13 clones), with no gain in skew (release 1.2 record, section
+# Clock tree).
+set gate_clone_spread 160
+set gate_smallest_group 16
 
 # The SRAM clock pins join the register tree two levels above its leaves,
 # each through a buffer of its own, which puts them a little ahead of the
@@ -216,8 +225,10 @@ set clock_max_wire 40
 # it, buffers go in front of its clock pin, at most this many. Routed, the
 # lead came out up to 22.5 ps longer than on the tree stage's estimates and
 # 19.4 ps longer than on global routes (release 1.1 record, section Clock
-# tree), which leaves the 80 ps skew limit some 16 ps in hand.
-set macro_clock_lead 35
+# tree). With the gated branches the registers' own arrivals spread over up
+# to 66 ps routed, and a lead of 35 ps gave 82.5 ps of skew on one trial
+# layout (release 1.2 record, section Clock tree), so the lead stays at 25.
+set macro_clock_lead 25
 set macro_clock_delays 4
 set clock_max_chain 80
 # Delay of one buffer of an SRAM's clock chain at SS, with its wire, on the
