@@ -273,8 +273,11 @@ estimate_parasitics -placement
 size_clock_buffers $block $clock_sizes $clock_max_slew
 estimate_parasitics -placement
 
-# SRAMs that lead the registers by too much get a buffer in front of their
-# clock pins (flow/macro_clock_lead.tcl); global routing checks them again
+# Gate branches far from the mean register are moved up the tree or delayed,
+# then SRAMs that lead the registers by too much get a buffer in front of
+# their clock pins (flow/macro_clock_lead.tcl); global routing checks both
+# again
+gate_branch_control $block -placement
 macro_clock_lead_control $block -placement
 detailed_placement
 estimate_parasitics -placement

@@ -26,6 +26,7 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 # The SRAMs' clock lead again, on the routed estimates of the tree
+gate_branch_control [ord::get_db_block] -global_routing
 macro_clock_lead_control [ord::get_db_block] -global_routing
 # Clock nets over the grade's clock limit less the route margin get stronger
 # drivers here, where the ECO did it in release 1.0

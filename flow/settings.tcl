@@ -230,6 +230,14 @@ set clock_max_wire 40
 # layout (release 1.2 record, section Clock tree), so the lead stays at 25.
 set macro_clock_lead 25
 set macro_clock_delays 4
+# An SRAM that comes out later than the mean register moves up the tree
+# first, by at most this many levels
+set macro_clock_climb 3
+# Gate branches whose registers' mean arrival at SS lies this far after or
+# before the mean register are moved up the tree or delayed
+# (flow/macro_clock_lead.tcl)
+set gate_branch_late 20
+set gate_branch_early 25
 set clock_max_chain 80
 # Delay of one buffer of an SRAM's clock chain at SS, with its wire, on the
 # placement estimates
