@@ -1,6 +1,180 @@
 `timescale 1ns/1ps
 
-// Testbench of the register clock gates of calambac_dict
+// Testbench of the register clock gates of calambac_dict, for the RTL and the flat netlist
+
+// Pulse and access records shared by the cell probes
+package cdict_gating_pkg;
+
+  localparam int MAX_GATES = 64;
+  localparam int MAX_MACROS = 32;
+
+  // Rising clk edges so far. The bench counts them at the rising edge and the
+  // probes read the count at the falling edge, so the two never race.
+  int clk_edges = 0;
+
+  string gate_names [$];
+  int    gate_edges [MAX_GATES][$];
+  string macro_names [$];
+  int    read_edges [MAX_MACROS][$];
+  int    write_edges [MAX_MACROS][$];
+  int    dropped_probes = 0;
+
+  // The RTL path of a cell is dut.u_merger.u_stream_a.u_word_gate.u_cell and
+  // the flat one dut.\u_merger.u_stream_a.u_word_gate.u_cell (one escaped
+  // name), so we drop escapes and blanks and keep the text between dut and
+  // the cell instance.
+  function automatic string group_of(input string path);
+    string clean;
+    int    start;
+    int    stop;
+    int    dots;
+
+    clean = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        clean = {clean, path.substr(i, i)};
+      end
+    end
+
+    start = 0;
+    for (int i = 0; i + 5 <= clean.len(); i++) begin
+      if (clean.substr(i, i + 4) == ".dut.") begin
+        start = i + 5;
+        break;
+      end
+    end
+
+    // cut the probe and the cell names
+    stop = clean.len();
+    dots = 0;
+    for (int i = clean.len() - 1; i >= start; i--) begin
+      if (clean[i] == ".") begin
+        dots++;
+        if (dots == 2) begin
+          stop = i;
+          break;
+        end
+      end
+    end
+    return clean.substr(start, stop - 1);
+  endfunction
+
+  function automatic int add_gate(input string path);
+    if (gate_names.size() >= MAX_GATES) begin
+      dropped_probes++;
+      return -1;
+    end
+    gate_names.push_back(group_of(path));
+    return gate_names.size() - 1;
+  endfunction
+
+  function automatic int add_macro(input string path);
+    if (macro_names.size() >= MAX_MACROS) begin
+      dropped_probes++;
+      return -1;
+    end
+    macro_names.push_back(group_of(path));
+    return macro_names.size() - 1;
+  endfunction
+
+  function automatic int find_gate(input string name);
+    foreach (gate_names[i]) begin
+      if (gate_names[i] == name) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_macro(input string name);
+    foreach (macro_names[i]) begin
+      if (macro_names[i] == name) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+
+// Rises of one gated clock, filed by clk edge
+module cdict_gating_gate_probe (
+  input logic clk,
+  input logic gated_clk
+);
+
+  int slot = -1;
+  int rises = 0;
+
+  initial begin
+    slot = cdict_gating_pkg::add_gate($sformatf("%m"));
+  end
+
+  always @(posedge gated_clk) begin
+    rises++;
+  end
+
+  // Each falling edge files the rises of the rising edge just before it, so
+  // a second rise in one cycle shows up as a repeated edge.
+  always @(negedge clk) begin
+    if (slot >= 0) begin
+      for (int i = 0; i < rises; i++) begin
+        cdict_gating_pkg::gate_edges[slot].push_back(cdict_gating_pkg::clk_edges);
+      end
+    end
+    rises = 0;
+  end
+
+endmodule
+
+
+// Reads and writes of one SRAM macro, filed by clk edge
+module cdict_gating_macro_probe (
+  input logic clk,
+  input logic ce,
+  input logic we
+);
+
+  int slot = -1;
+
+  initial begin
+    slot = cdict_gating_pkg::add_macro($sformatf("%m"));
+  end
+
+  // ce and we come from registers at the bank, so the value at the falling
+  // edge is the one that the macro takes at the next rising edge.
+  always @(negedge clk) begin
+    if (slot >= 0 && ce === 1'b1) begin
+      if (we === 1'b1) begin
+        cdict_gating_pkg::write_edges[slot].push_back(cdict_gating_pkg::clk_edges + 1);
+      end else begin
+        cdict_gating_pkg::read_edges[slot].push_back(cdict_gating_pkg::clk_edges + 1);
+      end
+    end
+  end
+
+endmodule
+
+
+bind ICGx1_ASAP7_75t_L cdict_gating_gate_probe u_gating_probe (
+  .clk       (CLK),
+  .gated_clk (GCLK)
+);
+
+bind fakeram_256x128 cdict_gating_macro_probe u_gating_probe (
+  .clk (clk),
+  .ce  (ce_in),
+  .we  (we_in)
+);
+
+bind fakeram7_256x32 cdict_gating_macro_probe u_gating_probe (
+  .clk (clk),
+  .ce  (ce_in),
+  .we  (we_in)
+);
+
+
 module cdict_gating_tb;
 
   import cdict_tb_pkg::*;
@@ -13,32 +187,18 @@ module cdict_gating_tb;
   localparam int  RESET_PCLK_CYCLES = 8;
   localparam int  SCAN_CYCLES = 16;
   localparam int  WATCHDOG_CYCLES = 120000;
+  localparam int  REPORT_LIMIT = 4;
+
+  // The reset chain has cleared every valid flop by edge 4, and the gates are
+  // judged from here on, through the rest of the reset.
+  localparam int FIRST_CHECKED_EDGE = 8;
 
   // After the first gate error the run goes on for a few cycles, so that the
   // other gates that fail in the same cycles are reported too.
   localparam int FAIL_GRACE_CYCLES = 8;
 
-  // gate numbering of the checkers
   localparam int QUEUE_DEPTH = 5;
   localparam int DEDUP_DEPTH = 12;
-  localparam int QUEUE_A_ENTRY = 0;
-  localparam int QUEUE_A_CROSSING = QUEUE_A_ENTRY + QUEUE_DEPTH;
-  localparam int QUEUE_B_ENTRY = QUEUE_A_CROSSING + 1;
-  localparam int QUEUE_B_CROSSING = QUEUE_B_ENTRY + QUEUE_DEPTH;
-  localparam int STREAM_A_WORD = QUEUE_B_CROSSING + 1;
-  localparam int STREAM_B_WORD = STREAM_A_WORD + 1;
-  localparam int BUFFER0_WRITE = STREAM_B_WORD + 1;
-  localparam int BUFFER1_WRITE = BUFFER0_WRITE + 2;
-  localparam int DEDUP_ENTRY = BUFFER1_WRITE + 2;
-  localparam int OUTPUT_SKID = DEDUP_ENTRY + DEDUP_DEPTH;
-  localparam int PAGE_CONTEXT = OUTPUT_SKID + 1;
-  localparam int GATE_COUNT = PAGE_CONTEXT + 2;
-
-  // register widths of the gated groups
-  localparam int WORD_BITS = 2 * $bits(cdict_pkg::element_t);
-  localparam int BANK_WRITE_BITS = 128 + 32;
-  localparam int DEDUP_ENTRY_BITS = 128 + 2 + 1;
-  localparam int SKID_BITS = 128 + 16 + 1 + 1;
 
   // clocks
   real  period_ns;
@@ -172,207 +332,9 @@ module cdict_gating_tb;
   );
 
   // ------------------------------------------------------------------
-  // gate checkers
+  // watchdog
 
-  logic checks_done;
-  int   gate_errors [GATE_COUNT];
-
-  // prefetch queue entries, stream A
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_a_entry
-    cdict_gating_check #(
-      .PREFIX ("u_merger.u_queue_a.g_entry"),
-      .INDEX  (i),
-      .SUFFIX (".u_entry_gate"),
-      .WIDTH  (WORD_BITS)
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_merger.u_queue_a.g_entry[i].u_entry_gate.clk_o),
-      .enable    (dut.u_merger.u_queue_a.crossing_valid_q & dut.u_merger.u_queue_a.write_select_q[i]),
-      .scan_en   (scan_en),
-      .registers (dut.u_merger.u_queue_a.entry_q[i]),
-      .done      (checks_done),
-      .errors    (gate_errors[QUEUE_A_ENTRY + i])
-    );
-  end
-
-  // prefetch queue crossing register, stream A
-  cdict_gating_check #(
-    .PREFIX ("u_merger.u_queue_a.u_crossing_gate"),
-    .WIDTH  (WORD_BITS)
-  ) u_check_queue_a_crossing (
-    .clk       (clk),
-    .gated_clk (dut.u_merger.u_queue_a.u_crossing_gate.clk_o),
-    .enable    (dut.u_merger.u_queue_a.push_valid),
-    .scan_en   (scan_en),
-    .registers (dut.u_merger.u_queue_a.crossing_word_q),
-    .done      (checks_done),
-    .errors    (gate_errors[QUEUE_A_CROSSING])
-  );
-
-  // prefetch queue entries, stream B
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_b_entry
-    cdict_gating_check #(
-      .PREFIX ("u_merger.u_queue_b.g_entry"),
-      .INDEX  (i),
-      .SUFFIX (".u_entry_gate"),
-      .WIDTH  (WORD_BITS)
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_merger.u_queue_b.g_entry[i].u_entry_gate.clk_o),
-      .enable    (dut.u_merger.u_queue_b.crossing_valid_q & dut.u_merger.u_queue_b.write_select_q[i]),
-      .scan_en   (scan_en),
-      .registers (dut.u_merger.u_queue_b.entry_q[i]),
-      .done      (checks_done),
-      .errors    (gate_errors[QUEUE_B_ENTRY + i])
-    );
-  end
-
-  // prefetch queue crossing register, stream B
-  cdict_gating_check #(
-    .PREFIX ("u_merger.u_queue_b.u_crossing_gate"),
-    .WIDTH  (WORD_BITS)
-  ) u_check_queue_b_crossing (
-    .clk       (clk),
-    .gated_clk (dut.u_merger.u_queue_b.u_crossing_gate.clk_o),
-    .enable    (dut.u_merger.u_queue_b.push_valid),
-    .scan_en   (scan_en),
-    .registers (dut.u_merger.u_queue_b.crossing_word_q),
-    .done      (checks_done),
-    .errors    (gate_errors[QUEUE_B_CROSSING])
-  );
-
-  // stream read registers
-  cdict_gating_check #(
-    .PREFIX ("u_merger.u_stream_a.u_word_gate"),
-    .WIDTH  (WORD_BITS)
-  ) u_check_stream_a_word (
-    .clk       (clk),
-    .gated_clk (dut.u_merger.u_stream_a.u_word_gate.clk_o),
-    .enable    (dut.u_merger.u_stream_a.pending_q[1]),
-    .scan_en   (scan_en),
-    .registers (dut.u_merger.u_stream_a.word_q),
-    .done      (checks_done),
-    .errors    (gate_errors[STREAM_A_WORD])
-  );
-
-  cdict_gating_check #(
-    .PREFIX ("u_merger.u_stream_b.u_word_gate"),
-    .WIDTH  (WORD_BITS)
-  ) u_check_stream_b_word (
-    .clk       (clk),
-    .gated_clk (dut.u_merger.u_stream_b.u_word_gate.clk_o),
-    .enable    (dut.u_merger.u_stream_b.pending_q[1]),
-    .scan_en   (scan_en),
-    .registers (dut.u_merger.u_stream_b.word_q),
-    .done      (checks_done),
-    .errors    (gate_errors[STREAM_B_WORD])
-  );
-
-  // work buffer write data, buffer 0
-  for (genvar bank = 0; bank < 2; bank++) begin : g_buffer0_write
-    cdict_gating_check #(
-      .PREFIX ("u_work_buffer0.g_bank"),
-      .INDEX  (bank),
-      .SUFFIX (".u_write_gate"),
-      .WIDTH  (BANK_WRITE_BITS)
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_work_buffer0.g_bank[bank].u_write_gate.clk_o),
-      .enable    (dut.u_work_buffer0.write_hit[bank] | dut.u_work_buffer0.load_hit[bank]),
-      .scan_en   (scan_en),
-      .registers ({dut.u_work_buffer0.data_q[bank], dut.u_work_buffer0.pos_q[bank]}),
-      .done      (checks_done),
-      .errors    (gate_errors[BUFFER0_WRITE + bank])
-    );
-  end
-
-  // work buffer write data, buffer 1
-  for (genvar bank = 0; bank < 2; bank++) begin : g_buffer1_write
-    cdict_gating_check #(
-      .PREFIX ("u_work_buffer1.g_bank"),
-      .INDEX  (bank),
-      .SUFFIX (".u_write_gate"),
-      .WIDTH  (BANK_WRITE_BITS)
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_work_buffer1.g_bank[bank].u_write_gate.clk_o),
-      .enable    (dut.u_work_buffer1.write_hit[bank] | dut.u_work_buffer1.load_hit[bank]),
-      .scan_en   (scan_en),
-      .registers ({dut.u_work_buffer1.data_q[bank], dut.u_work_buffer1.pos_q[bank]}),
-      .done      (checks_done),
-      .errors    (gate_errors[BUFFER1_WRITE + bank])
-    );
-  end
-
-  // dedup FIFO entries
-  for (genvar i = 0; i < DEDUP_DEPTH; i++) begin : g_dedup_entry
-    cdict_gating_check #(
-      .PREFIX ("u_dedup.g_entry"),
-      .INDEX  (i),
-      .SUFFIX (".u_entry_gate"),
-      .WIDTH  (DEDUP_ENTRY_BITS)
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_dedup.g_entry[i].u_entry_gate.clk_o),
-      .enable    (dut.u_dedup.push & dut.u_dedup.write_select_q[i]),
-      .scan_en   (scan_en),
-      .registers (dut.u_dedup.entry_q[i]),
-      .done      (checks_done),
-      .errors    (gate_errors[DEDUP_ENTRY + i])
-    );
-  end
-
-  // output skid register
-  cdict_gating_check #(
-    .PREFIX ("u_output_slice.u_skid_gate"),
-    .WIDTH  (SKID_BITS)
-  ) u_check_output_skid (
-    .clk       (clk),
-    .gated_clk (dut.u_output_slice.u_skid_gate.clk_o),
-    .enable    (dut.u_output_slice.in_fire),
-    .scan_en   (scan_en),
-    .registers (dut.u_output_slice.skid_beat_q),
-    .done      (checks_done),
-    .errors    (gate_errors[OUTPUT_SKID])
-  );
-
-  // sequencer page contexts
-  for (genvar slot = 0; slot < 2; slot++) begin : g_page_context
-    cdict_gating_check #(
-      .PREFIX ("u_sequencer.g_context"),
-      .INDEX  (slot),
-      .SUFFIX (".u_context_gate"),
-      .WIDTH  ($bits(cdict_pkg::page_context_t))
-    ) u_check (
-      .clk       (clk),
-      .gated_clk (dut.u_sequencer.g_context[slot].u_context_gate.clk_o),
-      .enable    (dut.u_sequencer.page_ctx_valid & (dut.u_sequencer.pending_parity_q == 1'(slot))),
-      .scan_en   (scan_en),
-      .registers (dut.u_sequencer.context_q[slot]),
-      .done      (checks_done),
-      .errors    (gate_errors[PAGE_CONTEXT + slot])
-    );
-  end
-
-  function automatic int total_gate_errors();
-    int total;
-    total = 0;
-    foreach (gate_errors[i]) begin
-      total += gate_errors[i];
-    end
-    return total;
-  endfunction
-
-  // ------------------------------------------------------------------
-  // watchdog and early stop
-
-  longint cycle;
-  int     fail_countdown;
-
-  initial begin
-    cycle = 0;
-    fail_countdown = -1;
-  end
+  longint cycle = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -381,15 +343,402 @@ module cdict_gating_tb;
                cycle, u_source.pending_beats(), u_scoreboard.pending_beats());
       $fatal(1, "watchdog");
     end
-    if (fail_countdown < 0 && total_gate_errors() > 0) begin
+  end
+
+  // ------------------------------------------------------------------
+  // gate checks
+
+  // table of the register gates
+  localparam int QUEUE_A_ENTRY = 0;
+  localparam int QUEUE_A_CROSSING = QUEUE_A_ENTRY + QUEUE_DEPTH;
+  localparam int QUEUE_B_ENTRY = QUEUE_A_CROSSING + 1;
+  localparam int QUEUE_B_CROSSING = QUEUE_B_ENTRY + QUEUE_DEPTH;
+  localparam int STREAM_A_WORD = QUEUE_B_CROSSING + 1;
+  localparam int STREAM_B_WORD = STREAM_A_WORD + 1;
+  localparam int BUFFER_WRITE = STREAM_B_WORD + 1;
+  localparam int DEDUP_ENTRY = BUFFER_WRITE + 4;
+  localparam int OUTPUT_SKID = DEDUP_ENTRY + DEDUP_DEPTH;
+  localparam int PAGE_CONTEXT = OUTPUT_SKID + 1;
+  localparam int TABLE_GATES = PAGE_CONTEXT + 2;
+
+  // work buffer macros, numbered buffer * 4 + bank * 2 + (0 data, 1 pos)
+  localparam int BUFFER_MACROS = 8;
+
+  // The pin register and the skid register hold a beat each, and the
+  // dictionary FIFO holds DEDUP_DEPTH more ahead of them.
+  localparam int SLICE_BEATS = 2;
+  localparam int MAX_GATES = cdict_gating_pkg::MAX_GATES;
+
+  string table_name [TABLE_GATES];
+  int    table_slot [TABLE_GATES];
+  string macro_name [BUFFER_MACROS];
+  int    macro_slot [BUFFER_MACROS];
+  bit    is_table_slot [MAX_GATES];
+
+  int gate_now [MAX_GATES];
+  int gate_previous [MAX_GATES];
+  int gate_total [MAX_GATES];
+  int read_previous [BUFFER_MACROS];
+  int read_now [BUFFER_MACROS];
+  int read_next [BUFFER_MACROS];
+  int write_now [BUFFER_MACROS];
+  int write_next [BUFFER_MACROS];
+
+  int output_edges [$];
+  int dictionary_edges [$];
+  int beat_total = 0;
+  int dictionary_total = 0;
+  int skid_total = 0;
+  int skid_previous_total = 0;
+  int dedup_total = 0;
+  int dedup_previous_total = 0;
+  int context_writes = 0;
+  int next_context = 0;
+
+  int gate_errors [string];
+  int total_errors = 0;
+  int fail_countdown = -1;
+  int scan_first = 1 << 30;
+  int scan_last = 1 << 30;
+  bit probes_mapped = 1'b0;
+
+  // tvalid comes from a register and tready is driven after the rising edge,
+  // so the falling edge sees the handshake of the next rising edge.
+  always @(negedge clk) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      output_edges.push_back(cdict_gating_pkg::clk_edges + 1);
+      if (m_axis_tuser === 1'b0) begin
+        dictionary_edges.push_back(cdict_gating_pkg::clk_edges + 1);
+      end
+    end
+  end
+
+  function automatic void gate_error(input string name, input string message);
+    if (!gate_errors.exists(name)) begin
+      gate_errors[name] = 0;
+    end
+    gate_errors[name]++;
+    total_errors++;
+    if (gate_errors[name] <= REPORT_LIMIT) begin
+      $display("BENCH FAIL gate %s %s", name, message);
+    end
+  endfunction
+
+  function automatic string yes_no(input bit value);
+    return value ? "yes" : "no";
+  endfunction
+
+  // pops the records up to an edge and counts those at it
+  function automatic int take(ref int edges [$], input int edge_number);
+    int found;
+    found = 0;
+    while (edges.size() > 0 && edges[0] <= edge_number) begin
+      found += int'(edges[0] == edge_number);
+      void'(edges.pop_front());
+    end
+    return found;
+  endfunction
+
+  function automatic int table_pulses(input int index, input bit previous);
+    if (table_slot[index] < 0) begin
+      return 0;
+    end
+    return previous ? gate_previous[table_slot[index]] : gate_now[table_slot[index]];
+  endfunction
+
+  function automatic void map_probes();
+    string kinds [2] = '{"data", "pos"};
+    string stream_names [2] = '{"a", "b"};
+    int    seen [string];
+    string name;
+
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        table_name[(stream == 0 ? QUEUE_A_ENTRY : QUEUE_B_ENTRY) + i] =
+          $sformatf("u_merger.u_queue_%s.g_entry[%0d].u_entry_gate", stream_names[stream], i);
+      end
+      table_name[stream == 0 ? QUEUE_A_CROSSING : QUEUE_B_CROSSING] =
+        $sformatf("u_merger.u_queue_%s.u_crossing_gate", stream_names[stream]);
+      table_name[STREAM_A_WORD + stream] = $sformatf("u_merger.u_stream_%s.u_word_gate", stream_names[stream]);
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        table_name[BUFFER_WRITE + buffer * 2 + bank] = $sformatf("u_work_buffer%0d.g_bank[%0d].u_write_gate", buffer, bank);
+        for (int kind = 0; kind < 2; kind++) begin
+          macro_name[buffer * 4 + bank * 2 + kind] = $sformatf("u_work_buffer%0d.u_bank%0d_%s", buffer, bank, kinds[kind]);
+        end
+      end
+    end
+    for (int i = 0; i < DEDUP_DEPTH; i++) begin
+      table_name[DEDUP_ENTRY + i] = $sformatf("u_dedup.g_entry[%0d].u_entry_gate", i);
+    end
+    table_name[OUTPUT_SKID] = "u_output_slice.u_skid_gate";
+    for (int slot = 0; slot < 2; slot++) begin
+      table_name[PAGE_CONTEXT + slot] = $sformatf("u_sequencer.g_context[%0d].u_context_gate", slot);
+    end
+
+    if (cdict_gating_pkg::dropped_probes != 0) begin
+      gate_error("probes", $sformatf("%0d probes found no room in the record", cdict_gating_pkg::dropped_probes));
+    end
+    foreach (cdict_gating_pkg::gate_names[i]) begin
+      name = cdict_gating_pkg::gate_names[i];
+      if (seen.exists(name)) begin
+        gate_error(name, "has two probes");
+      end
+      seen[name] = 1;
+    end
+    foreach (table_name[i]) begin
+      table_slot[i] = cdict_gating_pkg::find_gate(table_name[i]);
+      if (table_slot[i] < 0) begin
+        gate_error(table_name[i], "has no bound probe: no ICGx1_ASAP7_75t_L cell of that name");
+      end else begin
+        is_table_slot[table_slot[i]] = 1'b1;
+      end
+    end
+    foreach (macro_name[i]) begin
+      macro_slot[i] = cdict_gating_pkg::find_macro(macro_name[i]);
+      if (macro_slot[i] < 0) begin
+        gate_error(macro_name[i], "has no bound probe: no SRAM macro of that name");
+      end
+    end
+    $display("bench: %0d gate probes and %0d macro probes bound", cdict_gating_pkg::gate_names.size(),
+             cdict_gating_pkg::macro_names.size());
+    foreach (cdict_gating_pkg::gate_names[i]) begin
+      if (!is_table_slot[i]) begin
+        $display("bench: gate %s is a unit gate, checked in scan shift only", cdict_gating_pkg::gate_names[i]);
+      end
+    end
+  endfunction
+
+  // reads and writes of one edge, for the other checks to look back and ahead
+  function automatic void collect(input int e);
+    foreach (cdict_gating_pkg::gate_names[s]) begin
+      gate_previous[s] = gate_now[s];
+      gate_now[s] = take(cdict_gating_pkg::gate_edges[s], e);
+    end
+    for (int m = 0; m < BUFFER_MACROS; m++) begin
+      read_previous[m] = read_now[m];
+      read_now[m] = read_next[m];
+      write_now[m] = write_next[m];
+      read_next[m] = (macro_slot[m] < 0) ? 0 : take(cdict_gating_pkg::read_edges[macro_slot[m]], e + 1);
+      write_next[m] = (macro_slot[m] < 0) ? 0 : take(cdict_gating_pkg::write_edges[macro_slot[m]], e + 1);
+    end
+  endfunction
+
+  // every gate at most one rise a cycle, both macros of a bank alike
+  function automatic void check_cells(input int e);
+    foreach (cdict_gating_pkg::gate_names[s]) begin
+      if (gate_now[s] > 1) begin
+        gate_error(cdict_gating_pkg::gate_names[s], $sformatf("at clk edge %0d: %0d rises in one cycle", e, gate_now[s]));
+      end
+    end
+    for (int m = 0; m < BUFFER_MACROS; m += 2) begin
+      if (read_now[m] != read_now[m + 1] || write_now[m] != write_now[m + 1]) begin
+        gate_error(macro_name[m + 1], $sformatf("at clk edge %0d: read %0d and write %0d, but %s read %0d and write %0d",
+                                                e, read_now[m + 1], write_now[m + 1], macro_name[m], read_now[m], write_now[m]));
+      end
+    end
+  endfunction
+
+  // scan_en opens every gate, register or unit gate
+  function automatic void check_scan_edge(input int e);
+    foreach (cdict_gating_pkg::gate_names[s]) begin
+      if (gate_now[s] == 0) begin
+        gate_error(cdict_gating_pkg::gate_names[s], $sformatf("at clk edge %0d: no pulse with scan_en high", e));
+      end
+    end
+  endfunction
+
+  // Stream A reads bank 0 and stream B bank 1 of the source buffer. The bank
+  // register makes the read at edge e - 1, and the read register takes the
+  // macro output at edge e. The crossing register takes the read register's
+  // word at edge e + 1, and one queue entry the crossing word at edge e + 2.
+  function automatic void check_streams(input int e);
+    string stream_names [2] = '{"a", "b"};
+    bit    read;
+    bit    word;
+    bit    word_before;
+    bit    crossing;
+    bit    crossing_before;
+    int    entries;
+    int    entry_base;
+
+    for (int stream = 0; stream < 2; stream++) begin
+      read = read_previous[stream * 2] + read_previous[4 + stream * 2] != 0;
+      word = table_pulses(STREAM_A_WORD + stream, 1'b0) != 0;
+      word_before = table_pulses(STREAM_A_WORD + stream, 1'b1) != 0;
+      crossing = table_pulses(stream == 0 ? QUEUE_A_CROSSING : QUEUE_B_CROSSING, 1'b0) != 0;
+      crossing_before = table_pulses(stream == 0 ? QUEUE_A_CROSSING : QUEUE_B_CROSSING, 1'b1) != 0;
+      entry_base = (stream == 0) ? QUEUE_A_ENTRY : QUEUE_B_ENTRY;
+      entries = 0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        entries += int'(table_pulses(entry_base + i, 1'b0) != 0);
+      end
+
+      if (word != read) begin
+        gate_error(table_name[STREAM_A_WORD + stream],
+                   $sformatf("at clk edge %0d: pulsed %s, bank %0d read at edge %0d %s",
+                             e, yes_no(word), stream, e - 1, yes_no(read)));
+      end
+      if (crossing != word_before) begin
+        gate_error(table_name[stream == 0 ? QUEUE_A_CROSSING : QUEUE_B_CROSSING],
+                   $sformatf("at clk edge %0d: pulsed %s, word gate pulsed at edge %0d %s",
+                             e, yes_no(crossing), e - 1, yes_no(word_before)));
+      end
+      if (entries != int'(crossing_before)) begin
+        gate_error($sformatf("u_merger.u_queue_%s.g_entry", stream_names[stream]),
+                   $sformatf("at clk edge %0d: %0d entries pulsed, crossing gate pulsed at edge %0d %s",
+                             e, entries, e - 1, yes_no(crossing_before)));
+      end
+    end
+  endfunction
+
+  // The write gate loads the bank's data and position registers at edge e,
+  // and the bank register writes them into both macros at edge e + 1.
+  function automatic void check_buffer_writes(input int e);
+    bit pulsed;
+    bit written;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        pulsed = table_pulses(BUFFER_WRITE + buffer * 2 + bank, 1'b0) != 0;
+        written = write_next[buffer * 4 + bank * 2] != 0 && write_next[buffer * 4 + bank * 2 + 1] != 0;
+        if (pulsed != written) begin
+          gate_error(table_name[BUFFER_WRITE + buffer * 2 + bank],
+                     $sformatf("at clk edge %0d: pulsed %s, bank written at edge %0d %s",
+                               e, yes_no(pulsed), e + 1, yes_no(written)));
+        end
+      end
+    end
+  endfunction
+
+  // Every beat that enters the output slice is written into the skid
+  // register, and every dictionary beat into one dedup entry. A beat leaves
+  // the pins at least one edge after it was written.
+  function automatic void check_counts(input int e, input int beats, input int dictionary_beats);
+    int    entries;
+    string pulsed_entries;
+
+    beat_total += beats;
+    dictionary_total += dictionary_beats;
+    skid_previous_total = skid_total;
+    skid_total += table_pulses(OUTPUT_SKID, 1'b0);
+    if (beat_total > skid_previous_total || skid_total - beat_total > SLICE_BEATS) begin
+      gate_error(table_name[OUTPUT_SKID], $sformatf("at clk edge %0d: %0d pulses so far for %0d beats accepted on m_axis",
+                                                    e, skid_total, beat_total));
+    end
+
+    entries = 0;
+    pulsed_entries = "";
+    for (int i = 0; i < DEDUP_DEPTH; i++) begin
+      if (table_pulses(DEDUP_ENTRY + i, 1'b0) != 0) begin
+        entries += table_pulses(DEDUP_ENTRY + i, 1'b0);
+        pulsed_entries = {pulsed_entries, $sformatf(" %0d", i)};
+      end
+    end
+    if (entries > 1) begin
+      gate_error("u_dedup.g_entry", $sformatf("at clk edge %0d: entries {%s } pulsed", e, pulsed_entries));
+    end
+    dedup_previous_total = dedup_total;
+    dedup_total += entries;
+    if (dictionary_total > dedup_previous_total || dedup_total - dictionary_total > DEDUP_DEPTH + SLICE_BEATS) begin
+      gate_error("u_dedup.g_entry", $sformatf("at clk edge %0d: %0d pulses so far for %0d dictionary beats on m_axis, entries {%s } at this edge",
+                                              e, dedup_total, dictionary_total, pulsed_entries));
+    end
+  endfunction
+
+  // one context write a page, slots in turn from slot 0
+  function automatic void check_contexts(input int e);
+    bit first;
+    bit second;
+    first = table_pulses(PAGE_CONTEXT, 1'b0) != 0;
+    second = table_pulses(PAGE_CONTEXT + 1, 1'b0) != 0;
+    if (first && second) begin
+      gate_error("u_sequencer.g_context", $sformatf("at clk edge %0d: both slots pulsed", e));
+    end else if (first || second) begin
+      if (int'(second) != next_context) begin
+        gate_error(table_name[PAGE_CONTEXT + int'(second)],
+                   $sformatf("at clk edge %0d: pulsed for page %0d, which takes slot %0d", e, context_writes, next_context));
+      end
+      next_context = 1 - int'(second);
+      context_writes++;
+    end
+  endfunction
+
+  // The relations look one edge back or ahead, so the edges next to the scan
+  // window are left out of them.
+  function automatic void check_edge(input int e);
+    int  beats;
+    int  dictionary_beats;
+    bit  scan;
+    bit  near_scan;
+
+    collect(e);
+    beats = take(output_edges, e);
+    dictionary_beats = take(dictionary_edges, e);
+    if (e < FIRST_CHECKED_EDGE) begin
+      return;
+    end
+    scan = e >= scan_first && e <= scan_last;
+    near_scan = e >= scan_first - 1 && e <= scan_last + 1;
+
+    check_cells(e);
+    if (scan) begin
+      check_scan_edge(e);
+      return;
+    end
+    foreach (cdict_gating_pkg::gate_names[s]) begin
+      gate_total[s] += gate_now[s];
+    end
+    check_counts(e, beats, dictionary_beats);
+    check_contexts(e);
+    if (!near_scan) begin
+      check_streams(e);
+      check_buffer_writes(e);
+    end
+  endfunction
+
+  // Each rising edge judges edge e = clk_edges - 1. By then the probes have
+  // filed the gate rises up to edge e and the macro accesses up to edge e + 1.
+  always @(posedge clk) begin
+    cdict_gating_pkg::clk_edges++;
+    if (!probes_mapped) begin
+      map_probes();
+      probes_mapped = 1'b1;
+    end
+    check_edge(cdict_gating_pkg::clk_edges - 1);
+    if (fail_countdown < 0 && total_errors > 0) begin
       fail_countdown = FAIL_GRACE_CYCLES;
     end else if (fail_countdown > 0) begin
       fail_countdown--;
     end else if (fail_countdown == 0) begin
-      $display("BENCH FAIL %0d gate errors", total_gate_errors());
+      $display("BENCH FAIL %0d gate errors by clk edge %0d", total_errors, cdict_gating_pkg::clk_edges);
       $fatal(1, "clock gate mismatch");
     end
   end
+
+  // totals of the drained run
+  function automatic void check_totals(input int pages);
+    int pulses;
+    if (skid_total != beat_total) begin
+      gate_error(table_name[OUTPUT_SKID], $sformatf("pulsed %0d times for %0d beats accepted on m_axis", skid_total, beat_total));
+    end
+    if (dedup_total != dictionary_total) begin
+      gate_error("u_dedup.g_entry", $sformatf("pulsed %0d times for %0d dictionary beats on m_axis", dedup_total, dictionary_total));
+    end
+    if (context_writes != pages) begin
+      gate_error("u_sequencer.g_context", $sformatf("pulsed %0d times for %0d pages", context_writes, pages));
+    end
+    if (scan_last - scan_first + 1 != SCAN_CYCLES) begin
+      gate_error("scan", $sformatf("window runs from clk edge %0d to %0d", scan_first, scan_last));
+    end
+    foreach (table_name[i]) begin
+      pulses = (table_slot[i] < 0) ? 0 : gate_total[table_slot[i]];
+      $display("bench: gate %s: %0d pulses", table_name[i], pulses);
+      if (pulses == 0) begin
+        gate_error(table_name[i], "never pulsed outside scan shift, so its enable went unchecked");
+      end
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // stimulus
@@ -473,7 +822,6 @@ module cdict_gating_tb;
 
   initial begin
     logic [31:0] read_data;
-    int          total;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -485,7 +833,6 @@ module cdict_gating_tb;
     u_sink.drive_delay = 0.2 * period_ns;
     u_apb.drive_delay = 0.2 * PCLK_PERIOD_NS;
     pages_sent = 0;
-    checks_done = 1'b0;
     scan_en = 1'b0;
     rst_n = 1'b0;
     prst_n = 1'b0;
@@ -535,118 +882,25 @@ module cdict_gating_tb;
     repeat (4) @(posedge clk);
     #(0.2 * period_ns);
     scan_en = 1'b1;
+    scan_first = cdict_gating_pkg::clk_edges + 1;
     repeat (SCAN_CYCLES) @(posedge clk);
     #(0.2 * period_ns);
     scan_en = 1'b0;
+    scan_last = cdict_gating_pkg::clk_edges;
     repeat (8) @(posedge clk);
+    #(0.2 * period_ns);
 
-    // enable coverage, then the verdict
-    checks_done = 1'b1;
-    repeat (2) @(posedge clk);
-    total = total_gate_errors();
-    $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d clk cycles",
-             pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, cycle);
-    if (total != 0 || u_scoreboard.errors != 0 || u_scoreboard.pages_total != pages_sent) begin
+    // verdict
+    check_totals(pages_sent);
+    $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d clk edges",
+             pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, cdict_gating_pkg::clk_edges);
+    if (total_errors != 0 || u_scoreboard.errors != 0 || u_scoreboard.pages_total != pages_sent) begin
       $display("BENCH FAIL %0d gate errors, %0d output errors, %0d of %0d pages completed",
-               total, u_scoreboard.errors, u_scoreboard.pages_total, pages_sent);
+               total_errors, u_scoreboard.errors, u_scoreboard.pages_total, pages_sent);
       $fatal(1, "gating bench failed");
     end
     $display("BENCH PASS");
     $finish;
-  end
-
-endmodule
-
-
-// Pulse and hold check of one register clock gate
-module cdict_gating_check #(
-  parameter string PREFIX = "",
-  parameter int    INDEX = -1,
-  parameter string SUFFIX = "",
-  parameter int    WIDTH = 1
-) (
-  input  logic             clk,
-  input  logic             gated_clk,
-  input  logic             enable,
-  input  logic             scan_en,
-  input  logic [WIDTH-1:0] registers,
-  input  logic             done,
-  output int               errors
-);
-
-  localparam int REPORT_LIMIT = 4;
-
-  string            name;
-  longint           edge_count;
-  bit               pulsed;
-  bit               expected;
-  bit               expected_scan;
-  logic [WIDTH-1:0] previous;
-  int               enabled_edges;
-  int               pulses;
-  bit               reported;
-
-  function automatic void report(input string message);
-    errors++;
-    if (errors <= REPORT_LIMIT) begin
-      $display("BENCH FAIL gate %s at clk edge %0d (%0.3f ns): %s", name, edge_count, $realtime, message);
-    end
-  endfunction
-
-  // The first sample is taken before the first rising edge at 1 ns.
-  initial begin
-    name = (INDEX < 0) ? PREFIX : {PREFIX, $sformatf("[%0d]", INDEX), SUFFIX};
-    errors = 0;
-    edge_count = 0;
-    pulsed = 1'b0;
-    enabled_edges = 0;
-    pulses = 0;
-    reported = 1'b0;
-    #(0.5);
-    expected = enable | scan_en;
-    expected_scan = scan_en;
-    previous = registers;
-  end
-
-  always @(posedge gated_clk) begin
-    pulsed = 1'b1;
-  end
-
-  // Enables and registers are sampled at the falling edge of clk. Nothing
-  // that feeds an enable changes while clk is low, so the sample is the value
-  // that the gate's latch holds at the next rising edge, and each falling
-  // edge judges the rising edge just before it.
-  always @(negedge clk) begin
-    edge_count++;
-    if (pulsed && !expected) begin
-      report($sformatf("clock pulsed with the enable low (scan_en %b)", expected_scan));
-    end else if (!pulsed && expected) begin
-      report($sformatf("no clock pulse with the enable high (scan_en %b)", expected_scan));
-    end
-    if (registers !== previous && !pulsed) begin
-      report($sformatf("registers changed without a clock pulse, %h to %h", previous, registers));
-    end
-    if (expected && !expected_scan) begin
-      enabled_edges++;
-    end
-    pulses += int'(pulsed);
-
-    pulsed = 1'b0;
-    expected = enable | scan_en;
-    expected_scan = scan_en;
-    previous = registers;
-  end
-
-  // enable coverage
-  always @(posedge done) begin
-    if (!reported) begin
-      reported = 1'b1;
-      $display("bench: gate %s: enable high at %0d of %0d edges, %0d pulses", name, enabled_edges, edge_count, pulses);
-      if (enabled_edges == 0) begin
-        errors++;
-        $display("BENCH FAIL gate %s: enable never high outside scan shift, so its pulses went unchecked", name);
-      end
-    end
   end
 
 endmodule
