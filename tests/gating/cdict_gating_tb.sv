@@ -98,32 +98,28 @@ package cdict_gating_pkg;
 endpackage
 
 
-// Rises of one gated clock, filed by clk edge
+// Pulses of one gated clock, filed by clk edge
 module cdict_gating_gate_probe (
   input logic clk,
   input logic gated_clk
 );
 
   int slot = -1;
-  int rises = 0;
 
   initial begin
     slot = cdict_gating_pkg::add_gate($sformatf("%m"));
   end
 
-  always @(posedge gated_clk) begin
-    rises++;
-  end
-
-  // Each falling edge files the rises of the rising edge just before it, so
-  // a second rise in one cycle shows up as a repeated edge.
-  always @(negedge clk) begin
-    if (slot >= 0) begin
-      for (int i = 0; i < rises; i++) begin
-        cdict_gating_pkg::gate_edges[slot].push_back(cdict_gating_pkg::clk_edges);
-      end
+  // The gated clock is sampled a little after each rising clk edge, when it
+  // is high exactly if the gate passed that edge. Its own edges and the
+  // falling clk edge are not used: on the flat netlist the simulator orders
+  // processes on derived clocks and on the falling edge of a bound cell's
+  // clock differently from the RTL, and records went missing.
+  always @(posedge clk) begin
+    #0.1;
+    if (slot >= 0 && gated_clk === 1'b1) begin
+      cdict_gating_pkg::gate_edges[slot].push_back(cdict_gating_pkg::clk_edges);
     end
-    rises = 0;
   end
 
 endmodule
@@ -142,9 +138,10 @@ module cdict_gating_macro_probe (
     slot = cdict_gating_pkg::add_macro($sformatf("%m"));
   end
 
-  // ce and we come from registers at the bank, so the value at the falling
-  // edge is the one that the macro takes at the next rising edge.
-  always @(negedge clk) begin
+  // ce and we come from registers at the bank, so the value just after a
+  // rising edge is the one that the macro takes at the next rising edge.
+  always @(posedge clk) begin
+    #0.1;
     if (slot >= 0 && ce === 1'b1) begin
       if (we === 1'b1) begin
         cdict_gating_pkg::write_edges[slot].push_back(cdict_gating_pkg::clk_edges + 1);
