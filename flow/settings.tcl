@@ -261,11 +261,13 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f
 # ends under route_hold_margin on extracted wires, where the estimates of the
 # SRAMs' clock paths and of scan hops between leaves no longer err. Both pad
 # only the ends that miss (repair_hold_options). Sign-off's target is +10 ps.
-# Routing the ECO's changes took up to 0.7 ps off the padded ends, and
-# sign-off read the final hold up to 0.6 ps under the flow's (Calambac-DICT
-# release 1.2 record, section Hold), so the ECO aims at 13 ps.
+# Routing the ECO's changes took up to 0.8 ps off the padded ends, and on
+# the SRAMs' write data, whose launch behind a clock gate and capture at the
+# end of the SRAM's clock chain share little of the tree, sign-off read hold
+# up to 4.2 ps under the flow's (Calambac-DICT release 1.2 record, section
+# Hold), so the ECO aims at 15 ps.
 set hold_margin 0
-set route_hold_margin 13
+set route_hold_margin 15
 # Setup repair after the tree takes the failing paths alone, to a margin
 # that leaves the +30 ps target of the func_aged mode at SS with room
 # (sign-off read 6 ps more setup slack than the flow on the trial layouts).
