@@ -207,8 +207,8 @@ set clock_cluster_diameter 40
 # (half the perimeter of their box) is cloned, one copy for each part, so
 # that no branch below a gate crosses a large part of the block. A part keeps
 # at least the specification's smallest gated group. Cloning from three
-# clusters on (120 um) made 32 clones for 0.13 mW more clock tree power than
-# from four (13 clones), with no gain in skew (release 1.2 record, section
+# clusters on (120 um, 32 clones) gave 73 ps of skew against 51 ps from four
+# (13 clones), for the same clock tree power (release 1.2 record, section
 # Clock tree).
 set gate_clone_spread 160
 set gate_smallest_group 16
