@@ -11,15 +11,17 @@ Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
 Every figure below names the run that made it. These notes describe release
-1.1. Run ``close-a58be53`` is ``make signoff SIGNOFF_ARGS=--record THREADS=8``
-on commit a58be53, which rebuilt the block from synthesis to GDS, wrote the
-hand-off and passed the whole sign-off. The Calambac-DICT release 1.1 record
-describes it. The layout has 53,014 placed cells, and the clk tree has 63.6 ps
-of skew and 283.9 ps of insertion delay at SS (35.3 and 168.3 ps at FF). The
-outline, the pins and the abstract (LEF and pin file) are those of release
-1.0, byte for byte. Two readbacks of the hand-off SDC were not repeated on it
-and are quoted from run ``handoff-f316df3``, which wrote the hand-off of
-commit f316df3 on an earlier layout.
+1.2. Run ``close-4845e59`` is ``make signoff SIGNOFF_ARGS=--record THREADS=8``
+on commit 4845e59, which wrote the hand-off and passed the whole sign-off on
+the layout that the flow built from that commit. The Calambac-DICT release
+1.2 record describes it. The layout has 49,004 placed cells, and the clk tree
+has 63.3 ps of skew and 334.1 ps of insertion delay at SS (33.5 and 195.9 ps
+at FF). Release 1.2 added register clock gates, which changed the netlist,
+the timing models and the power; the outline, the pins and the abstract (LEF
+and pin file) are those of release 1.0, byte for byte. Two readbacks of the
+hand-off SDC were not repeated on it and are quoted from run
+``handoff-f316df3``, which wrote the hand-off of commit f316df3 on an earlier
+layout.
 
 
 Pins and edges
@@ -31,7 +33,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-a58be53``, the same as release 1.0; x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-4845e59``, the same as release 1.0; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -182,9 +184,9 @@ The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
 clock arrival at the block's registers. In the hand-off SDC each port delay
 therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner. In run ``close-a58be53`` that is
-``u_encoder.dict_count_q[0]`` for ``clk`` in both modes and
-``u_apb_regs.last_page_q[11]`` for ``pclk``.
+that mean at the slow corner. In run ``close-4845e59`` that is
+``u_merger.u_queue_a.crossing_word_q[10]`` for ``clk`` in both modes and
+``u_apb_regs.ack_q`` for ``pclk``.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -228,7 +230,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``close-a58be53``)
+.. list-table:: Model arcs in ps (run ``close-4845e59``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -238,55 +240,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 175.1 to 259.1
-     - 175.1 to 274.6
-     - 107.5 to 155.3
-     - 107.5 to 164.6
+     - 211.1 to 306.5
+     - 211.1 to 324.9
+     - 129.0 to 181.4
+     - 129.0 to 192.3
    * - ``pclk`` tree
-     - 53.7 to 66.6
-     - 53.7 to 70.6
-     - 32.1 to 41.2
-     - 32.1 to 43.7
+     - 52.4 to 71.1
+     - 52.4 to 75.4
+     - 30.9 to 45.4
+     - 30.9 to 48.1
    * - Stream input setup
-     - -10.3 to 204.6
-     - 0.4 to 226.0
-     - -29.6 to 88.9
-     - -24.9 to 99.6
+     - -42.5 to 119.3
+     - -32.0 to 139.4
+     - -47.8 to 52.2
+     - -42.6 to 62.6
    * - Stream input hold
-     - 83.9 to 121.7
-     - 97.3 to 135.1
-     - 76.2 to 90.2
-     - 83.5 to 97.5
+     - 123.6 to 160.4
+     - 139.3 to 176.1
+     - 94.3 to 108.2
+     - 102.9 to 116.8
    * - Stream clock to output, latest
-     - 392.5 to 477.9
-     - 416.1 to 506.6
-     - 216.1 to 256.1
-     - 229.1 to 271.5
+     - 438.5 to 551.9
+     - 464.9 to 585.1
+     - 241.9 to 299.1
+     - 256.4 to 317.0
    * - Stream clock to output, earliest
-     - 335.0 to 395.5
-     - 335.0 to 395.5
-     - 186.2 to 219.1
-     - 186.2 to 219.1
+     - 375.3 to 474.4
+     - 375.3 to 474.4
+     - 209.5 to 260.5
+     - 209.5 to 260.5
    * - APB input setup
-     - 120.8 to 507.6
-     - 128.8 to 539.2
-     - 56.7 to 240.2
-     - 60.7 to 255.3
+     - 112.7 to 415.6
+     - 120.4 to 442.2
+     - 49.0 to 194.8
+     - 52.8 to 207.6
    * - APB input hold
-     - -135.9 to -1.0
-     - -132.3 to 2.5
-     - -61.7 to 3.4
-     - -59.7 to 5.4
+     - -104.0 to 7.0
+     - -100.6 to 10.4
+     - -45.2 to 10.0
+     - -43.1 to 12.0
    * - APB clock to output, latest
-     - 251.3 to 299.0
-     - 266.4 to 317.0
-     - 127.2 to 152.6
-     - 134.8 to 161.7
+     - 232.7 to 290.3
+     - 246.7 to 307.8
+     - 122.5 to 147.0
+     - 129.9 to 155.8
    * - APB clock to output, earliest
-     - 208.9 to 251.8
-     - 208.9 to 251.8
-     - 109.7 to 132.7
-     - 109.7 to 132.7
+     - 194.8 to 245.7
+     - 194.8 to 245.7
+     - 104.9 to 127.2
+     - 104.9 to 127.2
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -300,7 +302,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``close-a58be53``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``close-4845e59``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -310,29 +312,30 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +62.4 (flat +87.0)
-     - +2.0 (flat +16.1)
-     - +99.3 (flat +121.1)
-     - +9.3 (flat +23.5)
+     - +98.7 (flat +123.8)
+     - +4.2 (flat +19.3)
+     - +137.2 (flat +159.3)
+     - +12.9 (flat +28.0)
    * - Stream outputs
-     - +201.5 (flat +239.9)
-     - +13.6 (flat +35.5)
-     - +230.2 (flat +263.7)
-     - +22.9 (flat +40.7)
+     - +159.1 (flat +206.9)
+     - +9.2 (flat +34.8)
+     - +192.2 (flat +234.8)
+     - +20.1 (flat +41.4)
    * - APB inputs
-     - +4,360.1 (flat +4,364.5)
-     - +18.6 (flat +19.3)
-     - +4,395.8 (flat +4,399.8)
-     - +20.7 (flat +21.3)
+     - +4,452.5 (flat +4,461.1)
+     - +10.9 (flat +14.2)
+     - +4,483.3 (flat +4,491.1)
+     - +12.9 (flat +16.2)
    * - APB outputs
-     - +4,706.7 (flat +4,712.2)
-     - +58.0 (flat +64.4)
-     - +4,724.6 (flat +4,728.0)
-     - +60.5 (flat +65.6)
+     - +4,714.7 (flat +4,729.6)
+     - +48.8 (flat +57.3)
+     - +4,732.1 (flat +4,742.9)
+     - +51.5 (flat +58.6)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 38.9 ps (stream outputs, ``func_aged``
-SS). Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
+lies below the flat block by at most 55.8 ps (stream outputs, ``func_aged``
+SS), the spread of the clock tree that the gated branches widened.
+Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
 rests on the SRAMs' typical-only views.
@@ -354,7 +357,7 @@ rests on the SRAMs' typical-only views.
   ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
   earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
   (run ``handoff-f316df3``). That comparison was not repeated on run
-  ``close-a58be53``. The router's figure is the safe one.
+  ``close-4845e59``. The router's figure is the safe one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -368,7 +371,7 @@ through one clock leaf at a time. The scan flops
 along a chain, and the pattern generator takes the chain order and polarity
 from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check on run ``close-a58be53``)
+.. list-table:: Scan chains (floorplan check on run ``close-4845e59``)
    :header-rows: 1
 
    * - Chains
@@ -427,7 +430,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-a58be53``, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-4845e59``, centres in um)
    :header-rows: 1
 
    * - Net
@@ -450,7 +453,7 @@ power below, fed at 180 points on VDD and 132 on VSS under the pads. It
 solves at the TT supply of 0.70 V, so the percentages are the figures to
 compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (run ``close-a58be53``)
+.. list-table:: Static drop at the 50 um feed model (run ``close-4845e59``)
    :header-rows: 1
 
    * - Rail
@@ -458,17 +461,17 @@ compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 0.69%
-     - 4.82 mV
-     - ``clkbuf_leaf_76_clk`` (135.108, 10.53)
+     - 0.61%
+     - 4.27 mV
+     - ``clkbuf_leaf_96_clk`` (135.108, 29.43)
    * - VSS
-     - 1.09%
-     - 7.63 mV
+     - 1.08%
+     - 7.58 mV
      - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 0.69% of the supply on VDD and 1.09%
+controller's drop budget must set aside 0.61% of the supply on VDD and 1.08%
 on VSS for the block. If the controller feeds the block anywhere else, the
 drop must be measured again with those points.
 
@@ -479,23 +482,35 @@ them, so their share is an estimate. Note that the specification sized the
 grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
 each 256x32 macro), well below this estimate.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-a58be53``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-4845e59``)
    :header-rows: 1
 
    * - Part
      - mW
+     - Release 1.1 (``close-a58be53``)
    * - SRAMs (estimate)
      - 57.5
+     - 57.5
    * - Registers
+     - 5.0
      - 7.8
-   * - Clock network
+   * - Clock network, with the 48 clock gates
+     - 2.8
      - 3.8
+   * - Repair buffers
+     - 1.1
+     - 1.6
    * - Other logic
-     - 2.6
+     - 1.1
+     - 1.0
    * - Total
+     - 67.6
      - 71.7
 
-Leakage is 1.6 mW of the total at TT. The activity comes from a simulation
+The logic power, 10.1 mW, fell from 14.2 mW in release 1.1 with the register
+clock gates: 24.5% of the clk edges reach the registers on the workload,
+against 45.0% (Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the
+total at TT. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 
@@ -562,7 +577,7 @@ file is generated from the routed database, so a new layout needs only a new
 reads into ``views/``, and sign-off's ``rebuilt`` check proves the committed
 copies equal to the built ones.
 
-.. list-table:: Hand-off files (run ``close-a58be53``)
+.. list-table:: Hand-off files (run ``close-4845e59``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -570,29 +585,29 @@ copies equal to the built ones.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 110,784,598
+     - 106,321,386
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
      - 98,661
      - Abstract with outline, pins and obstructions
    * - ``calambac_dict.v``
-     - 24,134,193
+     - 23,819,239
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 67,111,660 and 67,111,708
+     - 64,757,873 and 64,757,870
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,069,408 and 1,086,606
+     - 1,044,263 and 1,051,453
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,074,992 and 1,084,526
+     - 1,039,457 and 1,058,040
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 157,348 and 157,357
+     - 162,839 and 162,848
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 157,833 and 157,842
+     - 163,324 and 163,333
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -601,7 +616,7 @@ copies equal to the built ones.
      - 25,148
      - Every signal pin with its edge, centre, layer and direction
    * - ``calambac_dict_clock_wire.txt``
-     - 2,017
+     - 2,025
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
@@ -609,5 +624,5 @@ block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
 back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
-the router's timer (run ``handoff-f316df3``). Run ``close-a58be53`` did not
+the router's timer (run ``handoff-f316df3``). Run ``close-4845e59`` did not
 repeat that readback.

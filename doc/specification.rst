@@ -646,6 +646,19 @@ the insertion behind it.
 **Scan.** ``scan_en`` is the test enable of every gate, so shift clocks every
 register in every cycle.
 
+**Layout.** Each gate stands at the centre of its registers. A gate whose
+registers spread over more than 160 um (half the perimeter of their box, four
+leaf clusters of the tree) is cloned before the tree is built, one copy with
+the same enables for each part, so no branch below a gate crosses a large
+part of the block. The tree builder times a gate's branch on its own estimate,
+so after the tree and again on global routes a gate whose registers come more
+than 20 ps after the mean register moves its clock pin up the tree, and one
+whose registers come more than 25 ps before it gets a buffer in front of its
+clock pin. The SRAMs' write-data registers sit behind their bank's write gate,
+so an SRAM clock pin joins the net of the free tree from which its buffer
+chain lands just ahead of the mean register, and a late SRAM moves up the
+tree likewise.
+
 Modes and aging grade
 ---------------------
 

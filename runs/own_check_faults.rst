@@ -177,3 +177,21 @@ faults were caught again in the whole runs ``close-084bf89`` and
 ``clean-70a3720`` and in the release run ``release-70a3720``
 (``PASS  faults  20 of 20 items passed``), with the clock nets named above
 still in the layout.
+
+Release 1.2
+-----------
+
+Release 1.2's layout renamed the clock nets, so the two clock faults now find
+their net by query: ``clock_trunk_on_m4`` damages the net out of the clk root
+buffer (``clknet_0_clk``), and ``clock_leaf_skew`` gives thirty times its R
+and C to the clk leaf that clocks the most registers and nothing else. The
+floorplan check now fails a starting utilization more than half a point over
+50% only, since release 1.2's netlist starts at 47.90% in the frozen outline;
+the four floorplan faults damage the outline, pins, macros and layers and are
+caught as before. The clock gate bench got its own fault,
+``gating_skid_always_open``, a patch that opens the output skid register's
+gate in every cycle (``make gating-bench`` prints 'BENCH FAIL gate
+u_output_slice.u_skid_gate'). In run ``close-4845e59`` all 21 faults were
+caught::
+
+   PASS  faults       21 of 21 items passed, 164 s

@@ -290,3 +290,40 @@ repair, without taps, fill or decap.
      - 47,361
      - 53,014
      - release_1_1.rst
+   * - r12-1
+     - 4
+     - first layout with the 33 register gates; sign-off slack and power only
+     - +56.9
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - not read
+     - 42,812
+     - 50,963
+     - release_1_2.rst
+   * - r12-12
+     - 4
+     - whole sign-off, SIGNOFF FAIL (gate bench on the flat netlist; hold
+       +9.4 ps under the release's +10 ps)
+     - +61.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,754
+     - 42,800
+     - 48,885
+     - release_1_2.rst
+   * - close-4845e59
+     - 4
+     - whole sign-off, SIGNOFF PASS, recorded (release 1.2)
+     - +61.3
+     - 0
+     - +11.4
+     - 0 (1 edge over the adjusted capacity, with free tracks)
+     - 0
+     - 8,763
+     - 42,800
+     - 49,004
+     - release_1_2.rst
