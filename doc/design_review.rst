@@ -224,10 +224,10 @@ the run table.
      - minor
      - The specification states the estimate as an upper bound and gives
        the clock-only bound beside it; the rule is applied per gate after the
-       gate's own power. The measured drop decides: registers went from 7.81
-       to the figure of the release 1.2 record on the same workload.
-     - Sign-off power check of the release 1.2 layout (``make cell-groups``),
-       release 1.2 record, section Power
+       gate's own power. The measured drop decides: the registers went from
+       7.81 to 5.02 mW on the same workload, between the two bounds.
+     - Sign-off power check of run ``close-4845e59`` (``make cell-groups``),
+       Calambac-DICT release 1.2 record, section Before and after
    * - DR-20
      - The plan counts the branch below a gate as about 40 ps. One ICGx1
        cannot drive 150 clock pins within the 50 ps clock transition, so the

@@ -197,3 +197,27 @@ Gate-level simulation was not run. The ``random_start`` entry sets
 Verilator's start after sign-off's own options, so its gate-level runs would
 probably all start from seed 17 rather than from sign-off's draws. This was
 not checked.
+
+Release 1.2
+-----------
+
+In run ``close-4845e59`` the default draw ran on the RTL with the register
+clock gates, with the clock gate bench (``tests/gating/``) as sign-off's
+extra bench beside the testbench:
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    30 of 30, 1 more proved           none
+               equivalent, 18 set aside by rule
+control        18 of 20, 1 more proved           90 and 91, the equivalent
+               equivalent                        survivors above, now at
+                                                 ``cdict_sequencer.sv`` lines 144
+                                                 and 307
+=============  ================================  ==================================
+
+Sign-off notes that the design's own testbench alone reaches 100% and 90%,
+the share that binds at a release. One mutant of the draw lay in the gating
+logic (a register gate's clock input stuck at 0), and the testbench's
+``random_start`` run caught it. The second draw (``--seed 2``) was not run on
+release 1.2.

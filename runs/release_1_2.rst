@@ -279,6 +279,47 @@ The layout of ``close-4845e59`` (``doc/layout.png``):
    :alt: Routed layout of release 1.2
 
 
+Release runs
+------------
+
+Release 1.2 is commit 249b472. In a fresh clone of it, with an empty build
+folder and eight threads, ``make signoff`` (run ``clean-249b472``) rebuilt
+every stage from synthesis to GDS and the hand-off, ran the whole sign-off
+and the project's own checks in 17.1 minutes. Its figures line is
+``close-4845e59``'s to the last digit, the committed views came out equal to
+the built ones, and the record check found all 16 main figures within 2% of
+``runs/signoff.csv``::
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       21 of 21 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_page_cycles=4174 synth_cells=42800 die_area_um2=33213 core_area_um2=31615
+     cell_area_um2=8762.6 wire_length_um=4.2504e+05 power_mw=67.577 period_ns=0.943
+     setup_slack_ns=0.061342 hold_slack_ns=0.011372 ...
+   SIGNOFF PASS calambac_dict: 31 passed; not applicable: frozen, antenna, levels
+   floorplan check: PASS (6_final.odb, die 229.068 x 144.990 um, starting utilization 47.90%, utilization 54.9%, ...)
+   slvt_share: PASS, SLVT is 0.00% of cells (at most 25%)
+   derate_report: PASS, every mode has the grade's products
+   clock report: PASS (slow corner)
+   clock report: PASS (fast corner)
+   model budgets: PASS (func and func_aged at SS and FF)
+   abstract check: PASS, 229.068 x 144.99 um, 414 signal pins (295 north, 119 south), ...
+   scan shift: PASS, 16 chains of 824/825/.../825/112 flops, 921 shift cycles
+   reset xcheck: PASS
+   random start: PASS
+
+``signoff run signoff/calambac_dict.toml --release`` then ran once in the
+same clone (run ``release-249b472``, 13.5 minutes) and gave ``SIGNOFF PASS
+calambac_dict: 31 passed; not applicable: frozen, antenna, levels``. CI
+(``bash .ci/run`` in another fresh clone with an empty ``HOME``, run
+``ci-249b472``) passed in 6.2 minutes, its equivalence check with
+``EQUIVALENT (exit 0)``. Releases 1.0 (70a3720) and 1.1 (49bf3a7) are
+untouched commits, built from clean clones in runs ``clean-70a3720`` and
+``clean-49bf3a7``; neither was rebuilt for this release.
+
+
 What is open
 ------------
 

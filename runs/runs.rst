@@ -327,3 +327,27 @@ repair, without taps, fill or decap.
      - 42,800
      - 49,004
      - release_1_2.rst
+   * - clean-249b472
+     - 4
+     - whole sign-off from a clean checkout, SIGNOFF PASS (release 1.2)
+     - +61.3
+     - 0
+     - +11.4
+     - 0 (1 edge over the adjusted capacity, with free tracks)
+     - 0
+     - 8,763
+     - 42,800
+     - 49,004
+     - release_1_2.rst
+   * - release-249b472
+     - 4
+     - release run in the same clone, SIGNOFF PASS
+     - +61.3
+     - 0
+     - +11.4
+     - 0 (1 edge over the adjusted capacity, with free tracks)
+     - 0
+     - 8,763
+     - 42,800
+     - 49,004
+     - release_1_2.rst
