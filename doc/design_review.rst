@@ -8,7 +8,9 @@ DR-13 to DR-15 when the fixed design was reviewed again. DR-16 records the
 throughput cost of setting ``RUN_LENGTH`` to 4 after the trial placements.
 DR-17 to DR-20 came from the same kind of review of the register clock gating
 of release 1.2 (specification, section Register clock gating), held on the
-plan while its RTL was written.
+plan while its RTL was written. DR-21 to DR-27 came from the review of ECO 1
+(specification, section ECO 1), on the requirements, the specification and
+the change, while its testbench was written and its layout was first run.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -239,3 +241,78 @@ the run table.
        The enables still meet it by a wide margin.
      - ``make gate-report`` (enable slack and insertion behind every gate, in
        ``func`` and ``func_aged`` at both corners), sign-off slack check
+   * - DR-21
+     - Firmware reads PAGES = 5, then a ``prst_n`` of 4 cycles acts, then ENTRIES
+       is read before the first snapshot after the release and returns 0, then
+       PAGES reads 5 again from the next snapshot. The rule "equal PAGES
+       values give a matching ENTRIES" yields the pair (5, 0). An ``rst_n``
+       between the reads gives (1, 0) in the same way.
+     - moderate
+     - The interface states that the rule holds only when no reset acts
+       between the reads. The testbench judges a pair only when neither reset
+       falls between its three reads.
+     - ``+test=apb`` (pair reads under traffic), ``+test=reset_clk``,
+       ``+test=reset_pclk``
+   * - DR-22
+     - After ``rst_n`` the clk side loads no snapshot for 64 clk cycles, so the
+       pclk copies still hold the snapshot from before the reset. With PAGES =
+       1 and ENTRIES = 3 before the reset, reads at 42 ns, 472 ns and 952 ns
+       after the release give PAGES 1, ENTRIES 0 and PAGES 1 (a page of D = 5
+       completing in between), so the rule yields (1, 0), which no snapshot
+       held, although both resets were over.
+     - moderate
+     - The interface tells firmware to start a pair only 20 ``pclk`` cycles
+       after both resets are released, the bound it already gives for
+       ``prst_n``. The testbench judges pairs from that bound on.
+     - ``+test=reset_clk`` (a pair after every release)
+   * - DR-23
+     - The first ECO layout stitched the 64 new clk flops in one
+       nearest-neighbour order over four leaves, two of them behind the new
+       gate. The hop from ``status_entries[26]`` (free tree) to
+       ``entries_q[13]/SI`` (gated, 38 ps later) read +8.2 ps of hold in
+       ``func_aged`` and ``shift_aged`` at FF, under the +10 ps target.
+     - major
+     - The patch stitches one clock leaf at a time, the free leaves first and
+       the gated ones last, so that one hop enters the later clock, and the
+       ECO's repair pads it.
+     - sign-off goals ``hold_slack_func_aged_FF_ns`` and
+       ``hold_slack_shift_aged_FF_ns`` of ``calambac_dict_eco1``
+   * - DR-24
+     - The database keeps the brackets of synthesis names escaped
+       (``u_apb_regs.pages_q\[4\]``), and the first patch created the new
+       flops unescaped. Sign-off's timing then found none of their pins in
+       the parasitics (960 warnings a log), 233 nets had no parasitics, and the
+       power and drop checks could not read the layout.
+     - major
+     - The functional patch creates new registers under escaped names.
+     - sign-off parasitics, power and ir checks of ``calambac_dict_eco1``
+   * - DR-25
+     - The specification counted the gate's saving from the 1.31 uW that an
+       idle ungated flop draws in total, about 41 uW, while the section
+       Register clock gating bounds clock power at 0.68 uW a register, which
+       gives about 21 uW.
+     - minor
+     - The specification gives both figures. Either clears the 10 uW rule, so
+       the gate stays.
+     - sign-off power check of ``calambac_dict_eco1``
+   * - DR-26
+     - No run of the testbench takes ENTRIES above 19,431, so a mutant that
+       sticks any of bits 15 to 31 of the sum, of the held copy, of the pclk
+       copy or of the read multiplexer passes every run. Reaching 2^16 would
+       take about 64 more full pages in a run.
+     - moderate
+     - An own bench sets the sum near 2^32 and checks ENTRIES, PAGES and
+       LAST_PAGE through the wrap. It cannot be a testbench run, because it
+       reaches into the design, so sign-off's mutant draw does not count it.
+       The gap stays open for sign-off's mutants and is listed in the README.
+     - ``make eco-wrap-bench`` (seen to fail with a saturating sum, a lost
+       carry out of bit 15 and a lost bit 31)
+   * - DR-27
+     - The pclk copy of ENTRIES with its ``prst_n`` reset removed passes every
+       run, because the interface lets the first snapshot after ``prst_n``
+       carry values from before it, and a capture can come before the first
+       legal read. PAGES has the same gap.
+     - minor
+     - None. Both copies are overwritten by the first snapshot, which comes
+       within the 20 ``pclk`` cycles that the interface gives.
+     - ``+test=reset_pclk`` (a read in the first cycle after each release)

@@ -503,8 +503,8 @@ Registers are 32 bits wide. ``apb_paddr[11:2]`` selects the register and
    * - 0x000
      - VERSION
      - RO
-     - 0x0001_0000
-     - Version of the block
+     - 0x0001_0001
+     - Version of the block (0x0001_0000 before release 1.3)
    * - 0x004
      - CTRL
      - RW
@@ -527,14 +527,24 @@ Registers are 32 bits wide. ``apb_paddr[11:2]`` selects the register and
      - RO
      - 0
      - [10:0] n, [26:16] D and [31:28] W of the last completed page
+   * - 0x014
+     - ENTRIES
+     - RO
+     - 0
+     - Sum of D over the pages completed since ``rst_n``, wrapping at 2^32
+       (from release 1.3)
 
 A page completes when the last beat of its index page is accepted. An
 overlong page reports n = 1,024. A page is in flight from the acceptance of its
 first beat to its completion. Writing 0 to a STATUS flag has no effect, and
 writes to BUSY are ignored.
 
-A write to VERSION, PAGES or LAST_PAGE has no effect and returns
-``pslverr`` = 1. Offsets 0x014 to 0xFFC are unmapped. Reading one returns 0 with
+ENTRIES adds the D that LAST_PAGE reports for every completed page, overlong
+and empty pages included, so that firmware which polls less often than once a
+page can still total the dictionary sizes of a column chunk.
+
+A write to VERSION, PAGES, LAST_PAGE or ENTRIES has no effect and returns
+``pslverr`` = 1. Offsets 0x018 to 0xFFC are unmapped. Reading one returns 0 with
 ``pslverr`` = 1, and writing one has no effect and returns ``pslverr`` = 1.
 Every other access returns ``pslverr`` = 0.
 
@@ -569,16 +579,31 @@ three wait states, also while the clk domain is in reset, because the
 synchronizers have no reset. A CTRL write cannot complete while ``clk`` is
 stopped.
 
-**Status transfer.** PAGES, LAST_PAGE, BUSY and the flag events are counted in
-the clk domain and copied to the pclk registers as one snapshot, over and over.
-A page's completion appears in PAGES, LAST_PAGE and the STATUS flags at most 20
-``pclk`` cycles after the last beat of its index page is accepted, and a change
-of BUSY appears within the same time. A read returns one register of one
-snapshot, so a value is never torn. Two reads can come from different snapshots,
-so a consistent pair of PAGES and LAST_PAGE is read as PAGES, LAST_PAGE, PAGES,
-and repeated when the two PAGES values differ. When several pages complete
-between two snapshots, PAGES counts all of them, LAST_PAGE shows the latest, and
-their flags are all set.
+**Status transfer.** PAGES, ENTRIES, LAST_PAGE, BUSY and the flag events are
+counted in the clk domain and copied to the pclk registers as one snapshot,
+over and over. A page's completion appears in PAGES, ENTRIES, LAST_PAGE and the
+STATUS flags at most 20 ``pclk`` cycles after the last beat of its index page is
+accepted, and a change of BUSY appears within the same time. A read returns one
+register of one snapshot, so a value is never torn. Two reads can come from
+different snapshots, so a consistent pair of PAGES and LAST_PAGE is read as
+PAGES, LAST_PAGE, PAGES, and repeated when the two PAGES values differ. A
+matching pair of PAGES and ENTRIES is read the same way, as PAGES, ENTRIES,
+PAGES. Every completed page adds one to PAGES, so equal PAGES values mean that
+no page completed in between, and ENTRIES then belongs to that PAGES value.
+This holds only when neither reset acts between the reads. A reset restarts
+both counters or the pclk copies at 0, so that PAGES can read the same value
+around a reset while ENTRIES comes from the other side of it. After the
+release of ``rst_n`` the registers still show the last snapshot from before
+the reset for up to 20 ``pclk`` cycles (the clk side loads no snapshot for 64
+clk cycles), so firmware that resets the block starts reading a pair only 20
+``pclk`` cycles after both resets are released. When
+several pages complete between two snapshots, PAGES counts all of them, ENTRIES
+adds all their D values, LAST_PAGE shows the latest, and their flags are all
+set.
+
+For example, a chunk of three pages with D = 700, 0 (an empty page) and 1,024
+moves PAGES from 0 to 3 and ENTRIES from 0 to 1,724, whether firmware reads
+after each page or once after the third.
 
 Note that the first snapshot after a ``prst_n`` can carry values from before
 the reset. Until 20 ``pclk`` cycles after the release, a read can therefore
@@ -641,12 +666,12 @@ each meets its own minimum.
      - Cleared. Flags of pages that complete later arrive with the next
        snapshot.
      - Cleared
-   * - PAGES, LAST_PAGE, BUSY
+   * - PAGES, ENTRIES, LAST_PAGE, BUSY
      - Keep their values while ``rst_n`` is low. They read 0 from the first
-       snapshot after the release, and PAGES counts again from 0.
+       snapshot after the release, and PAGES and ENTRIES count again from 0.
      - Read 0 until the first snapshot after the release, then the clk
-       domain's values again (PAGES is not restarted). The first snapshot can
-       still be from before the reset.
+       domain's values again (PAGES and ENTRIES are not restarted). The first
+       snapshot can still be from before the reset.
      - 0
    * - First access after the reset
      - A beat offered from R1 on is accepted within 16 ``clk`` cycles of R1
@@ -665,8 +690,8 @@ whose first beat is accepted before ``prst_n`` has acted takes the power-up
 value of CTRL as its order. Once ``prst_n`` has been applied, the registers
 read their reset values. When ``prst_n`` is released before ``rst_n`` has been
 applied, the pclk side can capture status from the clk domain's power-up
-state in between, so STATUS flags can be set without a page. PAGES, LAST_PAGE
-and BUSY are right again from the first snapshot after the release of
+state in between, so STATUS flags can be set without a page. PAGES, ENTRIES,
+LAST_PAGE and BUSY are right again from the first snapshot after the release of
 ``rst_n``, but the flags stay set until they are cleared, so software that
 releases ``prst_n`` first clears STATUS once both resets have been applied.
 
@@ -720,6 +745,9 @@ Where requests meet
        cleared, and one set after it sets the flag again.
    * - PAGES at 2^32 pages
      - Wraps to 0.
+   * - ENTRIES past 2^32 - 1
+     - Keeps the low 32 bits of the sum. A page that takes it past 2^32 - 1
+       leaves the sum less 2^32, and PAGES still counts the page.
 
 
 Scan

@@ -845,3 +845,222 @@ netlist on the workload run. The static drop must stay within 2.5% on each
 rail, which is 15.8 mV at the SS corner's 0.63 V. The block is fed at its own
 M8 and M9 pins, and the Calambac-DICT integration notes give its drop for the
 controller's budget.
+
+
+ECO 1: the ENTRIES register
+---------------------------
+
+Release 1.3 adds one status register as an ECO on the routed database of
+release 1.2. LAST_PAGE holds only the latest page's entry count D, so firmware
+that polls less often than once a page cannot total the dictionary sizes of a
+column chunk, which it needs to decide when a chunk's dictionaries have
+outgrown the writer's page limit and it should fall back to plain encoding.
+ENTRIES (offset 0x014) is the sum of D over the pages completed since ``rst_n``,
+wrapping at 2^32, and VERSION becomes 0x0001_0001. The Calambac-DICT interface
+gives both registers and the way firmware reads a matching pair of PAGES and
+ENTRIES. No port, pin or other register changes.
+
+The frozen design keeps its RTL, constraints and scripts, so that ``make``
+still builds the database of release 1.2. The RTL change, the model, the
+testbench and the constraint of the new crossing live in ``eco/`` and are
+applied to a copy of the project in the build folder. ``make eco`` then patches
+the routed database of release 1.2 into that of release 1.3.
+
+**The change in each domain.** On the clk side, ``u_status_cdc`` gets the sum
+``entries_q``, which adds ``complete_dict_count`` (the D of LAST_PAGE) in the
+cycle of ``page_complete`` and clears with ``reset_logic``, exactly where
+``pages_q`` counts and clears. The held register ``status_entries`` loads
+``entries_q`` together with ``status_pages`` whenever the handshake is idle. On
+the pclk side, ``u_apb_regs`` gets the copy ``entries_q``, captured with
+``pages_q`` on the synchronized request and cleared with them by
+``reset_logic``. The read multiplexer gains word 0x005, and VERSION's bit 0
+changes. So the change touches these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - Domain
+     - Registers
+     - Bits
+     - Cone
+   * - clk
+     - ``u_status_cdc.entries_q`` (new)
+     - 32
+     - adder of ``complete_dict_count`` (11 bits) and itself, reset
+   * - clk
+     - ``u_status_cdc.status_entries`` (new)
+     - 32
+     - enable multiplexer on ``load``
+   * - clk
+     - ``u_status_cdc.u_entries_gate`` (new gate)
+     - 1
+     - ``page_complete | reset_logic``
+   * - pclk
+     - ``u_apb_regs.entries_q`` (new)
+     - 32
+     - enable multiplexer on ``capture``, reset
+   * - pclk
+     - ``u_apb_regs.prdata_q`` (rewired)
+     - 32
+     - read multiplexer, word 0x005 and VERSION
+   * - pclk
+     - ``u_apb_regs.pslverr_q`` (rewired)
+     - 1
+     - address decode, word 0x005 mapped
+
+No other register's next state changes. A synthesis of the whole patched copy
+restructures cones far from the change (9,700 of its registers have cones that
+differ in structure from the frozen synthesis), so the registers that the ECO
+rewires are named in ``eco/changed_registers.txt`` from the RTL change above,
+and the sign-off equivalence check proves every other register of the patched
+layout against the patched synthesis.
+
+**Crossing.** ``status_entries`` is held status like ``status_pages``. It loads
+only while the handshake is idle, has no reset and no gate, and pclk captures
+it on the synchronized request. It therefore needs the same bound as the other
+held status (one clk period from clk to its pclk capture flops, and no hold
+check), which ``eco/constraints/crossings.sdc`` adds beside the frozen
+constraints, and sign-off lists it under the same qualified crossing. Because
+PAGES and ENTRIES are loaded by the same ``load`` and captured by the same
+``capture``, one snapshot always holds a matching pair.
+
+**Clock gating and scan.** The section Register clock gating decides the gates.
+The clk-side sum has 32 bits, loads once a page (a duty of about 1/4,174 on the
+workload) and would otherwise clock 32 flops every cycle. Counting clock power
+alone at the bound of that section (0.68 uW a register) and 0.44 uW for an idle
+register gate, the gate saves about 21 uW. The 32 ungated ``pages_q`` flops of
+release 1.2, whose enable is the same, draw 41.9 uW together on the workload
+(run ``close-4845e59``), so the saving lies between the two, over the rule's
+10 uW either way. It gets ``u_entries_gate``, and because the
+sum has a synchronous reset, ``reset_logic`` opens the gate as well, as for the
+unit gates. The held register keeps its enable multiplexer and no gate, as the
+section Clocks and resets requires of held crossing data. The pclk copy would
+save about 4 uW at a tenth of the clock rate, under the rule, so it keeps its
+enable multiplexer. All 96 new flops are scan flops. The 64 clk flops go ahead
+of the scan-out of the clk chain whose last flop lies nearest (chain 3 or 4,
+about 825 flops), and the 32 pclk flops ahead of the scan-out of chain 15, the
+pclk chain of 112 flops. They are stitched one clock leaf at a time, in
+nearest-neighbour order, the leaves of the free tree first and the leaves
+behind the new gate last, so that a single hop enters the later gated clock. A clk flop cannot go
+into chain 15 without a lockup latch, because that chain shifts on pclk.
+
+**How the patch is made.** No tool computes a functional patch, so
+``eco/functional_patch.py`` copies the cones. It reads the patched copy's
+synthesis, the frozen synthesis and the routed netlist of release 1.2, walks the
+fan-in cone of each changed register in the patched synthesis back to registers
+and ports, and maps each cone cell onto the routed netlist: a cell whose
+function and inputs match a routed cell (buffers seen through) reuses that
+cell's output, and any other becomes a new cell named ``eco1_N``. Register
+outputs map by register name, since names match and gate and net names do not.
+The changed registers' D pins move to the new cones, and every cell that no
+longer drives anything is swept. The patched copy is synthesized for speed,
+because its cones are placed in the free sites of a full layout, with longer
+wires than synthesis assumes. Balanced synthesis gave the 32-bit sum 24 levels
+of logic and missed setup by 478 ps on the first trial layout, where the speed
+build has 15.
+
+``make eco`` then runs these steps, each saving its database in
+``build/eco/flow``:
+
+#. ``eco/patch.tcl`` applies the edits to the database of release 1.2, places
+   each new cell at the mean of the cells it connects to, gives the new
+   registers leaf buffers of their own (copies of the nearest free leaf buffer,
+   at most 20 registers each) and the gate a place two levels above a leaf,
+   and stitches the scan chains (``e1_patch.odb``).
+#. ``eco/place.tcl`` takes the fill out, legalizes the new cells with every
+   cell of release 1.2 locked, and puts back all fill that still fits under its
+   own name (``e2_place.odb``).
+#. ``eco/route.tcl`` routes again, incrementally, the nets whose pins changed
+   or moved (``e3_route.odb``).
+#. ``eco/repair.tcl`` times the layout on extracted wires and repairs setup,
+   hold and transitions with new cells only. Every cell of release 1.2, and
+   every net whose pins did not change, is held. Repair cells are placed and
+   routed like the patch (``e4_repair.odb``).
+#. ``eco/final.tcl`` and the stream write the final database, netlist,
+   parasitics and GDS, and ``make eco-handoff`` the hand-off views.
+
+**Estimate.** ``make eco-estimate`` applies the same patch to the frozen
+synthesis, so its figures come from a synthesis of the patched copy before any
+layout. The ceilings of the ECO's sign-off configuration are twice these
+estimates. The frozen compare counts logic cells only, so the fill that the new
+cells displace (about 2,700 fill cells under 294 um of new cells) is left out
+of both. A first estimate counted it, and the ceilings were tightened to twice
+the logic estimate once the first sign-off run had shown that fill is not
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Figure
+     - Estimate
+     - Cells
+     - Ceiling
+   * - cells_added
+     - 485 patch cells (97 registers and the gate, 178 clk and 195 pclk logic
+       cells, 15 shared), 6 clock leaf buffers, and about 73 repair cells (the
+       15% that repair added over synthesis in release 1.2)
+     - 564
+     - 1,128
+   * - cells_removed
+     - the cells of the old read data and response cones
+     - 103
+     - 206
+   * - cells_resized
+     - none, because the cells of release 1.2 are held
+     - 0
+     - 0
+   * - nets_rerouted
+     - 703 nets of the patch, a dozen clock nets, two nets for each repair
+       cell, and half again for neighbours that the router moves
+     - 1,300
+     - 2,600
+
+**Frozen table.** The ECO's sign-off configuration starts from the database of
+release 1.2 that ``make`` rebuilt, and keeps its ports, pins, pin order,
+outline, placement and clock tree, with the grid's M8 and M9 unchanged. Its
+``except`` list names only the ECO's own cells (``eco1_*`` and the new
+registers and gate) and the cells of the old cones that it removed.
+``eco/frozen_except.py`` writes the list from the functional patch's report. There are no spare cells in release
+1.2, so the ECO changes the base layers where its cells go.
+
+**Targets.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (``close-4845e59``)
+     - Release 1.3 target
+   * - ECO sign-off, ``calambac_dict_eco1``
+     - none
+     - SIGNOFF PASS from a clean clone, every own check passing
+   * - frozen design, ``calambac_dict``, in the same ``make signoff``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, within the record check of ``close-4845e59``
+   * - setup, ``func_aged`` at SS
+     - +61.3 ps
+     - at least +45 ps, every other mode and corner >= 0
+   * - hold, every mode at FF, gate enables included
+     - +11.4 ps
+     - at least +10 ps
+   * - clk skew and insertion, own clock report
+     - 63.3 / 334.1 ps at SS
+     - within 80 / 350 ps at both corners
+   * - logic power at the workload
+     - 10.10 mW
+     - at most 10.3 mW
+   * - cells moved or removed outside ``except``
+     - none
+     - none
+   * - page interval on the workload
+     - 4,174 cycles
+     - unchanged
+   * - scan
+     - 16 chains
+     - every new flop in a chain, scan shift passing on the ECO netlist
+   * - pins and abstract
+     - frozen
+     - pin order and every LEF PIN shape byte-equal to release 1.0
