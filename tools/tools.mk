@@ -31,3 +31,8 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version;
 # Register census: synthesis with every enable as a clock gate
 CENSUS_SCRIPT := tools/census.tcl
 CENSUS_RUN = $(GATESYN) $(CENSUS_SCRIPT)
+
+# Synthesis of the ECO's patched copy: the settings of the frozen design, built
+# for speed
+ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+ECO_SYNTH_RUN = $(GATESYN) $(ECO_SYNTH_SCRIPT)
