@@ -34,8 +34,8 @@ MAIN_SDC := constraints/func_aged.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
-.PHONY: all synth floorplan scan grid global place clock global-route route eco final \
-        handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
+.PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
+        handoff views layout-handoff layout-views frozen-handoff frozen-views frozen-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
         equivalence cases sim signoff clean-flow FORCE
 
@@ -136,7 +136,7 @@ place: $(FLOW)/5_place.odb
 clock: $(FLOW)/6_1_clock.odb
 global-route: $(FLOW)/6_2_global_route.odb
 route: $(FLOW)/6_3_route.odb
-eco: $(FLOW)/6_4_eco.odb
+route-eco: $(FLOW)/6_4_eco.odb
 final: $(FLOW)/6_final.def $(FLOW)/6_final.gds
 
 # 6. Reports of the placed design
@@ -175,7 +175,12 @@ floorplan-check: $(FLOW)/5_1_global.odb
 HANDOFF := $(FLOW)/handoff
 HANDOFF_SESSIONS := func_aged:slow func:slow shift_aged:slow shift:slow func_aged:fast func:fast
 
-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
+# The recipe serves both layouts: the frozen design's as it stands, and the
+# ECO's through the targets handoff and views of eco/eco.mk
+HANDOFF_CONSTRAINTS ?= constraints
+export HANDOFF_CONSTRAINTS
+
+layout-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for session in $(HANDOFF_SESSIONS); do \
@@ -196,9 +201,15 @@ VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
          calambac_dict_func_ss.lib calambac_dict_func_ff.lib \
          calambac_dict_func_aged_ss.lib calambac_dict_func_aged_ff.lib
 
-views: handoff
-	mkdir -p views
-	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
+VIEWS_DIR ?= views/release_1_2
+
+layout-views: layout-handoff
+	mkdir -p $(VIEWS_DIR)
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
+
+# Views of the frozen design of release 1.2
+frozen-handoff: layout-handoff
+frozen-views: layout-views
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -207,7 +218,7 @@ views: handoff
 # enable to time.
 gate-report: $(FLOW)/6_final.def
 	for mode in func_aged func; do for corner in slow fast; do \
-	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef CHECK_SDC=$(HANDOFF_CONSTRAINTS)/$$mode.sdc \
 	  CHECK_CORNER=$$corner CHECK_OUT=$(REPORTS) \
 	  $(PNR_RUN) checks/gate_report.tcl 2>&1 | tee $(LOGS)/gate_report_$${mode}_$$corner.log | tail -2 || exit 1; \
 	done; done
@@ -267,6 +278,7 @@ ci:
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 	$(MAKE) scan-check xcheck random-start
+	$(MAKE) eco-ci
 
 # Test vectors and the testbench
 cases:
@@ -297,7 +309,10 @@ gating-bench:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final handoff
+signoff: frozen-signoff eco-signoff
+
+# The frozen design of release 1.2
+frozen-signoff: final frozen-handoff
 	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
@@ -321,3 +336,4 @@ xcheck: $(FLOW)/5_1_global.odb
 .PHONY: random-start
 random-start:
 	checks/random_start.sh
+include eco/eco.mk

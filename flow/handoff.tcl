@@ -13,6 +13,10 @@ if {$corner ni {slow fast} || $mode ni {func func_aged shift shift_aged}} {
 set corner_name [dict get {slow SS fast FF} $corner]
 set functional [expr {$mode in {func func_aged}}]
 set model_name calambac_dict_${mode}_[string tolower $corner_name]
+set constraints constraints
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+  set constraints $::env(HANDOFF_CONSTRAINTS)
+}
 
 # One corner per session: with both loaded the fast model takes the slow
 # clock to output, which hides hold at the top
@@ -46,7 +50,7 @@ proc set_timing_derate {args} {
   dict set ::derates $kind $side $value
   uplevel 1 [list handoff_set_timing_derate {*}$args]
 }
-read_sdc constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 rename set_timing_derate {}
 rename handoff_set_timing_derate set_timing_derate
 rename set_driving_cell {}
@@ -54,7 +58,7 @@ rename handoff_set_driving_cell set_driving_cell
 foreach kind {cell wire sram} {
   foreach side {late early} {
     if {![dict exists $derates $kind $side]} {
-      error "handoff: constraints/$mode.sdc sets no $side $kind derate"
+      error "handoff: $constraints/$mode.sdc sets no $side $kind derate"
     }
   }
 }
@@ -113,7 +117,7 @@ if {$corner eq "slow"} {
   close $channel
   replace_stamp $sdc [list \
     "# Calambac-DICT constraints, mode $mode, written by flow/handoff.tcl from 6_final.odb and" \
-    "# constraints/$mode.sdc without its set_driving_cell lines. Port budgets count from the" \
+    "# $constraints/$mode.sdc without its set_driving_cell lines. Port budgets count from the" \
     "# clock pin of the register nearest the mean clock arrival at the slow corner. It sources" \
     "# long_life.tcl from its own folder."]
 }
@@ -198,7 +202,7 @@ if {$functional} {
   set header [list \
     "/* Calambac-DICT timing model, mode $mode, $corner_name corner." \
     "   Written by flow/handoff.tcl from 6_final.odb with write_timing_model, with only the" \
-    "   $corner_name views loaded, from constraints/$mode.sdc without its set_driving_cell lines," \
+    "   $corner_name views loaded, from $constraints/$mode.sdc without its set_driving_cell lines," \
     "   on the extracted wires of calambac_dict_$corner.spef." \
     "   Derates: cells [dict get $derates cell late] late and [dict get $derates cell early] early, wires [dict get $derates wire late] and [dict get $derates wire early]," \
     "   SRAMs [dict get $derates sram late] and [dict get $derates sram early]. The clock-to-output and clock tree tables are" \

@@ -1,6 +1,9 @@
 # Picture of the routed block: cell density, labelled macros and the clock trunks
-# (python3 flow/picture.py DEF PNG PIXELS LEF...)
+# (python3 flow/picture.py DEF PNG PIXELS LEF...; PICTURE_MARK may name cells
+# to mark, as glob patterns)
 
+import fnmatch
+import os
 import re
 import sys
 
@@ -156,6 +159,21 @@ for name in trunks:
         if layer in trunk_layers:
             trunk_wire += abs(x1 - x0) + abs(y1 - y0)
 
+# Marked cells, drawn at least 1.5 um wide to be seen
+mark_layer = layout.layer(500, 0)
+patterns = os.environ.get("PICTURE_MARK", "").split()
+marked = 0
+for name, (master, x, y, orient) in components.items():
+    if not patterns or master.startswith(skipped) or not any(fnmatch.fnmatchcase(name, p) for p in patterns):
+        continue
+    width, height = sizes[master]
+    grow_x = max(0.0, (1.5 - width) / 2)
+    grow_y = max(0.0, (1.5 - height) / 2)
+    top.shapes(mark_layer).insert(box(x - grow_x, y - grow_y, x + width + grow_x, y + height + grow_y))
+    marked += 1
+if patterns and not marked:
+    sys.exit("picture: no cell matches PICTURE_MARK")
+
 outline_layer = layout.layer(400, 0)
 top.shapes(outline_layer).insert(box(*die))
 
@@ -187,11 +205,12 @@ show(macro_layer, 0x3a3a3a, 0xd0d0d0, width=2)
 show(other_layer, 0x808080, 0x808080)
 show(trunk_layers["M6"], 0xffb000, 0xffb000)
 show(trunk_layers["M7"], 0xff3860, 0xff3860)
+show(mark_layer, 0xff40ff, 0xff40ff)
 show(outline_layer, 0x000000, 0xe0e0e0, dither=1, width=2)
 show(label_layer, 0xffffff, 0xffffff)
 
 view.zoom_box(kdb.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
 height = int(pixels * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
 view.save_image(png_path, pixels, height)
-print("picture: %s, %d components, %d macros, %d trunk nets, %.0f um of trunk on M6 and M7"
-      % (png_path, len(components), len(macros), len(trunks), trunk_wire))
+print("picture: %s, %d components, %d macros, %d trunk nets, %.0f um of trunk on M6 and M7, %d cells marked"
+      % (png_path, len(components), len(macros), len(trunks), trunk_wire, marked))
