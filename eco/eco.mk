@@ -136,7 +136,7 @@ eco-wrap-bench: $(ECO_SRC)/.patched
 	echo "entries wrap bench: BENCH PASS"
 
 # The project's own checks on the ECO's layout and on the patched copy
-eco-checks: handoff
+eco-checks: eco
 	CHECK_DB=$(ECO_FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(ECO_FLOW)/logs/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(ECO_FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(ECO_FLOW)/6_final.v

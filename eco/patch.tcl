@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 set out $::env(ECO_OUT)
 set dbu [$block getDbUnitsPerMicron]
 
+# The ECO keeps the floorplan, and the floorplan check reads its start
+file mkdir $out/reports
+file copy -force [file join [file dirname $::env(ECO_BASE)] reports floorplan_start.txt] $out/reports
+
 # Pins of every net before the patch, for the routing step
 set channel [open $out/base_pins.txt w]
 foreach net [$block getNets] {
@@ -279,9 +283,13 @@ puts "eco patch: [llength [dict get $leaves clk]] clk and [llength [dict get $le
 # The new registers of a domain get leaf buffers of their own, at most 20
 # registers each: a copy of the nearest leaf buffer, on that buffer's input
 # net, so that they arrive with the leaves beside them and no leaf of the
-# tree takes more load. A new clock gate takes the net ahead of the nearest
-# leaf buffer, so that the gate stands in for one buffer level and its
-# registers keep the tree's insertion delay.
+# tree takes more load. A new clock gate, with its own copies of the leaf
+# buffer behind it, takes the net two levels above the nearest leaf. Its
+# registers then come about 33 ps after the mean register, because the gate
+# is slower than the tree buffer that it stands in for. Three levels up they
+# would be on time, but the gate's load on that trunk net delayed an SRAM
+# clock chain below it and took the SRAM's write-enable hold from 12.0 to
+# 7.2 ps.
 set leaf_count 0
 proc nearest_leaf {domain place} {
   set best ""
@@ -312,14 +320,17 @@ foreach domain {clk pclk} {
       set leaf [nearest_leaf $domain [centre $inst]]
       set model [dict get $leaf_driver [$leaf getName]]
       set parent [[$model findITerm A] getNet]
-      set parent_driver NULL
-      foreach iterm [$parent getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set parent_driver [$iterm getInst]
+      set ancestor $parent
+      for {set level 1} {$level < 2} {incr level} {
+        set driver NULL
+        foreach iterm [$ancestor getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
         }
+        set ancestor [[$driver findITerm A] getNet]
       }
-      set grandparent [[$parent_driver findITerm A] getNet]
-      [$inst findITerm $pin] connect $grandparent
+      [$inst findITerm $pin] connect $ancestor
       set gated [[$inst findITerm GCLK] getNet]
       $gated setSigType CLOCK
 
@@ -359,7 +370,7 @@ foreach domain {clk pclk} {
         [$buffer findITerm A] connect $gated
         [$buffer findITerm Y] connect $net
       }
-      puts "eco patch: $name/$pin on [$grandparent getName], two levels above [$leaf getName], with $buffers behind it"
+      puts "eco patch: $name/$pin on [$ancestor getName], two levels above [$leaf getName], with $buffers behind it"
       continue
     }
     lassign [centre $inst] x y

@@ -207,3 +207,41 @@ max = 2600
 name = "entries_missed_page"
 build = "patch -p1 -d build/eco/src < eco/faults/entries_missed_page.patch"
 fails = "bench"
+
+# Committed hand-off views of release 1.3, refreshed by make views and proven
+# equal to the ones that make handoff builds from the ECO's database
+[[rebuilt]]
+committed = "views/calambac_dict.lef"
+built = "build/eco/flow/handoff/calambac_dict.lef"
+
+[[rebuilt]]
+committed = "views/calambac_dict_pins.txt"
+built = "build/eco/flow/handoff/calambac_dict_pins.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_clock_wire.txt"
+built = "build/eco/flow/handoff/calambac_dict_clock_wire.txt"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ss.lib"
+built = "build/eco/flow/handoff/calambac_dict_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_ff.lib"
+built = "build/eco/flow/handoff/calambac_dict_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ss.lib"
+built = "build/eco/flow/handoff/calambac_dict_func_aged_ss.lib"
+
+[[rebuilt]]
+committed = "views/calambac_dict_func_aged_ff.lib"
+built = "build/eco/flow/handoff/calambac_dict_func_aged_ff.lib"
+
+# The wrap of ENTRIES is an own bench of the patched copy; a sum that
+# saturates fails it
+[[fault]]
+name = "entries_wrap_saturating"
+build = "patch -p1 -d build/eco/src < eco/faults/entries_saturating_sum.patch"
+command = "make -o build/eco/src/.patched eco-wrap-bench THREADS=4"
+says = "BENCH FAIL"
