@@ -129,11 +129,11 @@ eco-wrap-bench: $(ECO_SRC)/.patched
 	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module cdict_entries_wrap_tb $(ECO_WRAP_FILES) \
 	  --Mdir $(ECO_WRAP_BENCH)/obj -o simv > $(ECO_WRAP_BENCH)/build.log 2>&1
-	$(ECO_WRAP_BENCH)/obj/simv +period_ns=0.943 > $(ECO_WRAP_BENCH)/run.log 2>&1 \
-	  || { grep -m5 "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log; exit 1; }
-	grep -q "^BENCH PASS" $(ECO_WRAP_BENCH)/run.log
-	! grep -q "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log
-	echo "entries wrap bench: BENCH PASS"
+	@status=0; $(ECO_WRAP_BENCH)/obj/simv +period_ns=0.943 > $(ECO_WRAP_BENCH)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(ECO_WRAP_BENCH)/run.log || grep -q "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log; then \
+	  grep -m5 "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log || tail -3 $(ECO_WRAP_BENCH)/run.log; \
+	  echo "entries wrap bench: FAIL, exit $$status ($(ECO_WRAP_BENCH)/run.log)"; exit 1; \
+	fi; echo "entries wrap bench: PASS"
 
 # The project's own checks on the ECO's layout and on the patched copy
 eco-checks: eco

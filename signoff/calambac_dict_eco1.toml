@@ -244,4 +244,4 @@ built = "build/eco/flow/handoff/calambac_dict_func_aged_ff.lib"
 name = "entries_wrap_saturating"
 build = "patch -p1 -d build/eco/src < eco/faults/entries_saturating_sum.patch"
 command = "make -o build/eco/src/.patched eco-wrap-bench THREADS=4"
-says = "BENCH FAIL"
+says = "entries wrap bench: FAIL"
