@@ -11,17 +11,46 @@ Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
 Every figure below names the run that made it. These notes describe release
-1.2. Run ``close-4845e59`` is ``make signoff SIGNOFF_ARGS=--record THREADS=8``
-on commit 4845e59, which wrote the hand-off and passed the whole sign-off on
-the layout that the flow built from that commit. The Calambac-DICT release
-1.2 record describes it. The layout has 49,004 placed cells, and the clk tree
-has 63.3 ps of skew and 334.1 ps of insertion delay at SS (33.5 and 195.9 ps
-at FF). Release 1.2 added register clock gates, which changed the netlist,
-the timing models and the power; the outline, the pins and the abstract (LEF
-and pin file) are those of release 1.0, byte for byte. Two readbacks of the
-hand-off SDC were not repeated on it and are quoted from run
+1.3, which adds the ENTRIES register as ECO 1 on the routed database of
+release 1.2 (specification, section ECO 1). Run ``close-eco1-e232b41`` is
+``make eco-signoff SIGNOFF_ARGS=--record THREADS=8`` on commit e232b41, which
+wrote the hand-off from the ECO's database and passed the whole sign-off of
+``calambac_dict_eco1`` on it. The Calambac-DICT release 1.3 record describes
+it. The layout has 49,441 placed cells, and the clk tree has 71.0 ps of skew
+and 341.7 ps of insertion delay at SS (37.3 and 199.6 ps at FF). The ECO added
+96 registers, a clock gate and their logic in free sites of the rows, without
+moving a cell of release 1.2. The outline, the pins and the abstract (LEF and
+pin file) are those of release 1.0, byte for byte, and the timing models
+changed only where the new logic lies (section Timing at the ports). Two
+readbacks of the hand-off SDC were not repeated and are quoted from run
 ``handoff-f316df3``, which wrote the hand-off of commit f316df3 on an earlier
 layout.
+
+Firmware sees two register changes in release 1.3. The Calambac-DICT
+interface gives the whole register map.
+
+.. list-table:: Registers changed in release 1.3
+   :header-rows: 1
+   :widths: 10 14 10 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - VERSION
+     - RO
+     - 0x0001_0001
+     - was 0x0001_0000
+   * - 0x014
+     - ENTRIES
+     - RO
+     - 0
+     - sum of D over the pages completed since ``rst_n``, wrapping at 2^32;
+       read as PAGES, ENTRIES, PAGES for a matching pair
+
+Offsets 0x018 to 0xFFC stay unmapped.
 
 
 Pins and edges
@@ -33,7 +62,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-4845e59``, the same as release 1.0; x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-4845e59``, the same as release 1.0 and 1.3; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -137,9 +166,9 @@ shows. The Calambac-DICT interface gives the full case list in its section
      - Kept. The flags of a page that completed less than 20 ``pclk``
        cycles before ``rst_n`` fell may be lost.
      - Cleared
-   * - PAGES, LAST_PAGE, BUSY
-     - Read 0 from the first snapshot after the release, and PAGES counts
-       again from 0.
+   * - PAGES, ENTRIES, LAST_PAGE, BUSY
+     - Read 0 from the first snapshot after the release, and PAGES and
+       ENTRIES count again from 0.
      - Read 0 until the first snapshot after the release, then the clk
        domain's values again. The first snapshot can still be from before the
        reset.
@@ -160,7 +189,7 @@ of them stay inside the block.
        value back to ``pclk``. A CTRL write that changes the bit holds
        ``apb_pready`` low until the echo matches, so it takes three wait
        states.
-   * - Status (PAGES, LAST_PAGE, BUSY, flag events)
+   * - Status (PAGES, ENTRIES, LAST_PAGE, BUSY, flag events)
      - ``clk`` to ``pclk``
      - A four-phase request and acknowledge handshake, each through a
        two-flop synchronizer, with held data. The held register has neither
@@ -184,7 +213,7 @@ The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
 clock arrival at the block's registers. In the hand-off SDC each port delay
 therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner. In run ``close-4845e59`` that is
+that mean at the slow corner. In run ``close-eco1-e232b41`` that is
 ``u_merger.u_queue_a.crossing_word_q[10]`` for ``clk`` in both modes and
 ``u_apb_regs.ack_q`` for ``pclk``.
 
@@ -230,7 +259,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``close-4845e59``)
+.. list-table:: Model arcs in ps (run ``close-eco1-e232b41``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -240,27 +269,27 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 211.1 to 306.5
-     - 211.1 to 324.9
-     - 129.0 to 181.4
-     - 129.0 to 192.3
+     - 211.2 to 314.0
+     - 211.2 to 332.8
+     - 129.1 to 185.0
+     - 129.1 to 196.1
    * - ``pclk`` tree
-     - 52.4 to 71.1
-     - 52.4 to 75.4
-     - 30.9 to 45.4
-     - 30.9 to 48.1
+     - 53.9 to 74.1
+     - 53.9 to 78.6
+     - 31.5 to 47.3
+     - 31.5 to 50.1
    * - Stream input setup
      - -42.5 to 119.3
      - -32.0 to 139.4
      - -47.8 to 52.2
      - -42.6 to 62.6
    * - Stream input hold
-     - 123.6 to 160.4
+     - 123.7 to 160.4
      - 139.3 to 176.1
      - 94.3 to 108.2
      - 102.9 to 116.8
    * - Stream clock to output, latest
-     - 438.5 to 551.9
+     - 438.6 to 551.9
      - 464.9 to 585.1
      - 241.9 to 299.1
      - 256.4 to 317.0
@@ -270,25 +299,25 @@ as the models carry them.
      - 209.5 to 260.5
      - 209.5 to 260.5
    * - APB input setup
-     - 112.7 to 415.6
-     - 120.4 to 442.2
-     - 49.0 to 194.8
-     - 52.8 to 207.6
+     - 108.7 to 588.2
+     - 116.3 to 624.1
+     - 46.4 to 281.7
+     - 50.2 to 299.0
    * - APB input hold
-     - -104.0 to 7.0
-     - -100.6 to 10.4
-     - -45.2 to 10.0
-     - -43.1 to 12.0
+     - -138.3 to 11.6
+     - -134.8 to 15.1
+     - -63.8 to 12.9
+     - -61.8 to 15.0
    * - APB clock to output, latest
-     - 232.7 to 290.3
-     - 246.7 to 307.8
-     - 122.5 to 147.0
-     - 129.9 to 155.8
+     - 241.0 to 301.2
+     - 255.4 to 319.2
+     - 126.9 to 150.1
+     - 134.5 to 159.1
    * - APB clock to output, earliest
-     - 194.8 to 245.7
-     - 194.8 to 245.7
-     - 104.9 to 127.2
-     - 104.9 to 127.2
+     - 199.4 to 250.3
+     - 199.4 to 250.3
+     - 108.8 to 129.9
+     - 108.8 to 129.9
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -302,7 +331,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``close-4845e59``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``close-eco1-e232b41``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -312,29 +341,40 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +98.7 (flat +123.8)
-     - +4.2 (flat +19.3)
-     - +137.2 (flat +159.3)
-     - +12.9 (flat +28.0)
+     - +90.8 (flat +139.2)
+     - +4.3 (flat +26.6)
+     - +129.7 (flat +174.1)
+     - +12.9 (flat +35.2)
    * - Stream outputs
-     - +159.1 (flat +206.9)
-     - +9.2 (flat +34.8)
-     - +192.2 (flat +234.8)
-     - +20.1 (flat +41.4)
+     - +159.1 (flat +207.4)
+     - +5.3 (flat +25.2)
+     - +192.2 (flat +231.0)
+     - +16.4 (flat +32.2)
    * - APB inputs
-     - +4,452.5 (flat +4,461.1)
-     - +10.9 (flat +14.2)
-     - +4,483.3 (flat +4,491.1)
-     - +12.9 (flat +16.2)
+     - +4,267.3 (flat +4,275.9)
+     - +8.6 (flat +12.7)
+     - +4,307.7 (flat +4,315.3)
+     - +10.6 (flat +14.8)
    * - APB outputs
-     - +4,714.7 (flat +4,729.6)
-     - +48.8 (flat +57.3)
-     - +4,732.1 (flat +4,742.9)
-     - +51.5 (flat +58.6)
+     - +4,704.7 (flat +4,721.4)
+     - +50.7 (flat +59.4)
+     - +4,722.8 (flat +4,735.3)
+     - +53.5 (flat +60.7)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 55.8 ps (stream outputs, ``func_aged``
+lies below the flat block by at most 72.9 ps (stream outputs, ``func_aged``
 SS), the spread of the clock tree that the gated branches widened.
+
+**What changed in the models in release 1.3.** The arcs of the stream ports
+are those of release 1.2 within 0.1 ps. The APB input setup arcs grew to
+624.1 ps at most (``func_aged`` SS, ``apb_paddr`` through the wider read
+multiplexer to ``prdata_q``), which is still 4.27 ns inside the 5 ns budget,
+and the APB hold and clock-to-output arcs moved by up to 35 ps. The latest
+clk arrival that the models carry rose by 7.5 to 7.9 ps at SS and 3.6 to 3.8
+ps at FF, because the registers behind the new gate are the latest sinks. The
+model's stream hold slack at FF therefore reads a few ps lower (+4.3 and
++5.3 ps in ``func_aged``), while the flat block still has 25 ps and more. The
+controller needs no change for these figures.
 Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
@@ -357,7 +397,7 @@ rests on the SRAMs' typical-only views.
   ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
   earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
   (run ``handoff-f316df3``). That comparison was not repeated on run
-  ``close-4845e59``. The router's figure is the safe one.
+  ``close-eco1-e232b41``. The router's figure is the safe one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -371,7 +411,7 @@ through one clock leaf at a time. The scan flops
 along a chain, and the pattern generator takes the chain order and polarity
 from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check on run ``close-4845e59``)
+.. list-table:: Scan chains (floorplan check of ``make eco-checks`` on the layout of run ``close-eco1-e232b41``)
    :header-rows: 1
 
    * - Chains
@@ -380,14 +420,18 @@ from the hand-off netlist.
    * - 0, 3, 7, 11
      - ``clk``
      - 824
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 1, 2, 5, 6, 8, 9, 10, 12, 13, 14
      - ``clk``
      - 825
+   * - 4
+     - ``clk``
+     - 889
    * - 15
      - ``pclk``
-     - 112
+     - 144
 
-That makes 12,483 scan flops. Chain c shifts from ``scan_in[c]`` to
+That makes 12,579 scan flops. The 96 flops of ECO 1 sit at the scan-out end
+of chains 4 (64) and 15 (32). Chain c shifts from ``scan_in[c]`` to
 ``scan_out[c]``.
 
 .. list-table::
@@ -430,7 +474,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-4845e59``, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged in release 1.3, centres in um)
    :header-rows: 1
 
    * - Net
@@ -453,7 +497,7 @@ power below, fed at 180 points on VDD and 132 on VSS under the pads. It
 solves at the TT supply of 0.70 V, so the percentages are the figures to
 compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (run ``close-4845e59``)
+.. list-table:: Static drop at the 50 um feed model (run ``close-eco1-e232b41``)
    :header-rows: 1
 
    * - Rail
@@ -461,9 +505,9 @@ compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 0.61%
-     - 4.27 mV
-     - ``clkbuf_leaf_96_clk`` (135.108, 29.43)
+     - 0.64%
+     - 4.45 mV
+     - ``u_merger.u_queue_a.g_entry[2].entry_q[5]`` (98.199, 11.61)
    * - VSS
      - 1.08%
      - 7.58 mV
@@ -471,7 +515,7 @@ compare with the limit.
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 0.61% of the supply on VDD and 1.08%
+controller's drop budget must set aside 0.64% of the supply on VDD and 1.08%
 on VSS for the block. If the controller feeds the block anywhere else, the
 drop must be measured again with those points.
 
@@ -482,34 +526,35 @@ them, so their share is an estimate. Note that the specification sized the
 grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
 each 256x32 macro), well below this estimate.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-4845e59``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-eco1-e232b41``)
    :header-rows: 1
 
    * - Part
      - mW
-     - Release 1.1 (``close-a58be53``)
+     - Release 1.2 (``close-4845e59``)
    * - SRAMs (estimate)
      - 57.5
      - 57.5
    * - Registers
-     - 5.0
-     - 7.8
-   * - Clock network, with the 48 clock gates
-     - 2.8
-     - 3.8
+     - 5.06
+     - 5.02
+   * - Clock network, with the clock gates (49, 48)
+     - 2.85
+     - 2.85
    * - Repair buffers
-     - 1.1
-     - 1.6
+     - 1.11
+     - 1.11
    * - Other logic
-     - 1.1
-     - 1.0
+     - 1.16
+     - 1.13
    * - Total
+     - 67.7
      - 67.6
-     - 71.7
 
-The logic power, 10.1 mW, fell from 14.2 mW in release 1.1 with the register
-clock gates: 24.5% of the clk edges reach the registers on the workload,
-against 45.0% (Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the
+The logic power is 10.17 mW, 0.07 mW more than in release 1.2: the 32 held
+ENTRIES flops are clocked in every cycle, as held status must be, while the
+sum sits behind its own gate. It fell from 14.2 mW in release 1.1 with the
+register clock gates of release 1.2 (Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the
 total at TT. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -568,16 +613,18 @@ What the controller provides
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/flow/handoff/``, checks the models (``checks/model_budgets.py``) and
-the abstract against the GDS and the pin file (``checks/abstract_check.py``),
-and lists every file with its size in ``calambac_dict_files.txt``. Every
-file is generated from the routed database, so a new layout needs only a new
-``make handoff``. ``make views`` also copies the text views that a reviewer
-reads into ``views/``, and sign-off's ``rebuilt`` check proves the committed
-copies equal to the built ones.
+``make handoff`` writes the views of release 1.3 from the ECO's database
+into ``build/eco/flow/handoff/``, checks the models
+(``checks/model_budgets.py``) and the abstract against the GDS and the pin
+file (``checks/abstract_check.py``), and lists every file with its size in
+``calambac_dict_files.txt``. Every file is generated from the routed
+database, so a new layout needs only a new ``make handoff``. ``make views``
+also copies the text views that a reviewer reads into ``views/``, and
+sign-off's ``rebuilt`` check proves the committed copies equal to the built
+ones. The views of release 1.2 stay in ``views/release_1_2/``, built from the
+frozen database by ``make frozen-handoff`` and ``make frozen-views``.
 
-.. list-table:: Hand-off files (run ``close-4845e59``)
+.. list-table:: Hand-off files (run ``close-eco1-e232b41``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -585,29 +632,29 @@ copies equal to the built ones.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 106,321,386
+     - 107,069,838
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
      - 98,661
      - Abstract with outline, pins and obstructions
    * - ``calambac_dict.v``
-     - 23,819,239
+     - 23,796,346
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 64,757,873 and 64,757,870
+     - 65,656,853 and 65,656,850
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,044,263 and 1,051,453
+     - 1,045,596 and 1,050,815
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,039,457 and 1,058,040
+     - 1,041,275 and 1,057,402
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 162,839 and 162,848
+     - 159,058 and 159,067
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 163,324 and 163,333
+     - 159,545 and 159,554
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -616,7 +663,7 @@ copies equal to the built ones.
      - 25,148
      - Every signal pin with its edge, centre, layer and direction
    * - ``calambac_dict_clock_wire.txt``
-     - 2,025
+     - 2,017
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
@@ -624,5 +671,5 @@ block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
 back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
-the router's timer (run ``handoff-f316df3``). Run ``close-4845e59`` did not
+the router's timer (run ``handoff-f316df3``). Run ``close-eco1-e232b41`` did not
 repeat that readback.

@@ -938,8 +938,8 @@ unit gates. The held register keeps its enable multiplexer and no gate, as the
 section Clocks and resets requires of held crossing data. The pclk copy would
 save about 4 uW at a tenth of the clock rate, under the rule, so it keeps its
 enable multiplexer. All 96 new flops are scan flops. The 64 clk flops go ahead
-of the scan-out of the clk chain whose last flop lies nearest (chain 3 or 4,
-about 825 flops), and the 32 pclk flops ahead of the scan-out of chain 15, the
+of the scan-out of the clk chain whose last flop lies nearest (chain 4, 825
+flops before the ECO), and the 32 pclk flops ahead of the scan-out of chain 15, the
 pclk chain of 112 flops. They are stitched one clock leaf at a time, in
 nearest-neighbour order, the leaves of the free tree first and the leaves
 behind the new gate last, so that a single hop enters the later gated clock. A clk flop cannot go
@@ -978,7 +978,8 @@ build has 15.
    every net whose pins did not change, is held. Repair cells are placed and
    routed like the patch (``e4_repair.odb``).
 #. ``eco/final.tcl`` and the stream write the final database, netlist,
-   parasitics and GDS, and ``make eco-handoff`` the hand-off views.
+   parasitics and GDS, and ``make handoff`` the hand-off views of release
+   1.3.
 
 **Estimate.** ``make eco-estimate`` applies the same patch to the frozen
 synthesis, so its figures come from a synthesis of the patched copy before any

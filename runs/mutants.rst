@@ -221,3 +221,29 @@ the share that binds at a release. One mutant of the draw lay in the gating
 logic (a register gate's clock input stuck at 0), and the testbench's
 ``random_start`` run caught it. The second draw (``--seed 2``) was not run on
 release 1.2.
+
+
+Release 1.3 (ECO 1)
+-------------------
+
+The ECO's configuration draws its mutants from the patched RTL in
+``build/eco/src`` with the patched testbench (run ``close-eco1-e232b41``).
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    30 of 30, 1 more proved           none
+               equivalent, 1 set aside by rule
+control        18 of 20, 1 more proved           90 and 91, the equivalent
+               equivalent                        survivors above
+=============  ================================  ==================================
+
+Survivor 91 lets ``finish_dict_q`` load on every ``dict_count_valid``, and that
+register now also feeds ENTRIES. The argument above still holds:
+``dict_count_valid`` follows only the end of a last pass, which is always in
+the count state, so the register, LAST_PAGE and the sum take the same D, and
+the patched testbench, which checks ENTRIES on every read, passes it. No
+mutant of the draw lay in the new logic. The testbench reaches bits 15 to 31
+of the sum only through the wrap bench, which is an own check outside the
+draw (design review DR-26). The second draw (``--seed 2``) was not run on
+release 1.3.

@@ -351,3 +351,65 @@ repair, without taps, fill or decap.
      - 42,800
      - 49,004
      - release_1_2.rst
+   * - eco1-1
+     - 4
+     - ECO 1 repair step, flow's extraction; balanced synthesis of the patch
+     - -300.3
+     -
+     - +7.4
+     - 0
+     - 0
+     -
+     - 43,003
+     -
+     - release_1_3.rst
+   * - eco1-2
+     - 4
+     - ECO 1 repair step stopped: no free sites under the fill
+     - -226.7
+     -
+     -
+     - 0
+     -
+     -
+     - 43,003
+     -
+     - release_1_3.rst
+   * - eco1-6
+     - 4
+     - ECO 1 repair step; the gate three levels up, rejected (SRAM hold)
+     - +33.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     -
+     - 43,153
+     -
+     - release_1_3.rst
+   * - eco1-signoff-1
+     - 4
+     - sign-off of ``calambac_dict_eco1`` on ``eco1-4``: FAIL (parasitics,
+       power, ir, frozen except, hold goal, record)
+     - +61.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,829
+     - 43,141
+     - 49,446
+     - release_1_3.rst
+   * - close-eco1-e232b41
+     - 4
+     - ``make eco-signoff SIGNOFF_ARGS=--record`` on ``eco1-7``: every check
+       passed but the wrap fault (fixed in 45b8668)
+     - +61.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,829
+     - 43,141
+     - 49,441
+     - release_1_3.rst
