@@ -216,8 +216,10 @@ All on commit 45b8668, release 1.3's content:
    netlist), reset X-check, 12 random-start runs, model budgets, abstract,
    and on the ECO the wrap bench. Both figures lines equal the recording
    runs' to the last digit.
-#. ``make signoff SIGNOFF_ARGS=--record`` renewed ``runs/signoff.csv``
-   (run ``record-45b8668``).
+#. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` (run ``record-04483c6``,
+   on commit 04483c6, whose code is that of 45b8668) gave SIGNOFF PASS for
+   both configurations with every own check passed, and wrote the same
+   figures into ``runs/signoff.csv``, which did not change.
 #. ``signoff run signoff/calambac_dict_eco1.toml --release`` once in the
    clean clone (run ``release-45b8668``).
 #. ``make handoff`` and ``make views`` wrote the views from the ECO's

@@ -413,3 +413,28 @@ repair, without taps, fill or decap.
      - 43,141
      - 49,441
      - release_1_3.rst
+   * - clean-45b8668
+     - 4
+     - ``make signoff`` in a fresh clone: ``calambac_dict`` and
+       ``calambac_dict_eco1`` SIGNOFF PASS, every own check passed
+     - +61.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,829
+     - 43,141
+     - 49,441
+     - release_1_3.rst
+   * - release-45b8668
+     - 4
+     - ``calambac_dict_eco1`` release run in the same clone, SIGNOFF PASS
+     - +61.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,829
+     - 43,141
+     - 49,441
+     - release_1_3.rst
