@@ -3,7 +3,7 @@
 # Capture points
 set ctrl_into_clk [get_pins {u_status_cdc.u_ctrl_sync.meta_q*/D u_status_cdc.u_ack_sync.meta_q*/D}]
 set sync_into_pclk [get_pins {u_apb_regs.u_req_sync.meta_q*/D u_apb_regs.u_echo_sync.meta_q*/D}]
-set held_into_pclk [get_pins {u_apb_regs.busy_q*/D u_apb_regs.pages_q*/D u_apb_regs.last_page_q*/D u_apb_regs.sticky_q*/D}]
+set held_into_pclk [get_pins {u_apb_regs.busy_q*/D u_apb_regs.pages_q*/D u_apb_regs.last_page_q*/D u_apb_regs.sticky_q*/D u_apb_regs.entries_q*/D}]
 
 # CTRL.SIGNED and the status acknowledge enter clk at a synchronizer's first stage.
 # We bound each to one clk period, so the echo and the handshake keep their cycle counts.

@@ -7,6 +7,7 @@ VALUE_MASK = (1 << 64) - 1
 SIGN_BIT = 1 << 63
 GROUP_VALUES = 8
 BEAT_BYTES = 16
+REGISTER_MASK = (1 << 32) - 1
 
 InputBeat = namedtuple("InputBeat", "tlast tkeep tdata")
 OutputBeat = namedtuple("OutputBeat", "tuser tlast tkeep tdata")
@@ -45,6 +46,29 @@ class PageResult:
     @property
     def output_beats(self):
         return self.dictionary_beats + self.index_beats
+
+    @property
+    def last_page_word(self):
+        """LAST_PAGE: n in bits 10:0, D in 26:16, W in 31:28."""
+        return (self.width << 28) | (len(self.dictionary) << 16) | len(self.values)
+
+
+class StatusCounters:
+    """PAGES, ENTRIES and LAST_PAGE of the pages completed since rst_n.
+
+    ENTRIES adds the D of every page, the one that LAST_PAGE reports, and
+    both counters keep the low 32 bits.
+    """
+
+    def __init__(self, pages=0, entries=0):
+        self.pages = pages & REGISTER_MASK
+        self.entries = entries & REGISTER_MASK
+        self.last_page = 0
+
+    def complete(self, result):
+        self.pages = (self.pages + 1) & REGISTER_MASK
+        self.entries = (self.entries + len(result.dictionary)) & REGISTER_MASK
+        self.last_page = result.last_page_word
 
 
 def decode_input(beats):

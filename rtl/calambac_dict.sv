@@ -57,6 +57,7 @@ module calambac_dict
   logic [2:0]            status_events;
   logic [31:0]           status_pages;
   logic [31:0]           status_last_page;
+  logic [31:0]           status_entries;
   logic                  page_complete;
   page_context_t         complete_ctx;
   logic [COUNT_BITS-1:0] complete_dict_count;
@@ -185,12 +186,14 @@ module calambac_dict
     .status_busy      (status_busy),
     .status_events    (status_events),
     .status_pages     (status_pages),
-    .status_last_page (status_last_page)
+    .status_last_page (status_last_page),
+    .status_entries   (status_entries)
   );
 
   cdict_status_cdc u_status_cdc (
     .clk                 (clk),
     .reset_logic         (clk_reset_logic),
+    .scan_en             (scan_en),
     .ctrl_signed         (ctrl_signed),
     .cfg_order_signed    (cfg_order_signed),
     .page_complete       (page_complete),
@@ -202,7 +205,8 @@ module calambac_dict
     .status_busy         (status_busy),
     .status_events       (status_events),
     .status_pages        (status_pages),
-    .status_last_page    (status_last_page)
+    .status_last_page    (status_last_page),
+    .status_entries      (status_entries)
   );
 
   // input and runs

@@ -28,16 +28,18 @@ module cdict_apb_regs (
   input  logic        status_busy,
   input  logic [2:0]  status_events,
   input  logic [31:0] status_pages,
-  input  logic [31:0] status_last_page
+  input  logic [31:0] status_last_page,
+  input  logic [31:0] status_entries
 );
 
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0001_0001;
 
   localparam logic [9:0] ADDR_VERSION = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
   localparam logic [9:0] ADDR_PAGES = 10'h003;
   localparam logic [9:0] ADDR_LAST_PAGE = 10'h004;
+  localparam logic [9:0] ADDR_ENTRIES = 10'h005;
 
   logic        ctrl_echo;
   logic        req_sync;
@@ -46,6 +48,7 @@ module cdict_apb_regs (
   logic        busy_q;
   logic [31:0] pages_q;
   logic [31:0] last_page_q;
+  logic [31:0] entries_q;
   logic [2:0]  sticky_q;
   logic [2:0]  sticky_clear;
   logic        ctrl_q;
@@ -98,10 +101,12 @@ module cdict_apb_regs (
       busy_q <= 1'b0;
       pages_q <= '0;
       last_page_q <= '0;
+      entries_q <= '0;
     end else if (capture) begin
       busy_q <= status_busy;
       pages_q <= status_pages;
       last_page_q <= status_last_page;
+      entries_q <= status_entries;
     end
   end
 
@@ -138,6 +143,10 @@ module cdict_apb_regs (
       end
       ADDR_LAST_PAGE: begin
         read_data = last_page_q;
+        access_error = apb_pwrite;
+      end
+      ADDR_ENTRIES: begin
+        read_data = entries_q;
         access_error = apb_pwrite;
       end
       default: begin

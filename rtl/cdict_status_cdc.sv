@@ -1,13 +1,14 @@
 // Clock-domain side of the configuration and status crossings. CTRL.SIGNED
 // is synchronized into clk and sent back for the echo. Completed pages update
-// the PAGES counter, LAST_PAGE and the pending sticky events, and a copy of
-// them is loaded into the held register and offered to pclk with a four-phase
-// handshake, over and over.
+// the PAGES counter, the ENTRIES sum, LAST_PAGE and the pending sticky events,
+// and a copy of them is loaded into the held register and offered to pclk with
+// a four-phase handshake, over and over.
 module cdict_status_cdc
   import cdict_pkg::*;
 (
   input  logic                  clk,
   input  logic                  reset_logic,
+  input  logic                  scan_en,
 
   // configuration
   input  logic                  ctrl_signed,
@@ -25,7 +26,8 @@ module cdict_status_cdc
   output logic                  status_busy,
   output logic [2:0]            status_events,
   output logic [31:0]           status_pages,
-  output logic [31:0]           status_last_page
+  output logic [31:0]           status_last_page,
+  output logic [31:0]           status_entries
 );
 
   // After reset, wait 64 cycles (about six pclk periods) before the first
@@ -40,6 +42,8 @@ module cdict_status_cdc
   logic                  load;
   logic [31:0]           pages_q;
   logic [31:0]           last_page_q;
+  logic                  entries_clk;
+  logic [31:0]           entries_q;
   logic [2:0]            pending_q;
   logic [2:0]            page_events;
   logic [COUNT_BITS-1:0] dict_minus_one;
@@ -92,6 +96,23 @@ module cdict_status_cdc
     end
   end
 
+  // Sum of D over the completed pages. The register holds between pages, so
+  // it has a gate of its own, opened by the reset as well.
+  cdict_clock_gate u_entries_gate (
+    .clk_i         (clk),
+    .enable_i      (page_complete | reset_logic),
+    .test_enable_i (scan_en),
+    .clk_o         (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
+    if (reset_logic) begin
+      entries_q <= '0;
+    end else begin
+      entries_q <= entries_q + 32'(complete_dict_count);
+    end
+  end
+
   // events wait here until the next load
   always_ff @(posedge clk) begin
     if (reset_logic) begin
@@ -133,6 +154,7 @@ module cdict_status_cdc
       status_events <= pending_q;
       status_pages <= pages_q;
       status_last_page <= last_page_q;
+      status_entries <= entries_q;
     end
   end
 

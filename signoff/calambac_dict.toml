@@ -103,8 +103,9 @@ reason = "status acknowledge, pclk to clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_cdc.status_busy", "u_status_cdc.status_events", "u_status_cdc.status_pages", "u_status_cdc.status_last_page"]
-reason = "held status, loaded only while the handshake is idle and captured by pclk on the synchronized request"
+from = ["u_status_cdc.status_busy", "u_status_cdc.status_events", "u_status_cdc.status_pages", "u_status_cdc.status_last_page",
+        "u_status_cdc.status_entries"]
+reason = "held status, ENTRIES included, loaded only while the handshake is idle and captured by pclk on the synchronized request"
 
 # Scan is stitched into the placed design
 [[inserted]]

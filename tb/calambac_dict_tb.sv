@@ -11,7 +11,8 @@ module calambac_dict_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] PAGES_ADDRESS = 12'h00c;
   localparam logic [11:0] LAST_PAGE_ADDRESS = 12'h010;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [11:0] ENTRIES_ADDRESS = 12'h014;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // Reset lengths, and the window of each reset: no transfer from the fourth
   // edge with the reset low (E4) to the third edge after its release (R3).
@@ -764,8 +765,8 @@ module calambac_dict_tb;
     end
   endfunction
 
-  // Registers once nothing has moved for a while: PAGES, LAST_PAGE and the
-  // flags are exact, BUSY is low, CTRL holds the last value written.
+  // Registers once nothing has moved for a while: PAGES, ENTRIES, LAST_PAGE
+  // and the flags are exact, BUSY is low, CTRL holds the last value written.
   task automatic check_status_settled(input string where);
     logic [31:0] value;
     logic [2:0]  must;
@@ -776,6 +777,10 @@ module calambac_dict_tb;
     apb_read(PAGES_ADDRESS, value, 1'b0);
     if (value !== u_scoreboard.pages_since_reset) begin
       fail($sformatf("%s: PAGES %0d, expected %0d", where, value, u_scoreboard.pages_since_reset));
+    end
+    apb_read(ENTRIES_ADDRESS, value, 1'b0);
+    if (value !== u_scoreboard.entries_since_reset) begin
+      fail($sformatf("%s: ENTRIES %0d, expected %0d", where, value, u_scoreboard.entries_since_reset));
     end
     apb_read(LAST_PAGE_ADDRESS, value, 1'b0);
     if (value !== u_scoreboard.last_word) begin
@@ -879,6 +884,33 @@ module calambac_dict_tb;
       end
     end
     return word;
+  endfunction
+
+  function automatic logic [31:0] entries_at(input realtime when);
+    int          epoch;
+    logic [31:0] entries;
+    epoch = epoch_at(when);
+    entries = '0;
+    for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+      if (u_scoreboard.completion_epoch[i] == epoch && u_scoreboard.completion_time[i] <= when) begin
+        entries = u_scoreboard.completion_entries[i];
+      end
+    end
+    return entries;
+  endfunction
+
+  // ENTRIES once the given number of pages of an epoch have completed
+  function automatic bit entries_of_pages(input int epoch, input logic [31:0] pages, output logic [31:0] entries);
+    int seen;
+    entries = '0;
+    seen = 0;
+    for (int i = 0; i < u_scoreboard.completion_time.size() && 32'(seen) != pages; i++) begin
+      if (u_scoreboard.completion_epoch[i] == epoch) begin
+        entries = u_scoreboard.completion_entries[i];
+        seen++;
+      end
+    end
+    return 32'(seen) == pages;
   endfunction
 
   // The oldest clk-domain state that a pclk read may still show. No status
@@ -1016,6 +1048,27 @@ module calambac_dict_tb;
         fail($sformatf("PAGES read %0d at %0t, expected %0d then, or a value of the last %0.0f ns",
                        value, when, pages_at(when), when - oldest));
       end
+    end else if (address == ENTRIES_ADDRESS) begin
+      legal = (value === entries_at(oldest)) || (value === 0 && mirrors_may_be_zero(when));
+      for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
+        if (u_scoreboard.completion_time[i] > oldest && u_scoreboard.completion_time[i] <= when
+            && value === entries_at(u_scoreboard.completion_time[i])) begin
+          legal = 1'b1;
+        end
+      end
+      foreach (clk_reset_window_times[i]) begin
+        if (clk_reset_window_times[i] > oldest && clk_reset_window_times[i] <= when
+            && after_status_guard(i, when) && value === entries_at(clk_reset_window_times[i])) begin
+          legal = 1'b1;
+        end
+      end
+      if (!legal && inside_status_guard(when)) begin
+        fail($sformatf("ENTRIES read %0d at %0t, a value from after an rst_n before its first snapshot can be read",
+                       value, when));
+      end else if (!legal) begin
+        fail($sformatf("ENTRIES read %0d at %0t, expected %0d then, or a value of the last %0.0f ns",
+                       value, when, entries_at(when), when - oldest));
+      end
     end else if (address == LAST_PAGE_ADDRESS) begin
       legal = (value === word_at(oldest)) || (value === 0 && mirrors_may_be_zero(when));
       for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
@@ -1062,6 +1115,66 @@ module calambac_dict_tb;
     end
   endfunction
 
+  // whether a reset can come between the snapshots of reads made from
+  // start to finish
+  function automatic bit reset_between(input realtime start, input realtime finish);
+    foreach (clk_reset_times[i]) begin
+      realtime release_time;
+      release_time = (i < clk_reset_release_times.size()) ? clk_reset_release_times[i] : finish;
+      if (clk_reset_times[i] <= finish && release_time + STATUS_GUARD_CYCLES * period_ns
+          + STATUS_CAPTURE_PCLK_CYCLES * PCLK_PERIOD_NS + STATUS_MARGIN_NS >= start - STATUS_MARGIN_NS) begin
+        return 1'b1;
+      end
+    end
+    foreach (pclk_reset_times[i]) begin
+      realtime release_time;
+      release_time = (i < pclk_reset_release_times.size()) ? pclk_reset_release_times[i] : finish;
+      if (pclk_reset_times[i] <= finish && release_time + STATUS_MARGIN_NS >= start - STATUS_MARGIN_NS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int pairs_matched;
+
+  initial begin
+    pairs_matched = 0;
+  end
+
+  // PAGES, ENTRIES, PAGES as firmware reads a matching pair. Equal PAGES
+  // values tie ENTRIES to that PAGES value. A reset between the reads breaks
+  // the rule (PAGES can read alike on both sides of it), so those are only
+  // checked one read at a time.
+  task automatic read_entries_pair();
+    logic [31:0] pages;
+    logic [31:0] entries;
+    logic [31:0] pages_again;
+    logic [31:0] expected;
+    realtime     start;
+    int          epoch;
+
+    start = $realtime;
+    apb_read(PAGES_ADDRESS, pages, 1'b0);
+    check_status_read(PAGES_ADDRESS, pages, u_apb.last_end_time);
+    apb_read(ENTRIES_ADDRESS, entries, 1'b0);
+    check_status_read(ENTRIES_ADDRESS, entries, u_apb.last_end_time);
+    apb_read(PAGES_ADDRESS, pages_again, 1'b0);
+    check_status_read(PAGES_ADDRESS, pages_again, u_apb.last_end_time);
+
+    if (pages === pages_again && !reset_between(start, u_apb.last_end_time)) begin
+      epoch = epoch_at(u_apb.last_end_time);
+      pairs_matched++;
+      if (!entries_of_pages(epoch, pages, expected)) begin
+        fail($sformatf("PAGES read %0d twice at %0t, but only %0d pages completed", pages, u_apb.last_end_time,
+                       pages_at(u_apb.last_end_time)));
+      end else if (entries !== expected) begin
+        fail($sformatf("ENTRIES read %0d at %0t between two PAGES reads of %0d, expected %0d for those pages",
+                       entries, u_apb.last_end_time, pages, expected));
+      end
+    end
+  endtask
+
   task automatic poll_status();
     logic [31:0] value;
     int          which;
@@ -1069,10 +1182,15 @@ module calambac_dict_tb;
     poll_running = 1'b1;
     while (poll_enable) begin
       logic [11:0] address;
-      address = (which == 0) ? PAGES_ADDRESS : (which == 1) ? LAST_PAGE_ADDRESS : STATUS_ADDRESS;
-      apb_read(address, value, 1'b0);
-      check_status_read(address, value, u_apb.last_end_time);
-      which = (which + 1) % 3;
+      if (which == 4) begin
+        read_entries_pair();
+      end else begin
+        address = (which == 0) ? PAGES_ADDRESS : (which == 1) ? ENTRIES_ADDRESS
+                  : (which == 2) ? LAST_PAGE_ADDRESS : STATUS_ADDRESS;
+        apb_read(address, value, 1'b0);
+        check_status_read(address, value, u_apb.last_end_time);
+      end
+      which = (which + 1) % 5;
       poll_reads++;
     end
     poll_running = 1'b0;
@@ -1783,6 +1901,24 @@ module calambac_dict_tb;
     end
     stop_polling();
     wait_drained();
+    check_status_settled("rst_n during CTRL writes");
+
+    // A page in flight at each rst_n, and a read in the first pclk cycle
+    // after the release, ENTRIES and PAGES in turn, then a matching pair
+    for (int step = 0; step < 16; step++) begin
+      queue_page((step % 2 == 0) ? flagged_page : flagged_other_page);
+      queue_page(medium_page);
+      wait_completions(1);
+      repeat (11 * step) @(posedge clk);
+      pulse_clk_reset(0.1 + 0.27 * (step % 3), CLK_RESET_CYCLES, 1'b0);
+      check_first_access((step % 2 == 0) ? ENTRIES_ADDRESS : PAGES_ADDRESS,
+                         $sformatf("rst_n %0d cycles after a page completed", 11 * step));
+      read_entries_pair();
+      wait_drained();
+      if (step % 4 == 3) begin
+        check_status_settled($sformatf("rst_n %0d cycles after a page completed, page in flight", 11 * step));
+      end
+    end
     check_status_settled("end of the rst_n run");
   endtask
 
@@ -1823,6 +1959,17 @@ module calambac_dict_tb;
       end
     end
 
+    // the same for ENTRIES, each followed by a matching pair
+    for (int step = 0; step < 16; step++) begin
+      queue_page((step % 2 == 0) ? flagged_other_page : medium_page);
+      wait_completions(1);
+      #(step * 6.2);
+      pulse_pclk_reset(0.5, PCLK_RESET_CYCLES);
+      check_first_access(ENTRIES_ADDRESS, $sformatf("prst_n %0.1f ns after a page completed", step * 6.2));
+      read_entries_pair();
+    end
+    check_status_settled("ENTRIES read first after prst_n");
+
     // prst_n during a CTRL write: a write pending at E4 completes after the
     // release and keeps its value, one completed before it is reset
     for (int step = 0; step < 16; step++) begin
@@ -1849,6 +1996,9 @@ module calambac_dict_tb;
       check_status_settled($sformatf("prst_n %0.1f ns into a CTRL write", step * 3.7));
     end
 
+    pages_during_long_prst_n(30);
+    pages_during_long_prst_n(60);
+
     // a long prst_n with pages moving
     start_polling();
     send_page(medium_page);
@@ -1858,6 +2008,50 @@ module calambac_dict_tb;
     wait_drained();
     stop_polling();
     check_status_settled("end of the prst_n run");
+  endtask
+
+  // Short and empty pages complete one after the other while a long prst_n
+  // holds off the status transfers, so the first snapshot after the release
+  // takes several pages at once.
+  task automatic pages_during_long_prst_n(input int cycles);
+    logic [63:0] no_values [$];
+    realtime     fall;
+    int          held_pages;
+    int          first_completion;
+
+    if (ctrl_value) begin
+      write_ctrl(1'b0);
+    end
+    wait_drained();
+    first_completion = u_scoreboard.completion_time.size();
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: queue_values(no_values, 1'b0, "empty page during a long prst_n", 1'b0);
+        1: queue_page(small_page);
+        2: queue_page(flagged_other_page);
+        default: queue_page(order_free_page);
+      endcase
+    end
+    wait_completions(1);
+    pulse_pclk_reset(0.5, cycles);
+    fall = pclk_reset_times[pclk_reset_times.size() - 1];
+    check_first_access(ENTRIES_ADDRESS, $sformatf("prst_n of %0d cycles with pages completing", cycles));
+    read_entries_pair();
+    wait_drained();
+
+    // pages completed from E4 to the release, with no status transfer
+    held_pages = 0;
+    for (int i = first_completion; i < u_scoreboard.completion_time.size(); i++) begin
+      if (u_scoreboard.completion_time[i] > fall + RESET_FIRST_EDGE * PCLK_PERIOD_NS
+          && u_scoreboard.completion_time[i] < fall + cycles * PCLK_PERIOD_NS) begin
+        held_pages++;
+      end
+    end
+    note($sformatf("%0d pages completed inside a prst_n of %0d cycles", held_pages, cycles));
+    if (held_pages < 3) begin
+      fail($sformatf("only %0d pages completed inside a prst_n of %0d cycles", held_pages, cycles));
+    end
+    check_status_settled($sformatf("pages completed during a prst_n of %0d cycles", cycles));
   endtask
 
   // both resets, together and overlapping
@@ -2086,7 +2280,7 @@ module calambac_dict_tb;
   // register map, pslverr, W1C, BUSY and reads while PAGES moves
   task automatic run_apb();
     logic [31:0] value;
-    logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h7fc, 12'h800, 12'hffc};
+    logic [11:0] unmapped [7] = '{12'h018, 12'h01c, 12'h020, 12'h100, 12'h7fc, 12'h800, 12'hffc};
     int          empty_page;
     int          overlong_page;
     int          first;
@@ -2120,6 +2314,7 @@ module calambac_dict_tb;
     apb_write(VERSION_ADDRESS, 32'hffff_ffff, 1'b1);
     apb_write(PAGES_ADDRESS, 32'hffff_ffff, 1'b1);
     apb_write(LAST_PAGE_ADDRESS, 32'hffff_ffff, 1'b1);
+    apb_write(ENTRIES_ADDRESS, 32'hffff_ffff, 1'b1);
     apb_read(VERSION_ADDRESS, value, 1'b0);
     if (value !== VERSION_VALUE) begin
       fail($sformatf("VERSION reads %h after a write", value));
@@ -2157,6 +2352,16 @@ module calambac_dict_tb;
     send_page(overlong_page);
     wait_drained();
     check_status_settled("three flags set");
+    for (int offset = 1; offset < 4; offset++) begin
+      apb_read(ENTRIES_ADDRESS + 12'(offset), value, 1'b0);
+      if (value !== u_scoreboard.entries_since_reset) begin
+        fail($sformatf("ENTRIES at offset %0d reads %0d, expected %0d", offset, value,
+                       u_scoreboard.entries_since_reset));
+      end
+    end
+    apb_write(ENTRIES_ADDRESS, 32'h0, 1'b1);
+    apb_write(ENTRIES_ADDRESS + 12'h3, ~u_scoreboard.entries_since_reset, 1'b1);
+    check_status_settled("ENTRIES written");
     apb_write(STATUS_ADDRESS, 32'h0, 1'b0);
     check_status_settled("STATUS written with zeros");
     apb_write(STATUS_ADDRESS, 32'hffff_fff8, 1'b0);
@@ -2312,6 +2517,7 @@ module calambac_dict_tb;
     $display("bench: %0d pages sent, %0d completed, %0d output beats checked, %0d APB accesses",
              pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, u_apb.accesses);
     $display("bench: %0d index page latencies checked", u_scoreboard.latencies_checked);
+    $display("bench: %0d matching PAGES and ENTRIES pairs checked", pairs_matched);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

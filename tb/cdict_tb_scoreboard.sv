@@ -45,10 +45,12 @@ module cdict_tb_scoreboard (
   logic [31:0]  completion_word [$];
   int           completion_epoch [$];
   int           completion_id [$];
+  logic [31:0]  completion_entries [$];
   int           epoch;
   int           pages_since_reset;
   int           pages_total;
   logic [31:0]  last_word;
+  logic [31:0]  entries_since_reset;
 
   // throughput figure
   longint       cycle;
@@ -80,6 +82,7 @@ module cdict_tb_scoreboard (
     pages_since_reset = 0;
     pages_total = 0;
     last_word = '0;
+    entries_since_reset = '0;
     cycle = 0;
     previous_full_cycle = 0;
     previous_full_valid = 1'b0;
@@ -124,7 +127,8 @@ module cdict_tb_scoreboard (
     expect_beat.push_back(beat);
   endtask
 
-  // A reset of the clk domain drops every page in flight and restarts PAGES.
+  // A reset of the clk domain drops every page in flight and restarts PAGES
+  // and ENTRIES.
   task automatic clk_domain_reset();
     expect_data.delete();
     expect_other.delete();
@@ -143,6 +147,7 @@ module cdict_tb_scoreboard (
     epoch++;
     pages_since_reset = 0;
     last_word = '0;
+    entries_since_reset = '0;
     previous_full_valid = 1'b0;
     latency_phase = LATENCY_IDLE;
   endtask
@@ -264,9 +269,11 @@ module cdict_tb_scoreboard (
           pages_since_reset++;
           pages_total++;
           last_word = word;
+          entries_since_reset += 32'(page_dict[0]);
+          completion_entries.push_back(entries_since_reset);
           if (verbose) begin
-            $display("bench: %0t page complete: %s, PAGES %0d, LAST_PAGE %h", $realtime, page_label[0],
-                     pages_since_reset, word);
+            $display("bench: %0t page complete: %s, PAGES %0d, ENTRIES %0d, LAST_PAGE %h", $realtime,
+                     page_label[0], pages_since_reset, entries_since_reset, word);
           end
           if (page_count[0] == 1024) begin
             if (previous_full_valid && cycle - previous_full_cycle > max_page_cycles) begin

@@ -178,7 +178,7 @@ module cdict_gating_tb;
 
   localparam logic [11:0] VERSION_ADDRESS = 12'h000;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int  RESET_PCLK_CYCLES = 8;
@@ -356,7 +356,14 @@ module cdict_gating_tb;
   localparam int DEDUP_ENTRY = BUFFER_WRITE + 4;
   localparam int OUTPUT_SKID = DEDUP_ENTRY + DEDUP_DEPTH;
   localparam int PAGE_CONTEXT = OUTPUT_SKID + 1;
-  localparam int TABLE_GATES = PAGE_CONTEXT + 2;
+  localparam int ENTRIES_SUM = PAGE_CONTEXT + 2;
+  localparam int TABLE_GATES = ENTRIES_SUM + 1;
+
+  // The ENTRIES gate opens for page_complete, two edges after the index
+  // page's last beat is accepted, and for the clk reset, which runs three
+  // edges behind rst_n as sampled at the pin.
+  localparam int COMPLETE_EDGES = 2;
+  localparam int RESET_EDGES = 3;
 
   // work buffer macros, numbered buffer * 4 + bank * 2 + (0 data, 1 pos)
   localparam int BUFFER_MACROS = 8;
@@ -391,6 +398,10 @@ module cdict_gating_tb;
   int dedup_previous_total = 0;
   int context_writes = 0;
   int next_context = 0;
+  int index_last_edges [$];
+  bit reset_sampled [$];
+  int entries_page_pulses = 0;
+  int index_pages = 0;
 
   int gate_errors [string];
   int total_errors = 0;
@@ -406,6 +417,9 @@ module cdict_gating_tb;
       output_edges.push_back(cdict_gating_pkg::clk_edges + 1);
       if (m_axis_tuser === 1'b0) begin
         dictionary_edges.push_back(cdict_gating_pkg::clk_edges + 1);
+      end
+      if (m_axis_tuser === 1'b1 && m_axis_tlast === 1'b1) begin
+        index_last_edges.push_back(cdict_gating_pkg::clk_edges + 1);
       end
     end
   end
@@ -473,6 +487,7 @@ module cdict_gating_tb;
     for (int slot = 0; slot < 2; slot++) begin
       table_name[PAGE_CONTEXT + slot] = $sformatf("u_sequencer.g_context[%0d].u_context_gate", slot);
     end
+    table_name[ENTRIES_SUM] = "u_status_cdc.u_entries_gate";
 
     if (cdict_gating_pkg::dropped_probes != 0) begin
       gate_error("probes", $sformatf("%0d probes found no room in the record", cdict_gating_pkg::dropped_probes));
@@ -661,17 +676,37 @@ module cdict_gating_tb;
     end
   endfunction
 
+  // one pulse for each completed page, and one at every edge of the clk reset
+  function automatic void check_entries(input int e, input int completed);
+    bit in_reset;
+    bit pulsed;
+    in_reset = e > RESET_EDGES && reset_sampled[e - RESET_EDGES - 1];
+    pulsed = table_pulses(ENTRIES_SUM, 1'b0) != 0;
+    index_pages += completed;
+    if (pulsed != (in_reset || completed != 0)) begin
+      gate_error(table_name[ENTRIES_SUM],
+                 $sformatf("at clk edge %0d: pulsed %s, index page ended at edge %0d %s, clk reset %s",
+                           e, yes_no(pulsed), e - COMPLETE_EDGES, yes_no(completed != 0), yes_no(in_reset)));
+    end else if (pulsed && !in_reset) begin
+      entries_page_pulses++;
+    end
+  endfunction
+
   // The relations look one edge back or ahead, so the edges next to the scan
-  // window are left out of them.
+  // window are left out of them. The scan shift can leave a page completion
+  // or a reset in the flops of a netlist, so the ENTRIES gate is judged again
+  // only once they have been recomputed.
   function automatic void check_edge(input int e);
     int  beats;
     int  dictionary_beats;
+    int  completed;
     bit  scan;
     bit  near_scan;
 
     collect(e);
     beats = take(output_edges, e);
     dictionary_beats = take(dictionary_edges, e);
+    completed = take(index_last_edges, e - COMPLETE_EDGES);
     if (e < FIRST_CHECKED_EDGE) begin
       return;
     end
@@ -692,12 +727,16 @@ module cdict_gating_tb;
       check_streams(e);
       check_buffer_writes(e);
     end
+    if (e < scan_first - 1 || e > scan_last + RESET_EDGES + 1) begin
+      check_entries(e, completed);
+    end
   endfunction
 
   // Each rising edge judges edge e = clk_edges - 1. By then the probes have
   // filed the gate rises up to edge e and the macro accesses up to edge e + 1.
   always @(posedge clk) begin
     cdict_gating_pkg::clk_edges++;
+    reset_sampled.push_back(rst_n !== 1'b1);
     if (!probes_mapped) begin
       map_probes();
       probes_mapped = 1'b1;
@@ -724,6 +763,10 @@ module cdict_gating_tb;
     end
     if (context_writes != pages) begin
       gate_error("u_sequencer.g_context", $sformatf("pulsed %0d times for %0d pages", context_writes, pages));
+    end
+    if (entries_page_pulses != pages || index_pages != pages) begin
+      gate_error(table_name[ENTRIES_SUM], $sformatf("pulsed %0d times for %0d pages, %0d index pages ended",
+                                                    entries_page_pulses, pages, index_pages));
     end
     if (scan_last - scan_first + 1 != SCAN_CYCLES) begin
       gate_error("scan", $sformatf("window runs from clk edge %0d to %0d", scan_first, scan_last));
