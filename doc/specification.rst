@@ -850,6 +850,11 @@ controller's budget.
 ECO 1: the ENTRIES register
 ---------------------------
 
+This section gives the change as release 1.3 made it, as an ECO on the frozen
+layout of release 1.2; release 1.3 is built from commit 45b8668, where
+``eco/`` holds the patches named below. Release 1.4 folds the change into the
+mainline (section ECO 1 in the mainline).
+
 Release 1.3 adds one status register as an ECO on the routed database of
 release 1.2. LAST_PAGE holds only the latest page's entry count D, so firmware
 that polls less often than once a page cannot total the dictionary sizes of a
@@ -1065,3 +1070,155 @@ registers and gate) and the cells of the old cones that it removed.
    * - pins and abstract
      - frozen
      - pin order and every LEF PIN shape byte-equal to release 1.0
+
+
+ECO 1 in the mainline
+---------------------
+
+Release 1.4 is base B of the block: the base that the controller's next
+tape-out takes. Its function is release 1.3's, bit for bit. The change of
+section ECO 1 reopens the RTL freeze for that change alone:
+
+* ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are those of commit 45b8668 with
+  release 1.3's RTL, model and testbench patches applied. The testbench keeps
+  every check of the patched copy; later additions are listed in the run
+  record. ``tests/cases/`` is unchanged, and the wrap bench of
+  ``tests/entries/`` (the sum across 2^32 from a preset value) is a mainline
+  check, ``make entries-wrap-bench``.
+* The bound of the new crossing joins the other held status in
+  ``constraints/crossings.sdc``, and sign-off lists ``status_entries`` under
+  the same qualified crossing.
+* What release 1.3 did only because its layout was frozen is dropped:
+
+  - the patched copy's synthesis for speed. The mainline synthesis settings
+    build ENTRIES like every other register. The speed build was needed
+    because the ECO's cones went into free sites far from their inputs; a
+    full placement puts them together, and the repairs after placement treat
+    them as any path;
+  - the ENTRIES gate two levels above its leaf. ``u_status_cdc.u_entries_gate``
+    is a gate like the others: the clock tree stage places it at the centre
+    of its registers and the tree builder balances its branch, which took
+    release 1.3's insertion to 341.7 ps;
+  - the new flops stitched one leaf at a time ahead of a scan-out. They join
+    the chains by location and clock leaf with every other flop, so the 15 clk
+    chains are balanced again and the pclk chain stays apart.
+
+The ECO 1 sign-off configuration and its patches leave the mainline. The ECO
+stage scripts of ``eco/`` stay as the project's ECO flow for the next change,
+without ECO 1's particulars.
+
+
+Spare cells
+-----------
+
+Base B carries spare cells so that the next change can be made in metal only:
+its frozen table keeps the base layers, so the cells and the fill stay where
+they are. The spares are planned for the fixes that this block's likely ECOs
+need, which are register-level fixes in the APB registers, the status
+crossing, the sequencer and the encoder's control: a field or a bit that
+loads on the wrong condition, a flag that needs one more term, a counter
+that wraps one step early.
+
+**The mix.** A cluster holds one cell of each type, so that a cluster can build
+a one-bit fix on its own: a new register bit with a two-input condition and an
+enable multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Type
+     - Cell (LVT)
+     - Use in a fix
+   * - flop
+     - ``SDFHx1``
+     - a register bit, or a register that replaces a faulty one; the same scan
+       flop as the registers, so a later change can also stitch it into a
+       chain. Its output is QN, like every register's.
+   * - mux
+     - ``AO22x1`` with ``inv0``
+     - a 2:1 multiplexer (the kit has no multiplexer cell): an enable or a
+       select with the spare inverter on the select
+   * - nand, nor
+     - ``NAND2xp5``, ``NOR2xp33``
+     - two-input conditions, either polarity
+   * - inv0, inv1
+     - ``INVx1``, two
+     - polarity, and the multiplexer's select
+   * - aoi, oai
+     - ``AOI21xp5``, ``OAI21xp5``
+     - a three-input condition in one cell, or a set or clear term
+   * - xor
+     - ``XOR2xp5``
+     - a compare, a parity bit or a toggle
+   * - buf
+     - ``BUFx2``
+     - a delay for a hold fix, or a stronger drive for a longer new wire
+   * - tie_lo, tie_hi
+     - ``TIELOx1``, ``TIEHIx1``
+     - the cluster's tie-offs, and a constant for a fix that needs one
+
+The cells are LVT, like most of the logic, so that a fix has the speed of
+the path it joins. A cluster is 10 spares and 2 tie cells, 4.2 um of row in
+two adjacent rows (1.14 um2).
+
+**The count.** The grid has 9 x 6 clusters and each of the four control units
+has four more, so 70 clusters hold 700 spares and 140 tie cells. Against about
+50,000 placed standard cells the spares are 1.4%, within the 1% to 2% that
+this specification sets. The floorplan stage counts their 79.6 um2 into the
+starting utilization, which must stay at most 50.5% in the frozen outline.
+
+**The placement.** The grid clusters stand at the centres of a 9 x 6 grid over
+the core, cells of 25.0 x 23.4 um, so that no point of the core is more than
+17.2 um from a grid point. A grid point over a macro moves to the nearest rows
+with room. Near each control unit, four more clusters stand among its
+registers (the centres of four groups of them): the APB registers
+(``u_apb_regs``), the status crossing (``u_status_cdc``), the sequencer
+(``u_sequencer``) and the encoder's control registers, which are its vectors of
+at most 16 bits (state, counters, addresses and flags; its data registers are
+32 bits and wider). Every register of the block has a spare of each type
+within 25 um, measured from cell centre to cell centre by
+``checks/spare_check.py`` on the placed and the final layout.
+
+**Tie-off.** Every input of a spare is tied to a tie cell of its own cluster,
+at most twelve loads on a tie cell and all within the cluster's 2.4 um, so that
+the tie nets stay far inside the transition limit (their worst transition is
+in the run record). ``TIELOx1`` holds the flop (D, SI, SE and CLK), the
+multiplexer, the XOR, the buffer and ``inv0`` (12 loads); ``TIEHIx1`` holds
+NAND, NOR, AOI, OAI and ``inv1`` (11 loads). Outputs are left open.
+
+**Spare flops.** They are kept out of the scan chains: their SI and SE are
+tied low, the stitching passes them by, and the scan checks require them to be
+in no chain and off ``scan_en``. Their clock pins are tied low, not on a leaf:
+
+* tied, a spare flop costs no clock power and adds no sink to the tree. A
+  change that uses one connects its CLK to the nearest leaf net of its clock,
+  which adds one sink and its wire to that leaf (a few ps on that leaf's
+  arrival, which the change's timing run must show);
+* on a leaf, the 70 flops would need no clock wiring in a change, but would
+  draw about 48 uW of clock power on the workload (0.68 uW a clocked register,
+  section Register clock gating), about half of the logic power margin, and
+  the tree would have to balance 70 sinks that do nothing.
+
+**Holding them.** The spares are placed after global placement, on free sites
+of the nearest rows, and fixed there; the legalization of the placement stage
+moves the logic around them. The combinational spares, the tie cells and the
+tie nets are held (dont-touch) from every repair and sweep. The flops are
+left free, because a held flop stops the clock tree builder; with every
+input tied and the output open, no repair or sweep reaches them.
+``checks/spare_check.py`` shows on the placed and on the final layout that none
+was removed, moved or switched to another cell, and that every input is on its
+tie net and every output open.
+
+**The spares in the other checks.** A spare flop is never reset and its state
+is unknown, but it reaches nothing, so the reset X-check and the random-start
+runs see no change. The spares have no function in the RTL; with outputs open
+they take no part in equivalence. Their leakage counts into the logic power.
+Their supply pins join the grid like every cell's.
+
+**What a metal-only ECO does with them.** It cuts the tie-offs of the spares
+that it uses, connects their inputs and outputs to the logic of the fix, and
+routes the new connections on M1 to M7. It leaves M8 and M9, every cell and
+the fill where they are, and cells that the fix disconnects stay in place with
+their inputs on a tie net. Its frozen table keeps ``base_layers``. The clock
+pin of a spare flop that it uses joins the nearest leaf net of its clock.
