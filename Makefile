@@ -35,9 +35,9 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
-        handoff views layout-handoff layout-views frozen-handoff frozen-views frozen-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
+        handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
-        equivalence cases sim signoff clean-flow FORCE
+        equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench clean-flow FORCE
 
 all: reports
 
@@ -156,7 +156,13 @@ $(REPORTS)/place.png: $(STAMPS)/reports
 doc/layout.png: $(FLOW)/6_final.def flow/picture.py
 	python3 flow/picture.py $(FLOW)/6_final.def $@ 900 $(call kit_files,$$cell_lefs $$macro_lefs) 2>&1 | tee $(LOGS)/layout_picture.log
 
-picture: $(REPORTS)/place.png doc/layout.png
+# The run record's picture, with the spare cells marked
+runs/release_1_4_spares.png: $(FLOW)/6_final.def flow/picture.py
+	PICTURE_MARK="$(SPARE_MARK)" python3 flow/picture.py $(FLOW)/6_final.def $@ 900 $(call kit_files,$$cell_lefs $$macro_lefs) \
+	  2>&1 | tee $(LOGS)/spare_picture.log
+SPARE_MARK := $(shell echo 'source flow/settings.tcl; puts $$spare_prefix*' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+
+picture: $(REPORTS)/place.png doc/layout.png runs/release_1_4_spares.png
 
 # CI: the flow through global placement, its checks, and the equivalence of
 # that netlist with the RTL
@@ -175,12 +181,10 @@ floorplan-check: $(FLOW)/5_1_global.odb
 HANDOFF := $(FLOW)/handoff
 HANDOFF_SESSIONS := func_aged:slow func:slow shift_aged:slow shift:slow func_aged:fast func:fast
 
-# The recipe serves both layouts: the frozen design's as it stands, and the
-# ECO's through the targets handoff and views of eco/eco.mk
 HANDOFF_CONSTRAINTS ?= constraints
 export HANDOFF_CONSTRAINTS
 
-layout-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
+handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for session in $(HANDOFF_SESSIONS); do \
@@ -201,15 +205,8 @@ VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
          calambac_dict_func_ss.lib calambac_dict_func_ff.lib \
          calambac_dict_func_aged_ss.lib calambac_dict_func_aged_ff.lib
 
-VIEWS_DIR ?= views/release_1_2
-
-layout-views: layout-handoff
-	mkdir -p $(VIEWS_DIR)
-	for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
-
-# Views of the frozen design of release 1.2
-frozen-handoff: layout-handoff
-frozen-views: layout-views
+views: handoff
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -277,8 +274,8 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
-	$(MAKE) scan-check xcheck random-start
-	$(MAKE) eco-ci
+	$(MAKE) scan-check xcheck random-start entries-wrap-bench
+	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def
 
 # Test vectors and the testbench
 cases:
@@ -309,15 +306,49 @@ gating-bench:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: frozen-signoff eco-signoff
-
-# The frozen design of release 1.2
-frozen-signoff: final frozen-handoff
+signoff: final handoff
 	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
+	$(MAKE) own-checks
+
+own-checks: $(FLOW)/6_final.def
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report gate-report scan-check xcheck random-start
+	$(MAKE) clock-report gate-report scan-check xcheck random-start entries-wrap-bench
+	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_place.def
+	$(MAKE) spare-check
+
+# Spare cells against their plan: every cluster and type, fixed, tied and
+# open, and every register near a spare of each type
+SPARE_DEF ?= $(FLOW)/6_final.def
+SPARE_LEFS = $(call kit_files,$$cell_lefs $$macro_lefs)
+spare-check:
+	@mkdir -p $(REPORTS) $(LOGS)
+	tclsh checks/spare_plan.tcl > $(REPORTS)/spare_plan.txt
+	python3 checks/spare_check.py $(SPARE_DEF) $(REPORTS)/spare_plan.txt $(SPARE_LEFS) \
+	  --report $(REPORTS)/spare_check_$(basename $(notdir $(SPARE_DEF))).txt 2>&1 | tee $(LOGS)/spare_check.log
+
+# The spares of the global placement made again from the settings as they
+# stand, then checked: the check's fault run
+spare-trial: $(FLOW)/5_1_global.odb
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) checks/spare_trial.tcl 2>&1 | tee $(LOGS)/spare_trial.log
+	$(MAKE) spare-check SPARE_DEF=$(FLOW)/spare_trial.def
+
+# ENTRIES past 2^32 - 1, from a sum that the bench presets inside the design
+WRAP_BENCH := $(BUILD)/bench/entries_wrap
+WRAP_FILES = $(RTL) $(sort $(wildcard tb/models/*)) tb/cdict_tb_pkg.sv tb/cdict_tb_stream_source.sv \
+  tb/cdict_tb_stream_sink.sv tb/cdict_tb_scoreboard.sv tb/cdict_tb_apb_master.sv tests/entries/cdict_entries_wrap_tb.sv
+entries-wrap-bench:
+	mkdir -p $(WRAP_BENCH)
+	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module cdict_entries_wrap_tb $(WRAP_FILES) \
+	  --Mdir $(WRAP_BENCH)/obj -o simv > $(WRAP_BENCH)/build.log 2>&1
+	@status=0; $(WRAP_BENCH)/obj/simv +period_ns=0.943 > $(WRAP_BENCH)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(WRAP_BENCH)/run.log || grep -q "BENCH FAIL" $(WRAP_BENCH)/run.log; then \
+	  grep -m5 "BENCH FAIL" $(WRAP_BENCH)/run.log || tail -3 $(WRAP_BENCH)/run.log; \
+	  echo "entries wrap bench: FAIL, exit $$status ($(WRAP_BENCH)/run.log)"; exit 1; \
+	fi; echo "entries wrap bench: PASS"
 
 clean-flow:
 	rm -rf $(FLOW)

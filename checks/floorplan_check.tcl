@@ -447,8 +447,12 @@ proc clock_port {inst} {
   return ""
 }
 
+# Spare flops stand apart, in no chain and off scan_en
 set scan_flops 0
 foreach inst $cells {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} [[$inst getMaster] getName]]} {
@@ -516,6 +520,15 @@ while {[llength $queue]} {
 }
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    if {[string match SDFH* $master]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL" && [dict exists $enable_nets [$net getId]]} {
+        fail "spare flop [$inst getName] is on scan_en"
+      }
+    }
+    continue
+  }
   if {[string match SDFH* $master] || [string match ICG* $master]} {
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL" || ![dict exists $enable_nets [$net getId]]} {

@@ -63,11 +63,28 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops > $setup_report
 set channel [open $setup_report]
 set setup_text [read $channel]
 close $channel
+# The spare flops' clock pins are tied low, so they are the only unclocked
+# register pins allowed
+set warning ""
+set spare_clocks 0
 foreach line [split $setup_text \n] {
   if {[string match Warning* $line] || [string match Error* $line]} {
-    lappend failures "timing setup: $line"
+    set warning $line
+    if {![regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      lappend failures "timing setup: $line"
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [string match "*unclocked register/latch*" $warning]} {
+    if {[string match ${spare_prefix}*_flop/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend failures "timing setup: unclocked register pin $pin"
+    }
   }
 }
+if {[regexp {There are (\d+) unclocked register/latch pins} $setup_text -> unclocked] && $unclocked != $spare_clocks} {
+  lappend failures "timing setup: $unclocked unclocked register pins, $spare_clocks of them spare flops"
+}
+puts "ci check: $spare_clocks spare flops unclocked, their clock pins tied"
 
 # Macros inside the core, on the row and site grid, apart, and fixed
 set block [ord::get_db_block]

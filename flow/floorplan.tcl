@@ -23,7 +23,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+# The spare cells that global placement adds count from the start
+lassign $spare_grid spare_columns spare_rows
+set spare_clusters [expr {$spare_columns * $spare_rows}]
+foreach {unit patterns count} $spare_control_units {
+  incr spare_clusters $count
+}
+set spare_area 0.0
+dict for {type name} $spare_masters {
+  set master [[ord::get_db] findMaster $name]
+  set spare_area [expr {$spare_area + $spare_clusters * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set start_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
@@ -38,12 +49,12 @@ foreach {size pitch} [list $core_width $site_width $core_height $row_height $cor
     error "floorplan: $size um is not a whole number of $pitch um steps"
   }
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height $start_utilization]
+puts [format "floorplan: cells %.1f um2, spares %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $spare_area $macro_area $core_width $core_height $start_utilization]
 file mkdir $::env(FLOW_OUT)/reports
 set report [open $::env(FLOW_OUT)/reports/floorplan_start.txt w]
-puts $report [format "cell_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f\nstart_utilization_pct %.2f" \
-  $cell_area $macro_area $core_width $core_height $start_utilization]
+puts $report [format "cell_area_um2 %.2f\nspare_area_um2 %.2f\nmacro_area_um2 %.2f\ncore_width_um %.3f\ncore_height_um %.3f\nstart_utilization_pct %.2f" \
+  $cell_area $spare_area $macro_area $core_width $core_height $start_utilization]
 close $report
 
 initialize_floorplan -site $site_name \

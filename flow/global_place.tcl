@@ -90,7 +90,12 @@ foreach port $scan_control_ports {
 global_placement -incremental -timing_driven -keep_resize_below_overflow $global_resize_overflow \
   -density $place_density -random_seed $place_seed
 
-# New buffers take their supplies from the stored connection rules
+# Spare cells on free sites, fixed, before the legalization of the
+# placement stage moves the logic around them
+source [file dirname [info script]]/spares.tcl
+insert_spares $block
+
+# New buffers and the spares take their supplies from the stored connection rules
 global_connect
 
 write_db $::env(FLOW_OUT)/5_1_global.odb

@@ -10,7 +10,7 @@ proc mean_register_arrival {block} {
   set sum 0.0
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]

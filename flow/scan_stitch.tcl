@@ -35,7 +35,7 @@ proc scan_domains {block clock_chains} {
   set dbu [$block getDbUnitsPerMicron]
   set domains {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -353,7 +353,7 @@ proc restitch {block chains} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
       }
       set output [$inst getFirstOutput]

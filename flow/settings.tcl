@@ -171,6 +171,37 @@ set scan_enable_group_cell BUFx16f_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 
+# Spare cells, placed after global placement. A cluster holds one cell of
+# each type, enough for a one-bit fix: a scan flop like the registers', a 2:1
+# multiplexer (AO22 with the spare inverter on the select;
+# the kit has no multiplexer cell), NAND2, NOR2, two inverters, AOI21, OAI21,
+# XOR2 and a buffer, all LVT like most of the logic, and two tie cells.
+set spare_prefix spare_
+set spare_masters {
+  flop SDFHx1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L nand NAND2xp5_ASAP7_75t_L
+  nor NOR2xp33_ASAP7_75t_L inv0 INVx1_ASAP7_75t_L inv1 INVx1_ASAP7_75t_L
+  aoi AOI21xp5_ASAP7_75t_L oai OAI21xp5_ASAP7_75t_L xor XOR2xp5_ASAP7_75t_L
+  buf BUFx2_ASAP7_75t_L tie_lo TIELOx1_ASAP7_75t_L tie_hi TIEHIx1_ASAP7_75t_L
+}
+# The tie that holds each spare's inputs: at most twelve loads a tie cell
+set spare_tie_of {flop lo mux lo xor lo buf lo inv0 lo nand hi nor hi inv1 hi aoi hi oai hi}
+set spare_max_tie_loads 12
+# The cluster's cells in two adjacent rows, about 2.4 um wide
+set spare_rows {{flop inv0 buf tie_lo mux} {xor nand nor inv1 aoi oai tie_hi}}
+# Clusters: a grid of 9 x 6 over the core (25.0 x 23.4 um cells, so no point
+# of the core lies more than 17.2 um from a grid point), and four more among
+# the registers of each control unit; the encoder's control registers are
+# its vectors of at most 16 bits
+set spare_grid {9 6}
+set spare_control_units {
+  apb {u_apb_regs.*} 4 status {u_status_cdc.*} 4 sequencer {u_sequencer.*} 4 encoder {u_encoder.*} 4
+}
+set spare_control_width 16
+# Every register has a spare of each type within this distance
+set spare_max_distance 25.0
+# Spares, ties left out, as a share of the placed standard cells, in percent
+set spare_share {1.0 2.0}
+
 # Global placement leaves the netlist alone and the repairs after it do the
 # buffering: its own timing repair added some 10,000 buffers for no slack
 set global_resize_overflow 0
@@ -285,6 +316,12 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 
 # Reports
 set report_paths 10
+
+# True for a spare cell or a spare tie cell
+proc is_spare {inst} {
+  global spare_prefix
+  return [string match ${spare_prefix}* [$inst getName]]
+}
 
 # Libraries and views for every stage
 proc read_kit {} {

@@ -260,34 +260,34 @@ command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
 says = "has a late derate of 1.0600, not 1.113"
 needs = ["build/flow/6_final.v"]
 
-# Committed hand-off views of release 1.2, refreshed by make frozen-views and
-# proven equal to the ones that make frozen-handoff builds
+# Committed hand-off views, refreshed by make views and proven equal to the
+# ones that make handoff builds
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict.lef"
+committed = "views/calambac_dict.lef"
 built = "build/flow/handoff/calambac_dict.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_pins.txt"
+committed = "views/calambac_dict_pins.txt"
 built = "build/flow/handoff/calambac_dict_pins.txt"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_clock_wire.txt"
+committed = "views/calambac_dict_clock_wire.txt"
 built = "build/flow/handoff/calambac_dict_clock_wire.txt"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_func_ss.lib"
+committed = "views/calambac_dict_func_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_func_ff.lib"
+committed = "views/calambac_dict_func_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_ff.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_func_aged_ss.lib"
+committed = "views/calambac_dict_func_aged_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ss.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/calambac_dict_func_aged_ff.lib"
+committed = "views/calambac_dict_func_aged_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ff.lib"
 
 # Checks of the hand-off views, each seen to fail on a damaged view
@@ -312,3 +312,21 @@ build = "python3 tests/faults/handoff_pin_under_obstruction.py"
 command = "python3 checks/abstract_check.py"
 says = "clk on M5 lies under an obstruction"
 needs = ["build/flow/handoff/calambac_dict.gds"]
+
+[[fault]]
+name = "entries_missed_page"
+patch = "tests/faults/entries_missed_page.patch"
+fails = "bench"
+
+[[fault]]
+name = "entries_wrap_saturating"
+patch = "tests/faults/entries_saturating_sum.patch"
+command = "make entries-wrap-bench THREADS=4"
+says = "entries wrap bench: FAIL"
+
+[[fault]]
+name = "spare_grid_sparse"
+patch = "tests/faults/spare_grid_sparse.patch"
+command = "make -o build/flow/5_1_global.odb spare-trial THREADS=4"
+says = "from a spare"
+needs = ["build/flow/5_1_global.odb"]
