@@ -1,20 +1,6 @@
 # Procedures shared by the ECO's stages
 
-# Cells and nets of release 1.2, as step 1 wrote them
-proc read_base {out} {
-  set ::base_nets {}
-  set channel [open $out/base_pins.txt]
-  while {[gets $channel line] >= 0} {
-    dict set ::base_nets [lindex $line 0] [lindex $line 1]
-  }
-  close $channel
-  set ::base_insts {}
-  set channel [open $out/base_insts.txt]
-  while {[gets $channel line] >= 0} {
-    dict set ::base_insts $line 1
-  }
-  close $channel
-}
+set eco_prefix $::env(ECO_NAME)
 
 proc net_items {net} {
   set items {}
@@ -36,6 +22,62 @@ proc all_net_items {} {
     }
   }
   return $pins
+}
+
+# Everything that would show a spare cell moved, swapped or reconnected
+proc spare_record {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+    [$inst isDoNotTouch] $pins]
+}
+
+# Cells, nets and spares of the base, as step 1 wrote them
+proc read_base {out} {
+  set ::base_nets {}
+  set channel [open $out/base_pins.txt]
+  while {[gets $channel line] >= 0} {
+    dict set ::base_nets [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  set ::base_insts {}
+  set channel [open $out/base_insts.txt]
+  while {[gets $channel line] >= 0} {
+    dict set ::base_insts $line 1
+  }
+  close $channel
+  set ::base_spares {}
+  set channel [open $out/base_spares.txt]
+  while {[gets $channel line] >= 0} {
+    dict set ::base_spares [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
+
+# The spares belong to a later metal-only change, so a stage that moved,
+# removed or reconnected one stops here
+proc check_spares {stage} {
+  set faults 0
+  dict for {name record} $::base_spares {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "eco $stage: spare $name is gone"
+      incr faults
+    } elseif {[spare_record $inst] ne $record} {
+      puts "eco $stage: spare $name was {$record}, is {[spare_record $inst]}"
+      incr faults
+    }
+  }
+  if {$faults} {
+    error "eco $stage: $faults spare cells changed"
+  }
+  puts "eco $stage: [dict size $::base_spares] spare cells as in the base"
 }
 
 proc new_cells {} {
@@ -64,25 +106,28 @@ proc remove_fill {} {
   return $removed
 }
 
-# Legalizes the new cells with every cell of release 1.2 locked
+# Legalizes the new cells with every start cell locked. Cells that are
+# already fixed (macros, taps, spares) keep their status.
 proc place_new_cells {} {
   set held {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {[dict exists $::base_insts [$inst getName]] && $status ni {FIRM LOCKED COVER}} {
+      lappend held [list $inst $status]
       $inst setPlacementStatus LOCKED
-      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach item $held {
+    lassign $item inst status
+    $inst setPlacementStatus $status
   }
   check_placement
 }
 
 # Fill that the new cells left room for goes back under its own name and
 # place. The rest of the gaps get new fill with the given prefix. Returns
-# the fill cells that new cells displaced.
+# the fill cells of the base that new cells displaced.
 proc restore_fill {prefix} {
   set new_boxes {}
   foreach inst [new_cells] {
@@ -91,10 +136,6 @@ proc restore_fill {prefix} {
   }
   set displaced {}
   set restored 0
-  set fill_names {}
-  foreach inst [$::block getInsts] {
-    dict set fill_names [$inst getName] 1
-  }
   foreach item $::removed_fill {
     lassign $item name master x y orient
     set width [[$::db findMaster $master] getWidth]
@@ -123,7 +164,7 @@ proc restore_fill {prefix} {
   global_connect
   check_placement -verbose
   set ::removed_fill {}
-  puts "eco fill: [llength $displaced] fill cells of release 1.2 displaced, $restored put back"
+  puts "eco fill: [llength $displaced] fill cells of the base displaced, $restored put back"
   return $displaced
 }
 

@@ -1,21 +1,39 @@
-# ECO 1 on the routed database of release 1.2: the patched copy of the
-# project, its synthesis, the ECO stages and their checks
+# Functional ECO on the routed database of the mainline: the patched copy of
+# the project, its synthesis, the ECO stages and their checks
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FLOW_SDC := eco/constraints/flow.sdc
-ECO_CONSTRAINTS := $(sort $(wildcard eco/constraints/*.sdc))
 ECO_COPIED := Makefile design.json checks constraints doc flow model rtl tb tests tools eco
 
-.PHONY: eco-source eco-synth eco-estimate eco eco-except eco-wrap-bench eco-signoff eco-checks eco-ci eco-picture
+ECO_TARGETS := eco-source eco-synth eco-estimate eco eco-except eco-checks
+.PHONY: $(ECO_TARGETS)
 
-# Patched copy: the project's files with the ECO's patches applied, made
+# The change folder and the name that prefixes its new cells
+ECO_CHANGE ?=
+ECO_NAME ?=
+
+ifneq ($(filter $(ECO_TARGETS) $(ECO)/%,$(MAKECMDGOALS)),)
+  ifeq ($(strip $(ECO_CHANGE)),)
+    $(error eco: no change given. Set ECO_CHANGE to the change folder and ECO_NAME to the prefix of its cells)
+  endif
+  ifeq ($(wildcard $(ECO_CHANGE)/rtl.patch),)
+    $(error eco: $(ECO_CHANGE) holds no rtl.patch)
+  endif
+  ifeq ($(shell echo '$(ECO_NAME)' | grep -Ex '[a-z][a-z0-9_]*'),)
+    $(error eco: ECO_NAME '$(ECO_NAME)' must be set to a lower-case word, the prefix of the new cells (eco2, for example))
+  endif
+endif
+
+ECO_PATCHES = $(ECO_CHANGE)/rtl.patch $(wildcard $(ECO_CHANGE)/model.patch $(ECO_CHANGE)/testbench.patch)
+ECO_CHANGED = $(wildcard $(ECO_CHANGE)/changed_registers.txt)
+ECO_CHANGE_SDC = $(sort $(wildcard $(ECO_CHANGE)/constraints/*.sdc))
+
+# Patched copy: the project's files with the change's patches applied, made
 # again when the content of either changes
 $(ECO_STAMPS)/source: FORCE
-	$(call stamp,$(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*' | sort),)
+	$(call stamp,$(shell find $(ECO_COPIED) $(ECO_CHANGE) -type f ! -path '*/__pycache__/*' | sort),)
 
 $(ECO_SRC)/.patched: $(ECO_STAMPS)/source
 	rm -rf $(ECO_SRC)
@@ -29,66 +47,76 @@ $(ECO_SRC)/.patched: $(ECO_STAMPS)/source
 
 eco-source: $(ECO_SRC)/.patched
 
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+# The copy's RTL is listed after patching, so that a change can add a file
+ECO_RTL = $(ECO_SRC)/rtl/cdict_pkg.sv $(filter-out %/cdict_pkg.sv,$(shell ls $(ECO_SRC)/rtl/*.sv 2>/dev/null))
 
-# Synthesis of the patched copy, with the settings of the frozen design
-$(ECO_STAMPS)/synth: FORCE | $(ECO_SRC)/.patched $(GRADE)
+# Constraints of every mode: the mainline's, then the change's own lines
+ECO_MODES := flow func func_aged shift shift_aged
+ECO_SDC := $(foreach mode,$(ECO_MODES),$(ECO)/constraints/$(mode).sdc)
+ECO_CONSTRAINTS = $(ECO_SDC) $(ECO_CHANGE_SDC)
+
+$(ECO)/constraints/%.sdc: FORCE
+	@mkdir -p $(@D)
+	@{ echo "# Mode $*: the mainline constraints and those of $(ECO_NAME)"; echo; \
+	  echo "source constraints/$*.sdc"; \
+	  $(foreach file,$(ECO_CHANGE_SDC),echo "source $(abspath $(file))";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the patched copy, with the settings of the mainline
+$(ECO_STAMPS)/synth: FORCE | $(ECO_SRC)/.patched $(ECO_SDC) $(GRADE)
 	$(call stamp,$(ECO_RTL) $(ECO_SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS) eco/eco.mk,RUN_LENGTH=$(RUN_LENGTH))
 
 $(ECO)/synth/1_synth.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO)/synth
 	rm -rf $(ECO)/synth/stages
-	SYNTH_OUT=$(ECO)/synth SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_FLOW_SDC) \
-	SYNTH_SDC_DIRS="/opt/signoff $(dir $(GRADE)) constraints" \
+	SYNTH_OUT=$(ECO)/synth SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO)/constraints/flow.sdc \
+	SYNTH_SDC_DIRS="/opt/signoff $(dir $(GRADE)) constraints $(ECO)/constraints $(if $(ECO_CHANGE_SDC),$(abspath $(ECO_CHANGE)/constraints))" \
 	$(ECO_SYNTH_RUN) 2>&1 | tee $(ECO)/synth/synthesis.log
 
 eco-synth: $(ECO)/synth/1_synth.v
 
 # 1. Functional patch: the changed registers' cones from the patched
-# synthesis, as edits of the routed database of release 1.2
+# synthesis, as edits of the mainline's routed database
 ECO_BASE := $(FLOW)/6_final.odb
 ECO_LEFS = $(call kit_files,$$cell_lefs $$macro_lefs)
-ECO_LAYOUT_ENV = FLOW_OUT=$(ECO_FLOW) ECO_OUT=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) \
-  LAYOUT_SDC=eco/constraints/flow.sdc FLOW_SDC=eco/constraints/flow.sdc
+ECO_PATCH_ARGS = --new $(ECO)/synth/1_synth.v --old $(FLOW)/1_synth.v --prefix $(ECO_NAME) \
+  $(if $(ECO_CHANGED),--changed $(ECO_CHANGED)) --lef $(ECO_LEFS)
+ECO_LAYOUT_ENV = FLOW_OUT=$(ECO_FLOW) ECO_OUT=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_NAME=$(ECO_NAME) \
+  LAYOUT_SDC=$(ECO)/constraints/flow.sdc FLOW_SDC=$(ECO)/constraints/flow.sdc
 
 $(ECO_STAMPS)/edits: FORCE | $(ECO)/synth/1_synth.v $(FLOW)/6_final.def
-	$(call stamp,$(ECO)/synth/1_synth.v $(FLOW)/1_synth.v $(FLOW)/6_final.v eco/functional_patch.py eco/changed_registers.txt,)
+	$(call stamp,$(ECO)/synth/1_synth.v $(FLOW)/1_synth.v $(FLOW)/6_final.v eco/functional_patch.py $(ECO_CHANGED),ECO_NAME=$(ECO_NAME))
 
 $(ECO_FLOW)/edits.tcl: $(ECO_STAMPS)/edits
 	@mkdir -p $(ECO_FLOW)/logs
-	python3 eco/functional_patch.py --new $(ECO)/synth/1_synth.v --old $(FLOW)/1_synth.v \
-	  --target $(FLOW)/6_final.v --changed eco/changed_registers.txt --lef $(ECO_LEFS) \
+	python3 eco/functional_patch.py $(ECO_PATCH_ARGS) --target $(FLOW)/6_final.v \
 	  --report $(ECO_FLOW)/functional_patch.txt --tcl $@ 2>&1 | tee $(ECO_FLOW)/logs/e0_edits.log
 
-# The estimate of the specification: the same patch on the frozen synthesis
+# The estimate: the same patch on the mainline's synthesis, before any layout
 eco-estimate: $(ECO)/synth/1_synth.v
-	@mkdir -p $(ECO)
-	python3 eco/functional_patch.py --new $(ECO)/synth/1_synth.v --old $(FLOW)/1_synth.v \
-	  --target $(FLOW)/1_synth.v --changed eco/changed_registers.txt --lef $(ECO_LEFS) \
-	  --report $(ECO)/estimate.txt
+	python3 eco/functional_patch.py $(ECO_PATCH_ARGS) --target $(FLOW)/1_synth.v --report $(ECO)/estimate.txt
 	head -16 $(ECO)/estimate.txt
 
-$(ECO_STAMPS)/patch: FORCE | $(ECO_FLOW)/edits.tcl
-	$(call stamp,$(ECO_BASE) $(ECO_FLOW)/edits.tcl eco/patch.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+$(ECO_STAMPS)/patch: FORCE | $(ECO_FLOW)/edits.tcl $(ECO_SDC)
+	$(call stamp,$(ECO_BASE) $(ECO_FLOW)/edits.tcl eco/patch.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),ECO_NAME=$(ECO_NAME))
 $(ECO_FLOW)/e1_patch.odb: $(ECO_STAMPS)/patch
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/patch.tcl 2>&1 | tee $(ECO_FLOW)/logs/e1_patch.log
 
-# 2. Placement of the new cells in free sites, every start cell locked, and
-# repair of the new paths
+# 2. Placement of the new cells in free sites, every start cell locked
 $(ECO_STAMPS)/place: FORCE | $(ECO_FLOW)/e1_patch.odb
-	$(call stamp,$(ECO_FLOW)/e1_patch.odb eco/place.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+	$(call stamp,$(ECO_FLOW)/e1_patch.odb eco/place.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),ECO_NAME=$(ECO_NAME))
 $(ECO_FLOW)/e2_place.odb: $(ECO_STAMPS)/place
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/place.tcl 2>&1 | tee $(ECO_FLOW)/logs/e2_place.log
 
 # 3. Incremental routing of the nets whose pins changed or moved
 $(ECO_STAMPS)/route: FORCE | $(ECO_FLOW)/e2_place.odb
-	$(call stamp,$(ECO_FLOW)/e2_place.odb eco/route.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+	$(call stamp,$(ECO_FLOW)/e2_place.odb eco/route.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),ECO_NAME=$(ECO_NAME))
 $(ECO_FLOW)/e3_route.odb: $(ECO_STAMPS)/route
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/route.tcl 2>&1 | tee $(ECO_FLOW)/logs/e3_route.log
 
 # 4. Repair of the new paths on extracted wires
 $(ECO_STAMPS)/repair: FORCE | $(ECO_FLOW)/e3_route.odb
-	$(call stamp,$(ECO_FLOW)/e3_route.odb eco/repair.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+	$(call stamp,$(ECO_FLOW)/e3_route.odb eco/repair.tcl eco/common.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),ECO_NAME=$(ECO_NAME))
 $(ECO_FLOW)/e4_repair.odb: $(ECO_STAMPS)/repair
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/repair.tcl 2>&1 | tee $(ECO_FLOW)/logs/e4_repair.log
 
@@ -104,60 +132,23 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def flow/stream.py
 
 eco: $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.gds
 
-# Hand-off views of release 1.3, from the ECO's database; the views of the
-# frozen design are frozen-handoff and frozen-views
-ECO_SUBMAKE = $(MAKE) FLOW=$(ECO_FLOW) HANDOFF_CONSTRAINTS=eco/constraints MAIN_SDC=eco/constraints/func_aged.sdc \
-  LAYOUT_SDC=eco/constraints/flow.sdc -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
-
-handoff: eco
-	$(ECO_SUBMAKE) layout-handoff
-
-views: eco
-	$(ECO_SUBMAKE) VIEWS_DIR=views layout-views
-
 # The except table of the frozen compare, from the functional patch's report
-eco-except: eco
-	python3 eco/frozen_except.py $(ECO_FLOW)/functional_patch.txt signoff/calambac_dict_eco1.except.toml
+eco-except: $(ECO_FLOW)/e1_patch.odb
+	python3 eco/frozen_except.py --name $(ECO_NAME) --base $(ECO_FLOW)/base_insts.txt \
+	  $(ECO_FLOW)/functional_patch.txt signoff/$(ECO_NAME).except.toml
 
-# ENTRIES past 2^32 - 1, from a sum that the bench sets: the patched RTL only
-ECO_WRAP_BENCH := $(ECO)/bench/entries_wrap
-ECO_WRAP_FILES = $(ECO_RTL) $(sort $(wildcard tb/models/*)) $(addprefix $(ECO_SRC)/,tb/cdict_tb_pkg.sv \
-  tb/cdict_tb_stream_source.sv tb/cdict_tb_stream_sink.sv tb/cdict_tb_scoreboard.sv tb/cdict_tb_apb_master.sv \
-  tests/entries/cdict_entries_wrap_tb.sv)
-eco-wrap-bench: $(ECO_SRC)/.patched
-	mkdir -p $(ECO_WRAP_BENCH)
-	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --top-module cdict_entries_wrap_tb $(ECO_WRAP_FILES) \
-	  --Mdir $(ECO_WRAP_BENCH)/obj -o simv > $(ECO_WRAP_BENCH)/build.log 2>&1
-	@status=0; $(ECO_WRAP_BENCH)/obj/simv +period_ns=0.943 > $(ECO_WRAP_BENCH)/run.log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(ECO_WRAP_BENCH)/run.log || grep -q "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log; then \
-	  grep -m5 "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log || tail -3 $(ECO_WRAP_BENCH)/run.log; \
-	  echo "entries wrap bench: FAIL, exit $$status ($(ECO_WRAP_BENCH)/run.log)"; exit 1; \
-	fi; echo "entries wrap bench: PASS"
+# The project's own checks on the ECO's layout and on the patched copy. The
+# reports run in a second make on the ECO's folder, which must not remake
+# its layout with the mainline's stages.
+ECO_SUBMAKE = $(MAKE) FLOW=$(ECO_FLOW) HANDOFF_CONSTRAINTS=$(ECO)/constraints MAIN_SDC=$(ECO)/constraints/func_aged.sdc \
+  LAYOUT_SDC=$(ECO)/constraints/flow.sdc -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
 
-# The project's own checks on the ECO's layout and on the patched copy
 eco-checks: eco
 	CHECK_DB=$(ECO_FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(ECO_FLOW)/logs/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(ECO_FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(ECO_FLOW)/6_final.v
 	$(ECO_SUBMAKE) clock-report gate-report
+	$(ECO_SUBMAKE) spare-check SPARE_DEF=$(ECO_FLOW)/6_final.def
 	checks/scan_shift.sh $(ECO_FLOW)/6_final.v 2>&1 | tee $(ECO_FLOW)/logs/scan_shift.log
 	checks/reset_xcheck.sh --rtl-dir $(ECO_SRC)/rtl $(ECO_FLOW)/6_final.v 2>&1 | tee $(ECO_FLOW)/logs/reset_xcheck.log
-	cd $(ECO_SRC) && checks/random_start.sh 2>&1 | tee ../flow/logs/random_start.log
-	$(MAKE) eco-wrap-bench
-
-eco-signoff: handoff
-	$(SIGNOFF) run signoff/calambac_dict_eco1.toml $(SIGNOFF_ARGS)
-	$(MAKE) eco-checks
-
-# CI: the patch applies, and the ECO configuration's lock, design and bench pass
-eco-ci: eco-source
-	$(SIGNOFF) run signoff/calambac_dict_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco1
-	$(MAKE) eco-wrap-bench
-
-# Layout pictures of release 1.3: the README's, and one with the ECO's cells marked
-ECO_MARK := eco1_* u_status_cdc.entries_q* u_status_cdc.status_entries* u_status_cdc.u_entries_gate* u_apb_regs.entries_q*
-eco-picture: $(ECO_FLOW)/6_final.def flow/picture.py
-	python3 flow/picture.py $(ECO_FLOW)/6_final.def doc/layout.png 900 $(ECO_LEFS) 2>&1 | tee $(ECO_FLOW)/logs/layout_picture.log
-	PICTURE_MARK="$(ECO_MARK)" python3 flow/picture.py $(ECO_FLOW)/6_final.def runs/release_1_3_eco_cells.png 900 $(ECO_LEFS) \
-	  2>&1 | tee -a $(ECO_FLOW)/logs/layout_picture.log
+	cd $(ECO_SRC) && checks/random_start.sh 2>&1 | tee $(abspath $(ECO_FLOW))/logs/random_start.log

@@ -1,4 +1,4 @@
-# ECO 1: final database, DEF, netlist and parasitics
+# ECO step 5: final database, DEF, netlist and parasitics
 
 source flow/settings.tcl
 set_thread_count $threads

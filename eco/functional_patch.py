@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of ECO 1: the fan-in cones of the changed registers,
+"""Functional patch of an ECO: the fan-in cones of the changed registers,
 copied from the patched copy's synthesis into the routed netlist."""
 
 import argparse
@@ -14,7 +14,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 FLOP = re.compile(r"^(DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 TIE = re.compile(r"^TIE")
-PREFIX = "eco1"
+NAME = re.compile(r"^[a-z][a-z0-9_]*$")
 
 
 def fail(message):
@@ -236,6 +236,19 @@ def cone(netlist, nets):
     return cells
 
 
+def clock_driver(netlist, net):
+    """Port or cell behind a clock net, through buffers."""
+    for _ in range(64):
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return driver
+        master, pins = netlist.instances[driver[0]]
+        if not (master == ASSIGN or BUFFER.match(master)):
+            return driver
+        net = pins["A"]
+    return None
+
+
 def domain_of(netlist, name):
     """Clock port behind a sequential cell's clock pin, through buffers and gates."""
     master, pins = netlist.instances[name]
@@ -256,9 +269,11 @@ def domain_of(netlist, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new", required=True, help="synthesis of the patched copy")
-    parser.add_argument("--old", required=True, help="synthesis of the frozen design")
+    parser.add_argument("--old", required=True, help="synthesis of the mainline")
     parser.add_argument("--target", required=True, help="netlist to patch: the routed one, or --old for the estimate")
-    parser.add_argument("--changed", required=True, help="existing registers whose next state changes")
+    parser.add_argument("--changed", help="existing registers whose next state changes")
+    parser.add_argument("--prefix", required=True, help="name of the ECO, which prefixes its new cells and nets")
+    parser.add_argument("--spare-prefix", default="spare_", help="prefix of the spare cells, which are never reused or removed")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", help="edits for the database")
     parser.add_argument("--report", required=True)
@@ -270,10 +285,22 @@ def main():
     old = Netlist(args.old, directions)
     target = Netlist(args.target, directions) if args.target != args.old else old
 
+    # The prefix names every cell and net of the ECO, so nothing of the
+    # target may carry it already
+    if not NAME.match(args.prefix):
+        fail(f"ECO name {args.prefix} is not a lower-case word")
+    prefix = args.prefix + "_"
+    taken = [name for name in list(target.instances) + list(target.drivers) if name.startswith(prefix)]
+    if taken:
+        fail(f"{args.target} already has names starting with {prefix}: {taken[:3]}")
+
+    def is_spare(name):
+        return name.startswith(args.spare_prefix)
+
     # Changed registers: the new ones, and the existing ones that the RTL
     # change rewires. Synthesis restructures cones far from the change, so a
     # structural compare of the two syntheses would name thousands.
-    patterns = [line.split("#")[0].strip() for line in open(args.changed)]
+    patterns = [line.split("#")[0].strip() for line in open(args.changed)] if args.changed else []
     patterns = [pattern for pattern in patterns if pattern]
     changed = []
     for name in sorted(new.instances):
@@ -286,7 +313,7 @@ def main():
             fail(f"no register matches {pattern}")
     gone = sorted(name for name in old.instances if old.is_sequential(name) and name not in new.instances)
     if gone:
-        fail(f"registers of the frozen design are gone from the patched synthesis: {gone[:5]}")
+        fail(f"registers of the mainline are gone from the patched synthesis: {gone[:5]}")
     added_registers = [name for name in changed if name not in target.instances]
 
     # Target nets through buffers, and an index of its cells by function and inputs
@@ -304,6 +331,8 @@ def main():
     index = {}
     for name, (master, pins) in target.instances.items():
         if target.is_sequential(name) or master == ASSIGN or BUFFER.match(master) or TIE.match(master):
+            continue
+        if is_spare(name):
             continue
         outputs = [pin for pin, net in pins.items() if target.drivers.get(net) == (name, pin)]
         inputs = tuple(sorted((pin, source(net)) for pin, net in pins.items() if pin not in outputs))
@@ -327,7 +356,7 @@ def main():
 
     def fresh_net():
         counter[0] += 1
-        return f"{PREFIX}_net_{counter[0]}"
+        return f"{prefix}net_{counter[0]}"
 
     def map_net(net):
         if net in mapped:
@@ -374,12 +403,12 @@ def main():
                 stack.extend(waiting)
                 continue
             key = (function_of(master), pin, tuple((p, source(mapped[n])) for p, n in inputs))
-            if not TIE.match(master) and key in index and not index[key].startswith(PREFIX):
+            if not TIE.match(master) and key in index and not index[key].startswith(prefix):
                 mapped[current] = index[key]
                 reused.add(target.drivers[index[key]][0])
                 stack.pop()
                 continue
-            cell = f"{PREFIX}_{len(created) + 1}"
+            cell = f"{prefix}{len(created) + 1}"
             created.append((cell, master, name))
             output = fresh_net()
             edits.append(("inst", cell, master))
@@ -431,17 +460,27 @@ def main():
                 edits.append(("disconnect", name, pin))
                 disconnected.append((name, pin, old_net))
             edits.append(("connect", name, pin, net))
+    # A register behind a new gate takes the gate's output, one behind a gate
+    # of the target joins that gate's tree, and any other the free tree of
+    # its clock
     clocks = []
     for name in added_registers:
         master, pins = new.instances[name]
-        clock = pins.get("CLK")
-        driver = new.drivers.get(clock)
-        if driver and driver[0] != "port" and driver[0] in added_registers:
-            edits.append(("connect", name, "CLK", mapped[clock]))
+        driver = clock_driver(new, pins.get("CLK"))
+        domain = domain_of(new, name)
+        if domain == "none":
+            fail(f"new register {name} has no clock port behind it")
+        if driver and driver[0] in added_registers:
+            edits.append(("connect", name, "CLK", new_nets[driver]))
+            clocks.append((name, f"gated by new {driver[0]}"))
+        elif driver and driver[0] != "port" and new.master(driver[0]).startswith("ICG"):
+            if driver[0] not in target.instances:
+                fail(f"gate {driver[0]} of new register {name} is not in {args.target}")
+            edits.append(("gated_clock", name, "CLK", driver[0]))
             clocks.append((name, f"gated by {driver[0]}"))
         else:
-            edits.append(("clock", name, "CLK", domain_of(new, name)))
-            clocks.append((name, domain_of(new, name)))
+            edits.append(("clock", name, "CLK", domain))
+            clocks.append((name, domain))
         edits.append(("scan_enable", name, "SE"))
         if FLOP.match(master):
             edits.append(("scan", name, domain_of(new, name)))
@@ -457,7 +496,7 @@ def main():
         if driver is None or driver[0] == "port" or driver[0] in dead:
             continue
         name = driver[0]
-        if target.is_sequential(name) or name in reused:
+        if target.is_sequential(name) or name in reused or is_spare(name):
             continue
         master, pins = target.instances[name]
         outputs = [pin for pin, n in pins.items() if target.drivers.get(n) == (name, pin)]
@@ -485,7 +524,7 @@ def main():
     for name in dead:
         touched.update(target.instances[name][1].values())
     touched.update(net for _, _, net in disconnected)
-    existing_touched = sorted(net for net in touched if not net.startswith(PREFIX))
+    existing_touched = sorted(net for net in touched if not net.startswith(prefix))
 
     # Report
     by_domain = collections.Counter()

@@ -1,6 +1,6 @@
-# ECO 1, step 1: the functional patch on the routed database of release 1.2.
-# The edits come from eco/functional_patch.py; clocks, scan enables and the
-# scan chain of the new registers are chosen here, by place.
+# ECO step 1: the functional patch on the routed database of the base. The
+# edits come from eco/functional_patch.py; clocks, scan enables and the scan
+# chains of the new registers are chosen here, by place.
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -11,46 +11,46 @@ read_layout_constraints
 set_kit_rc
 
 set db [ord::get_db]
-set eco_prefix eco1
 set block [ord::get_db_block]
 set out $::env(ECO_OUT)
 set dbu [$block getDbUnitsPerMicron]
+source eco/common.tcl
 
 # The ECO keeps the floorplan, and the floorplan check reads its start
 file mkdir $out/reports
 file copy -force [file join [file dirname $::env(ECO_BASE)] reports floorplan_start.txt] $out/reports
 
-# Pins of every net before the patch, for the routing step
+# Pins of every net, the cells and the spares before the patch, for the
+# later stages
 set channel [open $out/base_pins.txt w]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set items {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend items "port/[$bterm getName]"
-  }
-  puts $channel [list [$net getName] [lsort $items]]
+dict for {name items} [all_net_items] {
+  puts $channel [list $name $items]
 }
 close $channel
 
-set start_insts {}
 set channel [open $out/base_insts.txt w]
 foreach inst [$block getInsts] {
-  dict set start_insts [$inst getName] 1
   puts $channel [$inst getName]
 }
 close $channel
 
-# Edits
+set channel [open $out/base_spares.txt w]
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    puts $channel [list [$inst getName] [spare_record $inst]]
+  }
+}
+close $channel
+read_base $out
+
+# Edits. A spare cell or its tie net is never named by a functional patch.
 proc eco_find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     error "eco patch: no net $name"
+  }
+  if {[string match ${::spare_prefix}* $name]} {
+    error "eco patch: the edits reach the spare net $name"
   }
   return $net
 }
@@ -59,6 +59,9 @@ proc eco_find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     error "eco patch: no instance $name"
+  }
+  if {[is_spare $inst]} {
+    error "eco patch: the edits reach the spare cell $name"
   }
   return $inst
 }
@@ -99,6 +102,10 @@ proc eco_clock {inst pin domain} {
   lappend ::clock_pins [list $inst $pin $domain]
 }
 
+proc eco_gated_clock {inst pin gate} {
+  lappend ::gated_pins [list $inst $pin $gate]
+}
+
 proc eco_scan_enable {inst pin} {
   lappend ::scan_enable_pins [list $inst $pin]
 }
@@ -110,6 +117,7 @@ proc eco_scan {inst domain} {
 set new_insts {}
 set removed_insts {}
 set clock_pins {}
+set gated_pins {}
 set scan_enable_pins {}
 set scan_flops {}
 source $out/edits.tcl
@@ -215,19 +223,14 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Clock domain of a net, traced up through buffers, inverters and gates.
-# With free set, a net behind a clock gate has no domain.
+# Clock domain of a net, traced up through buffers and gates. With free set,
+# a net behind a clock gate has no domain.
 proc clock_root {net {free 0}} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       return ""
     }
@@ -245,170 +248,230 @@ proc clock_root {net {free 0}} {
   return ""
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Leaf nets of the free clock trees: nets driven by a tree buffer that clock
-# registers directly, with no gate above them, by domain
-set leaves {clk {} pclk {}}
-set leaf_driver {}
-set leaf_sinks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver NULL
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$driver eq "NULL" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set root [clock_root $net 1]
-  if {$root ni {clk pclk}} {
-    continue
-  }
-  dict lappend leaves $root $net
-  dict set leaf_driver [$net getName] $driver
-  dict set leaf_sinks [$net getName] $sinks
-}
-puts "eco patch: [llength [dict get $leaves clk]] clk and [llength [dict get $leaves pclk]] pclk leaf nets"
-
-# The new registers of a domain get leaf buffers of their own, at most 20
-# registers each: a copy of the nearest leaf buffer, on that buffer's input
-# net, so that they arrive with the leaves beside them and no leaf of the
-# tree takes more load. A new clock gate, with its own copies of the leaf
-# buffer behind it, takes the net two levels above the nearest leaf. Its
-# registers then come about 33 ps after the mean register, because the gate
-# is slower than the tree buffer that it stands in for. Three levels up they
-# would be on time, but the gate's load on that trunk net delayed an SRAM
-# clock chain below it and took the SRAM's write-enable hold from 12.0 to
-# 7.2 ps.
-set leaf_count 0
-proc nearest_leaf {domain place} {
+proc nearest_net {nets place} {
   set best ""
   set best_distance 1e18
-  foreach net [dict get $::leaves $domain] {
-    set driver [dict get $::leaf_driver [$net getName]]
-    set d [distance $place [centre $driver]]
+  foreach net $nets {
+    set d [distance $place [centre [driver_of $net]]]
     if {$d < $best_distance} {
       set best $net
       set best_distance $d
     }
   }
   if {$best eq ""} {
-    error "eco patch: no $domain leaf near $place"
+    error "eco patch: no clock net near $place"
   }
   return $best
 }
 
-foreach domain {clk pclk} {
-  set sinks {}
-  foreach item $clock_pins {
-    lassign $item name pin item_domain
-    set inst [eco_find_inst $name]
-    if {$item_domain ne $domain} {
-      continue
-    }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set leaf [nearest_leaf $domain [centre $inst]]
-      set model [dict get $leaf_driver [$leaf getName]]
-      set parent [[$model findITerm A] getNet]
-      set ancestor $parent
-      for {set level 1} {$level < 2} {incr level} {
-        set driver NULL
-        foreach iterm [$ancestor getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        set ancestor [[$driver findITerm A] getNet]
-      }
-      [$inst findITerm $pin] connect $ancestor
-      set gated [[$inst findITerm GCLK] getNet]
-      $gated setSigType CLOCK
-
-      # The gate drives copies of the leaf buffer, at most 20 registers each
-      set gated_sinks {}
-      foreach iterm [$gated getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lassign [centre [$iterm getInst]] x y
-          lappend gated_sinks [list $x $y $iterm]
-        }
-      }
-      set gated_sinks [lsort -integer -index 0 $gated_sinks]
-      set groups [expr {([llength $gated_sinks] + 19) / 20}]
-      set buffers {}
-      for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $gated_sinks [expr {$group * [llength $gated_sinks] / $groups}] \
-          [expr {($group + 1) * [llength $gated_sinks] / $groups - 1}]]
-        incr leaf_count
-        set buffer [odb::dbInst_create $block [$model getMaster] ${::eco_prefix}_clock_leaf_$leaf_count]
-        lappend new_insts $buffer
-        lappend buffers [$buffer getName]
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-          incr sum_x [lindex $member 0]
-          incr sum_y [lindex $member 1]
-        }
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${::eco_prefix}_clock_leaf_net_$leaf_count]
-        $net setSigType CLOCK
-        foreach member $members {
-          set iterm [lindex $member 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
-        [$buffer findITerm A] connect $gated
-        [$buffer findITerm Y] connect $net
-      }
-      puts "eco patch: $name/$pin on [$ancestor getName], two levels above [$leaf getName], with $buffers behind it"
-      continue
-    }
-    lassign [centre $inst] x y
-    lappend sinks [list $x $y $inst $pin]
+# Nets of the free clock trees by clock port: the leaves, driven by a tree
+# buffer that clocks registers directly, and the nets on which the tree
+# builder hung the clock gates
+set leaves {}
+set gate_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
   }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr registers
+    } elseif {[string match ICG* $master]} {
+      incr gates
+    }
+  }
+  if {!$registers && !$gates} {
+    continue
+  }
+  set root [clock_root $net 1]
+  if {$root eq ""} {
+    continue
+  }
+  if {$registers} {
+    dict lappend leaves $root $net
+  }
+  if {$gates} {
+    dict lappend gate_nets $root $net
+  }
+}
+dict for {root nets} $leaves {
+  set gated [expr {[dict exists $gate_nets $root] ? [llength [dict get $gate_nets $root]] : 0}]
+  puts "eco patch: $root has [llength $nets] leaf nets and $gated nets with clock gates"
+}
+
+# Clock sinks {x y iterm} in groups of at most leaf_size, by x
+set leaf_size 20
+proc sink_groups {sinks} {
   set sinks [lsort -integer -index 0 $sinks]
-  set groups [expr {([llength $sinks] + 19) / 20}]
+  set count [llength $sinks]
+  set groups [expr {($count + $::leaf_size - 1) / $::leaf_size}]
+  set result {}
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 0]
-      incr sum_y [lindex $member 1]
+    lappend result [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+  }
+  return $result
+}
+
+proc centre_of {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# A copy of the leaf buffer MODEL on the net INPUT, at the centre of its
+# sinks, so that they arrive with the leaves beside them and no leaf of the
+# tree takes more load
+set leaf_count 0
+proc leaf_copy {model input sinks} {
+  incr ::leaf_count
+  set buffer [odb::dbInst_create $::block [$model getMaster] ${::eco_prefix}_clock_leaf_$::leaf_count]
+  lappend ::new_insts $buffer
+  $buffer setLocation {*}[centre_of $sinks]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${::eco_prefix}_clock_leaf_net_$::leaf_count]
+  $net setSigType CLOCK
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
     }
-    set place [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    set leaf [nearest_leaf $domain $place]
-    set model [dict get $leaf_driver [$leaf getName]]
-    incr leaf_count
-    set buffer [odb::dbInst_create $block [$model getMaster] ${::eco_prefix}_clock_leaf_$leaf_count]
-    lappend new_insts $buffer
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$model findITerm A] getNet]
-    set net [odb::dbNet_create $block ${::eco_prefix}_clock_leaf_net_$leaf_count]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach member $members {
-      [[lindex $member 2] findITerm [lindex $member 3]] connect $net
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# New clock gates. Each stands at the centre of its registers, with its
+# clock pin on the nearest net that carries gates of the base, the level at
+# which the tree builder hangs every gate, and drives copies of the nearest
+# leaf buffer. The branches below that net were balanced without the new
+# gate, so its load there moves them all, SRAM clock chains included; the
+# clock and gate reports of the checks show by how much.
+set free_sinks {}
+foreach item $clock_pins {
+  lassign $item name pin domain
+  set inst [eco_find_inst $name]
+  if {![dict exists $leaves $domain]} {
+    error "eco patch: $name is clocked by $domain, which has no leaf net"
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lassign [centre $inst] x y
+    dict lappend free_sinks $domain [list $x $y [$inst findITerm $pin]]
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend sinks [list $x $y $iterm]
     }
-    puts "eco patch: [$buffer getName] ([[$model getMaster] getName]) beside [$model getName] for [llength $members] $domain registers"
+  }
+  if {![llength $sinks]} {
+    error "eco patch: the new gate $name clocks nothing"
+  }
+  set place [centre_of $sinks]
+  $inst setLocation {*}$place
+  set model [driver_of [nearest_net [dict get $leaves $domain] $place]]
+
+  # A clock without gates in the base takes the gate one level above its
+  # leaves, on the input of the nearest leaf buffer
+  if {[dict exists $gate_nets $domain]} {
+    set input [nearest_net [dict get $gate_nets $domain] $place]
+  } else {
+    set input [[$model findITerm A] getNet]
+  }
+  [$inst findITerm $pin] connect $input
+  $gated setSigType CLOCK
+  set buffers {}
+  foreach group [sink_groups $sinks] {
+    lappend buffers [[leaf_copy $model $gated $group] getName]
+  }
+  puts "eco patch: $name/$pin on [$input getName], with $buffers behind it"
+}
+
+# New registers on the free trees: copies of the nearest leaf buffer, at
+# most leaf_size registers each
+dict for {domain sinks} $free_sinks {
+  foreach group [sink_groups $sinks] {
+    set model [driver_of [nearest_net [dict get $leaves $domain] [centre_of $group]]]
+    set buffer [leaf_copy $model [[$model findITerm A] getNet] $group]
+    puts "eco patch: [$buffer getName] ([[$model getMaster] getName]) beside [$model getName] for [llength $group] $domain registers"
   }
 }
 
-# Scan enables: the tree net of the nearest existing scan flop
+# New registers behind a gate of the base join, as one more sink, the
+# nearest leaf below that gate or below its clones, which share its enable
+foreach item $gated_pins {
+  lassign $item name pin gate_name
+  set inst [eco_find_inst $name]
+  set enable [[[eco_find_inst $gate_name] findITerm ENA] getNet]
+  set below {}
+  foreach iterm [$enable getITerms] {
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      lappend below [[$gate findITerm GCLK] getNet]
+    }
+  }
+  set gate_leaves {}
+  for {set index 0} {$index < [llength $below]} {incr index} {
+    set net [lindex $below $index]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" && $net ni $gate_leaves} {
+        lappend gate_leaves $net
+      } elseif {[string match BUF* $master]} {
+        set output [[[$iterm getInst] getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend below $output
+        }
+      }
+    }
+  }
+  if {![llength $gate_leaves]} {
+    error "eco patch: no register below $gate_name"
+  }
+  set leaf [nearest_net $gate_leaves [centre $inst]]
+  [$inst findITerm $pin] connect $leaf
+  puts "eco patch: $name/$pin on [$leaf getName], below $gate_name"
+}
+
+# Scan enables: the tree net of the nearest scan flop of the base. The
+# spare flops are left out, because their SE is on a tie net.
 set enable_sinks {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[dict exists $base_insts [$inst getName]] && ![is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]} {
     lappend enable_sinks $inst
   }
 }
@@ -428,65 +491,62 @@ foreach item $scan_enable_pins {
   [$inst findITerm $pin] connect $best
 }
 
-# Scan chains: the new flops of each domain go ahead of the scan-out of the
-# chain of that domain whose last flop lies nearest, in nearest-neighbour order
-proc chain_end {index} {
-  set port [$::block findBTerm "scan_out\[$index\]"]
-  set port_net [$port getNet]
-  set buffer NULL
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
+# Chain ends: the scan-out buffer of each chain, the net into it and the
+# last flop, by the clock that the chain shifts on
+proc chain_end {port} {
+  set buffer [driver_of [$port getNet]]
+  if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} {
+    error "eco patch: [$port getName] has no buffer"
   }
   set net [[$buffer findITerm A] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
     }
     if {[string match SDFH* [[$driver getMaster] getName]]} {
       return [list $buffer $net $driver]
     }
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
     set net [[$driver findITerm A] getNet]
   }
-  error "eco patch: scan_out\[$index\] has no flop behind it"
+  error "eco patch: [$port getName] has no flop behind it"
 }
 
-foreach domain {clk pclk} {
+set chains {}
+foreach port [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$port getName]]} {
+    set end [chain_end $port]
+    set clock [clock_root [[[lindex $end 2] findITerm CLK] getNet]]
+    dict lappend chains $clock [list [$port getName] {*}$end]
+  }
+}
+
+# The new flops of each clock go ahead of the scan-out of the chain of that
+# clock whose last flop lies nearest, in nearest-neighbour order
+foreach domain [lsort -unique [lmap item $scan_flops {lindex $item 1}]] {
   set flops {}
   foreach item $scan_flops {
     if {[lindex $item 1] eq $domain} {
       lappend flops [eco_find_inst [lindex $item 0]]
     }
   }
-  if {![llength $flops]} {
-    continue
+  if {![dict exists $chains $domain]} {
+    error "eco patch: no scan chain shifts on $domain"
   }
-  set sum_x 0
-  set sum_y 0
-  foreach flop $flops {
-    lassign [centre $flop] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set middle [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  set middle [centre_of [lmap flop $flops {centre $flop}]]
   set best ""
   set best_distance 1e18
-  for {set index 0} {$index < 16} {incr index} {
-    lassign [chain_end $index] buffer net last
-    if {[clock_root [[$last findITerm CLK] getNet]] ne $domain} {
-      continue
-    }
-    set d [distance $middle [centre $last]]
+  foreach chain [dict get $chains $domain] {
+    set d [distance $middle [centre [lindex $chain 3]]]
     if {$d < $best_distance} {
-      set best [list $index $buffer $net $last]
+      set best $chain
       set best_distance $d
     }
   }
-  lassign $best index buffer net last
+  lassign $best port buffer net last
   set previous_net $net
   set previous_place [centre $last]
 
@@ -521,7 +581,15 @@ foreach domain {clk pclk} {
   set output [$buffer findITerm A]
   $output disconnect
   $output connect $previous_net
-  puts "eco patch: [llength $flops] $domain flops ahead of scan_out\[$index\], after [$last getName]"
+  puts "eco patch: [llength $flops] $domain flops ahead of $port, after [$last getName]"
 }
+
+# The patch's own cells, which the repair step tells from its own
+set channel [open $out/patch_insts.txt w]
+foreach inst $new_insts {
+  puts $channel [$inst getName]
+}
+close $channel
+check_spares patch
 
 write_db $out/e1_patch.odb

@@ -1,5 +1,5 @@
-# ECO 1, step 2: the new cells go into free sites of the existing rows.
-# Every cell of release 1.2 stays where it is.
+# ECO step 2: the new cells go into free sites of the existing rows. Every
+# cell of the base, spares included, stays where it is.
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -26,10 +26,11 @@ read_base $out
 set removed_fill {}
 puts "eco place: [remove_fill] fill cells taken out"
 place_new_cells
-set displaced [restore_fill eco1_fill_]
+set displaced [restore_fill ${eco_prefix}_fill_]
 set channel [open $out/displaced_fill.txt w]
 puts $channel [join [lsort $displaced] \n]
 close $channel
 puts "eco place: [llength [new_cells]] new cells placed"
+check_spares place
 
 write_db $out/e2_place.odb

@@ -1,4 +1,4 @@
-# ECO 1, step 4: the new paths on extracted wires. Setup, hold and limit
+# ECO step 4: the new paths on extracted wires. Setup, hold and limit
 # misses that the patch brought are repaired with new cells only, which are
 # placed and routed like the patch itself.
 
@@ -49,11 +49,13 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -format full -fields {fanout cap slew} -digits 1 > $out/repair_before_hold_$corner.rpt
 }
 
-# Cells of release 1.2 and the nets that the patch left alone are held
+# Cells of the base and the nets that the patch left alone are held. Those
+# that the base already holds (the spares and their tie nets) are left out,
+# because unset_dont_touch would clear their own hold as well.
 set pins_before [all_net_items]
 set held_nets {}
 dict for {name items} $pins_before {
-  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $items} {
+  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $items && ![[$block findNet $name] isDoNotTouch]} {
     lappend held_nets $name
   }
 }
@@ -61,13 +63,13 @@ set removed_fill {}
 puts "eco repair: [remove_fill] fill cells taken out"
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $base_insts [$inst getName]]} {
+  if {[dict exists $base_insts [$inst getName]] && ![$inst isDoNotTouch]} {
     lappend held_cells [$inst getName]
   }
 }
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
-puts "eco repair: [llength $held_nets] nets and [llength $held_cells] cells of release 1.2 held"
+puts "eco repair: [llength $held_nets] nets and [llength $held_cells] more cells of the base held"
 
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
@@ -78,18 +80,23 @@ unset_dont_touch [get_cells $held_cells]
 unset_dont_touch [get_nets $held_nets]
 
 # Repair cells take the ECO's prefix, so that the frozen compare can name them
+set patch_cells {}
+set channel [open $out/patch_insts.txt]
+while {[gets $channel line] >= 0} {
+  dict set patch_cells $line 1
+}
+close $channel
 set repaired 0
 foreach inst [new_cells] {
-  set name [$inst getName]
-  if {![string match eco1_* $name] && ![regexp {^u_(status_cdc|apb_regs)\.(entries_q|status_entries|u_entries_gate)} $name]} {
+  if {![dict exists $patch_cells [$inst getName]]} {
     incr repaired
-    $inst rename eco1_repair_$repaired
+    $inst rename ${eco_prefix}_repair_$repaired
   }
 }
 puts "eco repair: $repaired repair cells"
 
 place_new_cells
-set displaced [restore_fill eco1_refill_]
+set displaced [restore_fill ${eco_prefix}_refill_]
 if {$repaired > 0 || [llength $displaced] > 0} {
   set channel [open $out/displaced_fill.txt a]
   puts $channel [join [lsort $displaced] \n]
@@ -105,5 +112,6 @@ check_placement -verbose
 extract repair_after
 lassign [misses] setup_after hold_after limits_after
 puts [format "eco repair: after, setup %.1f ps, hold %.1f ps, %d limit misses" $setup_after $hold_after $limits_after]
+check_spares repair
 
 write_db $out/e4_repair.odb

@@ -1,4 +1,4 @@
-# ECO 1, step 3: incremental routing of the nets whose pins changed or moved
+# ECO step 3: incremental routing of the nets whose pins changed or moved
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -27,5 +27,6 @@ close $channel
 puts "eco route: [llength $changed] nets routed again"
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
+check_spares route
 
 write_db $out/e3_route.odb
