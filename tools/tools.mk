@@ -32,7 +32,7 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version;
 CENSUS_SCRIPT := tools/census.tcl
 CENSUS_RUN = $(GATESYN) $(CENSUS_SCRIPT)
 
-# Synthesis of the ECO's patched copy: the settings of the frozen design, built
-# for speed
+# Synthesis of an ECO's patched copy: the settings of the mainline, built for
+# speed
 ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
 ECO_SYNTH_RUN = $(GATESYN) $(ECO_SYNTH_SCRIPT)
