@@ -85,7 +85,7 @@ $(FLOW)/4_grid.odb: $(STAMPS)/grid
 	$(PNR_RUN) flow/power_grid.tcl 2>&1 | tee $(LOGS)/4_grid.log
 
 $(STAMPS)/global: FORCE | $(FLOW)/4_grid.odb
-	$(call stamp,$(FLOW)/4_grid.odb flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/4_grid.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/5_1_global.odb: $(STAMPS)/global
 	$(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
 
