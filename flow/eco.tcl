@@ -19,6 +19,29 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# Extra hold uncertainty where sign-off reads tighter
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_name [get_property $clock sources]]
+}
+set port_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_name $port] ni [concat $clock_ports $scan_control_ports]} {
+    lappend port_inputs $port
+  }
+}
+set port_clock_pins {}
+foreach end [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+  if {[llength $clock_pin]} {
+    lappend port_clock_pins $clock_pin
+  }
+}
+set_clock_uncertainty -hold $route_port_hold_uncertainty [lsort -unique $port_clock_pins]
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == $macro_clock_pin"]
+set_clock_uncertainty -hold $route_macro_hold_uncertainty $macro_clock_pins
+puts "eco: hold uncertainty $route_port_hold_uncertainty ps at [llength [lsort -unique $port_clock_pins]] registers behind input ports, $route_macro_hold_uncertainty ps at [llength $macro_clock_pins] SRAMs"
+
 # Timing on the extracted wires, as sign-off reads them
 proc extract {name} {
   global platform_dir reports

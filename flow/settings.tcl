@@ -299,6 +299,16 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f
 # Hold), so the ECO aims at 15 ps.
 set hold_margin 0
 set route_hold_margin 15
+# Two kinds of ends read tighter at sign-off than on the flow's extraction,
+# so the ECO times them with a larger hold uncertainty than the SDC's 8 ps.
+# SRAM inputs: sign-off read write data 5.6 ps under the flow's on the
+# layout of the fold without spares. Registers that an input port reaches:
+# their budgets count from the mean register arrival, which each tool finds
+# on its own view, and sign-off read scan_in[7] 8.8 ps under the flow's on
+# the first layout with spares (Calambac-DICT release 1.4 record, section
+# Hold).
+set route_macro_hold_uncertainty 12
+set route_port_hold_uncertainty 15
 # Setup repair after the tree takes the failing paths alone, to a margin
 # that leaves the +30 ps target of the func_aged mode at SS with room
 # (sign-off read 6 ps more setup slack than the flow on the trial layouts).
