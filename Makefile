@@ -275,7 +275,7 @@ ci:
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 	$(MAKE) scan-check xcheck random-start entries-wrap-bench
-	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def
+	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def SPARE_REFERENCE=
 
 # Test vectors and the testbench
 cases:
@@ -319,21 +319,23 @@ own-checks: $(FLOW)/6_final.def
 	$(MAKE) spare-check
 
 # Spare cells against their plan: every cluster and type, fixed, tied and
-# open, and every register near a spare of each type
+# open, every register near a spare of each type, and each spare where
+# global placement made it
 SPARE_DEF ?= $(FLOW)/6_final.def
+SPARE_REFERENCE ?= $(FLOW)/5_1_global.def
 SPARE_LEFS = $(call kit_files,$$cell_lefs $$macro_lefs)
 spare-check:
 	@mkdir -p $(REPORTS) $(LOGS)
 	tclsh checks/spare_plan.tcl > $(REPORTS)/spare_plan.txt
 	python3 checks/spare_check.py $(SPARE_DEF) $(REPORTS)/spare_plan.txt $(SPARE_LEFS) \
-	  --report $(REPORTS)/spare_check_$(basename $(notdir $(SPARE_DEF))).txt 2>&1 | tee $(LOGS)/spare_check.log
+	  $(if $(SPARE_REFERENCE),--reference $(SPARE_REFERENCE)) --report $(REPORTS)/spare_check_$(basename $(notdir $(SPARE_DEF))).txt 2>&1 | tee $(LOGS)/spare_check.log
 
 # The spares of the global placement made again from the settings as they
 # stand, then checked: the check's fault run
 spare-trial: $(FLOW)/5_1_global.odb
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) checks/spare_trial.tcl 2>&1 | tee $(LOGS)/spare_trial.log
-	$(MAKE) spare-check SPARE_DEF=$(FLOW)/spare_trial.def
+	$(MAKE) spare-check SPARE_DEF=$(FLOW)/spare_trial.def SPARE_REFERENCE=
 
 # ENTRIES past 2^32 - 1, from a sum that the bench presets inside the design
 WRAP_BENCH := $(BUILD)/bench/entries_wrap

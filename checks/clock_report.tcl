@@ -20,6 +20,9 @@ if {![file exists $::env(CHECK_DB)]} {
 }
 
 # Targets of the specification, and the planned size with its tolerance
+set grade_mode rules
+source $::env(GRADE_FILE)
+set transition_limit $grade_max_transition_clock
 set skew_limit 80.0
 set insertion_limit 350.0
 set planned_cells 50000
@@ -165,6 +168,34 @@ foreach {clock port} {clk clk pclk pclk} {
     }
   }
   set clock_nets($clock) [list $nets $leaves]
+
+  # Transition at every pin of the clock network, the tree's own buffers
+  # and gates included, which sign-off holds only to the data limit
+  set worst {0.0 ""}
+  set over 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {![string is double -strict $slew]} {
+        fail "$name has no transition"
+        continue
+      }
+      if {$slew > [lindex $worst 0]} {
+        set worst [list $slew $name]
+      }
+      if {$slew > $transition_limit} {
+        incr over
+      }
+    }
+  }
+  puts $report [format "%s transition_ps %.1f at %s, %d pins over %.0f ps" $clock {*}$worst $over $transition_limit]
+  if {$over} {
+    fail [format "%s transition %.1f ps at %s, %d clock pins over %.0f ps" $clock {*}$worst $over $transition_limit]
+  }
 }
 
 # Clock wire by layer, above the leaf level and at it, and the longest

@@ -23,7 +23,7 @@ def read_plan(path):
             continue
         key, _, value = line.partition(" ")
         plan[key] = value.split()
-    for key in ("prefix", "masters", "tie_of", "max_tie_loads", "clusters", "max_distance", "share"):
+    for key in ("prefix", "masters", "tie_of", "max_tie_loads", "clusters", "max_distance", "cluster_span", "share"):
         if key not in plan:
             fail_exit(f"no '{key}' in the plan {path}")
     return plan
@@ -97,6 +97,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("plan")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--reference", help="DEF whose spares this one must keep, cell for cell")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -107,6 +108,7 @@ def main():
     max_loads = int(plan["max_tie_loads"][0])
     clusters = plan["clusters"]
     max_distance = float(plan["max_distance"][0])
+    cluster_span = float(plan["cluster_span"][0])
     share_lo, share_hi = (float(v) for v in plan["share"])
     sizes, lef_pins = read_lef_sizes(args.lefs)
     components, nets = read_def(args.def_file)
@@ -139,6 +141,40 @@ def main():
     extra = sorted(n for n in components if n.startswith(prefix) and n not in planned)
     if extra:
         failures.append(f"{len(extra)} cells named as spares outside the plan, such as {extra[0]}")
+
+    # Each cluster within its span, on two adjacent rows
+    worst_span = 0.0
+    for cluster in clusters:
+        names = [f"{prefix}{cluster}_{kind}" for kind in masters if f"{prefix}{cluster}_{kind}" in components]
+        if not names:
+            continue
+        boxes = []
+        for name in names:
+            master, status, x, y, orient = components[name]
+            width, height = sizes[master]
+            boxes.append((x, y, x + width, y + height))
+        span = max(b[2] for b in boxes) - min(b[0] for b in boxes)
+        rows = max(b[3] for b in boxes) - min(b[1] for b in boxes)
+        worst_span = max(worst_span, span)
+        row_height = boxes[0][3] - boxes[0][1]
+        if span > cluster_span + 1e-6 or rows > 2 * row_height + 1e-6:
+            failures.append(f"cluster {cluster} spans {span:.2f} x {rows:.2f} um, over {cluster_span:g} um "
+                            f"or two rows")
+
+    # Against the layout where the spares were made: same master, place,
+    # orientation and status for every one
+    if args.reference:
+        reference, _ = read_def(args.reference)
+        made = {n: c for n, c in reference.items() if n.startswith(prefix)}
+        if not made:
+            failures.append(f"no spares in the reference {args.reference}")
+        for name, was in sorted(made.items()):
+            now = components.get(name)
+            if now is None:
+                failures.append(f"{name} of the reference is missing")
+            elif now != was:
+                failures.append(f"{name} changed from {was[0]} {was[1]} ({was[2]:g}, {was[3]:g}) {was[4]} "
+                                f"to {now[0]} {now[1]} ({now[2]:g}, {now[3]:g}) {now[4]}")
 
     # Connections: spare inputs on their cluster's tie net, outputs open,
     # tie nets driven by their tie cell alone and within the load limit
@@ -222,6 +258,8 @@ def main():
     lines.append(f"tie_cells {ties}")
     lines.append(f"registers {len(registers)}")
     lines.append(f"worst_tie_loads {worst_loads}")
+    lines.append(f"widest_cluster_um {worst_span:.2f}")
+    lines.append(f"reference {args.reference or 'none'}")
     for kind in spare_types:
         lines.append(f"type {kind} {masters[kind]} {len(by_type[kind])}")
     for kind, (distance, register) in worst.items():

@@ -5,8 +5,8 @@ Reads the instance table of the sign-off power check (instance, cell and
 power in watts), the final DEF for the placed instances and the LEF files
 for the cells' sizes, and prints one line per group: SRAMs, flops, clock
 tree, repair buffers (transition buffers, fan-out trees, the scan enable
-tree, hold buffers and hold delay cells, each also on its own line) and
-other logic. Taps and fillers are counted apart and left
+tree, hold buffers and hold delay cells, each also on its own line), spare
+cells with their tie cells, and other logic. Taps and fillers are counted apart and left
 out of the totals of standard cells.
 
     cell_groups.py INSTANCES.tsv FINAL.def LEF... [--json OUT]
@@ -18,7 +18,8 @@ import json
 import re
 import sys
 
-GROUPS = ["SRAMs", "flops", "clock tree", "repair buffers", "other logic"]
+GROUPS = ["SRAMs", "flops", "clock tree", "repair buffers", "spare cells", "other logic"]
+SPARE_PREFIX = "spare_"
 REPAIR = ["transition buffers", "fan-out trees", "scan enable tree", "hold buffers", "hold delay cells"]
 
 
@@ -64,6 +65,8 @@ def group_of(name, cell):
         return "SRAMs", None
     if cell.startswith(("TAPCELL", "FILLER", "DECAP")):
         return "fill", None
+    if leaf.startswith(SPARE_PREFIX):
+        return "spare cells", None
     if cell.startswith("SDF") or cell.startswith("DFF"):
         return "flops", None
     if leaf.startswith("clkbuf") or cell.startswith("ICG"):
@@ -116,7 +119,7 @@ def main():
         key: sum(totals.get(group, {}).get(key, 0) for group in standard)
         for key in ("cells", "area_um2", "power_mw")}
     print(f"{'group':22s} {'cells':>7s} {'area um2':>10s} {'power mW':>9s}")
-    for key in GROUPS[:3] + ["repair buffers"] + REPAIR + ["other logic", "standard cells", "fill"]:
+    for key in GROUPS[:3] + ["repair buffers"] + REPAIR + ["spare cells", "other logic", "standard cells", "fill"]:
         entry = totals.get(key, {"cells": 0, "area_um2": 0.0, "power_mw": 0.0})
         label = ("  " + key) if key in REPAIR else key
         print(f"{label:22s} {entry['cells']:7d} {entry['area_um2']:10.1f} {entry['power_mw']:9.3f}")

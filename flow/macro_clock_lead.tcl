@@ -167,9 +167,18 @@ proc gate_branch_control {block estimate} {
         [$gate findITerm CLK] connect $above
         lappend moves up
       } elseif {$offset < -$gate_branch_early && [llength [lsearch -all $moves delay]] < 2} {
+        # The delay buffer stands beside the net's driver and drives the
+        # wire to the gate itself. At the gate, a gate moved up the trunk
+        # left up to 100 um of unbuffered stub on the trunk net, and its
+        # pins read 75 ps of transition.
         set iterm [$gate findITerm CLK]
-        lassign [$iterm getAvgXY] found pin_x pin_y
         set feed [[$iterm getNet] getName]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne ""} {
+          lassign [[$driver getFirstOutput] getAvgXY] found pin_x pin_y
+        } else {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+        }
         insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$gate getName]/CLK] \
           -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
           -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay

@@ -186,8 +186,10 @@ set spare_masters {
 # The tie that holds each spare's inputs: at most twelve loads a tie cell
 set spare_tie_of {flop lo mux lo xor lo buf lo inv0 lo nand hi nor hi inv1 hi aoi hi oai hi}
 set spare_max_tie_loads 12
-# The cluster's cells in two adjacent rows, about 2.4 um wide
+# The cluster's cells in two adjacent rows, about 2.4 um wide, the second
+# row's centre at most half a micron from the first's
 set spare_rows {{flop inv0 buf tie_lo mux} {xor nand nor inv1 aoi oai tie_hi}}
+set spare_cluster_offset 0.5
 # Clusters: a grid of 9 x 6 over the core (25.0 x 23.4 um cells, so no point
 # of the core lies more than 17.2 um from a grid point), and four more among
 # the registers of each control unit; the encoder's control registers are
@@ -197,8 +199,10 @@ set spare_control_units {
   apb {u_apb_regs.*} 4 status {u_status_cdc.*} 4 sequencer {u_sequencer.*} 4 encoder {u_encoder.*} 4
 }
 set spare_control_width 16
-# Every register has a spare of each type within this distance
+# Every register has a spare of each type within this distance, and a
+# cluster spans at most this width
 set spare_max_distance 25.0
+set spare_cluster_span 3.0
 # Spares, ties left out, as a share of the placed standard cells, in percent
 set spare_share {1.0 2.0}
 

@@ -183,7 +183,7 @@ proc spare_slot {row_entry width x site} {
 # macros come in segments, so each height may hold several.
 proc spare_place_cluster {block rows_var name x y} {
   upvar 1 $rows_var rows
-  global spare_rows spare_masters spare_prefix
+  global spare_rows spare_masters spare_prefix spare_cluster_offset
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
@@ -213,24 +213,30 @@ proc spare_place_cluster {block rows_var name x y} {
   foreach candidate [lsort -real -index 1 $order] {
     set bottom [lindex $candidate 0]
     set slots {}
+    set want $x
+    set limit $reach
     foreach width $widths offset {0 1} {
       set best ""
       set best_distance Inf
       foreach i [dict get $heights [expr {$bottom + $offset * $height}]] {
-        set slot [spare_slot [lindex $rows $i] $width $x $site]
+        set slot [spare_slot [lindex $rows $i] $width $want $site]
         if {$slot ne ""} {
-          set d [expr {abs($slot + $width / 2.0 - $x)}]
+          set d [expr {abs($slot + $width / 2.0 - $want)}]
           if {$d < $best_distance} {
             set best [list $i $slot]
             set best_distance $d
           }
         }
       }
-      if {$best eq "" || $best_distance > $reach} {
+      if {$best eq "" || $best_distance > $limit} {
         set slots {}
         break
       }
       lappend slots $best
+      # The second row centres on the first, so that the cluster and its
+      # tie nets stay within two rows and its own width
+      set want [expr {[lindex $best 1] + $width / 2.0}]
+      set limit [expr {$spare_cluster_offset * $dbu}]
     }
     if {[llength $slots] != 2} {
       continue

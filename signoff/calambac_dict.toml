@@ -363,3 +363,17 @@ patch = "tests/faults/spare_grid_sparse.patch"
 command = "make -o build/flow/5_1_global.odb spare-trial THREADS=4"
 says = "from a spare"
 needs = ["build/flow/5_1_global.odb"]
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/spare_moved.py"
+command = "make spare-check"
+says = "spare_g20_xor changed from"
+needs = ["build/flow/6_final.def", "build/flow/5_1_global.def"]
+
+[[fault]]
+name = "clock_trunk_transition"
+build = "python3 tests/faults/clock_trunk_slow.py"
+command = "make -o build/flow/6_final.def clock-report THREADS=4"
+says = "clock report: FAIL clk transition"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
