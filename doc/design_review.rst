@@ -11,6 +11,9 @@ of release 1.2 (specification, section Register clock gating), held on the
 plan while its RTL was written. DR-21 to DR-27 came from the review of ECO 1
 (specification, section ECO 1), on the requirements, the specification and
 the change, while its testbench was written and its layout was first run.
+DR-28 to DR-32 came from a fresh review of base B (specifications, sections
+ECO 1 in the mainline and Spare cells) on the requirements, the
+specification, the release plan and the first layout with spare cells.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -305,7 +308,7 @@ the run table.
        LAST_PAGE through the wrap. It cannot be a testbench run, because it
        reaches into the design, so sign-off's mutant draw does not count it.
        The gap stays open for sign-off's mutants and is listed in the README.
-     - ``make eco-wrap-bench`` (seen to fail with a saturating sum, a lost
+     - ``make entries-wrap-bench`` (seen to fail with a saturating sum, a lost
        carry out of bit 15 and a lost bit 31)
    * - DR-27
      - The pclk copy of ENTRIES with its ``prst_n`` reset removed passes every
@@ -316,3 +319,62 @@ the run table.
      - None. Both copies are overwritten by the first snapshot, which comes
        within the 20 ``pclk`` cycles that the interface gives.
      - ``+test=reset_pclk`` (a read in the first cycle after each release)
+   * - DR-28
+     - A copy of the final DEF with spare cluster ``g20`` moved 6 um west and
+       its XOR 20 um east, every cell still fixed, with its master and tie
+       nets, passes the spare check, although the tie net then spans 26 um.
+       The check found a removed or switched spare, and a moved one only once
+       a register lay over 25 um from a type. The insertion also placed a
+       cluster's two rows apart from each other, so its rows could lie up to
+       20 um apart.
+     - moderate
+     - The check compares every spare of a later layout with global
+       placement's (master, place, orientation, status) and bounds each
+       cluster to 3 um and two rows. The second row of a cluster centres on
+       the first.
+     - ``make spare-check`` on the placed and final layouts; fault
+       ``spare_moved`` (one spare one site east); run ``spares-3``
+   * - DR-29
+     - Sign-off read hold of +6.6 ps at FF in the aged modes from
+       ``scan_in[7]`` to the head of chain 7, and three more chain heads
+       under +10 ps, where the flow read +15.0 ps. The fold had also left the
+       configuration without the release's goals, so a base that missed
+       them would still pass.
+     - moderate
+     - The flow's last repair times the registers behind input ports with
+       15 ps of hold uncertainty and the SRAMs with 12 ps, against the SDC's
+       8 ps, because sign-off read those ends 8.8 and 5.6 ps under the flow.
+       The configuration holds the release's setup, hold, logic power and
+       page interval as goals.
+     - runs ``spares-1`` (+6.6 ps) and ``spares-2`` (+13.6 ps); ``goals``
+   * - DR-30
+     - Eight pins of the trunk net ``clknet_1_0__f_clk`` are over the 50 ps
+       clock limit, the worst a gate delay buffer's input at 75.2 ps at SS.
+       The branch control moved a late gate up to the trunk and, when it then
+       came out early, put its delay buffer at the gate, 80 to 100 um from
+       the trunk's ``BUFx24``. Sign-off's clock check reads register clock
+       pins only, its electrical check holds every pin to the data limit, and
+       the clock report read no transitions, so nothing failed.
+     - serious
+     - A gate's delay buffer stands beside the driver of the net it joins and
+       drives the wire to the gate. The clock report fails any pin of the
+       clock network over the grade's clock limit at either corner.
+     - ``make clock-report`` (seen to fail on run ``spares-2``); fault
+       ``clock_trunk_transition``; run ``spares-3``
+   * - DR-31
+     - The specification gave 48 uW for the 70 spare flops on leaves, from
+       the mean register power of release 1.1. The Liberty view gives 0.92
+       uW a flop for the clock pin alone and the idle ``pages_q`` flops of
+       release 1.2 drew 1.31 uW each, so 64 to 92 uW.
+     - minor
+     - The specification gives 64 to 92 uW. Tying the clock pins still costs
+       less, so the choice stands.
+     - Computation from ``SDFHx1_ASAP7_75t_L`` in the LVT TT view
+   * - DR-32
+     - The section Spare cells had a metal-only change route on M1 to M7,
+       where the base routes signals on M2 to M7 and M1 holds the rails and
+       the cells' own metal.
+     - minor
+     - M2 to M7 in the specification, the integration notes and the ECO
+       notes.
+     - Reading of ``signal_layers`` in the layout settings

@@ -458,6 +458,33 @@ synchronized resets inactive. Both controls are static and change only
 between modes, so they have no timing of their own.
 
 
+Spare cells
+-----------
+
+Release 1.4 carries 70 clusters of spare cells for metal-only changes, placed
+and fixed after global placement: 54 on a 9 x 6 grid over the core and four
+beside each of the APB registers, the status crossing, the sequencer and the
+encoder's control registers. A cluster holds one ``SDFHx1`` scan flop, an
+``AO22x1`` (a 2:1 multiplexer with the spare inverter on the select),
+``NAND2xp5``, ``NOR2xp33``, two ``INVx1``, ``AOI21xp5``, ``OAI21xp5``,
+``XOR2xp5`` and ``BUFx2``, all LVT, and a ``TIELOx1`` and a ``TIEHIx1`` that
+hold every input. The cells are named ``spare_<cluster>_<type>`` (for
+example ``spare_g17_xor`` or ``spare_apb2_flop``) and the tie nets
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. Every register of the block
+has a spare of each type within 25 um.
+
+The spare flops are in no scan chain and their clock pins are tied low, so
+they are not clock sinks. They are never reset and their state is unknown,
+but their outputs drive nothing, so a reset check or a pattern generator
+sees no X from them. Test tools must leave them out of the chains.
+
+A metal-only change uses them as the specification's section Spare cells
+describes: it cuts the tie-offs of the spares that it uses, connects them on
+M2 to M7, and leaves M8, M9, every cell and the fill in place. The clock pin
+of a spare flop joins the nearest leaf net of its clock, so such a change
+must be timed again at the top with the block's new views.
+
+
 Power
 -----
 

@@ -1181,7 +1181,7 @@ within 25 um, measured from cell centre to cell centre by
 ``checks/spare_check.py`` on the placed and the final layout.
 
 **Tie-off.** Every input of a spare is tied to a tie cell of its own cluster,
-at most twelve loads on a tie cell and all within the cluster's 2.4 um, so that
+at most twelve loads on a tie cell and all within the cluster's 3 um, so that
 the tie nets stay far inside the transition limit (their worst transition is
 in the run record). ``TIELOx1`` holds the flop (D, SI, SE and CLK), the
 multiplexer, the XOR, the buffer and ``inv0`` (12 loads); ``TIEHIx1`` holds
@@ -1196,9 +1196,11 @@ in no chain and off ``scan_en``. Their clock pins are tied low, not on a leaf:
   which adds one sink and its wire to that leaf (a few ps on that leaf's
   arrival, which the change's timing run must show);
 * on a leaf, the 70 flops would need no clock wiring in a change, but would
-  draw about 48 uW of clock power on the workload (0.68 uW a clocked register,
-  section Register clock gating), about half of the logic power margin, and
-  the tree would have to balance 70 sinks that do nothing.
+  draw 64 to 92 uW on the workload: the clock pin's internal energy and
+  charge in the Liberty view at TT give 0.92 uW a flop at 1.06 GHz, and the
+  32 idle ``pages_q`` flops of release 1.2 drew 1.31 uW each (section ECO 1).
+  That is half or more of release 1.3's logic power margin of 130 uW, and the
+  tree would have to balance 70 sinks that do nothing.
 
 **Holding them.** The spares are placed after global placement, on free sites
 of the nearest rows, and fixed there; the legalization of the placement stage
@@ -1206,9 +1208,11 @@ moves the logic around them. The combinational spares, the tie cells and the
 tie nets are held (dont-touch) from every repair and sweep. The flops are
 left free, because a held flop stops the clock tree builder; with every
 input tied and the output open, no repair or sweep reaches them.
-``checks/spare_check.py`` shows on the placed and on the final layout that none
-was removed, moved or switched to another cell, and that every input is on its
-tie net and every output open.
+``checks/spare_check.py`` compares every spare of the placed and of the final
+layout with the one that global placement made (master, place, orientation
+and status), so it shows that none was removed, moved or switched to another
+cell. It also shows that every input is on its tie net, every output open,
+and every cluster within 3 um and two rows.
 
 **The spares in the other checks.** A spare flop is never reset and its state
 is unknown, but it reaches nothing, so the reset X-check and the random-start
@@ -1218,7 +1222,8 @@ Their supply pins join the grid like every cell's.
 
 **What a metal-only ECO does with them.** It cuts the tie-offs of the spares
 that it uses, connects their inputs and outputs to the logic of the fix, and
-routes the new connections on M1 to M7. It leaves M8 and M9, every cell and
+routes the new connections on M2 to M7, the signal layers of the base, with
+M1 only inside the cells' pins. It leaves M8 and M9, every cell and
 the fill where they are, and cells that the fix disconnects stay in place with
 their inputs on a tie net. Its frozen table keeps ``base_layers``. The clock
 pin of a spare flop that it uses joins the nearest leaf net of its clock.

@@ -9,7 +9,7 @@ sites and their nets are routed again, while every cell of the base keeps its
 place. Such an ECO changes the base layers where its cells go.
 
 A metal-only change on the spare cells, which cuts their tie-offs, routes on
-M1 to M7 and keeps M8, M9, every cell and the fill, is described in the
+M2 to M7 and keeps M8, M9, every cell and the fill, is described in the
 section Spare cells of the Calambac-DICT specification. These scripts do not
 make one.
 
