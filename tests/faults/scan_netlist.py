@@ -27,6 +27,9 @@ def main():
     for match in FLOP.finditer(text):
         body_start = match.start(3)
         body = match.group(3)
+        # a spare flop's output is open, and it is in no chain
+        if not re.search(r"\.QN\(\s*[^()\s]", body):
+            continue
         flops.append((match.group(2), body_start, body))
         driver[pin(body, "QN").group(1)] = len(flops) - 1
     if not flops:
