@@ -10,26 +10,32 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-Every figure below names the run that made it. These notes describe release
-1.3, which adds the ENTRIES register as ECO 1 on the routed database of
-release 1.2 (specification, section ECO 1). Run ``close-eco1-e232b41`` is
-``make eco-signoff SIGNOFF_ARGS=--record THREADS=8`` on commit e232b41, which
-wrote the hand-off from the ECO's database and passed the whole sign-off of
-``calambac_dict_eco1`` on it. The Calambac-DICT release 1.3 record describes
-it. The layout has 49,441 placed cells, and the clk tree has 71.0 ps of skew
-and 341.7 ps of insertion delay at SS (37.3 and 199.6 ps at FF). The ECO added
-96 registers, a clock gate and their logic in free sites of the rows, without
-moving a cell of release 1.2. The outline, the pins and the abstract (LEF and
-pin file) are those of release 1.0, byte for byte, and the timing models
-changed only where the new logic lies (section Timing at the ports). Two
-readbacks of the hand-off SDC were not repeated and are quoted from run
-``handoff-f316df3``, which wrote the hand-off of commit f316df3 on an earlier
-layout.
+These notes describe release 1.4, base B of the block. It folds ECO 1 (the
+ENTRIES register that release 1.3 added to the routed database of release
+1.2) into the mainline RTL and carries 700 spare cells for metal-only
+changes. It is a new layout of run ``spares-3``, closed again at 943 ps in
+the frozen outline and pins (specification, sections ECO 1 in the mainline
+and Spare cells). The layout has 49,436 placed cells, and the clk tree has
+48.8 ps of skew and 311.5 ps of insertion delay at SS (26.6 and 181.7 ps at
+FF). The outline, the pins and the abstract (LEF and pin file) are those of
+release 1.0, byte for byte. Every cell was placed again, so the timing
+models are new (section Timing at the ports).
 
-Firmware sees two register changes in release 1.3. The Calambac-DICT
-interface gives the whole register map.
+Every figure below names the run that made it. Run ``record-de34325`` is
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit de34325, which
+rebuilt nothing, wrote the hand-off from the layout of ``spares-3`` and ran
+the whole sign-off of ``calambac_dict`` on it. Run ``clean-e64d6f0`` is ``make
+signoff`` in a fresh clone of release 1.4's commit, which rebuilt the same
+layout (its DEF byte-equal) and passed the sign-off and every own check. The
+Calambac-DICT release 1.4 record describes both. Two readbacks of the
+hand-off SDC are quoted from run ``handoff-f316df3``, which wrote the hand-off
+of commit f316df3 on an earlier layout, and neither run repeated them.
 
-.. list-table:: Registers changed in release 1.3
+Firmware sees no register change from release 1.3, whose function release 1.4
+keeps bit for bit. Against release 1.2, two registers differ. The
+Calambac-DICT interface gives the whole register map.
+
+.. list-table:: Registers changed since release 1.2
    :header-rows: 1
    :widths: 10 14 10 14 52
 
@@ -42,7 +48,7 @@ interface gives the whole register map.
      - VERSION
      - RO
      - 0x0001_0001
-     - was 0x0001_0000
+     - 0x0001_0000 in release 1.2
    * - 0x014
      - ENTRIES
      - RO
@@ -62,7 +68,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-4845e59``, the same as release 1.0 and 1.3; x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-4845e59``, the same in releases 1.0 to 1.4; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -213,9 +219,9 @@ The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
 clock arrival at the block's registers. In the hand-off SDC each port delay
 therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner. In run ``close-eco1-e232b41`` that is
-``u_merger.u_queue_a.crossing_word_q[10]`` for ``clk`` in both modes and
-``u_apb_regs.ack_q`` for ``pclk``.
+that mean at the slow corner. In run ``record-de34325`` that is
+``u_merger.u_queue_a.g_entry[1].entry_q[107]`` for ``clk`` and
+``u_apb_regs.entries_q[11]`` for ``pclk``, in the SDC of every mode.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -259,7 +265,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``close-eco1-e232b41``)
+.. list-table:: Model arcs in ps (run ``record-de34325``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -269,55 +275,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 211.2 to 314.0
-     - 211.2 to 332.8
-     - 129.1 to 185.0
-     - 129.1 to 196.1
+     - 207.2 to 285.1
+     - 207.2 to 302.3
+     - 124.7 to 168.0
+     - 124.7 to 178.1
    * - ``pclk`` tree
-     - 53.9 to 74.1
-     - 53.9 to 78.6
-     - 31.5 to 47.3
-     - 31.5 to 50.1
+     - 73.6 to 105.7
+     - 73.6 to 112.0
+     - 44.9 to 63.0
+     - 44.9 to 66.8
    * - Stream input setup
-     - -42.5 to 119.3
-     - -32.0 to 139.4
-     - -47.8 to 52.2
-     - -42.6 to 62.6
+     - -31.9 to 79.8
+     - -21.7 to 96.3
+     - -40.6 to 35.3
+     - -35.4 to 44.5
    * - Stream input hold
-     - 123.7 to 160.4
-     - 139.3 to 176.1
-     - 94.3 to 108.2
-     - 102.9 to 116.8
+     - 104.6 to 142.2
+     - 118.9 to 156.9
+     - 84.7 to 99.5
+     - 92.8 to 107.7
    * - Stream clock to output, latest
-     - 438.6 to 551.9
-     - 464.9 to 585.1
-     - 241.9 to 299.1
-     - 256.4 to 317.0
+     - 419.9 to 526.1
+     - 445.1 to 557.7
+     - 233.2 to 280.9
+     - 247.2 to 297.7
    * - Stream clock to output, earliest
-     - 375.3 to 474.4
-     - 375.3 to 474.4
-     - 209.5 to 260.5
-     - 209.5 to 260.5
+     - 357.7 to 437.9
+     - 357.7 to 437.9
+     - 201.3 to 241.8
+     - 201.3 to 241.8
    * - APB input setup
-     - 108.7 to 588.2
-     - 116.3 to 624.1
-     - 46.4 to 281.7
-     - 50.2 to 299.0
+     - 113.5 to 486.3
+     - 123.0 to 517.6
+     - 47.0 to 224.6
+     - 51.6 to 239.0
    * - APB input hold
-     - -138.3 to 11.6
-     - -134.8 to 15.1
-     - -63.8 to 12.9
-     - -61.8 to 15.0
+     - -90.2 to 18.8
+     - -84.3 to 23.9
+     - -31.3 to 17.5
+     - -28.0 to 20.4
    * - APB clock to output, latest
-     - 241.0 to 301.2
-     - 255.4 to 319.2
-     - 126.9 to 150.1
-     - 134.5 to 159.1
+     - 266.1 to 323.9
+     - 282.1 to 343.3
+     - 141.0 to 165.7
+     - 149.5 to 175.6
    * - APB clock to output, earliest
-     - 199.4 to 250.3
-     - 199.4 to 250.3
-     - 108.8 to 129.9
-     - 108.8 to 129.9
+     - 221.5 to 275.3
+     - 221.5 to 275.3
+     - 122.2 to 143.4
+     - 122.2 to 143.4
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -331,7 +337,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``close-eco1-e232b41``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``record-de34325``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -341,40 +347,93 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +90.8 (flat +139.2)
-     - +4.3 (flat +26.6)
-     - +129.7 (flat +174.1)
-     - +12.9 (flat +35.2)
+     - +164.4 (flat +186.9)
+     - +9.0 (flat +15.2)
+     - +198.1 (flat +217.9)
+     - +17.3 (flat +24.6)
    * - Stream outputs
-     - +159.1 (flat +207.4)
-     - +5.3 (flat +25.2)
-     - +192.2 (flat +231.0)
-     - +16.4 (flat +32.2)
+     - +182.5 (flat +213.3)
+     - +15.2 (flat +39.1)
+     - +214.0 (flat +240.3)
+     - +25.3 (flat +43.6)
    * - APB inputs
-     - +4,267.3 (flat +4,275.9)
-     - +8.6 (flat +12.7)
-     - +4,307.7 (flat +4,315.3)
-     - +10.6 (flat +14.8)
+     - +4,340.4 (flat +4,351.4)
+     - +16.5 (flat +22.0)
+     - +4,378.1 (flat +4,388.0)
+     - +19.4 (flat +24.9)
    * - APB outputs
-     - +4,704.7 (flat +4,721.4)
-     - +50.7 (flat +59.4)
-     - +4,722.8 (flat +4,735.3)
-     - +53.5 (flat +60.7)
+     - +4,700.3 (flat +4,720.6)
+     - +47.4 (flat +59.3)
+     - +4,719.7 (flat +4,736.1)
+     - +51.2 (flat +60.2)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 72.9 ps (stream outputs, ``func_aged``
-SS), the spread of the clock tree that the gated branches widened.
+lies below the flat block by at most 38.4 ps (stream outputs, ``func_aged``
+SS), well inside the 95.1 ps spread of that model's clk tree.
 
-**What changed in the models in release 1.3.** The arcs of the stream ports
-are those of release 1.2 within 0.1 ps. The APB input setup arcs grew to
-624.1 ps at most (``func_aged`` SS, ``apb_paddr`` through the wider read
-multiplexer to ``prdata_q``), which is still 4.27 ns inside the 5 ns budget,
-and the APB hold and clock-to-output arcs moved by up to 35 ps. The latest
-clk arrival that the models carry rose by 7.5 to 7.9 ps at SS and 3.6 to 3.8
-ps at FF, because the registers behind the new gate are the latest sinks. The
-model's stream hold slack at FF therefore reads a few ps lower (+4.3 and
-+5.3 ps in ``func_aged``), while the flat block still has 25 ps and more. The
-controller needs no change for these figures.
+**What changed in the models in release 1.4.** Every cell was placed and both
+clock trees were built again, so every arc moved. The budgets did not change.
+The table gives the change of each arc against release 1.3, over both modes
+and both ends of each range unless the row names one end. The clock to output
+rows cover the latest and the earliest arcs.
+
+.. list-table:: Change of the model arcs in ps, release 1.4 against release 1.3
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Arc
+     - SS
+     - FF
+   * - ``clk`` tree, latest
+     - -28.9 to -30.5
+     - -17.0 to -18.0
+   * - ``clk`` tree, earliest
+     - -4.0
+     - -4.4
+   * - ``pclk`` tree, latest
+     - +31.6 to +33.4
+     - +15.7 to +16.7
+   * - ``pclk`` tree, earliest
+     - +19.7
+     - +13.4
+   * - Stream input setup, longest
+     - -39.5 to -43.1
+     - -16.9 to -18.1
+   * - Stream input hold
+     - -18.2 to -20.4
+     - -8.7 to -10.1
+   * - Stream clock to output
+     - -17.6 to -36.5
+     - -8.2 to -19.3
+   * - APB input setup, longest
+     - -101.9 to -106.5
+     - -57.1 to -60.0
+   * - APB input hold, longest
+     - +7.2 to +8.8
+     - +4.6 to +5.4
+   * - APB clock to output
+     - +22.1 to +26.7
+     - +13.4 to +16.5
+
+The latest clk arrival fell by about 30 ps at SS, because the ENTRIES
+registers, the latest sinks of release 1.3 behind a gate two levels above
+its leaf, now sit on a branch that the tree builder balanced like the others.
+The clk tree's spread in ``func_aged`` at SS shrank from 121.6 to 95.1 ps, and
+the model's largest margin below the flat block from 72.9 to 38.4 ps. The
+longest APB input setup arc, which release 1.3 had taken to 624.1 ps through
+the wider read multiplexer, is now 517.6 ps. The pclk tree is longer, and the
+APB clock-to-output arcs grew with it, which cost the APB outputs up to 4.4 ps
+of setup slack and 3.3 ps of hold slack against budgets of 5 ns.
+
+The lowest model slack is still stream input hold at FF, now +9.0 ps in
+``func_aged`` (+4.3 ps in release 1.3) and +17.3 ps in ``func`` (+12.9 ps).
+The flat block's own figure there fell from +26.6 to +15.2 ps in
+``func_aged`` and from +35.2 to +24.6 ps in ``func``, so model and flat block
+now lie 6.2 and 7.3 ps apart. The stream outputs gained hold slack at FF
+(+15.2 ps in ``func_aged``, +5.3 ps in release 1.3). The controller's port
+timing needs no change, but its clock tree must use the clock tree arcs of
+these models (section What the controller provides), since both trees moved.
+
 Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
@@ -396,8 +455,9 @@ rests on the SRAMs' typical-only views.
   reconvergence credit, which the check above uses, and the open timer
   ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
   earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
-  (run ``handoff-f316df3``). That comparison was not repeated on run
-  ``close-eco1-e232b41``. The router's figure is the safe one.
+  (run ``handoff-f316df3``). Neither ``close-eco1-e232b41`` nor
+  ``record-de34325`` repeated that comparison. The router's figure is the safe
+  one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -406,32 +466,28 @@ Scan
 ----
 
 Scan is stitched into 16 chains once the clock tree stands, each running
-through one clock leaf at a time. The scan flops
-(``SDFHx1`` to ``SDFHx4``, sized to their loads) have only an inverted output, so the data inverts at every flop
-along a chain, and the pattern generator takes the chain order and polarity
-from the hand-off netlist.
+through one clock leaf at a time. The scan flops (``SDFHx1`` to ``SDFHx4``,
+sized to their loads) have only an inverted output, so the data inverts at
+every flop along a chain, and the pattern generator takes the chain order and
+polarity from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check of ``make eco-checks`` on the layout of run ``close-eco1-e232b41``)
+.. list-table:: Scan chains (floorplan check and shift simulation on the layout of run ``spares-3``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0, 3, 7, 11
+   * - 0 to 14
      - ``clk``
-     - 824
-   * - 1, 2, 5, 6, 8, 9, 10, 12, 13, 14
-     - ``clk``
-     - 825
-   * - 4
-     - ``clk``
-     - 889
+     - 829
    * - 15
      - ``pclk``
      - 144
 
-That makes 12,579 scan flops. The 96 flops of ECO 1 sit at the scan-out end
-of chains 4 (64) and 15 (32). Chain c shifts from ``scan_in[c]`` to
+That makes 12,579 scan flops. The flops of ENTRIES join the chains by
+location and clock leaf like every other register, so no chain ends in ECO
+flops and the 15 clk chains have one length. The 70 spare flops are in no
+chain (section Spare cells). Chain c shifts from ``scan_in[c]`` to
 ``scan_out[c]``.
 
 .. list-table::
@@ -470,13 +526,17 @@ encoder's control registers. A cluster holds one ``SDFHx1`` scan flop, an
 ``XOR2xp5`` and ``BUFx2``, all LVT, and a ``TIELOx1`` and a ``TIEHIx1`` that
 hold every input. The cells are named ``spare_<cluster>_<type>`` (for
 example ``spare_g17_xor`` or ``spare_apb2_flop``) and the tie nets
-``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. Every register of the block
-has a spare of each type within 25 um.
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The 700 spares are 1.42%
+of the 49,436 placed cells, and with their 140 tie cells they take 79.6 um2.
+The plan puts a spare of each type within 25 um of every register of the
+block, and on the final layout of run ``spares-3`` the farthest is 18.9 um
+away (spare check).
 
-The spare flops are in no scan chain and their clock pins are tied low, so
-they are not clock sinks. They are never reset and their state is unknown,
-but their outputs drive nothing, so a reset check or a pattern generator
-sees no X from them. Test tools must leave them out of the chains.
+The spare flops are in no scan chain and off ``scan_en``, as the floorplan
+check requires, and their clock pins are tied low, so they are not clock
+sinks. They are never reset and their state is unknown, but their outputs
+drive nothing, so a reset check or a pattern generator sees no X from them.
+Test tools must leave them out of the chains.
 
 A metal-only change uses them as the specification's section Spare cells
 describes: it cuts the tie-offs of the spares that it uses, connects them on
@@ -501,7 +561,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged in release 1.3, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged in releases 1.3 and 1.4, centres in um)
    :header-rows: 1
 
    * - Net
@@ -518,13 +578,12 @@ M9 straps, so the controller connects there from above M9.
      - 37.5, 87.5, 137.5 (clipped at the north edge)
 
 The static drop is limited to 2.5% of the supply on each rail (15.8 mV at the
-SS corner's 0.63 V, 17.5 mV at TT).
-Sign-off's drop check solves the grid at this feed model with the workload's
-power below, fed at 180 points on VDD and 132 on VSS under the pads. It
-solves at the TT supply of 0.70 V, so the percentages are the figures to
-compare with the limit.
+SS corner's 0.63 V, 17.5 mV at TT). Sign-off's drop check solves the grid at
+this feed model with the workload's power below, fed at 180 points on VDD and
+132 on VSS under the pads. It solves at the TT supply of 0.70 V, so the
+percentages are the figures to compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (run ``close-eco1-e232b41``)
+.. list-table:: Static drop at the 50 um feed model (run ``record-de34325``)
    :header-rows: 1
 
    * - Rail
@@ -532,17 +591,17 @@ compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 0.64%
-     - 4.45 mV
-     - ``u_merger.u_queue_a.g_entry[2].entry_q[5]`` (98.199, 11.61)
+     - 0.59%
+     - 4.15 mV
+     - ``u_status_cdc.pages_q[30]`` (98.01, 32.67)
    * - VSS
      - 1.08%
-     - 7.58 mV
+     - 7.57 mV
      - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 0.64% of the supply on VDD and 1.08%
+controller's drop budget must set aside 0.59% of the supply on VDD and 1.08%
 on VSS for the block. If the controller feeds the block anywhere else, the
 drop must be measured again with those points.
 
@@ -553,37 +612,40 @@ them, so their share is an estimate. Note that the specification sized the
 grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
 each 256x32 macro), well below this estimate.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``close-eco1-e232b41``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (run ``record-de34325``)
    :header-rows: 1
 
    * - Part
      - mW
-     - Release 1.2 (``close-4845e59``)
+     - Release 1.3 (``close-eco1-e232b41``)
    * - SRAMs (estimate)
      - 57.5
      - 57.5
    * - Registers
+     - 4.96
      - 5.06
-     - 5.02
-   * - Clock network, with the clock gates (49, 48)
-     - 2.85
+   * - Clock network, with the clock gates (48, 49)
+     - 2.75
      - 2.85
    * - Repair buffers
+     - 1.01
      - 1.11
-     - 1.11
+   * - Spare cells, with their tie cells
+     - 0.0006
+     - none
    * - Other logic
+     - 1.08
      - 1.16
-     - 1.13
    * - Total
+     - 67.3
      - 67.7
-     - 67.6
 
-The logic power is 10.17 mW, 0.07 mW more than in release 1.2: the 32 held
-ENTRIES flops are clocked in every cycle, as held status must be, while the
-sum sits behind its own gate. It fell from 14.2 mW in release 1.1 with the
-register clock gates of release 1.2 (Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the
-total at TT. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+The logic power is 9.80 mW, 0.37 mW less than in release 1.3, and every group
+of cells draws less than there. The 840 spare and tie cells draw 0.6 uW, all
+of it leakage, because every input is tied. The register clock gates of
+release 1.2 had brought the logic power down from 14.2 mW in release 1.1
+(Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the total at TT. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 
 Routing keep-outs
@@ -640,18 +702,18 @@ What the controller provides
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.3 from the ECO's database
-into ``build/eco/flow/handoff/``, checks the models
+``make handoff`` writes the views of release 1.4 from the final layout of
+the mainline flow into ``build/flow/handoff/``, checks the models
 (``checks/model_budgets.py``) and the abstract against the GDS and the pin
 file (``checks/abstract_check.py``), and lists every file with its size in
 ``calambac_dict_files.txt``. Every file is generated from the routed
 database, so a new layout needs only a new ``make handoff``. ``make views``
 also copies the text views that a reviewer reads into ``views/``, and
-sign-off's ``rebuilt`` check proves the committed copies equal to the built
-ones. The views of release 1.2 stay in ``views/release_1_2/``, built from the
-frozen database by ``make frozen-handoff`` and ``make frozen-views``.
+sign-off's ``rebuilt`` check proves the seven committed copies equal to the
+built ones. ``make signoff`` runs ``make handoff`` first, so every sign-off
+run hands off the layout that it checks.
 
-.. list-table:: Hand-off files (run ``close-eco1-e232b41``)
+.. list-table:: Hand-off files (run ``record-de34325``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -659,38 +721,40 @@ frozen database by ``make frozen-handoff`` and ``make frozen-views``.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 107,069,838
+     - 105,287,542
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
      - 98,661
-     - Abstract with outline, pins and obstructions
+     - Abstract with outline, pins and obstructions, byte for byte that of
+       release 1.0
    * - ``calambac_dict.v``
-     - 23,796,346
+     - 23,825,277
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 65,656,853 and 65,656,850
+     - 62,200,110 and 62,200,163
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,045,596 and 1,050,815
+     - 1,082,128 and 1,061,174
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,041,275 and 1,057,402
+     - 1,080,035 and 1,066,451
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 159,058 and 159,067
+     - 170,727 and 170,736
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 159,545 and 159,554
+     - 171,212 and 171,221
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
      - The long-life grade file, which every SDC sources from its own folder
    * - ``calambac_dict_pins.txt``
      - 25,148
-     - Every signal pin with its edge, centre, layer and direction
+     - Every signal pin with its edge, centre, layer and direction, byte for
+       byte that of release 1.0
    * - ``calambac_dict_clock_wire.txt``
-     - 2,017
+     - 2,187
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
@@ -698,5 +762,5 @@ block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
 back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
-the router's timer (run ``handoff-f316df3``). Run ``close-eco1-e232b41`` did not
-repeat that readback.
+the router's timer (run ``handoff-f316df3``). Neither ``close-eco1-e232b41``
+nor ``record-de34325`` repeated that readback.

@@ -247,3 +247,24 @@ mutant of the draw lay in the new logic. The testbench reaches bits 15 to 31
 of the sum only through the wrap bench, which is an own check outside the
 draw (design review DR-26). The second draw (``--seed 2``) was not run on
 release 1.3.
+
+Release 1.4
+-----------
+
+With ECO 1 in the mainline the draw comes from ``rtl/`` and the testbench
+again (run ``record-de34325``, the same in CI and in run ``clean-e64d6f0``).
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    30 of 30, 1 more proved           none
+               equivalent, 1 set aside by rule
+control        18 of 20, 1 more proved           90 and 91, the equivalent
+               equivalent                        survivors above
+=============  ================================  ==================================
+
+The counts and the survivors equal release 1.3's, whose RTL is the same
+patched copy; the spares are not in the RTL. Sign-off also notes that
+it set aside and redrew 18 candidates by rule, each of which changes only an
+SRAM's idle pins, unused reads or word order, or scan mode. The second draw
+(``--seed 2``) was not run on release 1.4.

@@ -438,3 +438,94 @@ repair, without taps, fill or decap.
      - 43,141
      - 49,441
      - release_1_3.rst
+   * - fold-1
+     - 4
+     - ECO 1 folded into the mainline, no spares; routed, partial sign-off
+       (slack, electrical, power)
+     - +49.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,590
+     - 42,991
+     - 48,127
+     - release_1_4.rst
+   * - spares-1
+     - 4
+     - 70 spare clusters after global placement; routed, sign-off without
+       drc, mutants and faults
+     - +48.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,718
+     - 42,991
+     - 49,596
+     - release_1_4.rst
+   * - spares-2
+     - 4
+     - more hold uncertainty at the SRAMs and behind input ports in the last
+       repair; routed, partial sign-off (slack, electrical)
+     - +48.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,732
+     - 42,991
+     - 49,843
+     - release_1_4.rst
+   * - spares-3
+     - 4
+     - review fixes (gate delay buffers at the driver, compact clusters);
+       routed, partial sign-off (slack, electrical)
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_4.rst
+   * - record-de34325
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` on the layout of ``spares-3``:
+       every check passed but two scan faults, whose script stopped at the
+       spare flops
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_4.rst
+   * - clean-e64d6f0
+     - 4
+     - ``make signoff`` in a fresh clone of release 1.4's commit: SIGNOFF
+       PASS, every own check passed, the layout of ``spares-3`` rebuilt
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_4.rst
+   * - release-e64d6f0
+     - 4
+     - release run in the same clone, SIGNOFF PASS
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_4.rst
