@@ -1227,3 +1227,56 @@ M1 only inside the cells' pins. It leaves M8 and M9, every cell and
 the fill where they are, and cells that the fix disconnects stay in place with
 their inputs on a tie net. Its frozen table keeps ``base_layers``. The clock
 pin of a spare flop that it uses joins the nearest leaf net of its clock.
+
+**Targets of release 1.4.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (``close-eco1-e232b41``)
+     - Release 1.4 target
+   * - sign-off, ``calambac_dict``
+     - SIGNOFF PASS (ECO 1 configuration)
+     - SIGNOFF PASS from a clean clone, every own check passing
+   * - function
+     - release 1.3
+     - equal to release 1.3, with sign-off's equivalence and RTL checks on
+       the new netlist
+   * - setup, ``func_aged`` at SS
+     - +61.3 ps
+     - at least +45 ps, every other mode and corner >= 0
+   * - hold, every mode at FF, gate enables included
+     - +11.0 ps
+     - at least +10 ps
+   * - clk skew and insertion at SS, own clock report
+     - 71.0 / 341.7 ps
+     - at most 80 / 340 ps, FF reported too
+   * - logic power at the workload
+     - 10.17 mW
+     - at most 10.3 mW, spares included
+   * - placed standard cells, spares included
+     - 49,441
+     - at most 51,000, the spares counted apart
+   * - spare cells
+     - none
+     - 1% to 2% of the placed cells, every register within 25 um of a spare
+       of each type
+   * - starting utilization in the frozen outline
+     - 47.90% (release 1.2)
+     - at most 50.5%, spares included
+   * - page interval on the workload
+     - 4,174 cycles
+     - unchanged
+   * - static IR drop per rail
+     - 0.64% / 1.08%
+     - at most 2.5%
+   * - scan
+     - 16 chains
+     - every functional flop in the 16 chains, clk chains balanced, the pclk
+       chain apart, spares in no chain, scan shift passing
+   * - outline, pins and abstract
+     - frozen
+     - die 33,213 um2; pin file and every LEF PIN shape byte-equal to
+       release 1.0
