@@ -264,9 +264,24 @@ seed     result                  markers (rules  windows, cumulative
 =======  ======================  ==============  ====================
 1        PASS, 0 violations      77,711 (14)     69
 2        PASS, 0 violations      76,308 (13)     114
+3        PASS, 0 violations      77,053 (14)     140
+4        PASS, 0 violations      77,151 (13)     153
+5        PASS, 0 violations      75,347 (14)     170
+6        PASS, 0 violations      78,184 (14)     182
+8        PASS, 0 violations      76,450 (14)     188
+9        PASS, 0 violations      76,832 (14)     195
+10       PASS, 0 violations      75,987 (14)     198
+11       PASS, 0 violations      77,161 (14)     203
+12       PASS, 0 violations      75,707 (14)     209
 =======  ======================  ==============  ====================
 
-Seed 1 is the default draw of ``record-de34325``.
+Seed 1 is the default draw of ``record-de34325``; the clean and release runs
+drew the same windows. Each further draw took 20 to 48 minutes, mostly side
+by side with other runs, so seeds 7, 13 and 14 were not run within the
+session that closed the release. The eleven draws checked 209 of the 345
+windows, and 136 windows of the release GDS have not been checked by the
+deck. Every draw passed with every marker in rules that stock blocks break
+too.
 
 
 What was found and what is open
@@ -305,3 +320,7 @@ Open:
   layouts. The layout of the fold without spares had 11 clock pins over the
   limit and those of releases 1.2 and 1.3 were not checked for it.
 - Releases 1.0 to 1.3 were not rebuilt for this release.
+- DRC draws 7, 13 and 14 were not run; 136 of the 345 windows of the release
+  GDS are unchecked by the deck.
+- The recording run was not repeated after the scan fault script was fixed;
+  the clean and release runs passed every check with it.
