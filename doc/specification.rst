@@ -1280,3 +1280,235 @@ pin of a spare flop that it uses joins the nearest leaf net of its clock.
      - frozen
      - die 33,213 um2; pin file and every LEF PIN shape byte-equal to
        release 1.0
+
+
+ECO 2: the STATUS.DONE flag
+---------------------------
+
+Release 1.5 is ECO 2 on base B. The controller's firmware watches four
+encoders and needs one flag per block that tells it a page has completed,
+without keeping each block's PAGES value and comparing two reads. The change
+is made in metal only, on the spare cells of base B, so that every base layer
+of release 1.4 is used again unchanged. The RTL and scripts that build base B
+stay as they are; the change is a folder, ``changes/eco2``, whose RTL, model
+and testbench patches make applies to a copy of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Change
+   * - 0x008
+     - STATUS
+     - RW1C, RO
+     - 0
+     - new bit 3, DONE: sticky, set when any page completes (flagged or
+       not), cleared by writing 1
+   * - 0x000
+     - VERSION
+     - RO
+     - 0x0001_0002
+     - was 0x0001_0001
+
+DONE behaves exactly as the three page flags do. It comes through the same
+snapshot as PAGES, so when DONE reads 1, PAGES already counts the page that
+set it. A set in the same pclk cycle as a clear wins, writing 0 has no
+effect, and each reset clears it. A page that completes in the snapshot's
+load cycle, or several pages between two captures, set it once. No port,
+pin, other register or access timing changes. The order in which firmware
+clears DONE and reads PAGES is given in the interface description.
+
+**The cone in each clock domain.** In clk, the pending events of the status
+crossing get a fourth bit, set by every completed page, and the held
+snapshot a fourth bit loaded with it:
+
+* ``pending_q[3]`` takes ``~reset_logic & ((~load & pending_q[3]) |
+  page_complete)``. It reads the handshake's ``load``, the sequencer's
+  ``complete_q`` (``page_complete``) and ``reset_logic``, all of which the
+  base already has as nets;
+* ``status_events[3]`` takes ``pending_q[3]`` when ``load`` is high and holds
+  otherwise, like the other held bits.
+
+In pclk, ``sticky_q[3]`` takes ``~reset_logic & ((sticky_q[3] & ~clear) |
+(capture & status_events[3]))`` with ``clear = write_status &
+apb_pwdata[3]``, and the read data changes in three bits: bit 0 loses the
+VERSION term, bit 1 gains it, and bit 3 gains ``sticky_q[3]`` for a STATUS
+read. ``apb_pwdata[3]`` was unread in base B; it gets a port buffer like the
+other write data bits.
+
+**The crossing.** ``status_events[3]`` is held status, loaded only while the
+handshake is idle and captured by pclk on the synchronized request, exactly
+as the three flags are. Its capture register takes the held-status bound of
+one clk period and no hold check (``changes/eco2/constraints``), and the
+sign-off configuration lists it with the other held registers as a qualified
+crossing.
+
+**The estimate.** A synthesis of the patched copy (``make eco-synth``) gives
+each new register a cone of 9 cells from the full library (``OA332``,
+``AO32``, ``AND3`` and others), and the three changed read data bits cones of
+14 cells, none of them a spare type. The change is therefore written onto the
+spare types by hand, from nets that the base already has: the signals above
+were found in the routed netlist by simulation signatures, and the sign-off
+equivalence check proves the patched netlist equal to the synthesis of the
+patched copy. The patch is ``changes/eco2/spare_patch.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Spare type
+     - Used
+     - For
+   * - flop
+     - 3
+     - ``pending_q[3]`` and ``status_events[3]`` (clk), ``sticky_q[3]``
+       (pclk)
+   * - mux (``AO22``)
+     - 4
+     - the load multiplexer of the held event, the DONE clear term, and the
+       read data bits 0 and 3 (bit 0 as an AND with the B inputs left tied)
+   * - nand
+     - 2
+     - the capture term, read data bit 1
+   * - nor
+     - 2
+     - the pending event's reset, DONE on a STATUS read
+   * - inv
+     - 3
+     - true polarity of the new flops' QN
+   * - aoi
+     - 2
+     - the next state of ``pending_q[3]`` and of ``sticky_q[3]``
+   * - buf
+     - 3
+     - the port buffer of ``apb_pwdata[3]`` and two more for hold
+
+That is 19 of the 700 spares, in seven clusters: ``apb1``, ``apb2``,
+``apb3`` and ``status1`` by the status crossing and the APB registers, and
+the grid clusters ``g03``, ``g11`` and ``g12`` for the read data of bit 3
+and the buffers of ``apb_pwdata[3]``. ``eco/spare_bind.py`` binds each
+new gate and flop to the free spare of its type that gives the least wire to
+its loads and drivers, and writes the binding table
+``changes/eco2/binding.tsv``, which is committed with the change.
+
+The change reroutes 55 nets, each drawn again in full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Class
+     - Nets
+     - Note
+   * - outputs of the used spares
+     - 19
+     - new nets, ``eco2_*``
+   * - base logic nets that gain or lose a pin
+     - 16
+     - ``load`` and its inverse, ``page_complete``, both resets, the
+       capture and STATUS write terms, the address decodes, the three read
+       data nets, ``apb_pwdata[3]``
+   * - tie nets of the used clusters
+     - 12
+     - each used input leaves its tie net
+   * - scan hops
+     - 3
+     - one for each new flop
+   * - clock leaves
+     - 3
+     - one new sink each; no other clock net is touched
+   * - scan enable nets
+     - 2
+     - two of the new flops share one
+
+**Clock leaves and scan.** A new flop's CLK joins the nearest leaf net of
+its clock. All three registers are on free leaves in base B's RTL sense
+(none sits behind a clock gate), so the leaves are ungated:
+``clknet_leaf_31_clk`` and ``clknet_leaf_81_clk`` for the two clk flops and
+``clknet_leaf_3_pclk`` for DONE. Each new flop goes into a chain of its
+clock ahead of the nearest chain flop on the same leaf, so the scan hop has
+no skew between leaves; its SE takes that flop's scan enable net. Two clk
+chains grow by one flop to 830 and the pclk chain to 145.
+
+**Hold.** The new paths are short. The one that needs care is
+``apb_pwdata[3]``: the port's input budget is taken at the pclk root, and
+the DONE flop sits late on its leaf, so a port buffer alone left 5.1 ps of
+hold at the fast corner under the flow's constraints. Two more spare buffers
+in the same net, which also carry it from the south edge to the register,
+give it a wide margin. No other hold fix is needed; hold is fixed only with
+spare buffers or wire.
+
+**Routing and the changed layers.** The changed nets lose their wires and
+are routed again on M2 to M7. The router moves any regular wire that is in
+its way, so the route runs in a scratch session from the DEF in which every
+other net is a special net, its shapes held as fixed special wires; only the
+changed nets' wires are taken back into the layout. Every other net keeps
+its wires, and M8, M9 and the cells are untouched. A new connection to a
+cell pin lands with a V1 via, whose bottom plate is drawn on M1 inside the
+cell's pin, and a cut tie-off loses one; so the masks that change are M2 to
+M7 and V1 to V6, with M1 changed only where a V1 via lands on a spare's pin
+or is removed from one. The per-layer comparison of the two GDS files in the
+run record shows which masks the change needs.
+
+**Frozen table.** The ECO's sign-off configuration
+(``signoff/calambac_dict_eco2.toml``) starts from the routed database of
+base B that make rebuilt. It keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``, and the layers M1, V7, M8, V8
+and M9. Its ``except`` list holds only the three spare flops, which become
+sinks of their clock leaves. Its ceilings were set before the first run: no
+cell added, removed, resized or moved, and at most 110 nets rerouted, twice
+the estimate.
+
+**Targets of release 1.5.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (``record-de34325``)
+     - Release 1.5 target
+   * - ECO sign-off, ``calambac_dict_eco2``
+     - none
+     - SIGNOFF PASS from a clean clone, every locked limit and goal,
+       ``[frozen]`` included, and every own check
+   * - base B, ``calambac_dict``, in the same run
+     - SIGNOFF PASS
+     - SIGNOFF PASS, its figures within the record check
+   * - cells added, removed, resized, moved
+     - none
+     - 0 each; placed cells stay 49,436
+   * - layers changed (per-layer comparison of the 1.4 and 1.5 GDS)
+     - none
+     - only M2 to M7 and V1 to V6; every base layer and M1, M8 and M9
+       unchanged
+   * - setup, ``func_aged`` at SS
+     - +59.5 ps
+     - at least +45 ps, every other mode and corner >= 0
+   * - hold, every mode at FF, new flops and scan hops included
+     - +13.8 ps
+     - at least +10 ps
+   * - clk skew and insertion at SS, own clock report
+     - 48.8 / 311.5 ps
+     - at most 80 / 340 ps, FF and the new sinks' arrivals reported
+   * - logic power at the workload
+     - 9.80 mW
+     - at most 10.3 mW
+   * - page interval on the workload
+     - 4,174 cycles
+     - unchanged
+   * - static IR drop per rail
+     - 0.59% / 1.08%
+     - at most 2.5%
+   * - scan
+     - 16 chains
+     - every functional flop in a chain, the new ones included; scan shift
+       passing
+   * - outline, pins and abstract
+     - frozen
+     - die 33,213 um2; pin file and every LEF PIN shape byte-equal to
+       release 1.0
