@@ -7,12 +7,13 @@ ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO)/stamps
 ECO_COPIED := Makefile design.json checks constraints doc flow model rtl tb tests tools eco
 
-ECO_TARGETS := eco-source eco-synth eco-estimate eco eco-except eco-checks
+ECO_TARGETS := eco-source eco-synth eco-estimate eco-binding eco eco-except eco-checks
 .PHONY: $(ECO_TARGETS)
 
-# The change folder and the name that prefixes its new cells
-ECO_CHANGE ?=
-ECO_NAME ?=
+# The change folder and the name that prefixes its new cells; the change of
+# the current release is the default
+ECO_CHANGE ?= changes/eco2
+ECO_NAME ?= eco2
 
 ifneq ($(filter $(ECO_TARGETS) $(ECO)/%,$(MAKECMDGOALS)),)
   ifeq ($(strip $(ECO_CHANGE)),)
@@ -59,7 +60,7 @@ $(ECO)/constraints/%.sdc: FORCE
 	@mkdir -p $(@D)
 	@{ echo "# Mode $*: the mainline constraints and those of $(ECO_NAME)"; echo; \
 	  echo "source constraints/$*.sdc"; \
-	  $(foreach file,$(ECO_CHANGE_SDC),echo "source $(abspath $(file))";) } > $@.new
+	  $(foreach file,$(ECO_CHANGE_SDC),echo "source $(file)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis of the patched copy, with the settings of the mainline
@@ -75,14 +76,66 @@ $(ECO)/synth/1_synth.v: $(ECO_STAMPS)/synth
 
 eco-synth: $(ECO)/synth/1_synth.v
 
-# 1. Functional patch: the changed registers' cones from the patched
-# synthesis, as edits of the mainline's routed database
+# A change folder with a spare patch is made in metal only: the change is
+# bound onto the spares of the routed base, and only its nets are routed
+ECO_METAL = $(wildcard $(ECO_CHANGE)/spare_patch.txt)
 ECO_BASE := $(FLOW)/6_final.odb
 ECO_LEFS = $(call kit_files,$$cell_lefs $$macro_lefs)
-ECO_PATCH_ARGS = --new $(ECO)/synth/1_synth.v --old $(FLOW)/1_synth.v --prefix $(ECO_NAME) \
-  $(if $(ECO_CHANGED),--changed $(ECO_CHANGED)) --lef $(ECO_LEFS)
 ECO_LAYOUT_ENV = FLOW_OUT=$(ECO_FLOW) ECO_OUT=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_NAME=$(ECO_NAME) \
   LAYOUT_SDC=$(ECO)/constraints/flow.sdc FLOW_SDC=$(ECO)/constraints/flow.sdc
+
+ifneq ($(ECO_METAL),)
+
+# 0. Binding of each new gate and flop to the nearest free spare of its
+# type; the table is committed with the change and must come out the same
+ECO_BINDING = $(ECO_CHANGE)/binding.tsv
+ECO_BIND = python3 eco/spare_bind.py $(ECO_METAL) $(FLOW)/6_final.def $(ECO_LEFS) --prefix $(ECO_NAME)
+
+$(ECO_STAMPS)/bind: FORCE | $(FLOW)/6_final.def
+	$(call stamp,$(FLOW)/6_final.def $(ECO_METAL) eco/spare_bind.py,ECO_NAME=$(ECO_NAME))
+
+$(ECO_FLOW)/edits.txt: $(ECO_STAMPS)/bind
+	@mkdir -p $(ECO_FLOW)/logs
+	$(ECO_BIND) --table $(ECO_FLOW)/binding.tsv --edits $@ 2>&1 | tee $(ECO_FLOW)/logs/m0_bind.log
+	@cmp -s $(ECO_FLOW)/binding.tsv $(ECO_BINDING) || { \
+	  echo "eco bind: the binding differs from $(ECO_BINDING); make eco-binding writes it"; exit 1; }
+	@for spare in $$(grep -oh 'spare_[a-z0-9]*_[a-z0-9]*' /dev/null $(ECO_CHANGE_SDC)); do \
+	  grep -q "	$$spare	" $(ECO_BINDING) || { echo "eco bind: $$spare of the change's constraints is not bound"; exit 1; }; \
+	done
+
+eco-binding: $(ECO_STAMPS)/bind
+	@mkdir -p $(ECO_FLOW)/logs
+	$(ECO_BIND) --table $(ECO_BINDING) --edits $(ECO_FLOW)/edits.txt 2>&1 | tee $(ECO_FLOW)/logs/m0_bind.log
+
+eco-estimate: eco-binding
+
+# 1. The bound spares joined to the logic, their tie-offs cut
+$(ECO_STAMPS)/connect: FORCE | $(ECO_FLOW)/edits.txt
+	$(call stamp,$(ECO_BASE) $(ECO_FLOW)/edits.txt eco/metal_connect.tcl $(SETTINGS),)
+$(ECO_FLOW)/m1_connect.def: $(ECO_STAMPS)/connect
+	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_connect.tcl 2>&1 | tee $(ECO_FLOW)/logs/m1_connect.log
+
+# 2. The changed nets routed on M2 to M7 around the held wires, and spliced
+# into the layout
+$(ECO_STAMPS)/route: FORCE | $(ECO_FLOW)/m1_connect.def
+	$(call stamp,$(ECO_FLOW)/m1_connect.def eco/metal_route.tcl eco/metal_splice.py $(SETTINGS),)
+$(ECO_FLOW)/m2_route.def: $(ECO_STAMPS)/route
+	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/m2_route.log
+	python3 eco/metal_splice.py $(ECO_FLOW)/m1_connect.def $(ECO_FLOW)/m2_scratch.def $(ECO_FLOW)/changed_nets.txt $@ \
+	  2>&1 | tee -a $(ECO_FLOW)/logs/m2_route.log
+
+# 3. Database, netlist, parasitics and the timing of the new paths
+$(ECO_STAMPS)/final: FORCE | $(ECO_FLOW)/m2_route.def $(ECO_SDC)
+	$(call stamp,$(ECO_FLOW)/m2_route.def eco/metal_final.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+$(ECO_FLOW)/6_final.def: $(ECO_STAMPS)/final
+	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_final.tcl 2>&1 | tee $(ECO_FLOW)/logs/m3_final.log
+
+else
+
+# 1. Functional patch: the changed registers' cones from the patched
+# synthesis, as edits of the mainline's routed database
+ECO_PATCH_ARGS = --new $(ECO)/synth/1_synth.v --old $(FLOW)/1_synth.v --prefix $(ECO_NAME) \
+  $(if $(ECO_CHANGED),--changed $(ECO_CHANGED)) --lef $(ECO_LEFS)
 
 $(ECO_STAMPS)/edits: FORCE | $(ECO)/synth/1_synth.v $(FLOW)/6_final.def
 	$(call stamp,$(ECO)/synth/1_synth.v $(FLOW)/1_synth.v $(FLOW)/6_final.v eco/functional_patch.py $(ECO_CHANGED),ECO_NAME=$(ECO_NAME))
@@ -125,6 +178,8 @@ $(ECO_STAMPS)/final: FORCE | $(ECO_FLOW)/e4_repair.odb
 	$(call stamp,$(ECO_FLOW)/e4_repair.odb eco/final.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
 $(ECO_FLOW)/6_final.def: $(ECO_STAMPS)/final
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/final.tcl 2>&1 | tee $(ECO_FLOW)/logs/e5_final.log
+
+endif
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def flow/stream.py
 	$(STREAM_RUN) -rd def=$(ECO_FLOW)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
