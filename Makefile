@@ -35,7 +35,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
-        handoff views reports picture ci ci-flow ci-check floorplan-check clock-report \
+        layout-handoff layout-views base-handoff base-views base-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
         equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench clean-flow FORCE
 
@@ -184,7 +184,7 @@ HANDOFF_SESSIONS := func_aged:slow func:slow shift_aged:slow shift:slow func_age
 HANDOFF_CONSTRAINTS ?= constraints
 export HANDOFF_CONSTRAINTS
 
-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
+layout-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for session in $(HANDOFF_SESSIONS); do \
@@ -205,8 +205,16 @@ VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
          calambac_dict_func_ss.lib calambac_dict_func_ff.lib \
          calambac_dict_func_aged_ss.lib calambac_dict_func_aged_ff.lib
 
-views: handoff
-	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view; done
+VIEWS_DIR ?= views/release_1_4
+
+layout-views: layout-handoff
+	mkdir -p $(VIEWS_DIR)
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
+
+# Views of base B, release 1.4; those of the ECO are handoff and views in
+# eco/eco.mk
+base-handoff: layout-handoff
+base-views: layout-views
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -276,6 +284,7 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 	$(MAKE) scan-check xcheck random-start entries-wrap-bench
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def SPARE_REFERENCE=
+	$(MAKE) eco-ci
 
 # Test vectors and the testbench
 cases:
@@ -306,7 +315,10 @@ gating-bench:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final handoff
+signoff: base-signoff eco-signoff
+
+# Base B, release 1.4
+base-signoff: final base-handoff
 	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
@@ -328,7 +340,7 @@ spare-check:
 	@mkdir -p $(REPORTS) $(LOGS)
 	tclsh checks/spare_plan.tcl > $(REPORTS)/spare_plan.txt
 	python3 checks/spare_check.py $(SPARE_DEF) $(REPORTS)/spare_plan.txt $(SPARE_LEFS) \
-	  $(if $(SPARE_REFERENCE),--reference $(SPARE_REFERENCE)) --report $(REPORTS)/spare_check_$(basename $(notdir $(SPARE_DEF))).txt 2>&1 | tee $(LOGS)/spare_check.log
+	  $(if $(SPARE_REFERENCE),--reference $(SPARE_REFERENCE)) $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(REPORTS)/spare_check_$(basename $(notdir $(SPARE_DEF))).txt 2>&1 | tee $(LOGS)/spare_check.log
 
 # The spares of the global placement made again from the settings as they
 # stand, then checked: the check's fault run

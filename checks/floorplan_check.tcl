@@ -447,10 +447,27 @@ proc clock_port {inst} {
   return ""
 }
 
-# Spare flops stand apart, in no chain and off scan_en
+# Spare flops stand apart, in no chain and off scan_en, but for those that a
+# metal-only change uses (its binding table in SPARE_USED), which are
+# registers like any other
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set channel [open $::env(SPARE_USED)]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[string index $line 0] ne "#" && [lindex $fields 1] eq "flop"} {
+      dict set used_spares [lindex $fields 2] 1
+    }
+  }
+  close $channel
+}
+proc is_spare_apart {inst} {
+  return [expr {[string match ${::spare_prefix}* [$inst getName]] && ![dict exists $::used_spares [$inst getName]]}]
+}
+
 set scan_flops 0
 foreach inst $cells {
-  if {[string match ${spare_prefix}* [$inst getName]]} {
+  if {[is_spare_apart $inst]} {
     continue
   }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -520,7 +537,7 @@ while {[llength $queue]} {
 }
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match ${spare_prefix}* [$inst getName]]} {
+  if {[is_spare_apart $inst]} {
     if {[string match SDFH* $master]} {
       set net [[$inst findITerm SE] getNet]
       if {$net ne "NULL" && [dict exists $enable_nets [$net getId]]} {

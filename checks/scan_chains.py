@@ -195,9 +195,26 @@ def clock_port(netlist, name):
     return None, inversions
 
 
+def used_spares():
+    """Spare flops that a metal-only change took into use, from the binding
+    table that SPARE_USED names; these are registers like any other."""
+    path = os.environ.get("SPARE_USED", "")
+    if not path:
+        return set()
+    if not os.path.isfile(path):
+        raise SystemExit(f"scan chains: no binding table {path}")
+    used = set()
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if not line.startswith("#") and len(fields) > 2 and fields[1] == "flop":
+            used.add(fields[2])
+    return used
+
+
 def trace(netlist, clocks, spares):
     """Every chain in order, with the faults found on the way. Spare flops
-    belong to no chain."""
+    belong to no chain, but for those that a change uses."""
+    used = used_spares()
     faults = []
     chains = []
     owner = {}
@@ -221,7 +238,7 @@ def trace(netlist, clocks, spares):
                 faults.append(f"chain {chain} runs into {target}, already in chain {owner[target]}")
                 break
             owner[target] = chain
-            if target.startswith(spares):
+            if target.startswith(spares) and target not in used:
                 faults.append(f"chain {chain} holds the spare flop {target}")
             order.append(target)
             inversions += 1
@@ -240,7 +257,7 @@ def trace(netlist, clocks, spares):
                        "inversions": inversions, "order": order})
 
     flops = [name for name, (master, _) in netlist.instances.items()
-             if SCAN_FLOP.match(master) and not name.startswith(spares)]
+             if SCAN_FLOP.match(master) and (not name.startswith(spares) or name in used)]
     unchained = [name for name in flops if name not in owner]
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, such as {unchained[0]}")

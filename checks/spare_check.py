@@ -99,6 +99,7 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--reference", help="DEF whose spares this one must keep, cell for cell")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="binding table of a metal-only change: these spares must be on its nets")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
@@ -182,6 +183,19 @@ def main():
     for net, pins in nets.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
+    # Spares that a metal-only change uses: each input that the binding names
+    # on its net, the others still tied, the output on the change's net
+    used = {}
+    if args.used:
+        for line in open(args.used):
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("#") or len(fields) < 7 or fields[0] == "role":
+                continue
+            inputs = dict(item.split("=", 1) for item in fields[5].split())
+            output_pin, output_net = fields[6].split("=", 1)
+            used[fields[2]] = (inputs, output_pin, output_net)
+        if not used:
+            failures.append(f"no used spares in {args.used}")
     worst_loads = 0
     for cluster in clusters:
         for level in ("lo", "hi"):
@@ -209,6 +223,13 @@ def main():
             master = components[name][0]
             for pin, direction in lef_pins.get(master, {}).items():
                 net = pin_net.get((name, pin))
+                if name in used:
+                    inputs, output_pin, output_net = used[name]
+                    want = inputs.get(pin, f"{prefix}{cluster}_{tie_of[kind]}") if direction == "INPUT" else \
+                        output_net if pin == output_pin else None
+                    if direction in ("INPUT", "OUTPUT") and net != want:
+                        failures.append(f"used spare {name}/{pin} is on {net or 'no net'}, not {want}")
+                    continue
                 if direction == "INPUT":
                     want = f"{prefix}{cluster}_{tie_of[kind]}"
                     if net != want:
@@ -227,7 +248,10 @@ def main():
         failures.append(f"spares are {share:.2f}% of the placed cells, outside {share_lo:g}% to {share_hi:g}%")
 
     # Distance from every register to the nearest spare of each type
+    # With a change's binding, the figures are those of the spares it left
+    # free, reported only: the distance limit is the base's plan
     registers = [n for n, c in components.items() if REGISTER.match(c[0]) and not n.startswith(prefix)]
+    by_type = {kind: [n for n in names if n not in used] for kind, names in by_type.items()}
     if not registers:
         failures.append("no registers")
     worst = {}
@@ -246,7 +270,7 @@ def main():
             if nearest > max_distance:
                 beyond += 1
         worst[kind] = far
-        if beyond:
+        if beyond and not used:
             failures.append(f"{beyond} registers lie over {max_distance:g} um from a spare {kind}, "
                             f"the farthest {far[1]} at {far[0]:.1f} um")
 

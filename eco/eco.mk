@@ -7,7 +7,7 @@ ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO)/stamps
 ECO_COPIED := Makefile design.json checks constraints doc flow model rtl tb tests tools eco
 
-ECO_TARGETS := eco-source eco-synth eco-estimate eco-binding eco eco-except eco-checks
+ECO_TARGETS := eco-source eco-synth eco-estimate eco-binding eco eco-except eco-checks eco-layers eco-signoff eco-picture
 .PHONY: $(ECO_TARGETS)
 
 # The change folder and the name that prefixes its new cells; the change of
@@ -198,12 +198,67 @@ eco-except: $(ECO_FLOW)/e1_patch.odb
 ECO_SUBMAKE = $(MAKE) FLOW=$(ECO_FLOW) HANDOFF_CONSTRAINTS=$(ECO)/constraints MAIN_SDC=$(ECO)/constraints/func_aged.sdc \
   LAYOUT_SDC=$(ECO)/constraints/flow.sdc -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
 
-eco-checks: eco
-	CHECK_DB=$(ECO_FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(ECO_FLOW)/logs/floorplan_check.log
+# Spares that a metal-only change uses are registers in the scan and
+# floorplan checks, and on their bound nets in the spare check
+ECO_USED = $(if $(ECO_METAL),$(ECO_BINDING))
+
+eco-checks: eco handoff
+	CHECK_DB=$(ECO_FLOW)/6_final.odb CHECK_LEGAL=1 SPARE_USED=$(ECO_USED) $(PNR_RUN) checks/floorplan_check.tcl \
+	  2>&1 | tee $(ECO_FLOW)/logs/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(ECO_FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(ECO_FLOW)/6_final.v
 	$(ECO_SUBMAKE) clock-report gate-report
-	$(ECO_SUBMAKE) spare-check SPARE_DEF=$(ECO_FLOW)/6_final.def
-	checks/scan_shift.sh $(ECO_FLOW)/6_final.v 2>&1 | tee $(ECO_FLOW)/logs/scan_shift.log
+	$(ECO_SUBMAKE) spare-check SPARE_DEF=$(ECO_FLOW)/6_final.def SPARE_REFERENCE=$(FLOW)/5_1_global.def SPARE_USED=$(ECO_USED)
+	SPARE_USED=$(ECO_USED) checks/scan_shift.sh $(ECO_FLOW)/6_final.v 2>&1 | tee $(ECO_FLOW)/logs/scan_shift.log
 	checks/reset_xcheck.sh --rtl-dir $(ECO_SRC)/rtl $(ECO_FLOW)/6_final.v 2>&1 | tee $(ECO_FLOW)/logs/reset_xcheck.log
 	cd $(ECO_SRC) && checks/random_start.sh 2>&1 | tee $(abspath $(ECO_FLOW))/logs/random_start.log
+	$(MAKE) eco-wrap-bench
+	$(if $(ECO_METAL),$(MAKE) eco-layers)
+
+# Hand-off views of the ECO's database; those of base B are base-handoff
+# and base-views
+handoff: eco
+	$(ECO_SUBMAKE) layout-handoff
+
+views: eco
+	$(ECO_SUBMAKE) VIEWS_DIR=views layout-views
+
+# ENTRIES past 2^32 - 1 on the patched copy's RTL
+ECO_WRAP_BENCH := $(ECO)/bench/entries_wrap
+ECO_WRAP_FILES = $(ECO_RTL) $(sort $(wildcard $(ECO_SRC)/tb/models/*)) $(addprefix $(ECO_SRC)/,tb/cdict_tb_pkg.sv \
+  tb/cdict_tb_stream_source.sv tb/cdict_tb_stream_sink.sv tb/cdict_tb_scoreboard.sv tb/cdict_tb_apb_master.sv \
+  tests/entries/cdict_entries_wrap_tb.sv)
+eco-wrap-bench: $(ECO_SRC)/.patched
+	mkdir -p $(ECO_WRAP_BENCH)
+	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module cdict_entries_wrap_tb $(ECO_WRAP_FILES) \
+	  --Mdir $(ECO_WRAP_BENCH)/obj -o simv > $(ECO_WRAP_BENCH)/build.log 2>&1
+	@status=0; $(ECO_WRAP_BENCH)/obj/simv +period_ns=0.943 > $(ECO_WRAP_BENCH)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(ECO_WRAP_BENCH)/run.log || grep -q "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log; then \
+	  grep -m5 "BENCH FAIL" $(ECO_WRAP_BENCH)/run.log || tail -3 $(ECO_WRAP_BENCH)/run.log; \
+	  echo "entries wrap bench: FAIL, exit $$status ($(ECO_WRAP_BENCH)/run.log)"; exit 1; \
+	fi; echo "entries wrap bench: PASS"
+
+# Per-layer comparison of the base's and the ECO's GDS: the masks that the
+# change needs
+eco-layers: $(ECO_FLOW)/6_final.gds $(FLOW)/6_final.gds
+	@mkdir -p $(ECO_FLOW)/reports
+	$(STREAM_RUN) -rd base=$(FLOW)/6_final.gds -rd change=$(ECO_FLOW)/6_final.gds -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd out=$(ECO_FLOW)/reports/gds_layers.txt -r eco/gds_layers.py 2>&1 | tee $(ECO_FLOW)/logs/gds_layers.log
+
+eco-signoff: handoff
+	$(SIGNOFF) run signoff/calambac_dict_$(ECO_NAME).toml $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
+
+# CI: the patches apply, and the ECO configuration's lock, design and bench pass
+eco-ci: eco-source
+	$(SIGNOFF) run signoff/calambac_dict_$(ECO_NAME).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_$(ECO_NAME)
+	$(MAKE) eco-wrap-bench
+
+# Layout pictures of the release: the README's, and the run record's with
+# the used spares marked
+eco-picture: $(ECO_FLOW)/6_final.def flow/picture.py
+	python3 flow/picture.py $(ECO_FLOW)/6_final.def doc/layout.png 900 $(ECO_LEFS) 2>&1 | tee $(ECO_FLOW)/logs/layout_picture.log
+	PICTURE_MARK="$$(awk -F'\t' '$$3 ~ /^spare_/ {print $$3}' $(ECO_BINDING) | tr '\n' ' ')" \
+	  python3 flow/picture.py $(ECO_FLOW)/6_final.def runs/release_1_5_spares.png 900 $(ECO_LEFS) \
+	  2>&1 | tee -a $(ECO_FLOW)/logs/layout_picture.log

@@ -296,7 +296,7 @@ def main():
             if pin not in connections:
                 continue
             changed.add(pin_net[(spare, pin)])
-        table.append((role, cell["type"], spare, spot, connections, cell.get("successor", "")))
+        table.append((role, cell["type"], spare, spot, connections, cell.get("successor", ""), f"{output}={cell['net']}"))
     for inst, pin, net in rewires:
         changed.add(pin_net[(inst, pin)])
         edits.append(f"connect {inst} {pin} {args.prefix}_{net[1:]}")
@@ -310,11 +310,11 @@ def main():
     with open(args.table, "w") as channel:
         channel.write("# Binding of the change onto the spare cells, written by eco/spare_bind.py from\n")
         channel.write(f"# {args.patch} and the routed base; x and y are the spare's centre in um\n")
-        channel.write("role\ttype\tspare\tx\ty\tconnections\tscan successor\n")
-        for role, cell_type, spare, spot, connections, successor in table:
+        channel.write("role\ttype\tspare\tx\ty\tinputs\toutput\tscan successor\n")
+        for role, cell_type, spare, spot, connections, successor, output in table:
             pins = " ".join(f"{pin}={net}" for pin, net in sorted(connections.items()))
-            channel.write(f"{role}\t{cell_type}\t{spare}\t{spot[0]:.2f}\t{spot[1]:.2f}\t{pins}\t{successor or '-'}\n")
-    used = {spare for _, _, spare, _, _, _ in table}
+            channel.write(f"{role}\t{cell_type}\t{spare}\t{spot[0]:.2f}\t{spot[1]:.2f}\t{pins}\t{output}\t{successor or '-'}\n")
+    used = {row[2] for row in table}
     print(f"spare_bind: {len(table)} cells bound, {len(changed)} nets changed")
     left = {}
     for kind, names in spares.items():

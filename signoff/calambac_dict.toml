@@ -293,34 +293,34 @@ command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
 says = "has a late derate of 1.0600, not 1.113"
 needs = ["build/flow/6_final.v"]
 
-# Committed hand-off views, refreshed by make views and proven equal to the
-# ones that make handoff builds
+# Committed hand-off views of base B, release 1.4, refreshed by make
+# base-views and proven equal to the ones that make base-handoff builds
 [[rebuilt]]
-committed = "views/calambac_dict.lef"
+committed = "views/release_1_4/calambac_dict.lef"
 built = "build/flow/handoff/calambac_dict.lef"
 
 [[rebuilt]]
-committed = "views/calambac_dict_pins.txt"
+committed = "views/release_1_4/calambac_dict_pins.txt"
 built = "build/flow/handoff/calambac_dict_pins.txt"
 
 [[rebuilt]]
-committed = "views/calambac_dict_clock_wire.txt"
+committed = "views/release_1_4/calambac_dict_clock_wire.txt"
 built = "build/flow/handoff/calambac_dict_clock_wire.txt"
 
 [[rebuilt]]
-committed = "views/calambac_dict_func_ss.lib"
+committed = "views/release_1_4/calambac_dict_func_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/calambac_dict_func_ff.lib"
+committed = "views/release_1_4/calambac_dict_func_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_ff.lib"
 
 [[rebuilt]]
-committed = "views/calambac_dict_func_aged_ss.lib"
+committed = "views/release_1_4/calambac_dict_func_aged_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ss.lib"
 
 [[rebuilt]]
-committed = "views/calambac_dict_func_aged_ff.lib"
+committed = "views/release_1_4/calambac_dict_func_aged_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ff.lib"
 
 # Checks of the hand-off views, each seen to fail on a damaged view
