@@ -503,8 +503,9 @@ Registers are 32 bits wide. ``apb_paddr[11:2]`` selects the register and
    * - 0x000
      - VERSION
      - RO
-     - 0x0001_0001
-     - Version of the block (0x0001_0000 before release 1.3)
+     - 0x0001_0002
+     - Version of the block (0x0001_0000 before release 1.3, 0x0001_0001 in
+       releases 1.3 and 1.4)
    * - 0x004
      - CTRL
      - RW
@@ -515,8 +516,9 @@ Registers are 32 bits wide. ``apb_paddr[11:2]`` selects the register and
      - RW1C, RO
      - 0
      - [0] KEEP_ERROR, [1] OVERLONG, [2] EMPTY: sticky, set when a page with
-       that flag completes, cleared by writing 1. [16] BUSY (RO): a page is in
-       flight in the clk domain.
+       that flag completes, cleared by writing 1. [3] DONE: sticky, set when
+       any page completes, flagged or not, cleared by writing 1 (from release
+       1.5). [16] BUSY (RO): a page is in flight in the clk domain.
    * - 0x00C
      - PAGES
      - RO
@@ -608,6 +610,28 @@ after each page or once after the third.
 Note that the first snapshot after a ``prst_n`` can carry values from before
 the reset. Until 20 ``pclk`` cycles after the release, a read can therefore
 show the clk domain as it was up to 20 ``pclk`` cycles before ``prst_n`` fell.
+
+**Waiting for a page with DONE.** DONE comes with the same snapshot as PAGES,
+so when DONE reads 1, PAGES already counts every page that set it. A page that
+completes between the clear and the next snapshot sets DONE again, because a
+set wins over a clear in the same cycle and later snapshots set it anew. So
+firmware that watches several blocks polls STATUS and, for a block whose DONE
+reads 1:
+
+#. writes 0x8 to STATUS, which clears DONE alone and leaves the page flags;
+#. reads PAGES, LAST_PAGE, PAGES (and ENTRIES in the same way), as above.
+
+Every page that completes after the clear either is counted in those reads or
+sets DONE again, so none is lost. The other order (read, then clear) can lose
+a page that completes between the last read and the clear: its DONE is
+cleared while its count was never read. Writing the three page flags in the
+same write as DONE clears them too, so firmware that handles them reads STATUS
+first and clears only the bits that it has handled.
+
+DONE is kept through ``rst_n`` alone, as the flags are, while PAGES restarts
+at 0, so after such a reset DONE can read 1 with PAGES at 0. Firmware that
+resets the clk domain alone writes 0xF to STATUS once the reset has been
+released for 20 ``pclk`` cycles, and counts from there.
 
 
 Resets

@@ -1316,11 +1316,13 @@ and testbench patches make applies to a copy of the project.
 
 DONE behaves exactly as the three page flags do. It comes through the same
 snapshot as PAGES, so when DONE reads 1, PAGES already counts the page that
-set it. A set in the same pclk cycle as a clear wins, writing 0 has no
-effect, and each reset clears it. A page that completes in the snapshot's
-load cycle, or several pages between two captures, set it once. No port,
-pin, other register or access timing changes. The order in which firmware
-clears DONE and reads PAGES is given in the interface description.
+set it. A set in the same pclk cycle as a clear wins, and writing 0 has no
+effect. It is cleared by the resets that clear the flags: ``prst_n`` clears
+it, and through ``rst_n`` alone it is kept, as the flags are, while PAGES
+restarts at 0. A page that completes in the snapshot's load cycle, or several
+pages between two captures, set it once. No port, pin, other register or
+access timing changes. The order in which firmware clears DONE and reads
+PAGES is given in the interface description.
 
 **The cone in each clock domain.** In clk, the pending events of the status
 crossing get a fourth bit, set by every completed page, and the held
@@ -1368,32 +1370,42 @@ patched copy. The patch is ``changes/eco2/spare_patch.txt``:
      - ``pending_q[3]`` and ``status_events[3]`` (clk), ``sticky_q[3]``
        (pclk)
    * - mux (``AO22``)
-     - 4
-     - the load multiplexer of the held event, the DONE clear term, and the
-       read data bits 0 and 3 (bit 0 as an AND with the B inputs left tied)
+     - 3
+     - the load multiplexer of the held event, the DONE clear term, read
+       data bit 3
    * - nand
-     - 2
-     - the capture term, read data bit 1
+     - 1
+     - the capture term of DONE
    * - nor
      - 2
      - the pending event's reset, DONE on a STATUS read
    * - inv
-     - 3
-     - true polarity of the new flops' QN
+     - 4
+     - true polarity of the new flops' QN, the VERSION decode
    * - aoi
      - 2
      - the next state of ``pending_q[3]`` and of ``sticky_q[3]``
+   * - xor
+     - 2
+     - read data bits 0 and 1: a VERSION read is the only one with bit 0 set
+       and bit 1 clear, so the VERSION decode flips both
    * - buf
-     - 3
-     - the port buffer of ``apb_pwdata[3]`` and two more for hold
+     - 4
+     - the port buffer of ``apb_pwdata[3]`` and two more for hold, and a
+       copy of ``pending_q[3]`` for the wire to its multiplexer
 
-That is 19 of the 700 spares, in seven clusters: ``apb1``, ``apb2``,
-``apb3`` and ``status1`` by the status crossing and the APB registers, and
-the grid clusters ``g03``, ``g11`` and ``g12`` for the read data of bit 3
-and the buffers of ``apb_pwdata[3]``. ``eco/spare_bind.py`` binds each
-new gate and flop to the free spare of its type that gives the least wire to
-its loads and drivers, and writes the binding table
-``changes/eco2/binding.tsv``, which is committed with the change.
+That is 21 of the 700 spares, in seven clusters: ``status3`` and ``apb0``
+by the held status and the flags, ``apb3`` by the read data registers, and
+the grid clusters ``g02``, ``g03``, ``g04`` and ``g13``. Read data bit 1 goes
+through the base inverter that drove it, whose input moves to the new XOR, so
+that no base gate is left without a load. ``eco/spare_bind.py`` binds each
+new gate and flop to a free spare of its type, so that the wire to its loads
+and drivers is least. A wire to a base net counts twice, because it loads a
+driver that was sized without it, and any connection over 15 um costs four
+times as much beyond that, because the spares drive weakly (the first
+binding left two nets at 103 ps of transition). The binding table
+``changes/eco2/binding.tsv`` is committed with the change, and the flow stops
+if it comes out different.
 
 The change reroutes 55 nets, each drawn again in full:
 
@@ -1405,15 +1417,15 @@ The change reroutes 55 nets, each drawn again in full:
      - Nets
      - Note
    * - outputs of the used spares
-     - 19
+     - 21
      - new nets, ``eco2_*``
    * - base logic nets that gain or lose a pin
-     - 16
+     - 15
      - ``load`` and its inverse, ``page_complete``, both resets, the
-       capture and STATUS write terms, the address decodes, the three read
-       data nets, ``apb_pwdata[3]``
+       capture and STATUS write terms, the address decodes, the read data
+       nets of bits 0, 1 and 3, ``apb_pwdata[3]``
    * - tie nets of the used clusters
-     - 12
+     - 10
      - each used input leaves its tie net
    * - scan hops
      - 3
@@ -1422,46 +1434,51 @@ The change reroutes 55 nets, each drawn again in full:
      - 3
      - one new sink each; no other clock net is touched
    * - scan enable nets
-     - 2
-     - two of the new flops share one
+     - 3
+     - one for each new flop
 
 **Clock leaves and scan.** A new flop's CLK joins the nearest leaf net of
-its clock. All three registers are on free leaves in base B's RTL sense
-(none sits behind a clock gate), so the leaves are ungated:
-``clknet_leaf_31_clk`` and ``clknet_leaf_81_clk`` for the two clk flops and
-``clknet_leaf_3_pclk`` for DONE. Each new flop goes into a chain of its
-clock ahead of the nearest chain flop on the same leaf, so the scan hop has
-no skew between leaves; its SE takes that flop's scan enable net. Two clk
-chains grow by one flop to 830 and the pclk chain to 145.
+its clock. None of the three registers sits behind a clock gate in the RTL,
+so the leaves are ungated: ``clknet_leaf_33_clk`` for ``pending_q[3]``
+(``spare_g13_flop``), ``clknet_leaf_34_clk`` for ``status_events[3]``
+(``spare_status3_flop``) and ``clknet_leaf_1_pclk`` for DONE
+(``spare_g03_flop``). Each new flop goes into a chain of its clock ahead of
+the nearest chain flop on the same leaf, so the scan hop has no skew between
+leaves, and its SE takes that flop's scan enable net. Two clk chains grow by
+one flop to 830 and the pclk chain to 145. Each new flop inverts, like every
+register (the flops have only QN), so the scan-out polarity of those three
+chains flips, and test patterns are generated again from the new netlist.
 
 **Hold.** The new paths are short. The one that needs care is
 ``apb_pwdata[3]``: the port's input budget is taken at the pclk root, and
 the DONE flop sits late on its leaf, so a port buffer alone left 5.1 ps of
 hold at the fast corner under the flow's constraints. Two more spare buffers
-in the same net, which also carry it from the south edge to the register,
-give it a wide margin. No other hold fix is needed; hold is fixed only with
-spare buffers or wire.
+in the same net, which also carry it 50 um from the south edge to the
+register, give it 36 ps. The worst new path is then a scan hop out of a new
+flop, at 18.7 ps under the flow's constraints. No other hold fix is needed;
+hold is fixed only with spare buffers or wire.
 
 **Routing and the changed layers.** The changed nets lose their wires and
 are routed again on M2 to M7. The router moves any regular wire that is in
 its way, so the route runs in a scratch session from the DEF in which every
 other net is a special net, its shapes held as fixed special wires; only the
 changed nets' wires are taken back into the layout. Every other net keeps
-its wires, and M8, M9 and the cells are untouched. A new connection to a
-cell pin lands with a V1 via, whose bottom plate is drawn on M1 inside the
-cell's pin, and a cut tie-off loses one; so the masks that change are M2 to
-M7 and V1 to V6, with M1 changed only where a V1 via lands on a spare's pin
-or is removed from one. The per-layer comparison of the two GDS files in the
-run record shows which masks the change needs.
+its wires, and M8, M9 and the cells are untouched. A connection to a cell pin
+lands with a V1 via, whose bottom plate lies on M1 inside the pin, and a cut
+tie-off loses one. The per-layer comparison of the two GDS files
+(``make eco-layers``) therefore finds M2 to M7 and V1 to V6 changed and M1
+unchanged, since the plates lie within the pins' own M1.
 
 **Frozen table.** The ECO's sign-off configuration
 (``signoff/calambac_dict_eco2.toml``) starts from the routed database of
 base B that make rebuilt. It keeps ``base_layers``, ``ports``, ``pins``,
-``pin_order``, ``outline`` and ``clock_tree``, and the layers M1, V7, M8, V8
-and M9. Its ``except`` list holds only the three spare flops, which become
-sinks of their clock leaves. Its ceilings were set before the first run: no
-cell added, removed, resized or moved, and at most 110 nets rerouted, twice
-the estimate.
+``pin_order``, ``outline`` and ``clock_tree``, and the layers V7, M8, V8 and
+M9. M1 leaves the list: the sign-off compare counts each V1 via at a pin as
+an M1 change, and every pin that the change connects or cuts off a tie net
+has one (the run record lists them). Its ``except`` list holds only the three
+spare flops, which become sinks of their clock leaves. Its ceilings were set
+before the first whole sign-off run: no cell added, removed, resized or
+moved, and at most 110 nets rerouted, twice the estimate.
 
 **Targets of release 1.5.**
 

@@ -1,17 +1,21 @@
 ECO flow
 ========
 
-This folder makes a functional ECO on the routed layout of the mainline
-(``build/flow/6_final.odb``). We patch a copy of the project with the change,
-synthesize the copy, and copy the fan-in cones of the changed registers from
-that synthesis into the routed database. The new cells then go into free
-sites and their nets are routed again, while every cell of the base keeps its
-place. Such an ECO changes the base layers where its cells go.
+This folder makes an ECO on the routed layout of the mainline
+(``build/flow/6_final.odb``), in one of two ways:
 
-A metal-only change on the spare cells, which cuts their tie-offs, routes on
-M2 to M7 and keeps M8, M9, every cell and the fill, is described in the
-section Spare cells of the Calambac-DICT specification. These scripts do not
-make one.
+* a metal-only change, when the change folder holds a ``spare_patch.txt``:
+  the change is written onto the spare cells of the base, their tie-offs are
+  cut, and only the changed nets are routed again, on M2 to M7. Every cell,
+  the fill, M1 wiring, M8 and M9 stay as they are. ECO 2 (release 1.5) is made
+  so;
+* a functional change otherwise: we synthesize the patched copy and copy the
+  fan-in cones of the changed registers from that synthesis into the routed
+  database, in new cells on free sites. Such an ECO changes the base layers
+  where its cells go. ECO 1 (release 1.3) was made so.
+
+Both ways patch a copy of the project with the change (``build/eco/src``), and
+sign-off compares the ECO's layout with the base that make rebuilt.
 
 The change folder
 -----------------
@@ -41,6 +45,15 @@ A change is described by a folder outside ``eco/``, named by ``ECO_CHANGE``:
    * - ``constraints/*.sdc``
      - extra SDC lines, sourced after the mainline constraints of every mode
      - if the change adds a crossing or an exception
+   * - ``spare_patch.txt``
+     - the change written onto spare types, from nets of the routed base
+     - for a metal-only change
+   * - ``binding.tsv``
+     - the spare that each new cell takes, written by ``make eco-binding``
+     - for a metal-only change
+   * - ``design.json``
+     - the sign-off design description of the patched copy
+     - for its sign-off configuration
 
 New registers are found by name, as those of the patched synthesis that the
 mainline synthesis lacks. The rewired ones must be listed, because a
@@ -49,8 +62,8 @@ structural compare would name thousands of registers.
 
 ``ECO_NAME`` is a lower-case word (``eco2``, for example). It prefixes every
 cell and net that the ECO adds (``eco2_12``, ``eco2_clock_leaf_3``,
-``eco2_repair_7``, ``eco2_fill_``) and names the except table. Every eco
-target stops with a message when either variable is missing.
+``eco2_repair_7``, ``eco2_fill_``) and names the except table. Both default
+to the change of the current release (``changes/eco2`` and ``eco2``).
 
 Running
 -------
@@ -86,7 +99,7 @@ The targets, in the order of a change:
 
 For example::
 
-   make eco eco-except eco-checks ECO_CHANGE=../changes/version_bump ECO_NAME=eco2
+   make eco eco-checks ECO_CHANGE=changes/eco2 ECO_NAME=eco2
 
 The copy is synthesized for speed because its cones are placed in the free
 sites of a full layout, with longer wires than synthesis assumes.
@@ -116,8 +129,56 @@ Note that the new gate's load and wire on its tree net move every branch
 below that net, SRAM clock chains included. The clock and gate reports of
 ``eco-checks`` show by how much.
 
-The spare cells are never used by these scripts. The functional patch does
+The spare cells are never used by the functional scripts. The functional patch does
 not reuse or remove a spare, the edits stop if they name a spare or its tie
 net, and each stage compares every spare (cell, place, status, hold and pin
 nets) with the base and stops on any difference. ``eco-checks`` runs the
 spare check on the ECO's layout as well.
+
+
+Metal-only changes
+------------------
+
+``spare_patch.txt`` lists the new cells by role and spare type (flop, mux,
+nand, nor, inv, aoi, oai, xor, buf), each input on a net of the base or on
+the output of another new cell, and the inputs of base cells that move to a
+new net. A base net can be given as several copies of one signal (the
+branches of a buffer tree, for example); the binding takes the nearest. The
+patch is written by hand from the nets that the base already has, and the
+sign-off equivalence check proves it against the synthesis of the patched
+copy. A new flop names its clock: it joins the nearest leaf net of that
+clock and goes into a chain of that clock ahead of the nearest chain flop on
+the same leaf, with that flop's scan enable net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Stage
+     - Work
+     - Result
+   * - bind (``spare_bind.py``)
+     - each new cell on the free spare of its type that gives the least wire
+       to its loads and drivers, over seeded starts; the table must equal the
+       committed ``binding.tsv``
+     - ``edits.txt``, ``binding.tsv``
+   * - connect (``metal_connect.tcl``)
+     - the spares' pins moved from their tie nets to the change's nets, the
+       chain hops split, the changed nets' wires removed; stops if any cell
+       was added, removed, moved or resized
+     - ``m1_connect.def``
+   * - route (``metal_route.tcl``, ``metal_splice.py``)
+     - a scratch session from the DEF in which every other net is a special
+       net with its shapes fixed, so the router cannot move it; the changed
+       nets are routed on M2 to M7 and their wires spliced into the layout
+     - ``m2_route.def``
+   * - final (``metal_final.tcl``)
+     - database, netlist, parasitics, and the timing of the paths through
+       the used spares at both corners
+     - ``6_final.*``, ``reports/spare_*.rpt``
+
+Hold is fixed in the patch itself, with spare buffers, and the stages run
+again. ``make eco-layers`` compares the base's and the ECO's GDS layer by
+layer (``reports/gds_layers.txt``), which gives the masks that the change
+needs. The spare, scan and floorplan checks read the binding table from
+``SPARE_USED``, so that the used spare flops count as registers.

@@ -105,7 +105,8 @@ $(ECO_FLOW)/edits.txt: $(ECO_STAMPS)/bind
 
 eco-binding: $(ECO_STAMPS)/bind
 	@mkdir -p $(ECO_FLOW)/logs
-	$(ECO_BIND) --table $(ECO_BINDING) --edits $(ECO_FLOW)/edits.txt 2>&1 | tee $(ECO_FLOW)/logs/m0_bind.log
+	$(ECO_BIND) --table $(ECO_FLOW)/binding.tsv --edits $(ECO_FLOW)/edits.txt 2>&1 | tee $(ECO_FLOW)/logs/m0_bind.log
+	cp $(ECO_FLOW)/binding.tsv $(ECO_BINDING)
 
 eco-estimate: eco-binding
 

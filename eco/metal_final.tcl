@@ -27,24 +27,43 @@ foreach corner {slow fast} {
     -fields {fanout cap slew} -digits 1 > $reports/final_hold_$corner.rpt
 }
 
-# Paths through the used spares, both ways, at both corners
+# The worst path through each used spare, at both corners: into and out of
+# each flop, and through each gate's output
 set used {}
 set channel [open $out/binding.tsv]
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
   if {[string match spare_* [lindex $fields 2]]} {
-    lappend used [lindex $fields 2]
+    lappend used [lindex $fields 1] [lindex $fields 2]
   }
 }
 close $channel
-set pins [get_pins -of_objects [get_cells $used]]
 foreach corner {slow fast} {
-  report_checks -through $pins -path_delay max -corner $corner -group_path_count 40 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -format full -fields {fanout cap slew} -digits 1 > $reports/spare_setup_$corner.rpt
-  report_checks -through $pins -path_delay min -corner $corner -group_path_count 40 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -format full -fields {fanout cap slew} -digits 1 > $reports/spare_hold_$corner.rpt
+  foreach {delay name} {max setup min hold} {
+    set file $reports/spare_${name}_$corner.rpt
+    close [open $file w]
+    foreach {type spare} $used {
+      if {$type eq "flop"} {
+        set points [list -to [get_pins $spare/D] -to [get_pins $spare/SI] -from [get_pins $spare/CLK]]
+      } else {
+        set points [list -through [get_pins $spare/Y]]
+      }
+      foreach {option pin} $points {
+        set channel [open $file a]
+        puts $channel "# $spare, $option [get_full_name $pin]"
+        close $channel
+        report_checks $option $pin -path_delay $delay -corner $corner -format full \
+          -fields {fanout cap slew} -digits 1 >> $file
+      }
+    }
+  }
 }
+
+# The change adds no transition, load or fanout violation
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+if {[file size $reports/final_electrical.rpt] > 0} {
+  error "metal final: transition, load or fanout violations, see $reports/final_electrical.rpt"
+}

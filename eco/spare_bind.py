@@ -24,6 +24,18 @@ TYPES = {
 }
 
 
+# A wire to a base net loads a driver that was sized without it, so it
+# counts twice a wire between new cells. The spares drive weakly (x1 and
+# smaller), so a connection over REACH um costs four times as much for the
+# part beyond, which keeps every new net under the transition limit.
+BASE_WEIGHT = 2.0
+REACH = 15.0
+
+
+def wire(length):
+    return length + 3.0 * max(0.0, length - REACH)
+
+
 def fail(message):
     sys.exit(f"spare_bind: {message}")
 
@@ -178,18 +190,18 @@ def main():
         total = 0.0
         for pin, choices in cell["pins"].items():
             if choices[0].startswith("@"):
-                total += distance(spot, place[choices[0][1:]])
+                total += wire(distance(spot, place[choices[0][1:]]))
             else:
-                total += min(distance(spot, point) for net in choices for point in points(net))
+                total += BASE_WEIGHT * wire(min(distance(spot, point) for net in choices for point in points(net)))
         for other in cells:
             for pin, choices in other["pins"].items():
                 if choices == ["@" + role] and other["role"] != role:
-                    total += distance(spot, place[other["role"]])
+                    total += wire(distance(spot, place[other["role"]]))
         for inst, pin, net in rewires:
             if net == "@" + role:
-                total += distance(spot, centre(inst))
+                total += wire(distance(spot, centre(inst)))
         if cell["type"] == "flop":
-            total += min(distance(spot, centre(flop)) for flop in chain_flops[cell["clock"]])
+            total += wire(min(distance(spot, centre(flop)) for flop in chain_flops[cell["clock"]]))
         return total
 
     candidates = {}
