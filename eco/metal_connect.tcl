@@ -25,6 +25,25 @@ proc cell_records {} {
 }
 set base_cells [cell_records]
 
+# Outputs of base cells that drive a load, to show at the end that the
+# change leaves none of them without one
+proc driven_outputs {} {
+  set driven {}
+  foreach inst [$::block getInsts] {
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driven [list $inst $iterm]
+      }
+    }
+  }
+  return $driven
+}
+set base_driven [driven_outputs]
+
 proc find_iterm {inst_name pin} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -115,6 +134,18 @@ foreach name $changed {
   }
 }
 puts "metal connect: [llength $changed] nets changed, $rerouted of them lose their wires"
+
+set unloaded {}
+foreach item $base_driven {
+  lassign $item inst iterm
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend unloaded "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $unloaded]} {
+  error "metal connect: base cell outputs left without a load: $unloaded"
+}
 
 if {[cell_records] ne $base_cells} {
   error "metal connect: a cell was added, removed, moved or resized"
