@@ -14,6 +14,9 @@ the change, while its testbench was written and its layout was first run.
 DR-28 to DR-32 came from a fresh review of base B (specifications, sections
 ECO 1 in the mainline and Spare cells) on the requirements, the
 specification, the release plan and the first layout with spare cells.
+DR-33 to DR-38 came from a fresh review of ECO 2 (specification, section
+ECO 2) on the requirements, the specification, the change and the first
+metal-only layout, and DR-39 from writing its testbench.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -378,3 +381,71 @@ the run table.
      - M2 to M7 in the specification, the integration notes and the ECO
        notes.
      - Reading of ``signal_layers`` in the layout settings
+   * - DR-33
+     - The QN of the x1 spare flop of ``pending_q[3]`` drove 25 um of wire to
+       the multiplexer of ``status_events[3]``, at 103.3 ps of transition
+       against the 100 ps limit, and the final stage wrote the violation to
+       its report without stopping.
+     - serious
+     - The flop drives the far load through a spare buffer. The binding
+       counts a wire to a base net twice and any connection beyond 15 um
+       four times, so no weak spare drives a long wire, and the final stage
+       stops on any transition, load or fanout violation.
+     - ``eco/metal_final.tcl`` (seen to stop on an earlier binding, at
+       ``spare_apb0_nand/Y``); sign-off ``electrical`` on the ECO
+   * - DR-34
+     - The scan shift check and the floorplan check failed on the ECO
+       layout, because they hold every spare flop out of the chains and off
+       ``scan_en``, and ECO 2 puts three into chains on purpose.
+     - moderate
+     - The checks read the change's binding table from ``SPARE_USED``, and
+       the flops that it binds count as registers. Without it they still
+       fail on the ECO layout.
+     - ``make eco-checks`` (scan shift, floorplan check); fault
+       ``spare_binding_wrong_net`` for the spare check
+   * - DR-35
+     - After ``rst_n`` alone, DONE read 1 while PAGES read 0, against the
+       specification's "each reset clears it" and "PAGES already counts the
+       page that set it". The flags are kept through ``rst_n`` alone, and
+       the specification also asked DONE to behave as the flags do.
+     - moderate
+     - DONE follows the flags: ``prst_n`` clears it and ``rst_n`` alone
+       keeps it, as the specification and the interface description now
+       say, with the firmware's clear after a clk-side reset. Clearing it
+       from ``rst_n`` would need the clk reset in pclk, which the flags do
+       not have either.
+     - ``+test=apb +then=done_resets``
+   * - DR-36
+     - The first patch moved read data bit 1 off the base inverter
+       ``_44760_``, which was left driving nothing, so its faults could no
+       longer be tested.
+     - minor
+     - Bit 1 goes through that inverter again, its input moved to a spare
+       XOR, and the connect stage stops if any base output loses its last
+       load.
+     - ``eco/metal_connect.tcl`` (seen to stop on the first patch at
+       ``_44760_/Y``)
+   * - DR-37
+     - The timing reports of the used spares left out every path of the
+       DONE flop in pclk, the ``apb_pwdata[3]`` hold path among them.
+     - minor
+     - The final stage reports the worst path into and out of each used
+       flop and through each used gate, at both corners.
+     - ``build/eco/flow/reports/spare_*.rpt``
+   * - DR-38
+     - Two clk chains and the pclk chain gain a flop, so their lengths and
+       scan-out polarity change, and the integration notes still gave 15 clk
+       chains of one length and no spare flop in a chain.
+     - minor
+     - The integration notes give the chains of release 1.5 and the spare
+       flops that are in them.
+     - ``make eco-checks`` (scan shift: 829 and 830, and 145)
+   * - DR-39
+     - The four DONE runs took the bench to 16 runs, where sign-off's design
+       check allows 12.
+     - minor
+     - Each DONE run follows an existing run in the same simulation, after
+       both resets are pulsed (``+then=``), so the list stays at 12.
+     - sign-off ``design``; ``+test=order +then=done_pages``,
+       ``+test=backpressure +seed=1 +then=done_load``,
+       ``+test=reset_both +then=done_clear``, ``+test=apb +then=done_resets``

@@ -167,14 +167,19 @@ the same leaf, with that flop's scan enable net.
        chain hops split, the changed nets' wires removed; stops if any cell
        was added, removed, moved or resized
      - ``m1_connect.def``
-   * - route (``metal_route.tcl``, ``metal_splice.py``)
+   * - route (``metal_route.tcl``, ``metal_wires.py``)
      - a scratch session from the DEF in which every other net is a special
        net with its shapes fixed, so the router cannot move it; the changed
-       nets are routed on M2 to M7 and their wires spliced into the layout
-     - ``m2_route.def``
-   * - final (``metal_final.tcl``)
-     - database, netlist, parasitics, and the timing of the paths through
-       the used spares at both corners
+       nets are routed on M2 to M7 and their wires written out as wire
+       encoder commands
+     - ``m2_scratch.def``, ``m2_wires.tcl``
+   * - final (``metal_final.tcl``, ``metal_compare.py``)
+     - the wires put into the connected database, which stays the base's own
+       (so the views keep their order); database, netlist, parasitics, the
+       timing of the paths through the used spares at both corners; stops
+       on any transition, load or fanout violation; the DEF compared with
+       the base's (every other net and section equal) and the scratch
+       session's (every changed net as routed)
      - ``6_final.*``, ``reports/spare_*.rpt``
 
 Hold is fixed in the patch itself, with spare buffers, and the stages run

@@ -116,20 +116,24 @@ $(ECO_STAMPS)/connect: FORCE | $(ECO_FLOW)/edits.txt
 $(ECO_FLOW)/m1_connect.def: $(ECO_STAMPS)/connect
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_connect.tcl 2>&1 | tee $(ECO_FLOW)/logs/m1_connect.log
 
-# 2. The changed nets routed on M2 to M7 around the held wires, and spliced
-# into the layout
+# 2. The changed nets routed on M2 to M7 around the held wires, their wires
+# written out as encoder commands
 $(ECO_STAMPS)/route: FORCE | $(ECO_FLOW)/m1_connect.def
-	$(call stamp,$(ECO_FLOW)/m1_connect.def eco/metal_route.tcl eco/metal_splice.py $(SETTINGS),)
-$(ECO_FLOW)/m2_route.def: $(ECO_STAMPS)/route
+	$(call stamp,$(ECO_FLOW)/m1_connect.def eco/metal_route.tcl eco/metal_wires.py $(SETTINGS),)
+$(ECO_FLOW)/m2_wires.tcl: $(ECO_STAMPS)/route
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/m2_route.log
-	python3 eco/metal_splice.py $(ECO_FLOW)/m1_connect.def $(ECO_FLOW)/m2_scratch.def $(ECO_FLOW)/changed_nets.txt $@ \
+	python3 eco/metal_wires.py $(ECO_FLOW)/m2_scratch.def $(ECO_FLOW)/changed_nets.txt $@ \
 	  2>&1 | tee -a $(ECO_FLOW)/logs/m2_route.log
 
-# 3. Database, netlist, parasitics and the timing of the new paths
-$(ECO_STAMPS)/final: FORCE | $(ECO_FLOW)/m2_route.def $(ECO_SDC)
-	$(call stamp,$(ECO_FLOW)/m2_route.def eco/metal_final.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
+# 3. Database, netlist, parasitics and the timing of the new paths, and the
+# DEF compared with the base's and the scratch session's
+$(ECO_STAMPS)/final: FORCE | $(ECO_FLOW)/m2_wires.tcl $(ECO_SDC)
+	$(call stamp,$(ECO_FLOW)/m1_connect.odb $(ECO_FLOW)/m2_wires.tcl eco/metal_final.tcl eco/metal_compare.py \
+	  $(SETTINGS) $(CONSTRAINTS) $(ECO_CONSTRAINTS),)
 $(ECO_FLOW)/6_final.def: $(ECO_STAMPS)/final
 	$(ECO_LAYOUT_ENV) $(PNR_RUN) eco/metal_final.tcl 2>&1 | tee $(ECO_FLOW)/logs/m3_final.log
+	python3 eco/metal_compare.py $(FLOW)/6_final.def $(ECO_FLOW)/m2_scratch.def $@ $(ECO_FLOW)/changed_nets.txt \
+	  2>&1 | tee -a $(ECO_FLOW)/logs/m3_final.log
 
 else
 

@@ -1,11 +1,15 @@
-# Metal-only ECO step 3: the spliced layout as the ECO's database, netlist
-# and parasitics, with the timing of the new paths
+# Metal-only ECO step 3: the changed nets' wires from the scratch session
+# go into the connected database, which becomes the ECO's database, netlist
+# and parasitics, with the timing of the new paths. The database is the
+# base's own, so every other object keeps its order, and the views written
+# from it keep theirs.
 
 source flow/settings.tcl
 set_thread_count $threads
 read_kit_corners
 set out $::env(ECO_OUT)
-read_def $out/m2_route.def
+read_db $out/m1_connect.odb
+source $out/m2_wires.tcl
 set ::clock_tree_built 1
 read_layout_constraints
 set_kit_rc

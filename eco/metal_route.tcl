@@ -2,7 +2,7 @@
 # scratch session from the DEF. The router moves any wire of a regular net
 # that it finds in the way, so every other net becomes a special net here,
 # its shapes held as fixed special wires; only the changed nets are left to
-# route. eco/metal_splice.py takes their wires back into the layout.
+# route. eco/metal_wires.py writes their wires out for the final stage.
 
 source flow/settings.tcl
 set_thread_count $threads
