@@ -251,7 +251,7 @@ eco-layers: $(ECO_FLOW)/6_final.gds $(FLOW)/6_final.gds
 	$(STREAM_RUN) -rd base=$(FLOW)/6_final.gds -rd change=$(ECO_FLOW)/6_final.gds -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd out=$(ECO_FLOW)/reports/gds_layers.txt -r eco/gds_layers.py 2>&1 | tee $(ECO_FLOW)/logs/gds_layers.log
 
-eco-signoff: handoff
+eco-signoff: handoff eco-source eco-synth
 	$(SIGNOFF) run signoff/calambac_dict_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
 
