@@ -433,13 +433,14 @@ the run table.
        flop and through each used gate, at both corners.
      - ``build/eco/flow/reports/spare_*.rpt``
    * - DR-38
-     - Two clk chains and the pclk chain gain a flop, so their lengths and
+     - New flops join a clk chain and the pclk chain, so their lengths and
        scan-out polarity change, and the integration notes still gave 15 clk
        chains of one length and no spare flop in a chain.
      - minor
      - The integration notes give the chains of release 1.5 and the spare
        flops that are in them.
-     - ``make eco-checks`` (scan shift: 829 and 830, and 145)
+     - ``make eco-checks`` (scan shift: chain 6 of 831 flops, the others
+       829, and 145 in pclk)
    * - DR-39
      - The four DONE runs took the bench to 16 runs, where sign-off's design
        check allows 12.

@@ -10,32 +10,27 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-These notes describe release 1.4, base B of the block. It folds ECO 1 (the
-ENTRIES register that release 1.3 added to the routed database of release
-1.2) into the mainline RTL and carries 700 spare cells for metal-only
-changes. It is a new layout of run ``spares-3``, closed again at 943 ps in
-the frozen outline and pins (specification, sections ECO 1 in the mainline
-and Spare cells). The layout has 49,436 placed cells, and the clk tree has
-48.8 ps of skew and 311.5 ps of insertion delay at SS (26.6 and 181.7 ps at
-FF). The outline, the pins and the abstract (LEF and pin file) are those of
-release 1.0, byte for byte. Every cell was placed again, so the timing
-models are new (section Timing at the ports).
+These notes describe release 1.5: ECO 2 (the STATUS.DONE flag) made in metal
+only on base B, release 1.4 (specification, section ECO 2). Every cell, the
+fill, M1, M8 and M9 and every net that the change does not touch are those of
+release 1.4, so the outline, the pins and the abstract (LEF and pin file) are
+still those of release 1.0, byte for byte. The change uses 21 of the 700 spare
+cells and routes 55 nets again on M2 to M7.
 
-Every figure below names the run that made it. Run ``record-de34325`` is
-``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit de34325, which
-rebuilt nothing, wrote the hand-off from the layout of ``spares-3`` and ran
-the whole sign-off of ``calambac_dict`` on it. Run ``clean-e64d6f0`` is ``make
-signoff`` in a fresh clone of release 1.4's commit, which rebuilt the same
-layout (its DEF byte-equal) and passed the sign-off and every own check. The
-Calambac-DICT release 1.4 record describes both. Two readbacks of the
-hand-off SDC are quoted from run ``handoff-f316df3``, which wrote the hand-off
-of commit f316df3 on an earlier layout, and neither run repeated them.
+Every figure below names the run that made it. Run ``record-362a074`` is
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 362a074, which
+found base B's layout up to date, made ECO 2 on it, wrote the
+hand-off from the ECO's database, and ran the whole sign-off of both
+``calambac_dict`` (base B) and ``calambac_dict_eco2``. The Calambac-DICT
+release 1.5 record describes it and the clean run. Where a figure is release
+1.4's and ECO 2 did not move it, it names release 1.4's run
+(``record-de34325``).
 
-Firmware sees no register change from release 1.3, whose function release 1.4
-keeps bit for bit. Against release 1.2, two registers differ. The
-Calambac-DICT interface gives the whole register map.
+Against release 1.4, two registers differ. The Calambac-DICT interface gives
+the whole register map and the order in which firmware clears DONE and reads
+PAGES.
 
-.. list-table:: Registers changed since release 1.2
+.. list-table:: Registers changed since release 1.4
    :header-rows: 1
    :widths: 10 14 10 14 52
 
@@ -47,15 +42,17 @@ Calambac-DICT interface gives the whole register map.
    * - 0x000
      - VERSION
      - RO
-     - 0x0001_0001
-     - 0x0001_0000 in release 1.2
-   * - 0x014
-     - ENTRIES
-     - RO
+     - 0x0001_0002
+     - 0x0001_0001 in releases 1.3 and 1.4
+   * - 0x008
+     - STATUS
+     - RW1C, RO
      - 0
-     - sum of D over the pages completed since ``rst_n``, wrapping at 2^32;
-       read as PAGES, ENTRIES, PAGES for a matching pair
+     - new [3] DONE: sticky, set when any page completes, cleared by
+       writing 1; kept through ``rst_n`` alone and cleared by ``prst_n``, as
+       the page flags are
 
+ENTRIES (0x014) came in release 1.3 and is unchanged.
 Offsets 0x018 to 0xFFC stay unmapped.
 
 
@@ -337,7 +334,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``record-de34325``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``record-362a074``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -347,29 +344,40 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +164.4 (flat +186.9)
+     - +164.4 (flat +187.0)
      - +9.0 (flat +15.2)
      - +198.1 (flat +217.9)
-     - +17.3 (flat +24.6)
+     - +17.3 (flat +27.0)
    * - Stream outputs
      - +182.5 (flat +213.3)
      - +15.2 (flat +39.1)
      - +214.0 (flat +240.3)
-     - +25.3 (flat +43.6)
+     - +25.3 (flat +40.0)
    * - APB inputs
-     - +4,340.4 (flat +4,351.4)
-     - +16.5 (flat +22.0)
-     - +4,378.1 (flat +4,388.0)
-     - +19.4 (flat +24.9)
+     - +4,330.5 (flat +4,341.4)
+     - +15.8 (flat +21.2)
+     - +4,368.9 (flat +4,378.7)
+     - +18.7 (flat +24.1)
    * - APB outputs
-     - +4,700.3 (flat +4,720.6)
-     - +47.4 (flat +59.3)
-     - +4,719.7 (flat +4,736.1)
-     - +51.2 (flat +60.2)
+     - +4,699.5 (flat +4,719.5)
+     - +50.5 (flat +62.3)
+     - +4,719.0 (flat +4,735.1)
+     - +54.3 (flat +63.3)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 38.4 ps (stream outputs, ``func_aged``
+lies below the flat block by at most 38.5 ps (stream outputs, ``func_aged``
 SS), well inside the 95.1 ps spread of that model's clk tree.
+
+**What changed in the models in release 1.5.** ECO 2 moved only the APB
+side. ``apb_pwdata[3]`` is now read, by the DONE clear, so it has setup and
+hold arcs like the other write data bits (17 timed APB inputs, 16 before).
+The read data of bits 0, 1 and 3 runs through spare gates, and the longest
+APB input setup arc grew from 517.6 to 528.0 ps (``func_aged`` SS), the APB
+clock-to-output arcs by up to 8.5 ps, which costs at most 0.8 ps of port
+slack against budgets of 5 ns. The clk tree arcs and every stream arc are
+those of release 1.4 to within 0.1 ps, and the pclk tree arcs moved by at
+most 0.5 ps, because only three leaves gained a sink. The controller needs
+no change to its port timing, but it must read the new models.
 
 **What changed in the models in release 1.4.** Every cell was placed and both
 clock trees were built again, so every arc moved. The budgets did not change.
@@ -434,7 +442,7 @@ now lie 6.2 and 7.3 ps apart. The stream outputs gained hold slack at FF
 timing needs no change, but its clock tree must use the clock tree arcs of
 these models (section What the controller provides), since both trees moved.
 
-Thirty-one APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:3]``) have
+Thirty APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:4]``) have
 no arc, because no register reads them, and the flat block does not time
 them either. No port has a path to or from an SRAM, so none of these figures
 rests on the SRAMs' typical-only views.
@@ -471,23 +479,31 @@ sized to their loads) have only an inverted output, so the data inverts at
 every flop along a chain, and the pattern generator takes the chain order and
 polarity from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check and shift simulation on the layout of run ``spares-3``)
+.. list-table:: Scan chains (floorplan check and shift simulation on the ECO's layout, run ``record-362a074``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0 to 14
+   * - 0 to 5, 7 to 14
      - ``clk``
      - 829
+   * - 6
+     - ``clk``
+     - 831
    * - 15
      - ``pclk``
-     - 144
+     - 145
 
-That makes 12,579 scan flops. The flops of ENTRIES join the chains by
-location and clock leaf like every other register, so no chain ends in ECO
-flops and the 15 clk chains have one length. The 70 spare flops are in no
-chain (section Spare cells). Chain c shifts from ``scan_in[c]`` to
+That makes 12,582 scan flops. ECO 2's three registers are spare flops, and
+each went into a chain of its clock ahead of the nearest flop on its clock
+leaf: ``spare_g13_flop`` (``pending_q[3]``) and ``spare_status3_flop``
+(``status_events[3]``) at places 798 and 822 of chain 6, and
+``spare_g03_flop`` (STATUS.DONE) at place 124 of the pclk chain. So chain 6
+is two flops longer than the others, and the pclk chain's scan-out is
+inverted against release 1.4: patterns must be generated again from the
+hand-off netlist. The other 67 spare flops are in no chain (section Spare
+cells). Chain c shifts from ``scan_in[c]`` to
 ``scan_out[c]``.
 
 .. list-table::
@@ -543,6 +559,55 @@ describes: it cuts the tie-offs of the spares that it uses, connects them on
 M2 to M7, and leaves M8, M9, every cell and the fill in place. The clock pin
 of a spare flop joins the nearest leaf net of its clock, so such a change
 must be timed again at the top with the block's new views.
+
+ECO 2 used 21 spares in seven clusters (``changes/eco2/binding.tsv``), so
+679 are left for the next change:
+
+.. list-table:: Spares left after ECO 2 (spare check on the ECO's layout, run ``record-362a074``)
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - Left
+   * - flop
+     - 3
+     - 67
+   * - mux
+     - 3
+     - 67
+   * - nand
+     - 1
+     - 69
+   * - nor
+     - 2
+     - 68
+   * - inv (two a cluster)
+     - 4
+     - 136
+   * - aoi
+     - 2
+     - 68
+   * - oai
+     - 0
+     - 70
+   * - xor
+     - 2
+     - 68
+   * - buf
+     - 4
+     - 66
+
+Around the APB registers and the status crossing the nearest free spare of a
+type can now be farther: every register still has a free spare of each type
+within 34.9 um, against 18.9 um before the change, so the next change there
+takes clusters one step out on the grid. The three used spare flops are scan
+registers in chains like any other (section Scan), and on the clock leaves
+``clknet_leaf_33_clk``, ``clknet_leaf_34_clk`` and ``clknet_leaf_1_pclk``.
+
+**Masks of ECO 2.** Compared layer by layer with release 1.4's GDS
+(``make eco-layers``), only M2 to M7 and V1 to V6 differ. Every base layer,
+M1, V7, M8, V8 and M9 are unchanged, so a metal fix of release 1.4's wafers
+needs those twelve masks.
 
 
 Power
@@ -702,8 +767,8 @@ What the controller provides
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.4 from the final layout of
-the mainline flow into ``build/flow/handoff/``, checks the models
+``make handoff`` writes the views of release 1.5 from the ECO's database
+into ``build/eco/flow/handoff/``, checks the models
 (``checks/model_budgets.py``) and the abstract against the GDS and the pin
 file (``checks/abstract_check.py``), and lists every file with its size in
 ``calambac_dict_files.txt``. Every file is generated from the routed
@@ -711,9 +776,11 @@ database, so a new layout needs only a new ``make handoff``. ``make views``
 also copies the text views that a reviewer reads into ``views/``, and
 sign-off's ``rebuilt`` check proves the seven committed copies equal to the
 built ones. ``make signoff`` runs ``make handoff`` first, so every sign-off
-run hands off the layout that it checks.
+run hands off the layout that it checks. Base B's own views, those of release
+1.4, come from ``make base-handoff`` and ``make base-views`` into
+``views/release_1_4/``.
 
-.. list-table:: Hand-off files (run ``record-de34325``)
+.. list-table:: Hand-off files (run ``record-362a074``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -721,7 +788,7 @@ run hands off the layout that it checks.
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 105,287,542
+     - 105,285,464
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
@@ -729,22 +796,22 @@ run hands off the layout that it checks.
      - Abstract with outline, pins and obstructions, byte for byte that of
        release 1.0
    * - ``calambac_dict.v``
-     - 23,825,277
+     - 23,826,387
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 62,200,110 and 62,200,163
+     - 62,245,690 and 62,245,743
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,082,128 and 1,061,174
+     - 1,084,586 and 1,063,392
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,080,035 and 1,066,451
+     - 1,082,408 and 1,068,645
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 170,727 and 170,736
+     - 170,893 and 170,902
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 171,212 and 171,221
+     - 171,380 and 171,389
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -762,5 +829,5 @@ block, without the driving cells, and it leaves the derates and transition
 limits to ``long_life.tcl``, so that a new grade needs no new SDC. Read
 back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
-the router's timer (run ``handoff-f316df3``). Neither ``close-eco1-e232b41``
-nor ``record-de34325`` repeated that readback.
+the router's timer (run ``handoff-f316df3``). No later run repeated that
+readback.

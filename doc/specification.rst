@@ -1444,10 +1444,11 @@ so the leaves are ungated: ``clknet_leaf_33_clk`` for ``pending_q[3]``
 (``spare_status3_flop``) and ``clknet_leaf_1_pclk`` for DONE
 (``spare_g03_flop``). Each new flop goes into a chain of its clock ahead of
 the nearest chain flop on the same leaf, so the scan hop has no skew between
-leaves, and its SE takes that flop's scan enable net. Two clk chains grow by
-one flop to 830 and the pclk chain to 145. Each new flop inverts, like every
-register (the flops have only QN), so the scan-out polarity of those three
-chains flips, and test patterns are generated again from the new netlist.
+leaves, and its SE takes that flop's scan enable net. Both clk flops join
+chain 6, which grows to 831 flops, and DONE joins the pclk chain, which grows
+to 145. Each new flop inverts, like every register (the flops have only QN),
+so the scan-out polarity of the pclk chain flips (chain 6 inverts twice
+more), and test patterns are generated again from the new netlist.
 
 **Hold.** The new paths are short. The one that needs care is
 ``apb_pwdata[3]``: the port's input budget is taken at the pclk root, and
