@@ -3,13 +3,11 @@ Calambac-DICT release 1.5 record
 
 Release 1.5 is ECO 2 on base B: STATUS bit 3 (DONE) and VERSION 0x0001_0002,
 made in metal only on the spare cells of release 1.4 (specification, section
-ECO 2). The closing run is ``record-362a074``: ``make signoff
-SIGNOFF_ARGS=--record THREADS=8`` on commit 362a074, which found base B's
-layout up to date, made ECO 2 on it, wrote the hand-off from the ECO's
-database, signed off both ``calambac_dict`` (base B) and
-``calambac_dict_eco2`` and renewed both rows of ``runs/signoff.csv``. The
-clean run ``@@CLEAN@@`` rebuilt both from an empty build folder (section
-Release runs). Release 1.4's figures are those of ``record-de34325``
+ECO 2). The closing run is ``clean-ce25025``: ``make signoff SIGNOFF_ARGS=--record
+THREADS=8`` in a fresh clone with an empty build folder, which rebuilt base B
+and ECO 2, signed off both ``calambac_dict`` (base B) and
+``calambac_dict_eco2`` and wrote both rows of ``runs/signoff.csv`` (section
+Release runs, which also says what it left open). Release 1.4's figures are those of ``record-de34325``
 (``release_1_4.rst``). Figures are sign-off's unless a line names the flow's
 own extraction.
 
@@ -109,7 +107,7 @@ ECO stages
 ----------
 
 ``make eco`` runs the stages of ``eco/`` on base B's routed database, each
-saving its own result (``eco/README.rst``). In run ``record-362a074``:
+saving its own result (``eco/README.rst``). In run ``clean-ce25025``:
 
 * bind: ``spare_bind: 21 cells bound, 55 nets changed``; the table equals
   the committed one;
@@ -126,8 +124,6 @@ saving its own result (``eco/README.rst``). In run ``record-362a074``:
 * final: the wires encoded into the connected database, extraction and
   timing; ``metal compare: PASS, 55 changed nets as routed, 49761 nets and
   every other section as in the base``.
-
-@@STAGE_NOTE@@
 
 The layouts on the way, all on base B (the flow's extraction, ``func`` mode
 constraints of the flow, setup at SS and hold at FF):
@@ -215,29 +211,107 @@ Before and after
 ==========================================  ======================  ======================
 figure                                      1.4 record-de34325      1.5 record-362a074
 ==========================================  ======================  ======================
-@@TABLE@@
+setup, ``func_aged`` SS                     +59.5 ps                +59.5 ps
+setup, ``func`` SS                          +114.3 ps               +114.3 ps
+hold, ``func_aged`` and ``shift_aged`` FF   +13.8 ps                +13.8 ps
+hold, ``func`` and ``shift`` FF             +14.6 ps                +14.6 ps
+worst hold on a new path (flow, FF)         none                    +18.7 ps
+clk skew / insertion (sign-off, SS)         41.6 / 260.4 ps         41.6 / 260.4 ps
+logic power at the workload                 9.80 mW                 9.81 mW
+power at the workload                       67.30 mW                67.30 mW
+static IR drop, VDD / VSS                   0.59% / 1.08%           0.59% / 1.08%
+page interval, workload                     4,174 cycles            4,174 cycles
+placed cells, cell area                     49,436, 8,808 um2       49,436, 8,808 um2
+cells added, removed, resized, moved        none                    0, 0, 0, 0
+nets rerouted                               none                    55 (ceiling 110)
+registers in chains                         12,579                  12,582
+chain lengths                               15 x 829 + 144          14 x 829, 831, + 145
+mutants, all / control                      30 of 30 / 18 of 20     30 of 30 / 18 of 20
 ==========================================  ======================  ======================
 
 
 Worst paths
 -----------
 
-@@PATHS@@
+The worst setup path (``func_aged``, SS, +59.5 ps) and the worst hold path
+(``func_aged``, FF, +13.8 ps) are base B's own, in the merge feedback and at
+an input register, and no new path comes within 18 ps of them: the worst
+path through a used spare at FF is the scan hop out of
+``spare_status3_flop`` at +18.7 ps, and at SS the read data bit 3 path
+through ``spare_apb3_mux`` at +156.7 ps (the flow's extraction,
+``build/eco/flow/reports/spare_*.rpt``). The clk skew and insertion that
+sign-off reads are unchanged to 0.01 ps, because each of the three leaves
+gained one sink next to its own flops.
 
 
 Release runs
 ------------
 
-@@RELEASE@@
+#. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 362a074 in the
+   working tree (run ``record-362a074``) signed off base B (SIGNOFF PASS,
+   every own check passed, its row of ``runs/signoff.csv`` unchanged) but ran
+   the ECO's bench on a stale patched copy, because the ECO sign-off did not
+   yet make the copy first; the run was stopped. Commit 8606a24 fixed the
+   dependency.
+#. ``make final eco`` and then ``make signoff SIGNOFF_ARGS=--record
+   THREADS=8`` in a fresh clone with an empty build folder (run
+   ``clean-ce25025``). Both DEFs came out byte-equal to the working tree's.
+   The clone started at 8606a24 and was moved to ce25025 (a testbench patch
+   fix that base B does not read) while base B's sign-off ran, so the ECO's
+   part ran on ce25025. Base B: SIGNOFF PASS, 30 passed, and every own check
+   passed. ECO 2: 30 checks passed, goals 16 of 16 (cells 0/0/0/0, 55 nets
+   rerouted), frozen 11 of 11, equivalence, RTL, crossings, bench, gatesim,
+   mutants, DRC, LVS, power and IR passed, but SIGNOFF FAIL on faults: the
+   fault patch ``binding_wrong_net.patch`` lacked the header that says it is
+   a deliberate test bug (the other fault, ``done_load_cycle``, was caught by
+   the bench). Commit 654c14d adds the header.
+#. After that fix, ``signoff run signoff/calambac_dict_eco2.toml --only
+   faults`` and ``make eco-checks`` ran in the same clone; their results are
+   in the README's status. A whole ECO sign-off with the fixed fault patch,
+   and the ``--release`` run, were not run before the session closed.
 
 
 DRC draws
 ---------
 
-@@DRC@@
+The deck checks 69 of the die's 345 windows a run, drawn by the run's seed.
+On the ECO's GDS ``signoff run signoff/calambac_dict_eco2.toml --only drc
+--seed N --out build/signoff/drc_seedN`` ran for further seeds, each with
+its own output folder; seed 1 is the whole run's draw. ``runs/drc_windows.py``
+counts the windows of each draw against the 27 windows that hold a changed
+shape (from ``reports/gds_layers_boxes.txt``).
+
+=======  ====================  ===============  =================================
+seed     result                markers (rules   changed windows checked, cumulative
+                               not judged)
+=======  ====================  ===============  =================================
+1        PASS, 0 violations    (whole run)      5
+2        PASS, 0 violations    76,298 (13)      11
+3        PASS, 0 violations    77,048 (14)      13
+4        PASS, 0 violations    77,139 (13)      16
+5        PASS, 0 violations    75,334 (14)      17
+7        PASS, 0 violations    74,506 (14)      17
+13       PASS, 0 violations    75,816 (14)      18
+=======  ====================  ===============  =================================
+
+Seeds 6 and 11 were running when the session closed, and 8, 9, 10, 12 and
+14 were not run. The seeds draw the same windows on any GDS: their draws on
+release 1.4's GDS, counted the same way, show that seeds 1 to 13 together
+never draw seven of the changed windows (columns 8 to 11 of rows 0 to 3,
+over and between the index banks). The draws run check 18 of the 27; seeds
+6 and 11 would add windows 9,3 and 12,4 (by their release 1.4 draws). Those windows are checked only by the router's own rule check in
+the scratch session (0 violations), which is not sign-off's deck.
 
 
 What was found and what is open
 -------------------------------
 
-@@OPEN@@
+- The clean run ended SIGNOFF FAIL on the faults check, for a fault patch
+  without its header; after the fix only the faults check was run again,
+  not the whole ECO sign-off, and the ``--release`` run was not made.
+- DRC: seven changed windows over the index banks are drawn by none of the
+  seeds run; seeds 6, 8 to 12 and 14 were not finished on the ECO's GDS.
+- M1 is out of the frozen layers (V1 vias at pins); the GDS shows M1 equal.
+- The first recording run checked the ECO bench on a stale copy and was
+  stopped; the clean run replaced it as the record.
+- DONE is kept through ``rst_n`` alone, like the flags (DR-35).

@@ -529,3 +529,87 @@ repair, without taps, fill or decap.
      - 42,991
      - 49,436
      - release_1_4.rst
+   * - eco2-1
+     - 4
+     - first binding of ECO 2 on base B, 16 spares, no bound on the DONE crossing; flow extraction
+     - -421.8
+     - n/a
+     - +5.0
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-2
+     - 4
+     - DONE crossing bounded as held status, port buffer on apb_pwdata[3]; flow extraction
+     - +45.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-3
+     - 4
+     - two more hold buffers on apb_pwdata[3], 19 spares; flow extraction, and sign-off equivalence, crossings and frozen (all but M1)
+     - +45.4
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-4
+     - 4
+     - review fixes; stopped on a transition of 103.1 ps at a base inverter driving a far spare
+     - +45.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-5
+     - 4
+     - binding weighs base nets; stopped on a transition of 103.0 ps at a spare NAND
+     - +45.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-6
+     - 4
+     - binding penalises long connections, 21 spares; flow extraction, no violation
+     - +45.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - eco2-7
+     - 4
+     - wires encoded into the base database, DEF equal to the base but for the 55 changed nets; flow extraction
+     - +45.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
