@@ -19,12 +19,14 @@ cells and routes 55 nets again on M2 to M7.
 
 Every figure below names the run that made it. Run ``record-362a074`` is
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 362a074, which
-found base B's layout up to date, made ECO 2 on it, wrote the
-hand-off from the ECO's database, and ran the whole sign-off of both
-``calambac_dict`` (base B) and ``calambac_dict_eco2``. The Calambac-DICT
-release 1.5 record describes it and the clean run. Where a figure is release
-1.4's and ECO 2 did not move it, it names release 1.4's run
-(``record-de34325``).
+found base B's layout up to date, made ECO 2 on it, wrote the hand-off from
+the ECO's database and its own checks' reports, and signed off base B; its
+ECO sign-off was stopped. Run ``clean-2cd0917``, which signed off release
+1.5 from a fresh clone, rebuilt the same ECO database and wrote the same
+hand-off file sizes, model budget report, scan chains and spares left as
+the tables below give. The Calambac-DICT release 1.5 record describes both
+runs. Where a figure is release 1.4's and ECO 2 did not move it, it names
+release 1.4's run (``record-de34325``).
 
 Against release 1.4, two registers differ. The Calambac-DICT interface gives
 the whole register map and the order in which firmware clears DONE and reads

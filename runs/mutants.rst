@@ -268,3 +268,31 @@ patched copy; the spares are not in the RTL. Sign-off also notes that
 it set aside and redrew 18 candidates by rule, each of which changes only an
 SRAM's idle pins, unused reads or word order, or scan mode. The second draw
 (``--seed 2``) was not run on release 1.4.
+
+Release 1.5
+-----------
+
+ECO 2's configuration draws its mutants from the patched copy that make
+writes under ``build/eco/src/`` (the RTL and testbench of
+``changes/eco2/``). Run ``clean-2cd0917`` gave the same counts as run
+``clean-ce25025``:
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    30 of 30, 1 more proved           none
+               equivalent, 1 set aside by rule
+control        18 of 20, 1 more proved           90 and 91, the equivalent
+               equivalent                        survivors above
+=============  ================================  ==================================
+
+Three mutants of run ``clean-ce25025``'s draw (read from its
+``mutants.csv``) lay in the two patched units, all caught: the APB start
+condition (``cdict_apb_regs.sv`` line 120), the event of flag bit 1 held at
+1 (``cdict_status_cdc.sv`` line 153) and the control echo compare
+(``cdict_apb_regs.sv`` line 189). None lay in the new bit 3 logic, so the
+draw says nothing about the DONE path itself. That path is checked by the
+ECO bench's DONE tests and by the configuration's fault
+``done_load_cycle.patch``, a DONE that misses a page completing in the load
+cycle, which the bench catches (faults, 2 of 2, in both runs). The second
+draw (``--seed 2``) was not run on release 1.5.

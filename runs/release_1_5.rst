@@ -3,11 +3,13 @@ Calambac-DICT release 1.5 record
 
 Release 1.5 is ECO 2 on base B: STATUS bit 3 (DONE) and VERSION 0x0001_0002,
 made in metal only on the spare cells of release 1.4 (specification, section
-ECO 2). The closing run is ``clean-ce25025``: ``make signoff SIGNOFF_ARGS=--record
-THREADS=8`` in a fresh clone with an empty build folder, which rebuilt base B
-and ECO 2, signed off both ``calambac_dict`` (base B) and
-``calambac_dict_eco2`` and wrote both rows of ``runs/signoff.csv`` (section
-Release runs, which also says what it left open). Release 1.4's figures are those of ``record-de34325``
+ECO 2). Release 1.5 is commit 2cd0917. Its closing runs are
+``clean-2cd0917``, ``make signoff THREADS=8`` in a fresh clone with an empty
+build folder, which rebuilt base B and ECO 2 and signed off both
+``calambac_dict`` (base B) and ``calambac_dict_eco2``, and
+``release-2cd0917``, the ``--release`` run in the same clone. The rows of
+``runs/signoff.csv`` were written by run ``clean-ce25025`` (section Release
+runs). Release 1.4's figures are those of ``record-de34325``
 (``release_1_4.rst``). Figures are sign-off's unless a line names the flow's
 own extraction.
 
@@ -107,7 +109,8 @@ ECO stages
 ----------
 
 ``make eco`` runs the stages of ``eco/`` on base B's routed database, each
-saving its own result (``eco/README.rst``). In run ``clean-ce25025``:
+saving its own result (``eco/README.rst``). In run ``clean-ce25025``, and
+with the same lines in run ``clean-2cd0917``:
 
 * bind: ``spare_bind: 21 cells bound, 55 nets changed``; the table equals
   the committed one;
@@ -229,6 +232,9 @@ chain lengths                               15 x 829 + 144          14 x 829, 83
 mutants, all / control                      30 of 30 / 18 of 20     30 of 30 / 18 of 20
 ==========================================  ======================  ======================
 
+Run ``clean-2cd0917`` gave the same setup, hold, clk skew, power, IR drop,
+page interval, cells and mutant counts as the 1.5 column.
+
 
 Worst paths
 -----------
@@ -242,6 +248,31 @@ through ``spare_apb3_mux`` at +156.7 ps (the flow's extraction,
 ``build/eco/flow/reports/spare_*.rpt``). The clk skew and insertion that
 sign-off reads are unchanged to 0.01 ps, because each of the three leaves
 gained one sink next to its own flops.
+
+
+New clock sinks
+---------------
+
+The own clock report gives the trees' spread; the arrival at each new sink
+is read from the path reports that the final ECO stage writes through every
+used spare (``reports/spare_setup_*.rpt`` and ``spare_hold_*.rpt``, the
+flow's extraction, run ``clean-2cd0917``): the clock network delay at the
+flop's CLK as launch, late at SS and early at FF.
+
+======================  =====  ===============  ===============  =========================
+flop                    clock  late, SS (ps)    early, FF (ps)   tree at SS: mean / latest
+======================  =====  ===============  ===============  =========================
+``spare_g13_flop``      clk    285.8            139.4            289.5 / 311.5
+``spare_status3_flop``  clk    293.3            142.3            289.5 / 311.5
+``spare_g03_flop``      pclk   113.1            55.4             111.1 / 121.9
+======================  =====  ===============  ===============  =========================
+
+Each new sink arrives within 4 ps of its tree's mean register arrival, so
+none is the earliest or the latest sink of its clock. The clk tree's skew and
+insertion are base B's (48.8 / 311.5 ps at SS, 26.6 / 181.7 ps at FF, own
+clock report on both layouts of run ``clean-2cd0917``); the pclk tree's moved
+from 21.6 / 122.3 to 21.2 / 121.9 ps at SS and from 12.1 / 71.7 to
+11.9 / 71.5 ps at FF.
 
 
 Release runs
@@ -266,9 +297,33 @@ Release runs
    a deliberate test bug (the other fault, ``done_load_cycle``, was caught by
    the bench). Commit 654c14d adds the header.
 #. After that fix, ``signoff run signoff/calambac_dict_eco2.toml --only
-   faults`` and ``make eco-checks`` ran in the same clone; their results are
-   in the README's status. A whole ECO sign-off with the fixed fault patch,
-   and the ``--release`` run, were not run before the session closed.
+   faults`` and ``make eco-checks`` ran in the same clone: faults 2 of 2,
+   and every own check passed.
+#. ``make signoff THREADS=8`` in a fresh clone of commit 2cd0917 with an
+   empty build folder (run ``clean-2cd0917``, 113 minutes) rebuilt base B
+   and ECO 2 and signed off both. ``calambac_dict``: SIGNOFF PASS, 31
+   passed (frozen, antenna and levels not applicable), record 17 of 17,
+   faults 26 of 26. ``calambac_dict_eco2``: SIGNOFF PASS, 32 passed
+   (antenna and levels not applicable): frozen 11 of 11, goals 16 of 16,
+   faults 2 of 2, record 17 of 17 against the rows that run
+   ``clean-ce25025`` wrote, whose figures it equals to the last digit. The
+   ECO stages printed the lines of section ECO stages, and every own check
+   on both layouts passed: floorplan, SLVT share, derates, clock report at
+   both corners, model budgets, abstract, scan shift (16
+   chains, 927 shift cycles on the ECO's layout), reset X-check, random
+   start, wrap bench, the spare check with the binding (every register
+   within 34.9 um of a free spare of each type), the metal compare (55
+   changed nets, every other net and section as in the base) and the
+   per-layer GDS comparison (M2 to M7 and V1 to V6); the gate report was
+   written for both functional modes at both corners.
+#. ``signoff run signoff/calambac_dict_eco2.toml --release`` once, in the
+   same clone (run ``release-2cd0917``, 47 minutes): SIGNOFF PASS, 32
+   passed (antenna and levels not applicable), nothing open and nothing not
+   run; goals 16 of 16, frozen 11 of 11, faults 2 of 2, record 17 of 17.
+#. ``make handoff views THREADS=8`` in the same clone: the seven views that
+   ``views/`` holds came out equal to the committed ones (the clone's tree
+   stayed clean), and every hand-off file has the size that the integration
+   notes list.
 
 
 DRC draws
@@ -285,33 +340,47 @@ shape (from ``reports/gds_layers_boxes.txt``).
 seed     result                markers (rules   changed windows checked, cumulative
                                not judged)
 =======  ====================  ===============  =================================
-1        PASS, 0 violations    (whole run)      5
+1        PASS, 0 violations    77,707 (14)      5
 2        PASS, 0 violations    76,298 (13)      11
 3        PASS, 0 violations    77,048 (14)      13
 4        PASS, 0 violations    77,139 (13)      16
 5        PASS, 0 violations    75,334 (14)      17
-7        PASS, 0 violations    74,506 (14)      17
-13       PASS, 0 violations    75,816 (14)      18
+6        PASS, 0 violations    78,174 (14)      19
+7        PASS, 0 violations    74,506 (14)      19
+8        PASS, 0 violations    76,439 (14)      19
+9        PASS, 0 violations    76,829 (14)      19
+10       PASS, 0 violations    75,984 (14)      19
+11       PASS, 0 violations    77,155 (14)      20
+12       PASS, 0 violations    75,704 (14)      20
+13       PASS, 0 violations    75,816 (14)      20
+14       PASS, 0 violations    76,536 (14)      20
 =======  ====================  ===============  =================================
 
-Seeds 6 and 11 were running when the session closed, and 8, 9, 10, 12 and
-14 were not run. The seeds draw the same windows on any GDS: their draws on
-release 1.4's GDS, counted the same way, show that seeds 1 to 13 together
-never draw seven of the changed windows (columns 8 to 11 of rows 0 to 3,
-over and between the index banks). The draws run check 18 of the 27; seeds
-6 and 11 would add windows 9,3 and 12,4 (by their release 1.4 draws). Those windows are checked only by the router's own rule check in
-the scratch session (0 violations), which is not sign-off's deck.
+Seed 1 is the draw of every whole ECO sign-off; its windows were counted in
+run ``clean-ce25025``'s output, and runs ``clean-ce25025`` and
+``clean-2cd0917`` both passed it with 77,707 markers not judged. Each further draw ran with three threads and took 26 to 47
+minutes. The fourteen draws checked 219 of the die's
+345 windows and 20 of the 27 windows that hold a changed shape, with no
+violation. The fourteen-draw limit is reached, and seven changed windows
+were drawn by no seed: 8,0, 8,1, 10,0, 10,1, 10,2, 10,3 and 11,0 (column,
+row), over and between the index banks. Their changed shapes are checked
+only by the router's own rule check in the scratch session (0 violations),
+which is not sign-off's deck, so those seven windows stay open.
 
 
 What was found and what is open
 -------------------------------
 
-- The clean run ended SIGNOFF FAIL on the faults check, for a fault patch
-  without its header; after the fix only the faults check was run again,
-  not the whole ECO sign-off, and the ``--release`` run was not made.
-- DRC: seven changed windows over the index banks are drawn by none of the
-  seeds run; seeds 6, 8 to 12 and 14 were not finished on the ECO's GDS.
+- The first clean run (``clean-ce25025``) ended SIGNOFF FAIL on the faults
+  check, for a fault patch without its header; run ``clean-2cd0917`` signed
+  off both configurations after the fix.
+- DRC: after fourteen draws seven changed windows over the index banks were
+  drawn by no seed; their shapes are checked only by the router's own rule
+  check, which is not sign-off's deck.
 - M1 is out of the frozen layers (V1 vias at pins); the GDS shows M1 equal.
 - The first recording run checked the ECO bench on a stale copy and was
-  stopped; the clean run replaced it as the record.
+  stopped; the make dependency was fixed and the clean run replaced it as
+  the record.
+- No mutant of the draw lay in the new DONE logic; the bench's DONE tests
+  and the fault ``done_load_cycle`` stand for it (``mutants.rst``).
 - DONE is kept through ``rst_n`` alone, like the flags (DR-35).

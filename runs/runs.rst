@@ -613,3 +613,39 @@ repair, without taps, fill or decap.
      - 42,991
      - 49,436
      - release_1_5.rst
+   * - clean-ce25025
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, both configurations; base B SIGNOFF PASS, ECO 2 SIGNOFF FAIL on one fault patch's header; wrote both rows of signoff.csv
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - clean-2cd0917
+     - 4
+     - ``make signoff`` in a fresh clone, both configurations: SIGNOFF PASS, every own check passed; figures equal to clean-ce25025's
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
+   * - release-2cd0917
+     - 4
+     - ``signoff run signoff/calambac_dict_eco2.toml --release`` in the clone of clean-2cd0917: SIGNOFF PASS, 32 passed
+     - +59.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,808
+     - 42,991
+     - 49,436
+     - release_1_5.rst
