@@ -274,8 +274,8 @@ Release 1.5
 
 ECO 2's configuration draws its mutants from the patched copy that make
 writes under ``build/eco/src/`` (the RTL and testbench of
-``changes/eco2/``). Run ``clean-2cd0917`` gave the same counts as run
-``clean-ce25025``:
+``changes/eco2/``). Runs ``clean-ce25025`` and ``clean-2cd0917`` gave these
+counts and survivors:
 
 =============  ================================  ==================================
 draw           caught                            survivors
@@ -286,6 +286,17 @@ control        18 of 20, 1 more proved           90 and 91, the equivalent
                equivalent                        survivors above
 =============  ================================  ==================================
 
+The release run ``release-2cd0917`` drew the same mutants, but sign-off's
+proof of control mutant 100 (``cdict_select.sv`` line 228,
+``run_words_q != '0`` held at 1 in the logic of ``live_a_q``) stayed
+undecided within its CPU limit: its proof log is empty, so the mutant
+counted as a survivor and no other was drawn in its place. The control draw
+then read 17 of 20 caught (85%, against the bar of 70%), with survivors 90,
+91 and 100; the draw over all modules was unchanged. In runs
+``clean-ce25025`` and ``clean-2cd0917`` the same proof showed that mutant 100
+changes no output from a start of zeros; this record has no other argument
+for it, and no bench run was written to catch it.
+
 Three mutants of run ``clean-ce25025``'s draw (read from its
 ``mutants.csv``) lay in the two patched units, all caught: the APB start
 condition (``cdict_apb_regs.sv`` line 120), the event of flag bit 1 held at
@@ -294,5 +305,5 @@ condition (``cdict_apb_regs.sv`` line 120), the event of flag bit 1 held at
 draw says nothing about the DONE path itself. That path is checked by the
 ECO bench's DONE tests and by the configuration's fault
 ``done_load_cycle.patch``, a DONE that misses a page completing in the load
-cycle, which the bench catches (faults, 2 of 2, in both runs). The second
+cycle, which the bench catches (faults, 2 of 2, in all three runs). The second
 draw (``--seed 2``) was not run on release 1.5.

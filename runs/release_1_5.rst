@@ -320,6 +320,9 @@ Release runs
    same clone (run ``release-2cd0917``, 47 minutes): SIGNOFF PASS, 32
    passed (antenna and levels not applicable), nothing open and nothing not
    run; goals 16 of 16, frozen 11 of 11, faults 2 of 2, record 17 of 17.
+   Its control mutant draw read 17 of 20, one fewer than the clean runs,
+   because sign-off's proof of mutant 100 stayed undecided within its time
+   (``mutants.rst``, section Release 1.5).
 #. ``make handoff views THREADS=8`` in the same clone: the seven views that
    ``views/`` holds came out equal to the committed ones (the clone's tree
    stayed clean), and every hand-off file has the size that the integration
@@ -383,4 +386,7 @@ What was found and what is open
   the record.
 - No mutant of the draw lay in the new DONE logic; the bench's DONE tests
   and the fault ``done_load_cycle`` stand for it (``mutants.rst``).
+- In the ``--release`` run sign-off's proof of control mutant 100 stayed
+  undecided within its time, and the mutant counted as a survivor (17 of
+  20, passing); the clean runs proved it equivalent.
 - DONE is kept through ``rst_n`` alone, like the flags (DR-35).
