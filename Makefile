@@ -35,7 +35,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
 SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
-        layout-handoff layout-views base-handoff base-views base-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
+        layout-handoff layout-views handoff views base-handoff base-views base-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
         equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench clean-flow FORCE
 
@@ -205,16 +205,16 @@ VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
          calambac_dict_func_ss.lib calambac_dict_func_ff.lib \
          calambac_dict_func_aged_ss.lib calambac_dict_func_aged_ff.lib
 
-VIEWS_DIR ?= views/release_1_4
+VIEWS_DIR ?= views
 
 layout-views: layout-handoff
 	mkdir -p $(VIEWS_DIR)
 	for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
 
-# Views of base B, release 1.4; those of the ECO are handoff and views in
-# eco/eco.mk
-base-handoff: layout-handoff
-base-views: layout-views
+# Views of the mainline layout; those of an ECO are eco-handoff and
+# eco-views in eco/eco.mk
+handoff base-handoff: layout-handoff
+views base-views: layout-views
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -284,7 +284,6 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 	$(MAKE) scan-check xcheck random-start entries-wrap-bench
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def SPARE_REFERENCE=
-	$(MAKE) eco-ci
 
 # Test vectors and the testbench
 cases:
@@ -304,7 +303,7 @@ gating-bench:
 	  --x-initial unique --x-assign unique --top-module cdict_gating_tb $(GATING_FILES) \
 	  --Mdir $(GATING_BENCH)/obj -o simv > $(GATING_BENCH)/build.log 2>&1
 	for seed in 1 2; do \
-	  $(GATING_BENCH)/obj/simv +seed=$$seed +period_ns=0.943 > $(GATING_BENCH)/seed$$seed.log 2>&1 \
+	  $(GATING_BENCH)/obj/simv +seed=$$seed +period_ns=0.833 > $(GATING_BENCH)/seed$$seed.log 2>&1 \
 	    || { grep -m5 "BENCH FAIL" $(GATING_BENCH)/seed$$seed.log; exit 1; }; \
 	  grep -q "^BENCH PASS" $(GATING_BENCH)/seed$$seed.log || exit 1; \
 	  ! grep -q "BENCH FAIL" $(GATING_BENCH)/seed$$seed.log || exit 1; \
@@ -315,9 +314,9 @@ gating-bench:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: base-signoff eco-signoff
+signoff: base-signoff
 
-# Base B, release 1.4
+# The mainline layout, base C from release 1.6
 base-signoff: final base-handoff
 	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
@@ -358,7 +357,7 @@ entries-wrap-bench:
 	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module cdict_entries_wrap_tb $(WRAP_FILES) \
 	  --Mdir $(WRAP_BENCH)/obj -o simv > $(WRAP_BENCH)/build.log 2>&1
-	@status=0; $(WRAP_BENCH)/obj/simv +period_ns=0.943 > $(WRAP_BENCH)/run.log 2>&1 || status=$$?; \
+	@status=0; $(WRAP_BENCH)/obj/simv +period_ns=0.833 > $(WRAP_BENCH)/run.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(WRAP_BENCH)/run.log || grep -q "BENCH FAIL" $(WRAP_BENCH)/run.log; then \
 	  grep -m5 "BENCH FAIL" $(WRAP_BENCH)/run.log || tail -3 $(WRAP_BENCH)/run.log; \
 	  echo "entries wrap bench: FAIL, exit $$status ($(WRAP_BENCH)/run.log)"; exit 1; \

@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "pclk",
@@ -79,13 +79,13 @@
       "+test=patterns",
       "+test=edges",
       "+test=errors",
-      "+test=order",
-      "+test=backpressure +seed=1",
+      "+test=order +then=done_pages",
+      "+test=backpressure +seed=1 +then=done_load",
       "+test=random +seed=2",
       "+test=reset_clk",
       "+test=reset_pclk",
-      "+test=reset_both",
-      "+test=apb",
+      "+test=reset_both +then=done_clear",
+      "+test=apb +then=done_resets",
       "+test=random_start +start=both +seed=17 +verilator+rand+reset+2 +verilator+seed+17"
     ],
     "seconds": 5

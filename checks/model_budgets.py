@@ -13,7 +13,7 @@ handoff = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/handoff")
 reports = Path(sys.argv[2] if len(sys.argv) > 2 else "build/flow/reports")
 
 # Specification's clocks and port budgets, in ps and fF
-PERIODS = {"clk": 943.0, "pclk": 10000.0}
+PERIODS = {"clk": 833.0, "pclk": 10000.0}
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 8.0
 INTERFACES = [

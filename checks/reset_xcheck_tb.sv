@@ -39,8 +39,8 @@ module reset_xcheck_tb;
 
   calambac_dict dut (.*);
 
-  // clk at 943 ps, pclk at 10 ns
-  always #0.4715 clk = ~clk;
+  // clk at 833 ps, pclk at 10 ns
+  always #0.4165 clk = ~clk;
   always #5 pclk = ~pclk;
 
   // A netlist drives scan_out from the last flop of each chain, which may

@@ -38,7 +38,7 @@ files = rtl + models + bench["files"]
 missing = [f for f in files + bench.get("data", []) if not os.path.exists(f)]
 if missing:
     sys.exit("sim_bench: missing " + " ".join(missing))
-period = 0.943
+period = 0.833
 if design.get("clocks"):
     period = design["clocks"][0]["period_ns"]
 with open(os.path.join(build, "files.f"), "w") as out:

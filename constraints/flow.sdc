@@ -1,7 +1,7 @@
 # Synthesis and layout: functional clocks with the aging derate, scan controls free
 
 # Clocks
-set clk_period 943
+set clk_period 833
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]

@@ -5,7 +5,7 @@ if {![info exists grade_mode]} {
 }
 
 # Clocks
-set clk_period 943
+set clk_period 833
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]

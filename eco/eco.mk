@@ -7,13 +7,13 @@ ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO)/stamps
 ECO_COPIED := Makefile design.json checks constraints doc flow model rtl tb tests tools eco
 
-ECO_TARGETS := eco-source eco-synth eco-estimate eco-binding eco eco-except eco-checks eco-layers eco-signoff eco-picture
+ECO_TARGETS := eco-handoff eco-views eco-source eco-synth eco-estimate eco-binding eco eco-except eco-checks eco-layers eco-signoff eco-picture
 .PHONY: $(ECO_TARGETS)
 
-# The change folder and the name that prefixes its new cells; the change of
-# the current release is the default
-ECO_CHANGE ?= changes/eco2
-ECO_NAME ?= eco2
+# The change folder and the name that prefixes its new cells. The mainline
+# carries no open change, so both must be given.
+ECO_CHANGE ?=
+ECO_NAME ?=
 
 ifneq ($(filter $(ECO_TARGETS) $(ECO)/%,$(MAKECMDGOALS)),)
   ifeq ($(strip $(ECO_CHANGE)),)
@@ -207,7 +207,7 @@ ECO_SUBMAKE = $(MAKE) FLOW=$(ECO_FLOW) HANDOFF_CONSTRAINTS=$(ECO)/constraints MA
 # floorplan checks, and on their bound nets in the spare check
 ECO_USED = $(if $(ECO_METAL),$(ECO_BINDING))
 
-eco-checks: eco handoff
+eco-checks: eco eco-handoff
 	CHECK_DB=$(ECO_FLOW)/6_final.odb CHECK_LEGAL=1 SPARE_USED=$(ECO_USED) $(PNR_RUN) checks/floorplan_check.tcl \
 	  2>&1 | tee $(ECO_FLOW)/logs/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(ECO_FLOW)/6_final.def
@@ -220,12 +220,12 @@ eco-checks: eco handoff
 	$(MAKE) eco-wrap-bench
 	$(if $(ECO_METAL),$(MAKE) eco-layers)
 
-# Hand-off views of the ECO's database; those of base B are base-handoff
-# and base-views
-handoff: eco
+# Hand-off views of the ECO's database; those of the mainline are handoff
+# and views
+eco-handoff: eco
 	$(ECO_SUBMAKE) layout-handoff
 
-views: eco
+eco-views: eco
 	$(ECO_SUBMAKE) VIEWS_DIR=views layout-views
 
 # ENTRIES past 2^32 - 1 on the patched copy's RTL
@@ -251,7 +251,7 @@ eco-layers: $(ECO_FLOW)/6_final.gds $(FLOW)/6_final.gds
 	$(STREAM_RUN) -rd base=$(FLOW)/6_final.gds -rd change=$(ECO_FLOW)/6_final.gds -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd out=$(ECO_FLOW)/reports/gds_layers.txt -r eco/gds_layers.py 2>&1 | tee $(ECO_FLOW)/logs/gds_layers.log
 
-eco-signoff: handoff eco-source eco-synth
+eco-signoff: eco-handoff eco-source eco-synth
 	$(SIGNOFF) run signoff/calambac_dict_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
 

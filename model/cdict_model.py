@@ -15,6 +15,10 @@ OutputBeat = namedtuple("OutputBeat", "tuser tlast tkeep tdata")
 KEEP_ERROR = 1
 OVERLONG = 2
 EMPTY = 4
+DONE = 8          # STATUS bit 3, set by every completed page (ECO 2)
+STATUS_FLAGS = KEEP_ERROR | OVERLONG | EMPTY | DONE
+
+VERSION = 0x0001_0002
 
 
 class PageResult:
@@ -44,6 +48,11 @@ class PageResult:
         return (KEEP_ERROR * self.keep_error) | (OVERLONG * self.overlong) | (EMPTY * self.empty)
 
     @property
+    def status_events(self):
+        """The STATUS bits that the page sets when it completes: its flags and DONE."""
+        return self.flags | DONE
+
+    @property
     def output_beats(self):
         return self.dictionary_beats + self.index_beats
 
@@ -69,6 +78,27 @@ class StatusCounters:
         self.pages = (self.pages + 1) & REGISTER_MASK
         self.entries = (self.entries + len(result.dictionary)) & REGISTER_MASK
         self.last_page = result.last_page_word
+
+
+class StatusFlags:
+    """The sticky bits of STATUS: KEEP_ERROR, OVERLONG, EMPTY and DONE.
+
+    Each is set by the events of the snapshot that brings a completed page,
+    and cleared by writing 1. A set in the same pclk cycle as a clear wins,
+    writing 0 has no effect, and prst_n clears them all (rst_n keeps them).
+    """
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, events=0, write=None):
+        """One pclk cycle: the events of a snapshot captured in it, and a STATUS write."""
+        clear = (write & STATUS_FLAGS) if write is not None else 0
+        self.value = (self.value & ~clear) | (events & STATUS_FLAGS)
+        return self.value
+
+    def reset(self):
+        self.value = 0
 
 
 def decode_input(beats):

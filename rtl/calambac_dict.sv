@@ -54,7 +54,7 @@ module calambac_dict
   logic                  status_req;
   logic                  status_ack;
   logic                  status_busy;
-  logic [2:0]            status_events;
+  logic [3:0]            status_events;
   logic [31:0]           status_pages;
   logic [31:0]           status_last_page;
   logic [31:0]           status_entries;

@@ -26,13 +26,13 @@ module cdict_apb_regs (
   input  logic        status_req,
   output logic        status_ack,
   input  logic        status_busy,
-  input  logic [2:0]  status_events,
+  input  logic [3:0]  status_events,
   input  logic [31:0] status_pages,
   input  logic [31:0] status_last_page,
   input  logic [31:0] status_entries
 );
 
-  localparam logic [31:0] VERSION = 32'h0001_0001;
+  localparam logic [31:0] VERSION = 32'h0001_0002;
 
   localparam logic [9:0] ADDR_VERSION = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -49,8 +49,8 @@ module cdict_apb_regs (
   logic [31:0] pages_q;
   logic [31:0] last_page_q;
   logic [31:0] entries_q;
-  logic [2:0]  sticky_q;
-  logic [2:0]  sticky_clear;
+  logic [3:0]  sticky_q;
+  logic [3:0]  sticky_clear;
   logic        ctrl_q;
   logic        ctrl_wait_q;
   logic        pready_q;
@@ -113,7 +113,7 @@ module cdict_apb_regs (
   assign status_ack = ack_q;
 
   // byte address bits and upper write data are ignored
-  assign unused_bus_bits = ^{apb_paddr[1:0], apb_pwdata[31:3]};
+  assign unused_bus_bits = ^{apb_paddr[1:0], apb_pwdata[31:4]};
 
   // access decode
   assign word = apb_paddr[11:2];
@@ -135,7 +135,7 @@ module cdict_apb_regs (
         read_data = {31'b0, ctrl_q};
       end
       ADDR_STATUS: begin
-        read_data = {15'b0, busy_q, 13'b0, sticky_q};
+        read_data = {15'b0, busy_q, 12'b0, sticky_q};
       end
       ADDR_PAGES: begin
         read_data = pages_q;
@@ -166,8 +166,8 @@ module cdict_apb_regs (
 
   assign ctrl_signed = ctrl_q;
 
-  // sticky flags, a set in the same cycle wins over the clear
-  assign sticky_clear = write_status ? apb_pwdata[2:0] : 3'b0;
+  // sticky flags and DONE, a set in the same cycle wins over the clear
+  assign sticky_clear = write_status ? apb_pwdata[3:0] : 4'b0;
 
   always_ff @(posedge pclk) begin
     if (reset_logic) begin

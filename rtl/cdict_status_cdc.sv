@@ -1,6 +1,7 @@
 // Clock-domain side of the configuration and status crossings. CTRL.SIGNED
 // is synchronized into clk and sent back for the echo. Completed pages update
-// the PAGES counter, the ENTRIES sum, LAST_PAGE and the pending sticky events,
+// the PAGES counter, the ENTRIES sum, LAST_PAGE and the pending sticky events
+// (the three page flags and DONE, which every completed page sets),
 // and a copy of them is loaded into the held register and offered to pclk with
 // a four-phase handshake, over and over.
 module cdict_status_cdc
@@ -24,7 +25,7 @@ module cdict_status_cdc
   output logic                  status_req,
   input  logic                  status_ack,
   output logic                  status_busy,
-  output logic [2:0]            status_events,
+  output logic [3:0]            status_events,
   output logic [31:0]           status_pages,
   output logic [31:0]           status_last_page,
   output logic [31:0]           status_entries
@@ -44,8 +45,8 @@ module cdict_status_cdc
   logic [31:0]           last_page_q;
   logic                  entries_clk;
   logic [31:0]           entries_q;
-  logic [2:0]            pending_q;
-  logic [2:0]            page_events;
+  logic [3:0]            pending_q;
+  logic [3:0]            page_events;
   logic [COUNT_BITS-1:0] dict_minus_one;
   logic [3:0]            index_width;
   logic                  unused_ctx_bits;
@@ -83,7 +84,7 @@ module cdict_status_cdc
   end
 
   // page results
-  assign page_events = page_complete ? {complete_ctx.empty, complete_ctx.overlong, complete_ctx.keep_error} : 3'b0;
+  assign page_events = page_complete ? {1'b1, complete_ctx.empty, complete_ctx.overlong, complete_ctx.keep_error} : 4'b0;
   assign unused_ctx_bits = ^{complete_ctx.order_signed, complete_ctx.pass_count};
 
   always_ff @(posedge clk) begin

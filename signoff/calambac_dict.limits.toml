@@ -13,11 +13,13 @@ clock_slew_ps = 50
 [timing]
 max_slew_ns = 0.1
 
-# clocks in functional modes
+# clocks in functional modes; clk is the 1.20 GHz speed grade (833 ps)
+# from release 1.6, where releases 1.0 to 1.5 closed the 1.06 GHz grade
+# (943 ps)
 [[timing.clock]]
 name = "clk"
 modes = ["func", "func_aged"]
-period_ns = 0.943
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -71,9 +73,10 @@ load_ff = 10
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 3.0 and 1.2 mW at 943 ps with an access every cycle, scaled to 833 ps
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram_256x128 = 3.40
+macro_mw.fakeram7_256x32 = 1.36
 
 # a 1,024-value page: 4,200 cycles at RUN_LENGTH 8, and one more 512-cycle
 # pass for each halving, so 4,712 at the RUN_LENGTH of 4 that the size set

@@ -29,13 +29,13 @@ sdc = ["constraints/shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "func_aged"]
-input_ns = [0.0, 0.4715]
+input_ns = [0.0, 0.4165]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "func_aged"]
-output_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4165]
 load_ff = 10
 
 # Clock, reset and scan control pins in the functional modes, driven and loaded as in shift
@@ -118,14 +118,14 @@ reason = "scan flops are swapped in after the floorplan, chained by location aft
 [[allow]]
 what = "unread_input"
 names = [
-  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
   "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
   "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
   "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
   "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
   "apb_pwdata[31]",
 ]
-reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writable register has a field above bit 2 (CTRL uses bit 0, STATUS's write-one-to-clear flags bits 0 to 2)"
+reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writable register has a field above bit 3 (CTRL uses bit 0, STATUS's write-one-to-clear flags and DONE bits 0 to 3)"
 
 # Supply feed points under the controller's bump array: one bump of each
 # rail every 50 um, the rails' arrays offset by half a pitch both ways, and
@@ -135,10 +135,10 @@ reason = "registers are word-addressed, so paddr[1:0] is ignored, and no writabl
 sources.VDD = [["M9", 15.960, 6.500], ["M9", 15.960, 10.500], ["M9", 15.960, 14.500], ["M9", 15.960, 18.500], ["M9", 9.560, 6.500], ["M9", 9.560, 10.500], ["M9", 9.560, 14.500], ["M9", 9.560, 18.500], ["M9", 3.160, 6.500], ["M9", 3.160, 10.500], ["M9", 3.160, 14.500], ["M9", 3.160, 18.500], ["M9", 67.160, 6.500], ["M9", 67.160, 10.500], ["M9", 67.160, 14.500], ["M9", 67.160, 18.500], ["M9", 60.760, 6.500], ["M9", 60.760, 10.500], ["M9", 60.760, 14.500], ["M9", 60.760, 18.500], ["M9", 54.360, 6.500], ["M9", 54.360, 10.500], ["M9", 54.360, 14.500], ["M9", 54.360, 18.500], ["M9", 118.360, 6.500], ["M9", 118.360, 10.500], ["M9", 118.360, 14.500], ["M9", 118.360, 18.500], ["M9", 111.960, 6.500], ["M9", 111.960, 10.500], ["M9", 111.960, 14.500], ["M9", 111.960, 18.500], ["M9", 105.560, 6.500], ["M9", 105.560, 10.500], ["M9", 105.560, 14.500], ["M9", 105.560, 18.500], ["M9", 169.560, 6.500], ["M9", 169.560, 10.500], ["M9", 169.560, 14.500], ["M9", 169.560, 18.500], ["M9", 163.160, 6.500], ["M9", 163.160, 10.500], ["M9", 163.160, 14.500], ["M9", 163.160, 18.500], ["M9", 156.760, 6.500], ["M9", 156.760, 10.500], ["M9", 156.760, 14.500], ["M9", 156.760, 18.500], ["M9", 220.760, 6.500], ["M9", 220.760, 10.500], ["M9", 220.760, 14.500], ["M9", 220.760, 18.500], ["M9", 214.360, 6.500], ["M9", 214.360, 10.500], ["M9", 214.360, 14.500], ["M9", 214.360, 18.500], ["M9", 207.960, 6.500], ["M9", 207.960, 10.500], ["M9", 207.960, 14.500], ["M9", 207.960, 18.500], ["M9", 15.960, 56.500], ["M9", 15.960, 60.500], ["M9", 15.960, 64.500], ["M9", 15.960, 68.500], ["M9", 9.560, 56.500], ["M9", 9.560, 60.500], ["M9", 9.560, 64.500], ["M9", 9.560, 68.500], ["M9", 3.160, 56.500], ["M9", 3.160, 60.500], ["M9", 3.160, 64.500], ["M9", 3.160, 68.500], ["M9", 67.160, 56.500], ["M9", 67.160, 60.500], ["M9", 67.160, 64.500], ["M9", 67.160, 68.500], ["M9", 60.760, 56.500], ["M9", 60.760, 60.500], ["M9", 60.760, 64.500], ["M9", 60.760, 68.500], ["M9", 54.360, 56.500], ["M9", 54.360, 60.500], ["M9", 54.360, 64.500], ["M9", 54.360, 68.500], ["M9", 118.360, 56.500], ["M9", 118.360, 60.500], ["M9", 118.360, 64.500], ["M9", 118.360, 68.500], ["M9", 111.960, 56.500], ["M9", 111.960, 60.500], ["M9", 111.960, 64.500], ["M9", 111.960, 68.500], ["M9", 105.560, 56.500], ["M9", 105.560, 60.500], ["M9", 105.560, 64.500], ["M9", 105.560, 68.500], ["M9", 169.560, 56.500], ["M9", 169.560, 60.500], ["M9", 169.560, 64.500], ["M9", 169.560, 68.500], ["M9", 163.160, 56.500], ["M9", 163.160, 60.500], ["M9", 163.160, 64.500], ["M9", 163.160, 68.500], ["M9", 156.760, 56.500], ["M9", 156.760, 60.500], ["M9", 156.760, 64.500], ["M9", 156.760, 68.500], ["M9", 220.760, 56.500], ["M9", 220.760, 60.500], ["M9", 220.760, 64.500], ["M9", 220.760, 68.500], ["M9", 214.360, 56.500], ["M9", 214.360, 60.500], ["M9", 214.360, 64.500], ["M9", 214.360, 68.500], ["M9", 207.960, 56.500], ["M9", 207.960, 60.500], ["M9", 207.960, 64.500], ["M9", 207.960, 68.500], ["M9", 15.960, 106.500], ["M9", 15.960, 110.500], ["M9", 15.960, 114.500], ["M9", 15.960, 118.500], ["M9", 9.560, 106.500], ["M9", 9.560, 110.500], ["M9", 9.560, 114.500], ["M9", 9.560, 118.500], ["M9", 3.160, 106.500], ["M9", 3.160, 110.500], ["M9", 3.160, 114.500], ["M9", 3.160, 118.500], ["M9", 67.160, 106.500], ["M9", 67.160, 110.500], ["M9", 67.160, 114.500], ["M9", 67.160, 118.500], ["M9", 60.760, 106.500], ["M9", 60.760, 110.500], ["M9", 60.760, 114.500], ["M9", 60.760, 118.500], ["M9", 54.360, 106.500], ["M9", 54.360, 110.500], ["M9", 54.360, 114.500], ["M9", 54.360, 118.500], ["M9", 118.360, 106.500], ["M9", 118.360, 110.500], ["M9", 118.360, 114.500], ["M9", 118.360, 118.500], ["M9", 111.960, 106.500], ["M9", 111.960, 110.500], ["M9", 111.960, 114.500], ["M9", 111.960, 118.500], ["M9", 105.560, 106.500], ["M9", 105.560, 110.500], ["M9", 105.560, 114.500], ["M9", 105.560, 118.500], ["M9", 169.560, 106.500], ["M9", 169.560, 110.500], ["M9", 169.560, 114.500], ["M9", 169.560, 118.500], ["M9", 163.160, 106.500], ["M9", 163.160, 110.500], ["M9", 163.160, 114.500], ["M9", 163.160, 118.500], ["M9", 156.760, 106.500], ["M9", 156.760, 110.500], ["M9", 156.760, 114.500], ["M9", 156.760, 118.500], ["M9", 220.760, 106.500], ["M9", 220.760, 110.500], ["M9", 220.760, 114.500], ["M9", 220.760, 118.500], ["M9", 214.360, 106.500], ["M9", 214.360, 110.500], ["M9", 214.360, 114.500], ["M9", 214.360, 118.500], ["M9", 207.960, 106.500], ["M9", 207.960, 110.500], ["M9", 207.960, 114.500], ["M9", 207.960, 118.500]]
 sources.VSS = [["M9", 44.760, 31.500], ["M9", 44.760, 35.500], ["M9", 44.760, 39.500], ["M9", 44.760, 43.500], ["M9", 38.360, 31.500], ["M9", 38.360, 35.500], ["M9", 38.360, 39.500], ["M9", 38.360, 43.500], ["M9", 31.960, 31.500], ["M9", 31.960, 35.500], ["M9", 31.960, 39.500], ["M9", 31.960, 43.500], ["M9", 95.960, 31.500], ["M9", 95.960, 35.500], ["M9", 95.960, 39.500], ["M9", 95.960, 43.500], ["M9", 89.560, 31.500], ["M9", 89.560, 35.500], ["M9", 89.560, 39.500], ["M9", 89.560, 43.500], ["M9", 83.160, 31.500], ["M9", 83.160, 35.500], ["M9", 83.160, 39.500], ["M9", 83.160, 43.500], ["M9", 140.760, 31.500], ["M9", 140.760, 35.500], ["M9", 140.760, 39.500], ["M9", 140.760, 43.500], ["M9", 134.360, 31.500], ["M9", 134.360, 35.500], ["M9", 134.360, 39.500], ["M9", 134.360, 43.500], ["M9", 127.960, 31.500], ["M9", 127.960, 35.500], ["M9", 127.960, 39.500], ["M9", 127.960, 43.500], ["M9", 191.960, 31.500], ["M9", 191.960, 35.500], ["M9", 191.960, 39.500], ["M9", 191.960, 43.500], ["M9", 185.560, 31.500], ["M9", 185.560, 35.500], ["M9", 185.560, 39.500], ["M9", 185.560, 43.500], ["M9", 179.160, 31.500], ["M9", 179.160, 35.500], ["M9", 179.160, 39.500], ["M9", 179.160, 43.500], ["M9", 44.760, 81.500], ["M9", 44.760, 85.500], ["M9", 44.760, 89.500], ["M9", 44.760, 93.500], ["M9", 38.360, 81.500], ["M9", 38.360, 85.500], ["M9", 38.360, 89.500], ["M9", 38.360, 93.500], ["M9", 31.960, 81.500], ["M9", 31.960, 85.500], ["M9", 31.960, 89.500], ["M9", 31.960, 93.500], ["M9", 95.960, 81.500], ["M9", 95.960, 85.500], ["M9", 95.960, 89.500], ["M9", 95.960, 93.500], ["M9", 89.560, 81.500], ["M9", 89.560, 85.500], ["M9", 89.560, 89.500], ["M9", 89.560, 93.500], ["M9", 83.160, 81.500], ["M9", 83.160, 85.500], ["M9", 83.160, 89.500], ["M9", 83.160, 93.500], ["M9", 140.760, 81.500], ["M9", 140.760, 85.500], ["M9", 140.760, 89.500], ["M9", 140.760, 93.500], ["M9", 134.360, 81.500], ["M9", 134.360, 85.500], ["M9", 134.360, 89.500], ["M9", 134.360, 93.500], ["M9", 127.960, 81.500], ["M9", 127.960, 85.500], ["M9", 127.960, 89.500], ["M9", 127.960, 93.500], ["M9", 191.960, 81.500], ["M9", 191.960, 85.500], ["M9", 191.960, 89.500], ["M9", 191.960, 93.500], ["M9", 185.560, 81.500], ["M9", 185.560, 85.500], ["M9", 185.560, 89.500], ["M9", 185.560, 93.500], ["M9", 179.160, 81.500], ["M9", 179.160, 85.500], ["M9", 179.160, 89.500], ["M9", 179.160, 93.500], ["M9", 44.760, 131.500], ["M9", 44.760, 135.500], ["M9", 44.760, 139.500], ["M9", 38.360, 131.500], ["M9", 38.360, 135.500], ["M9", 38.360, 139.500], ["M9", 31.960, 131.500], ["M9", 31.960, 135.500], ["M9", 31.960, 139.500], ["M9", 95.960, 131.500], ["M9", 95.960, 135.500], ["M9", 95.960, 139.500], ["M9", 89.560, 131.500], ["M9", 89.560, 135.500], ["M9", 89.560, 139.500], ["M9", 83.160, 131.500], ["M9", 83.160, 135.500], ["M9", 83.160, 139.500], ["M9", 140.760, 131.500], ["M9", 140.760, 135.500], ["M9", 140.760, 139.500], ["M9", 134.360, 131.500], ["M9", 134.360, 135.500], ["M9", 134.360, 139.500], ["M9", 127.960, 131.500], ["M9", 127.960, 135.500], ["M9", 127.960, 139.500], ["M9", 191.960, 131.500], ["M9", 191.960, 135.500], ["M9", 191.960, 139.500], ["M9", 185.560, 131.500], ["M9", 185.560, 135.500], ["M9", 185.560, 139.500], ["M9", 179.160, 131.500], ["M9", 179.160, 135.500], ["M9", 179.160, 139.500]]
 
-# Targets of release 1.4
+# Targets of release 1.6, the 1.20 GHz speed grade
 [[goal]]
 figure = "setup_slack_func_aged_SS_ns"
-min = 0.045
+min = 0.020
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -160,13 +160,12 @@ min = 0.010
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 10.3
+max = 11.5
 
-# the page interval of release 1.3
+# the page interval of the workload within the 4,200 cycles of the plan
 [[goal]]
 figure = "bench_page_cycles"
-min = 4174
-max = 4174
+max = 4200
 
 # Faults in the project's own checks
 [[fault]]
@@ -293,34 +292,34 @@ command = "tclsh checks/derate_report.tcl build/flow/6_final.v"
 says = "has a late derate of 1.0600, not 1.113"
 needs = ["build/flow/6_final.v"]
 
-# Committed hand-off views of base B, release 1.4, refreshed by make
-# base-views and proven equal to the ones that make base-handoff builds
+# Committed hand-off views, refreshed by make views and proven equal to the
+# ones that make handoff builds
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict.lef"
+committed = "views/calambac_dict.lef"
 built = "build/flow/handoff/calambac_dict.lef"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_pins.txt"
+committed = "views/calambac_dict_pins.txt"
 built = "build/flow/handoff/calambac_dict_pins.txt"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_clock_wire.txt"
+committed = "views/calambac_dict_clock_wire.txt"
 built = "build/flow/handoff/calambac_dict_clock_wire.txt"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_func_ss.lib"
+committed = "views/calambac_dict_func_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_func_ff.lib"
+committed = "views/calambac_dict_func_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_ff.lib"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_func_aged_ss.lib"
+committed = "views/calambac_dict_func_aged_ss.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ss.lib"
 
 [[rebuilt]]
-committed = "views/release_1_4/calambac_dict_func_aged_ff.lib"
+committed = "views/calambac_dict_func_aged_ff.lib"
 built = "build/flow/handoff/calambac_dict_func_aged_ff.lib"
 
 # Checks of the hand-off views, each seen to fail on a damaged view
@@ -345,6 +344,11 @@ build = "python3 tests/faults/handoff_pin_under_obstruction.py"
 command = "python3 checks/abstract_check.py"
 says = "clk on M5 lies under an obstruction"
 needs = ["build/flow/handoff/calambac_dict.gds"]
+
+[[fault]]
+name = "done_load_cycle"
+patch = "tests/faults/done_load_cycle.patch"
+fails = "bench"
 
 [[fault]]
 name = "entries_missed_page"

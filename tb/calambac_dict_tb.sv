@@ -12,7 +12,7 @@ module calambac_dict_tb;
   localparam logic [11:0] PAGES_ADDRESS = 12'h00c;
   localparam logic [11:0] LAST_PAGE_ADDRESS = 12'h010;
   localparam logic [11:0] ENTRIES_ADDRESS = 12'h014;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   // Reset lengths, and the window of each reset: no transfer from the fourth
   // edge with the reset low (E4) to the third edge after its release (R3).
@@ -448,6 +448,7 @@ module calambac_dict_tb;
   // bench state
 
   string   test_name;
+  string   next_name;
   int      seed;
   real     drive_fraction;
   logic    ctrl_value;
@@ -456,7 +457,7 @@ module calambac_dict_tb;
   // history for the status expectations
   realtime clear_starts [$];
   realtime clear_ends [$];
-  logic [2:0] clear_masks [$];
+  logic [3:0] clear_masks [$];
   realtime clk_reset_times [$];
   realtime clk_reset_window_times [$];
   realtime clk_reset_release_times [$];
@@ -492,12 +493,14 @@ module calambac_dict_tb;
   longint last_source_beats;
   longint last_sink_beats;
   realtime run_limit_ns;
+  realtime run_start_time;
 
   initial begin
     clk_cycle = 0;
     last_progress_cycle = 0;
     last_source_beats = 0;
     last_sink_beats = 0;
+    run_start_time = 0.0;
   end
 
   always @(posedge clk) begin
@@ -514,10 +517,13 @@ module calambac_dict_tb;
     end
   end
 
+  // A second test in the run moves the start on and sets its own limit.
   initial begin
     #(1.0);
     wait (run_limit_ns > 0.0);
-    #(run_limit_ns);
+    while ($realtime < run_start_time + run_limit_ns) begin
+      #(run_start_time + run_limit_ns - $realtime);
+    end
     fail($sformatf("test %s still running after %0.0f ns", test_name, run_limit_ns));
     $finish;
   end
@@ -710,11 +716,11 @@ module calambac_dict_tb;
     write_ctrl_word({31'h0, value});
   endtask
 
-  // clear sticky flags by writing ones
-  task automatic clear_flags(input logic [2:0] mask);
+  // clear sticky flags and DONE by writing ones
+  task automatic clear_flags(input logic [3:0] mask);
     realtime start;
     start = $realtime;
-    apb_write(STATUS_ADDRESS, {29'h0, mask}, 1'b0);
+    apb_write(STATUS_ADDRESS, {28'h0, mask}, 1'b0);
     clear_starts.push_back(start);
     clear_ends.push_back($realtime);
     clear_masks.push_back(mask);
@@ -733,9 +739,10 @@ module calambac_dict_tb;
     end
   endfunction
 
-  // Flags that must and that may be set now, from the page completions seen.
-  // A completion close to a clear, a prst_n or a rst_n may or may not count.
-  function automatic void expected_flags(output logic [2:0] must, output logic [2:0] may);
+  // Flags (and DONE, bit 3) that must and that may be set now, from the page
+  // completions seen. A completion close to a clear, a prst_n or a rst_n may
+  // or may not count.
+  function automatic void expected_flags(output logic [3:0] must, output logic [3:0] may);
     must = '0;
     may = '0;
     for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
@@ -748,7 +755,7 @@ module calambac_dict_tb;
           near_reset = 1'b1;
         end
       end
-      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
         realtime start;
         realtime finish;
         last_clear(bit_index, $realtime, start, finish);
@@ -769,8 +776,8 @@ module calambac_dict_tb;
   // and the flags are exact, BUSY is low, CTRL holds the last value written.
   task automatic check_status_settled(input string where);
     logic [31:0] value;
-    logic [2:0]  must;
-    logic [2:0]  may;
+    logic [3:0]  must;
+    logic [3:0]  may;
     note($sformatf("status check: %s", where));
 
     repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
@@ -788,9 +795,9 @@ module calambac_dict_tb;
     end
     apb_read(STATUS_ADDRESS, value, 1'b0);
     expected_flags(must, may);
-    if ((value[2:0] & must) !== must || (value[2:0] & ~(must | may)) !== 3'b000 || value[16] !== 1'b0
-        || value[31:17] !== '0 || value[15:3] !== '0) begin
-      fail($sformatf("%s: STATUS %h, expected flags %b (and possibly %b), BUSY 0", where, value, must, may));
+    if ((value[3:0] & must) !== must || (value[3:0] & ~(must | may)) !== 4'b0000 || value[16] !== 1'b0
+        || value[31:17] !== '0 || value[15:4] !== '0) begin
+      fail($sformatf("%s: STATUS %h, expected flags and DONE %b (and possibly %b), BUSY 0", where, value, must, may));
     end
     apb_read(CTRL_ADDRESS, value, 1'b0);
     if (value !== {31'h0, ctrl_value}) begin
@@ -817,17 +824,27 @@ module calambac_dict_tb;
     pclk_reset_now(cycles);
   endtask
 
+  realtime first_clk_release;
+  realtime first_pclk_release;
+
+  initial begin
+    first_clk_release = 0.0;
+    first_pclk_release = 0.0;
+  end
+
   task automatic initial_reset();
     fork
       begin
         repeat (CLK_RESET_CYCLES) @(posedge clk);
         #(0.3 * period_ns);
         rst_n = 1'b1;
+        first_clk_release = $realtime;
       end
       begin
         repeat (PCLK_RESET_CYCLES) @(posedge pclk);
         #(0.4 * PCLK_PERIOD_NS);
         prst_n = 1'b1;
+        first_pclk_release = $realtime;
       end
     join
     u_monitor.clk_enabled = 1'b1;
@@ -1091,10 +1108,10 @@ module calambac_dict_tb;
                        value, when, word_at(when), when - oldest));
       end
     end else if (address == STATUS_ADDRESS) begin
-      logic [2:0] allowed;
+      logic [3:0] allowed;
       allowed = '0;
       for (int i = 0; i < u_scoreboard.completion_time.size(); i++) begin
-        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
           realtime start;
           realtime finish;
           // a read that completes at E1 to E3 of prst_n still shows the old flags
@@ -1105,8 +1122,8 @@ module calambac_dict_tb;
           end
         end
       end
-      if ((value[2:0] & ~allowed) !== 3'b000 || value[15:3] !== '0 || value[31:17] !== '0) begin
-        fail($sformatf("STATUS read %h at %0t, flags allowed %b", value, when, allowed));
+      if ((value[3:0] & ~allowed) !== 4'b0000 || value[15:4] !== '0 || value[31:17] !== '0) begin
+        fail($sformatf("STATUS read %h at %0t, flags and DONE allowed %b", value, when, allowed));
       end
       if (!busy_legal(value[16], oldest, when) && !(value[16] === 1'b0 && mirrors_may_be_zero(when))) begin
         fail($sformatf("STATUS read %h at %0t: BUSY %b, but a page was %0sin flight throughout the last %0.0f ns",
@@ -1142,6 +1159,52 @@ module calambac_dict_tb;
     pairs_matched = 0;
   end
 
+  // DONE read 1 by a STATUS read from status_start to status_end: PAGES read
+  // after it, with no reset in between, counts the page that set DONE. That
+  // page completed at the earliest a snapshot's time before the last clear
+  // of DONE, so PAGES counts at least the pages up to the first completion
+  // since then. A page of an earlier rst_n epoch may have set it, and then
+  // nothing is checked.
+  int done_pairs_checked;
+
+  initial begin
+    done_pairs_checked = 0;
+  end
+
+  function automatic void check_done_counted(input realtime status_start, input realtime status_end,
+                                             input logic [31:0] pages, input realtime pages_end);
+    realtime start;
+    realtime finish;
+    int      first;
+    if (reset_between(status_start, pages_end)) begin
+      return;
+    end
+    last_clear(3, status_end - RESET_FIRST_EDGE * PCLK_PERIOD_NS, start, finish);
+    first = -1;
+    for (int i = 0; i < u_scoreboard.completion_time.size() && first < 0; i++) begin
+      if (u_scoreboard.completion_time[i] >= start - STATUS_MARGIN_NS
+          && u_scoreboard.completion_time[i] <= status_end) begin
+        first = i;
+      end
+    end
+    if (first < 0 || u_scoreboard.completion_epoch[first] != epoch_at(pages_end)) begin
+      return;
+    end
+    done_pairs_checked++;
+    if (pages < 32'(pages_at(u_scoreboard.completion_time[first]))) begin
+      fail($sformatf("DONE read 1 at %0t, but PAGES read after it at %0t is %0d, short of the %0d pages up to the one that set DONE",
+                     status_end, pages_end, pages, pages_at(u_scoreboard.completion_time[first])));
+    end
+  endfunction
+
+  bit      poll_done_read;
+  realtime poll_done_start;
+  realtime poll_done_end;
+
+  initial begin
+    poll_done_read = 1'b0;
+  end
+
   // PAGES, ENTRIES, PAGES as firmware reads a matching pair. Equal PAGES
   // values tie ENTRIES to that PAGES value. A reset between the reads breaks
   // the rule (PAGES can read alike on both sides of it), so those are only
@@ -1157,6 +1220,10 @@ module calambac_dict_tb;
     start = $realtime;
     apb_read(PAGES_ADDRESS, pages, 1'b0);
     check_status_read(PAGES_ADDRESS, pages, u_apb.last_end_time);
+    if (poll_done_read) begin
+      check_done_counted(poll_done_start, poll_done_end, pages, u_apb.last_end_time);
+      poll_done_read = 1'b0;
+    end
     apb_read(ENTRIES_ADDRESS, entries, 1'b0);
     check_status_read(ENTRIES_ADDRESS, entries, u_apb.last_end_time);
     apb_read(PAGES_ADDRESS, pages_again, 1'b0);
@@ -1187,8 +1254,12 @@ module calambac_dict_tb;
       end else begin
         address = (which == 0) ? PAGES_ADDRESS : (which == 1) ? ENTRIES_ADDRESS
                   : (which == 2) ? LAST_PAGE_ADDRESS : STATUS_ADDRESS;
+        poll_done_start = $realtime;
         apb_read(address, value, 1'b0);
         check_status_read(address, value, u_apb.last_end_time);
+        // a PAGES read follows each STATUS read that shows DONE
+        poll_done_read = address == STATUS_ADDRESS && value[3] === 1'b1;
+        poll_done_end = u_apb.last_end_time;
       end
       which = (which + 1) % 5;
       poll_reads++;
@@ -1665,7 +1736,7 @@ module calambac_dict_tb;
     clear_index = clear_starts.size();
     clear_starts.push_back(fall);
     clear_ends.push_back(-1.0);
-    clear_masks.push_back(3'b111);
+    clear_masks.push_back(4'b1111);
     #(fall + cycles * PCLK_PERIOD_NS - $realtime);
     prst_n = 1'b1;
     pclk_reset_release_times.push_back($realtime);
@@ -1699,6 +1770,9 @@ module calambac_dict_tb;
     end
   endtask
 
+  logic [31:0] first_access_value;
+  realtime     first_access_end;
+
   task automatic check_first_access(input logic [11:0] address, input string where);
     longint      start_edges;
     logic [31:0] value;
@@ -1717,6 +1791,8 @@ module calambac_dict_tb;
       fail($sformatf("%s: VERSION reads %h after prst_n", where, value));
     end
     check_status_read(address, value, u_apb.last_end_time);
+    first_access_value = value;
+    first_access_end = u_apb.last_end_time;
   endtask
 
   // pages after prst_n take CTRL = 0 once it has been low long enough
@@ -2147,7 +2223,7 @@ module calambac_dict_tb;
     clear_index = clear_starts.size();
     clear_starts.push_back(0.0);
     clear_ends.push_back(-1.0);
-    clear_masks.push_back(3'b111);
+    clear_masks.push_back(4'b1111);
     repeat (PCLK_RESET_CYCLES) @(posedge pclk);
     #(phase * PCLK_PERIOD_NS);
     prst_n = 1'b1;
@@ -2242,7 +2318,7 @@ module calambac_dict_tb;
         join
         first_page_after_clk_reset("rst_n alone from the random start");
         repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
-        clear_flags(3'b111);
+        clear_flags(4'b1111);
         check_status_settled("rst_n alone from the random start");
       end
       default: begin
@@ -2364,8 +2440,8 @@ module calambac_dict_tb;
     check_status_settled("ENTRIES written");
     apb_write(STATUS_ADDRESS, 32'h0, 1'b0);
     check_status_settled("STATUS written with zeros");
-    apb_write(STATUS_ADDRESS, 32'hffff_fff8, 1'b0);
-    check_status_settled("STATUS written with ones outside the flags");
+    apb_write(STATUS_ADDRESS, 32'hffff_fff0, 1'b0);
+    check_status_settled("STATUS written with ones outside the flags and DONE");
     clear_flags(3'b010);
     check_status_settled("OVERLONG cleared");
     clear_flags(3'b101);
@@ -2458,6 +2534,584 @@ module calambac_dict_tb;
     check_status_settled("clears around the snapshot of a new flag");
   endtask
 
+  // ------------------------------------------------------------------
+  // DONE runs (ECO 2): STATUS bit 3, set by every completed page, flagged
+  // or not, and carried by the same snapshot as PAGES
+
+  // DONE alone, read once nothing moves
+  task automatic expect_done(input logic expected, input string where);
+    logic [31:0] value;
+    apb_read(STATUS_ADDRESS, value, 1'b0);
+    check_status_read(STATUS_ADDRESS, value, u_apb.last_end_time);
+    if (value[3] !== expected) begin
+      fail($sformatf("%s: DONE reads %b, expected %b (STATUS %h)", where, value[3], expected, value));
+    end
+  endtask
+
+  // STATUS and PAGES read in turn while one page goes through, with DONE
+  // clear and PAGES at pages_before until it completes. DONE read 1 needs
+  // the PAGES read after it to count the page, and PAGES counting it needs
+  // DONE in the STATUS read after it.
+  task automatic poll_done_page(input int pages_before, input bit status_first, input string where);
+    logic [31:0] value;
+    bit          status_next;
+    bit          have_previous;
+    bit          previous_status;
+    bit          previous_done;
+    bit          previous_counted;
+    bit          done_seen;
+    bit          counted_seen;
+    int          reads;
+
+    status_next = status_first;
+    have_previous = 1'b0;
+    previous_status = 1'b0;
+    previous_done = 1'b0;
+    previous_counted = 1'b0;
+    done_seen = 1'b0;
+    counted_seen = 1'b0;
+    reads = 0;
+    while (!(done_seen && counted_seen) && reads < 4000) begin
+      if (status_next) begin
+        apb_read(STATUS_ADDRESS, value, 1'b0);
+        check_status_read(STATUS_ADDRESS, value, u_apb.last_end_time);
+        if (have_previous && !previous_status && previous_counted && value[3] !== 1'b1) begin
+          fail($sformatf("%s: PAGES counted the page, but DONE read after it at %0t is %b",
+                         where, u_apb.last_end_time, value[3]));
+        end
+        previous_done = value[3] === 1'b1;
+        done_seen |= previous_done;
+      end else begin
+        apb_read(PAGES_ADDRESS, value, 1'b0);
+        check_status_read(PAGES_ADDRESS, value, u_apb.last_end_time);
+        previous_counted = value === 32'(pages_before + 1);
+        if (value !== 32'(pages_before) && !previous_counted) begin
+          fail($sformatf("%s: PAGES read %0d at %0t, expected %0d or %0d", where, value, u_apb.last_end_time,
+                         pages_before, pages_before + 1));
+        end
+        if (have_previous && previous_status && previous_done) begin
+          done_pairs_checked++;
+          if (!previous_counted) begin
+            fail($sformatf("%s: DONE read 1, but PAGES read after it at %0t is %0d, without the page that set DONE",
+                           where, u_apb.last_end_time, value));
+          end
+        end
+        counted_seen |= previous_counted;
+      end
+      previous_status = status_next;
+      have_previous = 1'b1;
+      status_next = !status_next;
+      reads++;
+    end
+    if (!(done_seen && counted_seen)) begin
+      fail($sformatf("%s: after %0d reads DONE %0s and PAGES %0s", where, reads,
+                     done_seen ? "was seen" : "never read 1", counted_seen ? "counted the page" : "never counted the page"));
+    end
+  endtask
+
+  // DONE after each page kind, alone, and after several pages that complete
+  // between two snapshots
+  task automatic run_done_pages();
+    int    first;
+    int    count;
+    int    empty_page;
+    int    overlong_page;
+    int    kinds [5];
+    string names [5] = '{"plain", "overlong", "empty", "keep error", "plain signed"};
+    run_limit_ns = 300000.0;
+    load_reset_pages();
+    load_cases("empty.txt", first, count);
+    load_cases("overlong.txt", first, count);
+    empty_page = find_page(0, 0, 0, 4);
+    overlong_page = find_page(0, 1024, 1024, 2);
+    kinds = '{small_page, overlong_page, empty_page, flagged_page, signed_small_page};
+    set_traffic(0, 100);
+    check_status_settled("DONE after reset");
+    expect_done(1'b0, "after reset");
+
+    foreach (kinds[k]) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        string label;
+        int    pages_before;
+        label = $sformatf("DONE of a %s page (%s)", names[k], variant ? "PAGES read first" : "STATUS read first");
+        clear_flags(4'b1111);
+        check_status_settled($sformatf("%s: flags cleared before it", label));
+        expect_done(1'b0, $sformatf("%s: cleared before it", label));
+        pages_before = u_scoreboard.pages_since_reset;
+        send_page(kinds[k]);
+        poll_done_page(pages_before, !variant, label);
+        wait_drained();
+        check_status_settled(label);
+        expect_done(1'b1, label);
+
+        // its own flag cleared leaves DONE, DONE cleared leaves nothing
+        if (page_flags[kinds[k]] != 0) begin
+          clear_flags(4'(page_flags[kinds[k]]));
+          check_status_settled($sformatf("%s, its flag cleared", label));
+          expect_done(1'b1, $sformatf("%s, its flag cleared", label));
+        end
+        clear_flags(4'b1000);
+        check_status_settled($sformatf("%s, DONE cleared", label));
+        expect_done(1'b0, $sformatf("%s, DONE cleared", label));
+      end
+    end
+
+    // pages back to back with reads going on
+    start_polling();
+    send_page(small_page);
+    send_page(empty_page);
+    send_page(flagged_other_page);
+    send_page(order_free_page);
+    wait_drained();
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+    stop_polling();
+    check_status_settled("DONE after pages back to back");
+    expect_done(1'b1, "pages back to back");
+
+    done_pages_between_captures(30);
+    done_pages_between_captures(60);
+    check_status_settled("end of the DONE pages run");
+  endtask
+
+  // Pages complete one after the other while a long prst_n holds off the
+  // status transfers, so that one snapshot brings them all: DONE and PAGES
+  // come with it, and the flags of every page.
+  task automatic done_pages_between_captures(input int cycles);
+    logic [63:0] no_values [$];
+    logic [31:0] value;
+    realtime     fall;
+    int          held_pages;
+    int          first_completion;
+    int          held_flags;
+    string       where;
+
+    where = $sformatf("pages completed during a prst_n of %0d cycles", cycles);
+    if (ctrl_value) begin
+      write_ctrl(1'b0);
+    end
+    wait_drained();
+    clear_flags(4'b1111);
+    check_status_settled($sformatf("%s: cleared before", where));
+    first_completion = u_scoreboard.completion_time.size();
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: queue_page(small_page);
+        1: queue_values(no_values, 1'b0, "empty page during a long prst_n", 1'b0);
+        2: queue_page(order_free_page);
+        default: queue_page(flagged_other_page);
+      endcase
+    end
+    wait_completions(1);
+    pulse_pclk_reset(0.5, cycles);
+    fall = pclk_reset_times[pclk_reset_times.size() - 1];
+    check_first_access(STATUS_ADDRESS, where);
+
+    // pages completed from E4 to the release, with no status transfer
+    held_pages = 0;
+    held_flags = 0;
+    for (int i = first_completion; i < u_scoreboard.completion_time.size(); i++) begin
+      if (u_scoreboard.completion_time[i] > fall + RESET_FIRST_EDGE * PCLK_PERIOD_NS
+          && u_scoreboard.completion_time[i] < fall + cycles * PCLK_PERIOD_NS) begin
+        held_pages++;
+        held_flags |= u_scoreboard.completion_flags[i];
+      end
+    end
+    note($sformatf("%0d pages completed inside a prst_n of %0d cycles", held_pages, cycles));
+    if (held_pages < 2) begin
+      fail($sformatf("only %0d pages completed inside a prst_n of %0d cycles", held_pages, cycles));
+    end
+
+    // the first snapshot after the release brings DONE with all of them
+    repeat (SETTLE_PCLK_CYCLES / 2) @(posedge pclk);
+    apb_read(STATUS_ADDRESS, value, 1'b0);
+    check_status_read(STATUS_ADDRESS, value, u_apb.last_end_time);
+    if ((value[3:0] & 4'(held_flags)) !== 4'(held_flags)) begin
+      fail($sformatf("%s: STATUS %h after the release, expected DONE and the flags %b of the held pages",
+                     where, value, 4'(held_flags)));
+    end
+    poll_done_read = value[3] === 1'b1;
+    poll_done_start = u_apb.last_start_time;
+    poll_done_end = u_apb.last_end_time;
+    read_entries_pair();
+    wait_drained();
+    check_status_settled(where);
+    expect_done(1'b1, where);
+  endtask
+
+  // A page that completes in the cycle in which the clk side loads a
+  // snapshot goes to the next one. The first load after rst_n comes a fixed
+  // number of clk cycles after the release, so the page's last index beat is
+  // held and accepted at a chosen edge after the release (R1 the first), and
+  // the sweep of that edge puts the completion in the load cycle.
+  int done_load_first_edge = 61;
+  int done_load_last_edge = 71;
+
+  task automatic probe_at_release_edge(input int accept_edge, input bit empty, output bit on_time);
+    logic [63:0] values [$];
+    int          edges;
+    bit          dictionary_taken;
+    string       label;
+
+    label = $sformatf("%s page accepted at R%0d after rst_n", empty ? "empty" : "one-value", accept_edge);
+    if (!empty) begin
+      values.push_back(64'h0123_4567_89ab_cdef + 64'(accept_edge));
+    end
+    wait_drained();
+    clear_flags(4'b1111);
+    check_status_settled($sformatf("%s: cleared before", label));
+    u_sink.force_low = 1'b0;
+    pulse_clk_reset(0.5, CLK_RESET_CYCLES, 1'b0);
+    queue_values(values, 1'b0, label, 1'b0);
+
+    // edges counted from the release; signals sampled between edges
+    edges = 0;
+    dictionary_taken = 1'b0;
+    on_time = 1'b0;
+    while (edges < accept_edge) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      if (!dictionary_taken && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tuser === 1'b0) begin
+        dictionary_taken = 1'b1;
+        u_sink.force_low = 1'b1;
+      end
+      if (edges == accept_edge - 2) begin
+        u_sink.force_low = 1'b0;
+      end
+      if (edges == accept_edge - 1) begin
+        on_time = dictionary_taken && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1
+                  && m_axis_tuser === 1'b1 && m_axis_tlast === 1'b1;
+      end
+    end
+    u_sink.force_low = 1'b0;
+    wait_drained();
+    check_status_settled(label);
+    expect_done(1'b1, label);
+  endtask
+
+  task automatic run_done_load();
+    int late;
+    run_limit_ns = 300000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+    send_settled(small_page);
+    late = 0;
+    for (int accept_edge = done_load_first_edge; accept_edge <= done_load_last_edge; accept_edge++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit on_time;
+        probe_at_release_edge(accept_edge, kind == 0, on_time);
+        if (!on_time) begin
+          late++;
+        end
+      end
+    end
+    if (late != 0) begin
+      fail($sformatf("%0d probe pages were not offered by the edge that should accept them", late));
+    end
+
+    // and in steady traffic, pages at every clk offset from a pclk edge
+    for (int step = 0; step < 24; step++) begin
+      logic [63:0] no_values [$];
+      clear_flags(4'b1000);
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+      u_sink.force_low = 1'b1;
+      queue_values(no_values, 1'b0, $sformatf("empty page released %0d clk cycles after a pclk edge", step), 1'b0);
+      repeat (200) @(posedge clk);
+      @(posedge pclk);
+      repeat (step) @(posedge clk);
+      u_sink.force_low = 1'b0;
+      wait_drained();
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+      expect_done(1'b1, $sformatf("empty page released %0d clk cycles after a pclk edge", step));
+    end
+    check_status_settled("end of the DONE load run");
+  endtask
+
+  // VERSION, clear by writing 1, writing 0, and a clear against the set in
+  // one pclk cycle
+  int done_clear_first_offset = 1;
+  int done_clear_offsets = 16;
+
+  task automatic run_done_clear();
+    logic [31:0] value;
+    logic [63:0] one_value [$];
+    run_limit_ns = 400000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_read(VERSION_ADDRESS + 12'(offset), value, 1'b0);
+      if (value !== VERSION_VALUE) begin
+        fail($sformatf("VERSION at offset %0d reads %h, expected %h", offset, value, VERSION_VALUE));
+      end
+    end
+    apb_write(VERSION_ADDRESS, 32'h0001_0001, 1'b1);
+    apb_read(VERSION_ADDRESS, value, 1'b0);
+    if (value !== VERSION_VALUE) begin
+      fail($sformatf("VERSION reads %h after a write, expected %h", value, VERSION_VALUE));
+    end
+
+    // writes of 0 and of the other bits leave DONE, a 1 clears it alone
+    send_settled(flagged_page);
+    expect_done(1'b1, "after a page with KEEP_ERROR");
+    apb_write(STATUS_ADDRESS, 32'h0, 1'b0);
+    check_status_settled("STATUS written with 0");
+    expect_done(1'b1, "STATUS written with 0");
+    apb_write(STATUS_ADDRESS, 32'hffff_fff0, 1'b0);
+    check_status_settled("STATUS written with ones outside the flags and DONE");
+    expect_done(1'b1, "STATUS written with ones outside the flags and DONE");
+    clear_flags(4'b0111);
+    check_status_settled("the three flags cleared");
+    expect_done(1'b1, "the three flags cleared");
+    send_settled(flagged_other_page);
+    clear_flags(4'b1000);
+    check_status_settled("DONE cleared, KEEP_ERROR left");
+    expect_done(1'b0, "DONE cleared, KEEP_ERROR left");
+    clear_flags(4'b1000);
+    check_status_settled("DONE cleared again");
+    expect_done(1'b0, "DONE cleared again");
+
+    // paddr[1:0] ignored, and ones above DONE ignored
+    for (int offset = 1; offset < 4; offset++) begin
+      send_settled(small_page);
+      expect_done(1'b1, "a plain page after DONE was cleared");
+      apb_write(STATUS_ADDRESS + 12'(offset), (offset == 3) ? 32'hffff_fff8 : 32'h0000_0008, 1'b0);
+      clear_starts.push_back(u_apb.last_start_time);
+      clear_ends.push_back(u_apb.last_end_time);
+      clear_masks.push_back(4'b1000);
+      check_status_settled($sformatf("DONE cleared at byte offset %0d", offset));
+      expect_done(1'b0, $sformatf("DONE cleared at byte offset %0d", offset));
+    end
+
+    // the previous epoch ends with two pages, the first replayed one has one
+    one_value.push_back(64'h0000_0000_0000_0042);
+    send_values(one_value, 1'b0, "second page of an epoch");
+    clear_flags(4'b1111);
+    check_status_settled("before the replayed clears");
+    replayed_clears();
+    check_status_settled("end of the DONE clear run");
+  endtask
+
+  // A clear of DONE swept over the pclk edges around the capture of the
+  // snapshot that sets it. Each trial starts a whole number of common
+  // periods of clk and pclk after the first, with rst_n at the same point,
+  // so the clk side and the handshake repeat edge for edge and the capture
+  // edge C is the same in every trial. In trial w the PAGES read before the
+  // clear samples pclk edge w + 1 after the release, the clear acts at edge
+  // w + 5 and the PAGES read after it samples edge w + 7, so PAGES shows the
+  // page in the second read and not the first exactly for w = C - 7 to C - 2.
+  // That fixes C, and DONE must then end set for a clear at C or before (at
+  // C the set wins) and clear for one after C.
+  task automatic replayed_clears();
+    logic [63:0] no_values [$];
+    logic [63:0] one_value [$];
+    logic [31:0] pages_before_clear [$];
+    logic [31:0] pages_after_clear [$];
+    logic        done [$];
+    int          common_ps;
+    int          a;
+    int          b;
+    realtime     t0;
+    int          window_first;
+    int          window_last;
+    int          window_count;
+    int          capture;
+
+    // the common period of the two clocks
+    a = clk_high_ps + clk_low_ps;
+    b = int'(PCLK_PERIOD_NS * 1000.0);
+    while (b != 0) begin
+      int r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    common_ps = (clk_high_ps + clk_low_ps) / a * int'(PCLK_PERIOD_NS * 1000.0);
+    if (common_ps > 20000000) begin
+      fail($sformatf("clk and pclk repeat only every %0d ps, too long for the replayed clears", common_ps));
+      return;
+    end
+    one_value.push_back(64'h0000_0000_0000_0077);
+
+    t0 = $realtime + 10.0;
+    for (int trial = 0; trial < done_clear_offsets; trial++) begin
+      int          w;
+      logic [31:0] value;
+      w = done_clear_first_offset + trial;
+      if (t0 + real'(trial) * real'(common_ps) / 1000.0 < $realtime) begin
+        fail($sformatf("replayed clear %0d: the trial before it took longer than %0d ps", w, common_ps));
+        return;
+      end
+      #(t0 + real'(trial) * real'(common_ps) / 1000.0 - $realtime);
+      @(posedge clk);
+      #(0.5 * period_ns);
+      clk_reset_now(CLK_RESET_CYCLES, 1'b0);
+      queue_values(no_values, 1'b0, $sformatf("empty page of replayed clear %0d", w), 1'b0);
+      repeat (w) @(posedge pclk);
+      apb_read(PAGES_ADDRESS, value, 1'b0);
+      pages_before_clear.push_back(value);
+      clear_flags(4'b1000);
+      apb_read(PAGES_ADDRESS, value, 1'b0);
+      pages_after_clear.push_back(value);
+      wait_drained();
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+      apb_read(STATUS_ADDRESS, value, 1'b0);
+      check_status_read(STATUS_ADDRESS, value, u_apb.last_end_time);
+      done.push_back(value[3]);
+      check_status_settled($sformatf("replayed clear %0d", w));
+
+      // the second page of the epoch, so that the next one starts from 2
+      queue_values(one_value, 1'b0, $sformatf("second page of replayed clear %0d", w), 1'b0);
+      wait_drained();
+      clear_flags(4'b1111);
+      repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+    end
+
+    window_first = -1;
+    window_last = -1;
+    window_count = 0;
+    foreach (done[trial]) begin
+      if (pages_before_clear[trial] !== 32'd1 && pages_after_clear[trial] === 32'd1) begin
+        if (window_first < 0) begin
+          window_first = done_clear_first_offset + trial;
+        end
+        window_last = done_clear_first_offset + trial;
+        window_count++;
+      end
+    end
+    if (window_count != 6 || window_last - window_first != 5) begin
+      fail($sformatf("replayed clears: PAGES changed between the reads in %0d trials from %0d to %0d, expected 6 in a row",
+                     window_count, window_first, window_last));
+      return;
+    end
+    capture = window_first + 7;
+    if (capture - 5 < done_clear_first_offset || capture + 2 > done_clear_first_offset + done_clear_offsets - 1) begin
+      fail($sformatf("replayed clears: capture at pclk edge %0d after the release, outside the sweep", capture));
+    end
+    note($sformatf("replayed clears: capture at pclk edge %0d after the release", capture));
+    foreach (done[trial]) begin
+      int   w;
+      logic expected;
+      w = done_clear_first_offset + trial;
+      expected = (w + 4 >= capture) ? 1'b0 : 1'b1;
+      if (done[trial] !== expected) begin
+        if (w + 5 == capture) begin
+          fail($sformatf("replayed clear %0d: DONE cleared in the pclk cycle of the capture that sets it reads %b, the set must win",
+                         w, done[trial]));
+        end else begin
+          fail($sformatf("replayed clear %0d: DONE cleared %0d pclk edges %0s the capture that sets it reads %b, expected %b",
+                         w, (w + 5 > capture) ? w + 5 - capture : capture - w - 5,
+                         (w + 5 > capture) ? "after" : "before", done[trial], expected));
+        end
+      end
+    end
+  endtask
+
+  // Each reset alone and both, with pages moving, and an access in the
+  // first pclk cycle after the reset ends: rst_n keeps DONE, prst_n clears it
+  task automatic run_done_resets();
+    bit found;
+    run_limit_ns = 400000.0;
+    load_reset_pages();
+    set_traffic(0, 100);
+
+    for (int i = 0; i < 3; i++) begin
+      realtime fall;
+      bit      near;
+      string   where;
+
+      // rst_n alone: DONE stays, PAGES restarts
+      where = $sformatf("rst_n at phase %0.1f with pages moving", reset_phases[2 * i]);
+      send_settled(flagged_page);
+      expect_done(1'b1, $sformatf("%s: before it", where));
+      send_page(medium_page);
+      send_page(full_page);
+      wait_both_streams(found);
+      if (!found) begin
+        fail("no cycle in which both streams moved");
+      end
+      pulse_clk_reset(reset_phases[2 * i], CLK_RESET_CYCLES, 1'b1);
+      fork
+        begin
+          queue_page(small_page);
+          check_first_beat(where);
+        end
+        begin
+          check_first_access((i == 1) ? VERSION_ADDRESS : STATUS_ADDRESS, where);
+          if (i != 1 && first_access_value[3] !== 1'b1) begin
+            fail($sformatf("%s: DONE reads %b in the first access after it, kept by rst_n", where,
+                           first_access_value[3]));
+          end
+        end
+      join
+      wait_drained();
+      check_status_settled(where);
+      expect_done(1'b1, where);
+      clear_flags(4'b1000);
+      check_status_settled($sformatf("%s, DONE cleared", where));
+      send_settled(small_page);
+      expect_done(1'b1, $sformatf("%s, a page after DONE was cleared", where));
+
+      // prst_n alone: DONE cleared, set again by the pages that go on
+      where = $sformatf("prst_n at phase %0.1f with pages moving", reset_phases[2 * i]);
+      send_page(medium_page);
+      send_page(full_page);
+      wait_input_beats(60 + 100 * i);
+      pulse_pclk_reset(reset_phases[2 * i], PCLK_RESET_CYCLES);
+      fall = pclk_reset_times[pclk_reset_times.size() - 1];
+      check_first_access(STATUS_ADDRESS, where);
+      near = 1'b0;
+      foreach (u_scoreboard.completion_time[c]) begin
+        if (u_scoreboard.completion_time[c] >= fall - STATUS_MARGIN_NS && u_scoreboard.completion_time[c] <= first_access_end) begin
+          near = 1'b1;
+        end
+      end
+      if (!near && first_access_value[3] !== 1'b0) begin
+        fail($sformatf("%s: DONE reads 1 in the first access after it, with no page completed since", where));
+      end
+      wait_drained();
+      check_status_settled(where);
+      expect_done(1'b1, $sformatf("%s, the pages in flight completed", where));
+
+      // both together: DONE cleared, PAGES restarts
+      where = $sformatf("both resets at phase %0.1f with pages moving", reset_phases[2 * i]);
+      send_page(medium_page);
+      send_page(full_page);
+      wait_both_streams(found);
+      if (!found) begin
+        fail("no cycle in which both streams moved");
+      end
+      @(posedge clk);
+      #(reset_phases[2 * i] * period_ns);
+      fork
+        begin
+          clk_reset_now(CLK_RESET_CYCLES, 1'b1);
+          queue_page(small_page);
+          check_first_beat(where);
+        end
+        begin
+          pclk_reset_now(PCLK_RESET_CYCLES);
+          check_first_access((i == 2) ? VERSION_ADDRESS : STATUS_ADDRESS, where);
+        end
+      join
+      fall = pclk_reset_times[pclk_reset_times.size() - 1];
+      near = 1'b0;
+      foreach (u_scoreboard.completion_time[c]) begin
+        if (u_scoreboard.completion_time[c] >= fall - STATUS_MARGIN_NS && u_scoreboard.completion_time[c] <= first_access_end) begin
+          near = 1'b1;
+        end
+      end
+      if (i != 2 && !near && first_access_value[3] !== 1'b0) begin
+        fail($sformatf("%s: DONE reads 1 in the first access after them, with no page completed since", where));
+      end
+      wait_drained();
+      check_status_settled(where);
+      expect_done(1'b1, $sformatf("%s, a page after them", where));
+      clear_flags(4'b1111);
+      check_status_settled($sformatf("%s, flags cleared", where));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2476,16 +3130,32 @@ module calambac_dict_tb;
     u_source.drive_delay = drive_fraction * period_ns;
     u_sink.drive_delay = drive_fraction * period_ns;
     u_apb.drive_delay = 0.2 * PCLK_PERIOD_NS;
-    u_source.random_state = 32'h1000_0001 + seed * 32'h9e37_79b9;
-    u_sink.random_state = 32'h2000_0003 + seed * 32'h85eb_ca6b;
+    seed_traffic();
     run_limit_ns = 0.0;
 
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "random_start") begin
       initial_reset();
     end
+    run_start_time = $realtime;
+    run_test(test_name);
 
-    case (test_name)
+    // second test, after both resets
+    if ($value$plusargs("then=%s", next_name)) begin
+      restart_for_next_test(next_name);
+      run_test(next_name);
+    end
+
+    finish_run();
+  end
+
+  task automatic seed_traffic();
+    u_source.random_state = 32'h1000_0001 + seed * 32'h9e37_79b9;
+    u_sink.random_state = 32'h2000_0003 + seed * 32'h85eb_ca6b;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
       "patterns":     run_patterns();
       "edges":        run_edges();
@@ -2498,13 +3168,92 @@ module calambac_dict_tb;
       "reset_both":   run_reset_both();
       "apb":          run_apb();
       "random_start": run_random_start();
+      "done_pages":   run_done_pages();
+      "done_load":    run_done_load();
+      "done_clear":   run_done_clear();
+      "done_resets":  run_done_resets();
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", name));
       end
     endcase
+  endtask
 
-    finish_run();
-  end
+  // Both resets between two tests, from a quiet design, leave nothing in
+  // flight, the flags and DONE clear, PAGES at zero and CTRL at 0. They
+  // release at the points of a later common period of clk and pclk where
+  // the power-up reset released, and the second test starts where the first
+  // did, so that it meets the same clock phases as when it runs alone. The
+  // case library is emptied, so that it also picks the same pages.
+  task automatic restart_for_next_test(input string name);
+    longint  common_ps;
+    longint  base_ps;
+    realtime base;
+    int      a;
+    int      b;
+
+    stop_polling();
+    poll_done_read = 1'b0;
+    if (!u_source.idle() || u_scoreboard.pending_beats() != 0) begin
+      fail($sformatf("test %s ended with %0d input and %0d output beats outstanding", test_name,
+                     u_source.pending_beats(), u_scoreboard.pending_beats()));
+    end
+    if (name == "random_start") begin
+      fail("random_start starts from power-up and cannot follow another test");
+      finish_run();
+    end
+    set_traffic(0, 100);
+    seed_traffic();
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+
+    // library
+    page_order.delete();
+    page_count.delete();
+    page_flags.delete();
+    page_dict.delete();
+    page_width.delete();
+    page_input_first.delete();
+    page_input_beats.delete();
+    page_output_first.delete();
+    page_output_beats.delete();
+    page_label.delete();
+    input_data.delete();
+    input_keep.delete();
+    input_last.delete();
+    output_data.delete();
+    output_keep.delete();
+    output_user.delete();
+    output_last.delete();
+
+    // common period of clk and pclk
+    a = clk_high_ps + clk_low_ps;
+    b = int'(PCLK_PERIOD_NS * 1000.0);
+    while (b != 0) begin
+      int r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    common_ps = longint'((clk_high_ps + clk_low_ps) / a) * longint'(PCLK_PERIOD_NS * 1000.0);
+    base_ps = (longint'($realtime * 1000.0) + longint'((CLK_RESET_CYCLES * period_ns
+               + PCLK_RESET_CYCLES * PCLK_PERIOD_NS) * 1000.0)) / common_ps * common_ps + common_ps;
+    base = real'(base_ps) / 1000.0;
+
+    $display("bench: then test %s, from both resets released at %0.3f ns", name, base + first_pclk_release);
+    fork
+      begin
+        #(base + first_clk_release - CLK_RESET_CYCLES * period_ns - $realtime);
+        clk_reset_now(CLK_RESET_CYCLES, 1'b0);
+      end
+      begin
+        #(base + first_pclk_release - PCLK_RESET_CYCLES * PCLK_PERIOD_NS - $realtime);
+        pclk_reset_now(PCLK_RESET_CYCLES);
+      end
+    join
+    repeat (2) @(posedge pclk);
+
+    test_name = name;
+    run_start_time = $realtime;
+  endtask
 
   task automatic finish_run();
     int errors;
@@ -2518,6 +3267,7 @@ module calambac_dict_tb;
              pages_sent, u_scoreboard.pages_total, u_scoreboard.beats_checked, u_apb.accesses);
     $display("bench: %0d index page latencies checked", u_scoreboard.latencies_checked);
     $display("bench: %0d matching PAGES and ENTRIES pairs checked", pairs_matched);
+    $display("bench: %0d DONE reads followed by a PAGES read checked", done_pairs_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -18,6 +18,9 @@ package cdict_tb_pkg;
     return next_random(state) % limit;
   endfunction
 
+  // STATUS event of every completed page, with or without a flag (DONE)
+  localparam int STATUS_DONE = 8;
+
   // LAST_PAGE word of a page
   function automatic logic [31:0] last_page_word(input int count, input int dict, input int width);
     logic [31:0] word;

@@ -39,7 +39,8 @@ module cdict_tb_scoreboard (
   bit           page_started;
   int           order_taken [int];
 
-  // completed pages (index page's last beat accepted)
+  // completed pages (index page's last beat accepted), with the STATUS events
+  // of each: its flags and DONE
   realtime      completion_time [$];
   int           completion_flags [$];
   logic [31:0]  completion_word [$];
@@ -262,7 +263,7 @@ module cdict_tb_scoreboard (
           logic [31:0] word;
           word = last_page_word(page_count[0], page_dict[0], page_width[0]);
           completion_time.push_back($realtime);
-          completion_flags.push_back(page_flags[0]);
+          completion_flags.push_back(page_flags[0] | STATUS_DONE);
           completion_word.push_back(word);
           completion_epoch.push_back(epoch);
           completion_id.push_back(page_id[0]);

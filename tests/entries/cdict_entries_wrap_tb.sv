@@ -9,7 +9,7 @@ module cdict_entries_wrap_tb;
   localparam logic [11:0] PAGES_ADDRESS = 12'h00c;
   localparam logic [11:0] LAST_PAGE_ADDRESS = 12'h010;
   localparam logic [11:0] ENTRIES_ADDRESS = 12'h014;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   // Both counters start a few pages short of the wrap. The pages below take
   // ENTRIES to exactly 2^32 - 1, then past it, and PAGES wraps three
@@ -33,7 +33,7 @@ module cdict_entries_wrap_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.943;
+      period_ns = 0.833;
     end
     clk_high_ps = int'(period_ns * 1000.0) / 2;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;

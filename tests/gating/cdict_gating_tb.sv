@@ -178,7 +178,7 @@ module cdict_gating_tb;
 
   localparam logic [11:0] VERSION_ADDRESS = 12'h000;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int  RESET_PCLK_CYCLES = 8;
@@ -208,7 +208,7 @@ module cdict_gating_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.943;
+      period_ns = 0.833;
     end
     clk_high_ps = int'(period_ns * 1000.0) / 2;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
