@@ -38,6 +38,12 @@ foreach folder $::env(SYNTH_SDC_DIRS) {
 }
 read_sdc {*}$sdc_folders $::env(SYNTH_SDC)
 
+# Synthesis aims under the clock by the margin that placement and routing
+# take from its estimate (flow/settings.tcl)
+if {$synth_setup_margin > 0} {
+  set_clock_uncertainty -setup [expr {$synth_setup_uncertainty + $synth_setup_margin}] [get_clocks clk]
+}
+
 synthesize -stages $out_dir/stages
 
 # Results
