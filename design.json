@@ -26,6 +26,7 @@
     "rtl/cdict_scatter.sv",
     "rtl/cdict_select.sv",
     "rtl/cdict_sequencer.sv",
+    "rtl/cdict_slice_compare.sv",
     "rtl/cdict_sram_256x128.sv",
     "rtl/cdict_sram_256x32.sv",
     "rtl/cdict_status_cdc.sv",

@@ -2,6 +2,9 @@
 // Each stage is one column of independent compare-exchanges followed by a register, so a new
 // set of elements can enter every cycle. The last stage loads only with valid data and holds
 // the sorted set until the next one arrives, so the caller can read it out over several cycles.
+// A stage registers its pairs unexchanged with the compare results, and the exchange is made
+// after the register, so that the fan-out of a compare result to its 150 mux bits and the
+// compare of the next stage share a cycle instead of the compare and its own fan-out.
 module cdict_bitonic_sorter
   import cdict_pkg::*;
 #(
@@ -55,8 +58,8 @@ module cdict_bitonic_sorter
   endfunction
 
   element_t [SIZE-1:0] stage_in [STAGES];
-  element_t [SIZE-1:0] stage_out [STAGES];
   element_t [SIZE-1:0] stage_q [STAGES];
+  element_t [SIZE-1:0] stage_out [STAGES];
   logic [STAGES-1:0]   valid_q;
   logic [STAGES-1:0]   last_q;
 
@@ -67,31 +70,48 @@ module cdict_bitonic_sorter
     localparam int SPAN = stage_span(stage);
 
     if (stage > 0) begin : g_link
-      assign stage_in[stage] = stage_q[stage-1];
+      assign stage_in[stage] = stage_out[stage-1];
     end
 
     for (genvar lane = 0; lane < SIZE; lane++) begin : g_lane
       if ((lane & SPAN) == 0) begin : g_exchange
+        logic swap;
+        logic swap_q;
+
         cdict_compare_exchange #(
           .DESCENDING ((lane & BLOCK) != 0)
         ) u_exchange (
           .first_i  (stage_in[stage][lane]),
           .second_i (stage_in[stage][lane+SPAN]),
-          .first_o  (stage_out[stage][lane]),
-          .second_o (stage_out[stage][lane+SPAN])
+          .swap_o   (swap)
         );
+
+        if (stage == STAGES - 1) begin : g_hold
+          always_ff @(posedge clk) begin
+            if (valid_q[stage-1]) begin
+              swap_q <= swap;
+            end
+          end
+        end else begin : g_flow
+          always_ff @(posedge clk) begin
+            swap_q <= swap;
+          end
+        end
+
+        assign stage_out[stage][lane] = swap_q ? stage_q[stage][lane+SPAN] : stage_q[stage][lane];
+        assign stage_out[stage][lane+SPAN] = swap_q ? stage_q[stage][lane] : stage_q[stage][lane+SPAN];
       end
     end
 
     if (stage == STAGES - 1) begin : g_hold
       always_ff @(posedge clk) begin
         if (valid_q[stage-1]) begin
-          stage_q[stage] <= stage_out[stage];
+          stage_q[stage] <= stage_in[stage];
         end
       end
     end else begin : g_flow
       always_ff @(posedge clk) begin
-        stage_q[stage] <= stage_out[stage];
+        stage_q[stage] <= stage_in[stage];
       end
     end
   end
@@ -109,7 +129,7 @@ module cdict_bitonic_sorter
 
   assign out_valid = valid_q[STAGES-1];
   assign out_last = last_q[STAGES-1];
-  assign out_elements = stage_q[STAGES-1];
+  assign out_elements = stage_out[STAGES-1];
   assign busy = |valid_q;
 
 endmodule

@@ -1,4 +1,7 @@
-// One compare-exchange of the sorting network on the key {pad, key}
+// Compare of one compare-exchange of the sorting network, on the key
+// {pad, key}. The compare is the sliced one of the merger, joined in the same
+// cycle. The sorter registers the decision with the unexchanged pair and
+// makes the exchange after the register.
 module cdict_compare_exchange
   import cdict_pkg::*;
 #(
@@ -6,17 +9,27 @@ module cdict_compare_exchange
 ) (
   input  element_t first_i,
   input  element_t second_i,
-  output element_t first_o,
-  output element_t second_o
+  output logic     swap_o
 );
 
-  logic first_above;
-  logic swap;
+  logic [VALUE_BITS:0] lower_key;
+  logic [VALUE_BITS:0] upper_key;
+  logic                high_below;
+  logic                high_equal;
+  logic                low_below;
 
-  assign first_above = {first_i.pad, first_i.key} > {second_i.pad, second_i.key};
-  assign swap = DESCENDING ? ({first_i.pad, first_i.key} < {second_i.pad, second_i.key}) : first_above;
+  // ascending swaps when second is below first, descending the other way
+  assign lower_key = DESCENDING ? {first_i.pad, first_i.key} : {second_i.pad, second_i.key};
+  assign upper_key = DESCENDING ? {second_i.pad, second_i.key} : {first_i.pad, first_i.key};
 
-  assign first_o = swap ? second_i : first_i;
-  assign second_o = swap ? first_i : second_i;
+  cdict_key_compare u_compare (
+    .a_key      (lower_key),
+    .b_key      (upper_key),
+    .high_below (high_below),
+    .high_equal (high_equal),
+    .low_below  (low_below)
+  );
+
+  assign swap_o = high_below | (high_equal & low_below);
 
 endmodule

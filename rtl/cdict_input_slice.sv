@@ -89,6 +89,10 @@ module cdict_input_slice
   logic [1:0]            value_total;
   logic                  page_full;
   logic                  keep_values;
+  logic                  full_base;
+  logic                  full_after_two;
+  logic                  full_after_one;
+  logic                  page_full_next;
   logic [COUNT_BITS-1:0] count_next;
   logic                  order_beat;
   element_t [1:0]        beat_pair;
@@ -173,6 +177,20 @@ module cdict_input_slice
       beat_pair[1].key = beat_data_q[127:64] ^ {order_beat, 63'b0};
     end
     beat_pair[1].pos = base[POS_BITS-1:0] + POS_BITS'(1);
+  end
+
+  // count_next == PAGE_VALUES, with the count compared before the add
+  assign full_base = first_beat ? 1'b0 : (count_q == COUNT_BITS'(PAGE_VALUES));
+  assign full_after_two = ~first_beat & (count_q == COUNT_BITS'(PAGE_VALUES - 2));
+  assign full_after_one = ~first_beat & (count_q == COUNT_BITS'(PAGE_VALUES - 1));
+  always_comb begin
+    if (!keep_values) begin
+      page_full_next = full_base;
+    end else if (value_total == 2'd2) begin
+      page_full_next = full_after_two;
+    end else begin
+      page_full_next = full_after_one;
+    end
   end
 
   assign beat_pair_valid = take & keep_values;
@@ -279,7 +297,7 @@ module cdict_input_slice
     if (reset_logic | (state_q == SIZE)) begin
       page_full_q <= 1'b0;
     end else if (take) begin
-      page_full_q <= (count_next == COUNT_BITS'(PAGE_VALUES));
+      page_full_q <= page_full_next;
     end
   end
 

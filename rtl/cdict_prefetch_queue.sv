@@ -25,20 +25,24 @@ module cdict_prefetch_queue
 );
 
   localparam int LEVEL_BITS = $clog2(DEPTH + 1);
+  localparam int KEY_SLICES = 4;
+  localparam int SLICE_BITS = VALUE_BITS / KEY_SLICES;
 
   logic                  crossing_valid_q;
   element_t [1:0]        crossing_word_q;
   element_t [1:0]        entry_word [DEPTH];
   logic [DEPTH-1:0]      write_select_q;
   logic [DEPTH-1:0]      read_select_q;
-  logic [DEPTH-1:0]      key_select_q;
-  logic                  key_crossing_q;
+  logic [KEY_SLICES-1:0][DEPTH-1:0] key_select_q;
+  logic [KEY_SLICES-1:0]             key_crossing_q;
   logic [LEVEL_BITS-1:0] level_q;
   logic                  stored_q;
   logic                  take_stored;
   logic                  keep_crossing;
   logic [LEVEL_BITS-1:0] level_next;
   logic                  crossing_clk;
+  logic [VALUE_BITS:0]   crossing_key;
+  logic [VALUE_BITS:0]   entry_key [DEPTH];
 
   // crossing register
   always_ff @(posedge clk) begin
@@ -61,8 +65,9 @@ module cdict_prefetch_queue
   end
 
   // The select compares the front a cycle ahead, so the front mux runs from a
-  // registered one-hot select, and the compare key has its own copy of it to
-  // keep the head load's fan-out off the compare path.
+  // registered one-hot select. The compare key has its own copies of it, one
+  // for each 16-bit slice of the compare (the top one with the pad), to keep
+  // the head load's fan-out and a 65-bit fan-out off the compare path.
   always_comb begin
     front_word = stored_q ? '0 : crossing_word_q;
     for (int index = 0; index < DEPTH; index++) begin
@@ -70,11 +75,22 @@ module cdict_prefetch_queue
     end
   end
 
-  always_comb begin
-    front_key = key_crossing_q ? {crossing_word_q[0].pad, crossing_word_q[0].key} : '0;
-    for (int index = 0; index < DEPTH; index++) begin
-      front_key = front_key | ({VALUE_BITS + 1{key_select_q[index]}} & {entry_word[index][0].pad, entry_word[index][0].key});
+  for (genvar key_bit = 0; key_bit <= VALUE_BITS; key_bit++) begin : g_key_bit
+    localparam int SLICE = (key_bit < 3 * SLICE_BITS) ? key_bit / SLICE_BITS : KEY_SLICES - 1;
+
+    logic [DEPTH-1:0] entry_bits;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry_bit
+      assign entry_bits[index] = entry_key[index][key_bit];
     end
+
+    assign front_key[key_bit] = (key_crossing_q[SLICE] & crossing_key[key_bit]) | (|(key_select_q[SLICE] & entry_bits));
+  end
+
+  assign crossing_key = {crossing_word_q[0].pad, crossing_word_q[0].key};
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry_key
+    assign entry_key[index] = {entry_word[index][0].pad, entry_word[index][0].key};
   end
 
   assign front_valid = stored_q | crossing_valid_q;
@@ -111,7 +127,7 @@ module cdict_prefetch_queue
       write_select_q <= DEPTH'(1);
       read_select_q <= '0;
       key_select_q <= '0;
-      key_crossing_q <= 1'b1;
+      key_crossing_q <= '1;
       level_q <= '0;
       stored_q <= 1'b0;
     end else begin
@@ -123,14 +139,14 @@ module cdict_prefetch_queue
         key_select_q <= '0;
       end else if (!stored_q) begin
         read_select_q <= write_select_q;
-        key_select_q <= write_select_q;
+        key_select_q <= {KEY_SLICES{write_select_q}};
       end else if (take_stored) begin
         read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
-        key_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+        key_select_q <= {KEY_SLICES{read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]}};
       end
       level_q <= level_next;
       stored_q <= level_next != '0;
-      key_crossing_q <= level_next == '0;
+      key_crossing_q <= {KEY_SLICES{level_next == '0}};
     end
   end
 

@@ -103,7 +103,10 @@ module cdict_scatter
 
     assign bank_wr_addr[bank] = head_data[ENTRY_BITS-1:RANK_BITS];
     assign bank_wr_rank[bank] = head_data[RANK_BITS-1:0];
-    assign bank_busy[bank] = (load_next[bank] != '0);
+    // Ranks are queued or on their way when the queue holds any, when one was
+    // pushed last cycle or when one arrives now. This is load_next != 0
+    // without its adders, since the fill never wraps.
+    assign bank_busy[bank] = bank_wr_en[bank] | push_q[0][bank] | push_q[1][bank] | arrive[0][bank] | arrive[1][bank];
     assign bank_full[bank] = (load_next[bank] > FILL_BITS'(HOLD_LIMIT));
   end
 

@@ -65,7 +65,7 @@ files = [
   "rtl/cdict_input_slice.sv", "rtl/cdict_key_compare.sv", "rtl/cdict_load_writer.sv",
   "rtl/cdict_merger.sv", "rtl/cdict_output_slice.sv", "rtl/cdict_prefetch_queue.sv",
   "rtl/cdict_rank_queue.sv", "rtl/cdict_reset_sync.sv", "rtl/cdict_run_former.sv",
-  "rtl/cdict_scatter.sv", "rtl/cdict_select.sv", "rtl/cdict_sequencer.sv",
+  "rtl/cdict_scatter.sv", "rtl/cdict_select.sv", "rtl/cdict_sequencer.sv", "rtl/cdict_slice_compare.sv",
   "rtl/cdict_sram_256x128.sv", "rtl/cdict_sram_256x32.sv", "rtl/cdict_status_cdc.sv",
   "rtl/cdict_stream_reader.sv", "rtl/cdict_sync.sv", "rtl/cdict_work_buffer.sv",
   "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram7_256x32.v", "tb/models/fakeram_256x128.v",
