@@ -66,6 +66,13 @@ set dont_use_cells {
 }
 set clock_gate_cell ICGx1_ASAP7_75t_L
 
+# Synthesis margin on clk setup, on top of the SDC's 30 ps of uncertainty.
+# At 833 ps synthesis meets its own estimate by a few ps and placement then
+# reads -10 to -24 ps; with 50 ps more it reads +57 ps with fewer cells
+# (Calambac-DICT release 1.6 record, section RTL for speed).
+set synth_setup_uncertainty 30
+set synth_setup_margin 50
+
 # Floorplan. The outline is frozen with the RTL: the frozen netlist's 7,355.7
 # um2 of cells and 8,426.9 um2 of macros at 50% and 1.6:1, snapped up to whole
 # sites and rows (Calambac-DICT specification, section Floorplan).
