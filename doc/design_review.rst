@@ -16,7 +16,11 @@ ECO 1 in the mainline and Spare cells) on the requirements, the
 specification, the release plan and the first layout with spare cells.
 DR-33 to DR-38 came from a fresh review of ECO 2 (specification, section
 ECO 2) on the requirements, the specification, the change and the first
-metal-only layout, and DR-39 from writing its testbench.
+metal-only layout, and DR-39 from writing its testbench. DR-40 to DR-44
+came from a fresh review of the speed grade of release 1.6 (specification,
+sections ECO 2 in the mainline and Speed grade 1.20 GHz) on the
+requirements, the specification, the release plan and the first placements
+at 833 ps.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -450,3 +454,56 @@ the run table.
      - sign-off ``design``; ``+test=order +then=done_pages``,
        ``+test=backpressure +seed=1 +then=done_load``,
        ``+test=reset_both +then=done_clear``, ``+test=apb +then=done_resets``
+   * - DR-40
+     - With the sliced compare, each stage of the sorting network still
+       compared and exchanged in one cycle. The placement at 833 ps read
+       -50.9 ps from ``u_input_slice.pair_q[65]`` into the first stage: the
+       compare ends at 500 ps, and its decision then drives 150 mux bits
+       through three buffer levels of 34 to 40 loads.
+     - serious
+     - Each stage registers its pairs unexchanged with their decisions, and
+       the exchange is made after the register, in the cycle of the next
+       compare. The latency stays three cycles, so the input slice's grant
+       guard, which counts the network's columns, is unchanged.
+     - placement ``place-833-m50`` (sorter +65.0 ps); the testbench runs,
+       ``+test=edges`` and ``+test=random_start`` among them
+   * - DR-41
+     - The plan named only the compares, but at 833 ps other paths with
+       under about 110 ps at 943 ps were near zero at placement: the reset
+       fan-out into the select counters (+4.5 ps), the encoder's run scan
+       (+4.9 ps) and the dedup count (+7.7 ps). Routing took 15 to 44 ps from
+       placement at 943 ps, so they would fail routed.
+     - serious
+     - Synthesis aims 50 ps under the clock (``flow/settings.tcl``), so it
+       builds these paths with faster cells instead of meeting its own
+       estimate by a few ps. Every unit then had at least +56.7 ps at
+       placement, with fewer cells. SLVT and useful skew stay for what the
+       routed layout still misses.
+     - ``flow/path_groups.tcl`` at placement (``place-833-m50``); sign-off
+       ``slack`` on the routed layout
+   * - DR-42
+     - The plan's page bound of 4,200 cycles fails on the one-bank pages of
+       ``+test=patterns``, which take 4,633 cycles at any clock.
+     - moderate
+     - The 4,200 cycles are the workload's bound; every run that measures
+       the interval stays within the specification's 4,712, as the locked
+       goals hold (specification, section Speed grade 1.20 GHz).
+     - sign-off goals ``bench_page_cycles`` and ``bench_max_page_cycles``
+   * - DR-43
+     - The integration notes let the controller count 0.59% and 1.08% of
+       drop for the block. With macro and logic power 1.132 times higher the
+       VSS drop becomes about 1.22%, over that share though under the
+       block's 2.5%.
+     - moderate
+     - The drop is measured again at 3.40 and 1.36 mW and the 833 ps
+       workload, and the integration notes give the new figures to the
+       controller.
+     - sign-off ``ir`` on the routed layout of release 1.6
+   * - DR-44
+     - The budget table gave the gate enables 803 ps, though their gate's
+       edge comes up to 165 ps ahead of the registers' (583 ps), and counted
+       the stream outputs' insertion delay in their 423 ps, though port
+       budgets count from the mean clock arrival.
+     - minor
+     - The table is corrected.
+     - ``make gate-report``; sign-off ``clocks`` (port budgets)

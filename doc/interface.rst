@@ -33,7 +33,7 @@ Ports
      - 1
      - south
      -
-     - Datapath clock, 943 ps
+     - Datapath clock, 833 ps
    * - ``rst_n``
      - in
      - 1
@@ -576,7 +576,7 @@ A CTRL write that changes SIGNED completes only when the written value has
 come back from the clk domain through the configuration synchronizer and its
 echo. With S the ``pclk`` edge that ends the setup phase, it completes at edge
 S + 3 + ceil(t / T_pclk), where t, between one and two ``clk`` periods, is the
-time the value takes through the clk synchronizer. At 943 ps and 10 ns this is
+time the value takes through the clk synchronizer. At 833 ps and 10 ns this is
 three wait states, also while the clk domain is in reset, because the
 synchronizers have no reset. A CTRL write cannot complete while ``clk`` is
 stopped.

@@ -6,8 +6,9 @@ computational-storage SSD controller, which carries four of them. It sorts each
 page of up to 1,024 64-bit values, keeps every distinct value once, and returns
 the dictionary and the index page that the Calambac-DICT interface describes.
 The block is one flat hard macro on ASAP7, planned at about 50,000 placed cells,
-with 12 SRAM macros. It closes at 943 ps (1.06 GHz) at the SS corner with the long-life
-aging grade applied.
+with 12 SRAM macros. It closes at 833 ps (1.20 GHz) at the SS corner with the
+long-life aging grade applied, the speed grade of release 1.6 (section Speed
+grade 1.20 GHz); releases 1.0 to 1.5 closed 943 ps (1.06 GHz).
 
 We sort by merging. A run former sorts short runs of ``RUN_LENGTH`` values as
 the page arrives. A two-wide merger then doubles the run length in every pass,
@@ -18,9 +19,11 @@ reads the ranks in position order and packs the index page. ``RUN_LENGTH`` is a
 power of two from 4 to 16. It is set to 4, the value whose trial placement
 came nearest the planned size, which gives eight passes for a full page.
 
-The RTL is frozen at commit 2f83c05, after the first full pass through routing
-and sign-off. A later change to it needs a reason from a report, a review or a
-failing test, and is recorded with that reason in ``runs/``.
+The RTL was frozen at commit 2f83c05, after the first full pass through
+routing and sign-off, and frozen again at commit 8b27ac1 for the speed grade of
+release 1.6, once placed setup at 833 ps stood at +56.7 ps (section Speed
+grade 1.20 GHz). A later change to it needs a reason from a report, a review
+or a failing test, and is recorded with that reason in ``runs/``.
 
 
 Data flow
@@ -426,7 +429,7 @@ of 100,000. The cost is one merge pass a page.
 Clocks and resets
 -----------------
 
-``clk`` (943 ps) runs the whole datapath, and ``pclk`` (10 ns) runs only the APB
+``clk`` (833 ps) runs the whole datapath, and ``pclk`` (10 ns) runs only the APB
 registers and their side of the crossings. The two are asynchronous.
 
 **Reset synchronizers.** Each reset enters its own ``cdict_reset_sync``, which
@@ -637,9 +640,9 @@ cycle. The enable must arrive by the gate's own clock edge, which comes
 earlier than that of its registers by the branch below the gate: the gate
 and the one or two buffer levels that its 19 to 160 clock pins need. On the
 routed block that branch takes 60 to 165 ps at SS. In ``func_aged`` the budget
-is therefore about 943 - 30 (uncertainty) - 30 (the gate's setup) - 165 -
+is therefore about 833 - 30 (uncertainty) - 30 (the gate's setup) - 165 -
 0.163 x 150 (the aged derate on the clock path that the enable's flop does
-not share) = 690 ps, against under 250 ps for a flop, four levels of logic
+not share) = 584 ps, against under 250 ps for a flop, four levels of logic
 and 100 um of wire. ``make gate-report`` gives each gate's enable slack and
 the insertion behind it.
 
@@ -671,12 +674,12 @@ Modes and aging grade
      - Case analysis
      - Derates (late / early)
    * - ``func``
-     - 943 ps
+     - 833 ps
      - 10 ns
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - cells and nets 1.05 / 0.95, SRAMs 1.10 / 0.90
    * - ``func_aged``
-     - 943 ps
+     - 833 ps
      - 10 ns
      - as ``func``
      - cells 1.113 / 0.95, nets 1.05 / 0.95, SRAMs 1.166 / 0.90
@@ -712,9 +715,10 @@ SDC already sets.
 Timing budgets
 --------------
 
-In ``func_aged`` at SS a register-to-register path has 943 - 30 = 913 ps of
-derated delay. At the cell derate of 1.113 that is 820 ps of library delay, or
-about 800 ps once the capturing flop's setup is paid. A path that misses at
+In ``func_aged`` at SS a register-to-register path has 833 - 30 = 803 ps of
+derated delay. At the cell derate of 1.113 that is 721 ps of library delay, or
+about 680 ps once the capturing flop's setup is paid (section Speed grade
+1.20 GHz). A path that misses at
 placement is cut in the RTL rather than left to repair.
 
 .. list-table::
@@ -733,18 +737,18 @@ placement is cut in the RTL rather than left to repair.
        held elements, the merge table and the mux, back into the held pair
    * - SRAM read
      - About 254 ps clock to output with derates, one 2:1 buffer mux and a
-       register, which leaves about 650 ps of derated delay for the mux and the
+       register, which leaves about 550 ps of derated delay for the mux and the
        wire to the channel
    * - SRAM write and address
      - Registers at the bank, 50 ps setup and 50 ps hold at every corner. The
        SRAM clock pins hang on the register tree and may be clocked up to about
        40 ps early, which covers most of the hold without padding.
    * - Stream inputs
-     - 943 - 350 - 30 = 563 ps from the pin to its register, plus the clock
+     - 833 - 350 - 30 = 453 ps from the pin to its register, plus the clock
        insertion delay of that register. ``s_axis_tvalid`` and
        ``s_axis_tlast`` pass one mux on the way to the ready registers.
    * - Stream outputs
-     - 943 - 380 - 30 = 533 ps for the clock insertion delay of the register,
+     - 833 - 380 - 30 = 423 ps for the clock insertion delay of the register,
        its clock to output and the wire to the pin
    * - Clock gate enables
      - A flop and at most four levels of logic, by the gate's clock edge
@@ -1530,3 +1534,118 @@ moved, and at most 110 nets rerouted, twice the estimate.
      - frozen
      - die 33,213 um2; pin file and every LEF PIN shape byte-equal to
        release 1.0
+
+
+ECO 2 in the mainline
+---------------------
+
+Release 1.6 is base C of the block. Its function is release 1.5's, with
+STATUS.DONE and VERSION 0x0001_0002, and the change of section ECO 2 reopens
+the RTL freeze for that change as well as for the speed grade below:
+
+* ``rtl/``, ``model/``, ``tb/``, ``tests/gating/``, ``tests/entries/`` and
+  ``design.json`` are those of commit 2cd0917 with release 1.5's RTL, model
+  and testbench patches applied, so ``tb/`` is release 1.5's bench byte for
+  byte. VERSION stays 0x0001_0002, because no register changes, and DONE is
+  kept through ``rst_n`` alone as released.
+* DONE is ``sticky_q[3]``, so its capture register falls under the held
+  status pattern of ``constraints/crossings.sdc`` and the qualified crossing
+  of sign-off, with no constraint of its own. ``apb_pwdata[3]`` is read by
+  the DONE clear and leaves the list of unread inputs. The DONE fault of
+  release 1.5 (a page completing in the load cycle loses its DONE) is a
+  mainline fault, which the bench catches.
+* What ECO 2 did only because it was made in metal only is dropped:
+
+  - the spare patch and its binding table. Synthesis maps the RTL, so the
+    new registers and their cones take ordinary cells placed with the rest;
+  - the XOR of read data bits 0 and 1 with the VERSION decode. The read
+    multiplexer is written as before, with bit 3 added;
+  - the port buffer and the two hold buffers on ``apb_pwdata[3]``. The port
+    gets the flow's port buffer like every other input, and hold repair
+    treats the path like any other;
+  - the three new flops stitched one leaf at a time ahead of a chain flop.
+    They join the chains by location and clock leaf with every other flop.
+
+The ECO 2 sign-off configuration and its change folder leave the mainline.
+The stages of ``eco/`` stay as the project's ECO flow, functional and metal
+only, for the next change, which names its own folder. Releases 1.4 and 1.5
+rebuild from commits e64d6f0 and 2cd0917.
+
+
+Speed grade 1.20 GHz
+--------------------
+
+From release 1.6 the block closes at 833 ps (1.20 GHz) at the SS corner with
+the long-life grade, for the controller's next tape-out, which takes a faster
+bin of the encoder. Everything else stays: the grade, the uncertainties, the
+port budgets, pclk at 10 ns, the 10 ns shift clock, the outline, the pins and
+their order, the macro places, the grid and the spare plan, so the block is
+still a drop-in for the controller's floorplan. Releases 1.0 to 1.5 closed
+943 ps (1.06 GHz).
+
+**Budgets.** In ``func_aged`` at SS every path has 833 - 30 = 803 ps of
+derated delay for the launch, the logic, the capture flop's setup and the
+skew between the two clock arrivals. At the 1.113 cell derate that is 721 ps
+of library delay, or about 680 ps once a 40 ps setup is paid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget at 833 ps
+   * - Register to register
+     - 803 ps derated, about 680 ps of library delay after setup
+   * - SRAM read
+     - 218 ps access, derated by 1.166 (the 6% aging on the typical view's
+       own 10%) to 254 ps; the 2:1 buffer mux, the wire to the channel and
+       the read register's setup then have about 550 ps
+   * - SRAM write and address
+     - registers at the bank; 50 ps setup and 50 ps hold at every corner as
+       before, since these paths are short
+   * - Stream inputs
+     - 833 - 350 - 30 = 453 ps from the pin to its register. The port
+       budgets count from the mean clock arrival at the registers, so the
+       insertion delay is on both sides and drops out.
+   * - Stream outputs
+     - 833 - 380 - 30 = 423 ps for the register's clock to output, the
+       output gating and the wire to the pin, counted the same way
+   * - Clock gate enables
+     - a flop and at most four levels of logic by the gate's own clock edge,
+       which comes up to 165 ps ahead of its registers' edge, so about 833 -
+       30 - 30 - 165 - 25 = 583 ps (section Register clock gating)
+   * - APB and crossings
+     - 5 ns in and out of the 10 ns pclk; the crossings' bounds of one clk
+       period become 833 ps, and each is a path of a flop and a wire
+
+**Compares.** At 943 ps the worst path had +59.5 ps: the 64-bit compare of
+the two stream heads, made a cycle ahead of the select loop, which synthesis
+built as a ripple of 17 cells through the 33-bit upper half. The feedback
+merge's compares had the same form. Each half is now two 16-bit slices
+compared side by side, less and equal for each, joined by one AND-OR gate;
+the halves are registered and joined in the next cycle as before. Ties
+still go to stream A, because A is taken unless B is strictly below. The
+slices compare the key as it is stored, with bit 63 already inverted for the
+signed order and the pad flag as the top bit of slice 3, so pads still
+compare above every real value. The sorting network's compare-exchange takes
+the same sliced compare and joins the halves in its own cycle. The prefetch
+queue's one-hot select of the compare key, which fanned out to all 65 key
+bits through a buffer, has one copy for each slice.
+
+**Cells and skew.** The library stays LVT and RVT. SLVT goes only on paths
+that LVT cannot close after the RTL changes, because SLVT leaks several times
+as much as LVT at 100 C and that leakage counts in the logic power; the own
+check counts the SLVT share against the 25% cap and the run record gives the
+cells and their leakage. Useful skew is allowed only on named groups of
+capture registers, by a buffer on their leaf net, and only while the clk skew
+stays within 80 ps and hold at FF keeps its margin.
+
+**Power and page time.** Dynamic power follows the clock, by 943 / 833 =
+1.132, so the 9.81 mW of logic power at the workload becomes about 11.1 mW,
+and the target is 11.5 mW. For the grid the SRAMs count 3.40 mW (256x128)
+and 1.36 mW (256x32), scaled the same way, which gives 4 * 3.40 + 8 * 1.36 =
+24.5 mW, about 39 mA at 0.63 V. The page interval stays within 4,200 cycles
+on the workload (4,174 at 943 ps) and within the specification's 4,712 on
+every run that measures it (the one-bank pages take 4,633), since the clock
+changes no cycle count. A page of 4,174 cycles takes 3.48 us instead of
+3.94 us.

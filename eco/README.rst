@@ -7,8 +7,8 @@ This folder makes an ECO on the routed layout of the mainline
 * a metal-only change, when the change folder holds a ``spare_patch.txt``:
   the change is written onto the spare cells of the base, their tie-offs are
   cut, and only the changed nets are routed again, on M2 to M7. Every cell,
-  the fill, M1 wiring, M8 and M9 stay as they are. ECO 2 (release 1.5) is made
-  so;
+  the fill, M1 wiring, M8 and M9 stay as they are. ECO 2 (release 1.5,
+  commit 2cd0917, folded into the mainline in release 1.6) was made so;
 * a functional change otherwise: we synthesize the patched copy and copy the
   fan-in cones of the changed registers from that synthesis into the routed
   database, in new cells on free sites. Such an ECO changes the base layers
@@ -62,8 +62,9 @@ structural compare would name thousands of registers.
 
 ``ECO_NAME`` is a lower-case word (``eco2``, for example). It prefixes every
 cell and net that the ECO adds (``eco2_12``, ``eco2_clock_leaf_3``,
-``eco2_repair_7``, ``eco2_fill_``) and names the except table. Both default
-to the change of the current release (``changes/eco2`` and ``eco2``).
+``eco2_repair_7``, ``eco2_fill_``) and names the except table. Neither has
+a default: the mainline carries no open change, so every ECO target stops
+until both are given.
 
 Running
 -------
@@ -97,9 +98,12 @@ The targets, in the order of a change:
      - the project's own checks on the ECO's layout and on the copy
      - ``build/eco/flow/logs``
 
-For example::
+For example, for a change in ``changes/eco3``::
 
-   make eco eco-checks ECO_CHANGE=changes/eco2 ECO_NAME=eco2
+   make eco eco-checks ECO_CHANGE=changes/eco3 ECO_NAME=eco3
+
+``eco-handoff`` and ``eco-views`` write the ECO's hand-off and views, as
+``handoff`` and ``views`` do for the mainline.
 
 The copy is synthesized for speed because its cones are placed in the free
 sites of a full layout, with longer wires than synthesis assumes.

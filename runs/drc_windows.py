@@ -1,4 +1,5 @@
-# Windows of sign-off DRC draws against the windows that hold a changed shape.
+# Windows of sign-off DRC draws against the windows that hold a changed shape,
+# or against every window of the die when no box file is given.
 # The deck cuts the die into 23 x 15 windows. A window's file holds every
 # shape that touches the window, whole, so its place is found from the
 # grid's straps, which cross every window: the M9 straps that it holds span
@@ -7,6 +8,7 @@
 # layout viewer:
 #   klayout -zz -rd boxes=build/eco/flow/reports/gds_layers_boxes.txt \
 #     -rd runs="build/signoff/drc_seed1 build/signoff/drc_seed2" -r runs/drc_windows.py
+# or, for a whole layout, the same without boxes.
 import glob
 import os
 import sys
@@ -34,12 +36,17 @@ def cells_of(left, bottom, right, top):
 
 
 changed = set()
-for line in open(boxes):
-    fields = line.split()
-    if line.startswith("#") or len(fields) != 5:
-        continue
-    changed |= cells_of(*(float(value) for value in fields[1:]))
-print(f"windows holding a changed shape: {len(changed)} of {COLUMNS * ROWS}")
+box_file = globals().get("boxes")
+if box_file:
+    for line in open(box_file):
+        fields = line.split()
+        if line.startswith("#") or len(fields) != 5:
+            continue
+        changed |= cells_of(*(float(value) for value in fields[1:]))
+    print(f"windows holding a changed shape: {len(changed)} of {COLUMNS * ROWS}")
+else:
+    changed = {(column, row) for column in range(COLUMNS) for row in range(ROWS)}
+    print(f"every window of the die: {len(changed)}")
 
 
 def drawn(folder):
@@ -72,4 +79,4 @@ for folder in runs.split():
     print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows, {len(windows & changed)} with changes; "
           f"cumulative {len(seen)} windows, {len(checked)} of {len(changed)} with changes")
 left = sorted(changed - checked)
-print("changed windows not yet checked: " + (" ".join(f"{c},{r}" for c, r in left) if left else "none"))
+print("windows not yet checked: " + (" ".join(f"{c},{r}" for c, r in left) if left else "none"))
