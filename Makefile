@@ -37,7 +37,7 @@ SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
 .PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
         layout-handoff layout-views handoff views base-handoff base-views base-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
-        equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench clean-flow FORCE
+        equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench sorter-bench clean-flow FORCE
 
 all: reports
 
@@ -282,7 +282,7 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
-	$(MAKE) scan-check xcheck random-start entries-wrap-bench
+	$(MAKE) scan-check xcheck random-start entries-wrap-bench sorter-bench
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def SPARE_REFERENCE=
 
 # Test vectors and the testbench
@@ -325,7 +325,7 @@ own-checks: $(FLOW)/6_final.def
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report gate-report scan-check xcheck random-start entries-wrap-bench
+	$(MAKE) clock-report gate-report scan-check xcheck random-start entries-wrap-bench sorter-bench
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_place.def
 	$(MAKE) spare-check
 
@@ -362,6 +362,25 @@ entries-wrap-bench:
 	  grep -m5 "BENCH FAIL" $(WRAP_BENCH)/run.log || tail -3 $(WRAP_BENCH)/run.log; \
 	  echo "entries wrap bench: FAIL, exit $$status ($(WRAP_BENCH)/run.log)"; exit 1; \
 	fi; echo "entries wrap bench: PASS"
+
+# The sorting network alone, against a reference sort. The merger absorbs
+# some wrong exchanges of the sorter, so the block's bench cannot see them.
+SORTER_BENCH := $(BUILD)/bench/sorter
+SORTER_FILES := rtl/cdict_pkg.sv rtl/cdict_slice_compare.sv rtl/cdict_key_compare.sv rtl/cdict_compare_exchange.sv \
+  rtl/cdict_bitonic_sorter.sv tests/sorter/cdict_sorter_tb.sv
+sorter-bench:
+	mkdir -p $(SORTER_BENCH)
+	$(BENCH_BUILD_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module cdict_sorter_tb $(SORTER_FILES) \
+	  --Mdir $(SORTER_BENCH)/obj -o simv > $(SORTER_BENCH)/build.log 2>&1
+	@for seed in 1 2; do \
+	  log=$(SORTER_BENCH)/seed$$seed.log; \
+	  status=0; $(SORTER_BENCH)/obj/simv +seed=$$seed +period_ns=0.833 > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep "^BENCH" $$log | tail -1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	    grep -m5 "BENCH FAIL" $$log || tail -3 $$log; \
+	    echo "sorter bench: seed $$seed FAIL, exit $$status ($$log)"; exit 1; \
+	  fi; echo "sorter bench: seed $$seed BENCH PASS"; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -351,6 +351,12 @@ patch = "tests/faults/done_load_cycle.patch"
 fails = "bench"
 
 [[fault]]
+name = "sorter_low_half"
+patch = "tests/faults/sorter_low_half.patch"
+command = "make sorter-bench THREADS=4"
+says = "sorter bench: seed 1 FAIL"
+
+[[fault]]
 name = "entries_missed_page"
 patch = "tests/faults/entries_missed_page.patch"
 fails = "bench"
