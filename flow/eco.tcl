@@ -42,6 +42,13 @@ set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ faker
 set_clock_uncertainty -hold $route_macro_hold_uncertainty $macro_clock_pins
 puts "eco: hold uncertainty $route_port_hold_uncertainty ps at [llength [lsort -unique $port_clock_pins]] registers behind input ports, $route_macro_hold_uncertainty ps at [llength $macro_clock_pins] SRAMs"
 
+# The hand-off model times the stream outputs' hold from the earliest
+# register of the tree, so their minimum output delay here is lowered by the
+# spread that the model loses against the flat block
+set stream_outputs [get_ports {s_axis_tready m_axis_*}]
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$route_output_hold_spread}] $stream_outputs
+puts "eco: stream outputs held $route_output_hold_spread ps past the edge"
+
 # Timing on the extracted wires, as sign-off reads them
 proc extract {name} {
   global platform_dir reports

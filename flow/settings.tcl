@@ -320,6 +320,12 @@ set route_hold_margin 15
 # Hold).
 set route_macro_hold_uncertainty 12
 set route_port_hold_uncertainty 15
+# Stream outputs: the hand-off timing model counts their early arcs from the
+# earliest register of the clk tree, and at FF in func_aged it read the
+# s_axis_tready hold 17.2 ps under the flat block's +11.7 ps, so -5.5 ps, on
+# the first routed layout of release 1.6; the model check allows for up to
+# 34 ps between the two. The ECO holds these outputs that much longer.
+set route_output_hold_spread 25
 # Setup repair after the tree takes the failing paths alone, to a margin
 # that leaves the +30 ps target of the func_aged mode at SS with room
 # (sign-off read 6 ps more setup slack than the flow on the trial layouts).

@@ -307,3 +307,47 @@ ECO bench's DONE tests and by the configuration's fault
 ``done_load_cycle.patch``, a DONE that misses a page completing in the load
 cycle, which the bench catches (faults, 2 of 2, in all three runs). The second
 draw (``--seed 2``) was not run on release 1.5.
+
+Release 1.6
+-----------
+
+The draw comes from ``rtl/`` again, with ECO 2 folded in and the RTL changes
+for 833 ps. Run ``func-a14cfcd`` (``signoff run signoff/calambac_dict.toml
+--only lock,design,bench,coverage,mutants -j 6`` on commit a14cfcd) gave:
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    29 of 30, 1 more proved           8
+               equivalent, 1 set aside by rule
+control        18 of 20, 1 set aside by rule     90 and 91, the equivalent
+                                                 survivors above
+=============  ================================  ==================================
+
+Mutant 100 of release 1.5 is drawn again and now set aside by sign-off's
+rule rather than proved. Survivor 8 is new: in the sorter's second column,
+first lane (``g_stage[1].g_lane[0]``), ``high_equal`` is held at 0 in
+``cdict_compare_exchange.sv`` line 33, so that exchange is missed whenever
+the two keys differ only in their low 32 bits. We applied the same change to
+a copy of the RTL outside the repository, and all twelve bench runs passed
+on it, though ``+test=random`` sends pages of 12- and 16-bit keys that meet
+this case many times. The sorter's run then comes out as (a3, a0, a2, a1)
+instead of (a3, a2, a0, a1), with a2 below a0: the two middle elements are
+swapped across the run's two words, and each word is still in order. The
+merger's first pass takes the run's first word into the held pair, which
+leaves only as the lower two of four, and a0 can leave before a2 only if a
+word of the other stream with a first element below a2 and a second element
+at or above a0 is merged while a0 is held with an element at or above it.
+After such a word the other stream stays above a0, so the select takes a2's
+word next, and the pass comes out sorted. We found no input for which the
+block's outputs differ, so the mutant changes the sorter's outputs but not
+the block's, and no run of the block's bench can catch it.
+
+The sorter's own bench (``make sorter-bench``, ``tests/sorter/``) checks
+the network against a reference sort, with keys that are equal above bit 32
+at every exchange, and fails on this mutant in 50 seeds of 50. It runs in CI
+and with the own checks, and sign-off's fault ``sorter_low_half`` plants the
+mutant and sees the bench fail. Sign-off's mutant check does not count it,
+since it is not a bench of the block; the draw over all modules passes at
+29 of 30 against the bar of 26. The second draw (``--seed 2``) was not run on
+release 1.6.

@@ -649,3 +649,75 @@ repair, without taps, fill or decap.
      - 42,991
      - 49,436
      - release_1_5.rst
+   * - trial-833
+     - 4
+     - placement at 833 ps, RTL and flow of release 1.5 (folded)
+     - -4.9
+     - -5.4
+     - +18.5
+     - 0.10
+     - not routed
+     - 8,409
+     - 43,194
+     - 46,993
+     - release_1_6.rst
+   * - rtl-833-1
+     - 4
+     - placement; compares as 16-bit slices with ``<`` and ``==``, key select by slice, scatter idle and page-full without adders
+     - -34.0
+     - -1,372.5
+     - +17.6
+     - 0.10
+     - not routed
+     - 8,488
+     - 43,819
+     - 47,627
+     - release_1_6.rst
+   * - rtl-833-2
+     - 4
+     - placement; each slice a tree of bit pairs
+     - -50.9
+     - -4,674.9
+     - +17.4
+     - 0.10
+     - not routed
+     - 8,465
+     - 44,269
+     - 47,885
+     - release_1_6.rst
+   * - rtl-833-3
+     - 4
+     - placement; sorter exchanges after the stage register
+     - -23.5
+     - -152.6
+     - +20.7
+     - 0.10
+     - not routed
+     - 8,469
+     - 43,820
+     - 47,469
+     - release_1_6.rst
+   * - place-833-m30
+     - 4
+     - placement; synthesis 30 ps under the clock
+     - +0.9
+     - 0
+     - +17.3
+     - 0.10
+     - not routed
+     - 8,492
+     - 43,881
+     - 47,591
+     - release_1_6.rst
+   * - place-833-m50
+     - 4
+     - placement; synthesis 50 ps under the clock (RTL frozen at 8b27ac1)
+     - +56.7
+     - 0
+     - +17.2
+     - 0.10
+     - not routed
+     - 8,478
+     - 43,584
+     - 47,346
+     - release_1_6.rst
