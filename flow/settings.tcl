@@ -311,15 +311,14 @@ set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f
 set hold_margin 0
 set route_hold_margin 15
 # Two kinds of ends read tighter at sign-off than on the flow's extraction,
-# so the ECO times them with a larger hold uncertainty than the SDC's 8 ps.
-# SRAM inputs: sign-off read write data 5.6 ps under the flow's on the
-# layout of the fold without spares. Registers that an input port reaches:
-# their budgets count from the mean register arrival, which each tool finds
-# on its own view, and sign-off read scan_in[7] 8.8 ps under the flow's on
-# the first layout with spares (Calambac-DICT release 1.4 record, section
-# Hold).
-set route_macro_hold_uncertainty 12
-set route_port_hold_uncertainty 15
+# so the ECO times them with a larger hold uncertainty than the SDC's 8 ps:
+# SRAM inputs and registers that an input port reaches. The extra is the gap
+# that flow/hold_gap.tcl measured end by end on the layout of base C
+# (func_aged at FF), rounded up: sign-off read SRAM inputs up to 4.7 ps and
+# port-fed registers up to 2.8 ps under the flow (Calambac-DICT release 1.6
+# record, section Hold margins). Base B's layouts had shown 5.6 and 8.8 ps.
+set route_macro_hold_uncertainty 13
+set route_port_hold_uncertainty 11
 # Stream outputs: the hand-off timing model counts their early arcs from the
 # earliest register of the clk tree, and at FF in func_aged it read the
 # s_axis_tready hold 17.2 ps under the flat block's +11.7 ps, so -5.5 ps, on

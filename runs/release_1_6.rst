@@ -115,3 +115,82 @@ worst of the block                -4.9 ps     +56.7 ps (encoder ``run_uniform_q`
 
 The RTL was frozen again at that point, with placed setup at +6.8% of the
 period (specification, section Speed grade 1.20 GHz).
+
+
+Layout runs
+-----------
+
+Both layouts ran the whole flow from synthesis to GDS on the frozen RTL,
+with eight threads, in about twenty minutes.
+
+**route-833-1** (commit a14cfcd). The flow of release 1.5 with the
+synthesis margin. The clock tree stage read -185.4 ps after the tree, on
+``scan_mode`` to ``u_merger.u_queue_a.key_select_q[12]``: the flow leaves the
+scan controls free and bounds them by one clk period, so that shift paths
+get hold repair, and ``scan_mode`` reaches 20 synchronous reset loads
+through the reset multiplexers. Global routing's repair took it to
++0.9 ps by sizing, and the ECO to +29.9 ps on the flow's extraction. Sign-off
+holds ``scan_mode`` at 0 in the functional modes, so those paths are not
+timed there. Sign-off's slack and electrical checks (``--only
+slack,electrical,clocks``) passed: setup +37.0 ps in ``func_aged`` at SS,
+on the select loop (``u_select.load_b_q`` -> ``pass_remaining_q[1]``), and
+hold +13.5 ps in ``func_aged`` at FF. The hand-off's model check failed:
+
+::
+
+   func_aged FF stream out: ... hold slack -5.5 (s_axis_tready), flat +11.7; model below flat by at most 33.8
+   model budgets: FAIL func_aged FF: stream out misses hold by 5.5 ps at s_axis_tready
+
+The timing model counts a stream output's early arcs from the earliest
+register of the tree, so at FF it lies up to 34 ps under the flat block, and
+``s_axis_tready``, whose flat hold was only 11.7 ps, went below zero.
+
+**route-833-2** (commit 6f518cd). The ECO lowers the minimum output delay of
+the stream outputs by 25 ps (``route_output_hold_spread``), so its hold
+repair keeps them that much longer past the edge. The model check then
+passed with +8.7 ps at ``m_axis_tdata[96]`` (flat +30.5 ps) in
+``func_aged`` at FF. Setup and hold on the flow's extraction stayed at
++29.9 and +14.6 ps. This is the layout of the release.
+
+
+Hold margins
+------------
+
+The ECO step times two kinds of ends with more hold uncertainty than the
+SDC's 8 ps, because sign-off's extraction reads them tighter than the
+flow's: SRAM inputs (12 ps in release 1.5, from a gap of 5.6 ps on the fold
+without spares) and registers that an input port reaches (15 ps, from a gap
+of 8.8 ps on the first layout with spares). Both figures came from base B's
+layouts. On layout ``route-833-2`` we timed every such end in ``func_aged``
+at FF twice, on the flow's SPEF and on sign-off's (from run
+``record-6f518cd``), with ``flow/hold_gap.tcl``, and compared them end by
+end with ``flow/hold_gap.py``:
+
+::
+
+   ports  ends  353  worst flow   23.8  worst sign-off   23.6  largest gap  +2.8 ps at u_merger.u_select.head_b_q[8]$_DFFE_PP_/SI
+   sram   ends  377  worst flow   19.2  worst sign-off   15.9  largest gap  +4.7 ps at u_work_buffer0.u_bank0_data.u_macro/wd_in[40]
+   all    ends    1  worst flow   15.1  worst sign-off   13.5  largest gap  +1.6 ps at -
+
+The SRAM inputs' gap of 4.7 ps is larger than the 4 ps that the old
+uncertainty added, while the port-fed registers' 2.8 ps is well under its 7
+ps. The ECO now uses 13 ps at SRAM inputs and 11 ps at port-fed registers,
+the SDC's 8 ps plus each measured gap rounded up, and layout
+``route-833-3`` is built with them.
+
+On ``route-833-3`` the same compare, on sign-off's SPEF from a ``--only
+slack,electrical`` run of that layout, gave:
+
+::
+
+   ports  ends  353  worst flow   19.0  worst sign-off   19.0  largest gap  +2.4 ps at u_input_slice.capture_q$_DFF_P_/D
+   sram   ends  380  worst flow   19.9  worst sign-off   17.8  largest gap  +5.3 ps at u_work_buffer1.u_bank0_data.u_macro/wd_in[89]
+   all    ends    1  worst flow   15.1  worst sign-off   13.5  largest gap  +1.6 ps at -
+
+The SRAM gap moved from 4.7 to 5.3 ps between the two layouts, so it is a
+figure of a layout and not a constant of the extraction, and the 13 ps leave
+it 0.3 ps short on this one. Sign-off's worst SRAM input still had +17.8 ps
+against the +10 ps target, because the ECO pads to 15 ps beyond the
+uncertainty. Port-fed registers lost 4.6 ps of their surplus with the
+smaller uncertainty, and the worst hold of the block, +13.5 ps on a scan hop
+inside one leaf, did not move.
