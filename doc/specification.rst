@@ -1644,7 +1644,10 @@ stays within 80 ps and hold at FF keeps its margin.
 1.132, so the 9.81 mW of logic power at the workload becomes about 11.1 mW,
 and the target is 11.5 mW. For the grid the SRAMs count 3.40 mW (256x128)
 and 1.36 mW (256x32), scaled the same way, which gives 4 * 3.40 + 8 * 1.36 =
-24.5 mW, about 39 mA at 0.63 V. The page interval stays within 4,200 cycles
+24.5 mW, about 39 mA at 0.63 V. That is the plan's figure. Sign-off's power
+check, whose result also drives its drop analysis, came to 64.9 mW for the
+twelve SRAMs on the workload at 833 ps (57.5 mW at 943 ps), so the measured
+drop rests on the larger figure (Calambac-DICT release 1.6 record). The page interval stays within 4,200 cycles
 on the workload (4,174 at 943 ps) and within the specification's 4,712 on
 every run that measures it (the one-bank pages take 4,633), since the clock
 changes no cycle count. A page of 4,174 cycles takes 3.48 us instead of

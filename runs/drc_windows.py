@@ -76,7 +76,10 @@ for folder in runs.split():
     windows = drawn(folder)
     seen |= windows
     checked |= windows & changed
-    print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows, {len(windows & changed)} with changes; "
-          f"cumulative {len(seen)} windows, {len(checked)} of {len(changed)} with changes")
+    if box_file:
+        print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows, {len(windows & changed)} with changes; "
+              f"cumulative {len(seen)} windows, {len(checked)} of {len(changed)} with changes")
+    else:
+        print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows; cumulative {len(seen)} of {len(changed)}")
 left = sorted(changed - checked)
 print("windows not yet checked: " + (" ".join(f"{c},{r}" for c, r in left) if left else "none"))

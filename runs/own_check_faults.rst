@@ -195,3 +195,17 @@ u_output_slice.u_skid_gate'). In run ``close-4845e59`` all 21 faults were
 caught::
 
    PASS  faults       21 of 21 items passed, 164 s
+
+Release 1.6
+-----------
+
+The fold brought release 1.5's DONE fault into the mainline
+(``done_load_cycle``, a page completing in the load cycle loses its DONE,
+which the bench catches), and the ECO 2 binding fault left with its
+configuration. The sorter bench got its fault, ``sorter_low_half``, which
+plants mutant 8 of the mutant draw (``high_equal`` held at 0 in the sorter's
+second column, first lane) and makes ``make sorter-bench`` print 'sorter
+bench: seed 1 FAIL'. In runs ``record-6f518cd`` and ``clean-f047a6c`` all 28
+faults were caught::
+
+   PASS  faults       28 of 28 items passed, 1190 s

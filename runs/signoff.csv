@@ -1,16 +1,16 @@
 name,figure,value
 calambac_dict,bench_page_cycles,4174
-calambac_dict,cell_area_um2,8802.16
+calambac_dict,cell_area_um2,8795.02
 calambac_dict,core_area_um2,31615.3
 calambac_dict,die_area_um2,33212.6
 calambac_dict,excepted_endpoints,856
 calambac_dict,exceptions,14
-calambac_dict,hold_slack_ns,0.013498
-calambac_dict,logic_power_mw,11.0029
+calambac_dict,hold_slack_ns,0.013491
+calambac_dict,logic_power_mw,11.0027
 calambac_dict,max_delays_ns,10.833
 calambac_dict,period_ns,0.833
-calambac_dict,power_mw,75.9029
-calambac_dict,setup_slack_ns,0.037035
+calambac_dict,power_mw,75.9027
+calambac_dict,setup_slack_ns,0.037162
 calambac_dict,synth_cells,43572
 calambac_dict,timed_endpoints,105004
-calambac_dict,wire_length_um,407718
+calambac_dict,wire_length_um,407637
