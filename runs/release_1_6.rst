@@ -7,7 +7,16 @@ outline, pins, macro places, grid and spare plan (specification, sections
 ECO 2 in the mainline and Speed grade 1.20 GHz). Placement figures below are
 the flow's, in ``func_aged`` at SS with ideal clocks on placement estimates;
 routed figures are sign-off's unless a line names the flow's own extraction.
-Release 1.5's figures are those of ``clean-2cd0917`` at 943 ps.
+Release 1.5's figures are those of ``clean-2cd0917`` at 943 ps. Release 1.6
+is commit f047a6c, signed off by runs ``clean-f047a6c`` and
+``release-f047a6c`` (section Release runs).
+
+.. image:: ../doc/layout.png
+   :width: 640
+   :alt: Routed layout of release 1.6
+
+The picture (``make doc/layout.png``) shows layout ``route-833-3``, the
+release's, whose DEF the clean run rebuilt byte for byte.
 
 
 The fold
@@ -33,19 +42,19 @@ its own estimate, and placement read -4.9 ps (TNS -5.4 ps) on 46,993 placed
 cells. ``flow/path_groups.tcl`` gives the worst setup slack of each unit and
 how many of its endpoints lie under 20, 40 and 80 ps:
 
-========================  ========  ====  ====  ====  ===============================================
-unit                      worst ps  <20   <40   <80   worst path
-========================  ========  ====  ====  ====  ===============================================
-``u_scatter``             -4.9      1     1     2     ``g_bank[1].u_queue.fill_q[0]`` -> ``idle_q``
-``u_run_former.u_sorter`` -0.4      37    168   540   ``stage_q[1][11]`` -> ``stage_q[2][135]``
-``u_merger.u_feedback``   +1.7      4     10    16    ``u_select.chosen_word_q[85]`` ->
-                                                      ``next1_parts_q[9]``
-``u_input_slice``         +1.7      1     1     53    ``beat_keep_q[6]`` -> ``page_full_q``
-``u_encoder``             +10.8     1     2     164   ``run_first_q[2]`` -> ``run_uniform_q``
-``u_merger.u_select``     +12.6     1     8     15    ``u_clk_reset.logic_q`` -> ``remaining_a_q[3]``
-``u_index_store``         +24.6     0     2     19    ``u_scatter...read_q[3]`` -> ``addr_q[17]``
-``u_output_slice``        +34.5     0     8     146   ``m_axis_tready`` -> ``out_beat_q[117]``
-========================  ========  ====  ====  ====  ===============================================
+===========================  ========  ====  ====  ====  ===============================================
+unit                         worst ps  <20   <40   <80   worst path
+===========================  ========  ====  ====  ====  ===============================================
+``u_scatter``                -4.9      1     1     2     ``g_bank[1].u_queue.fill_q[0]`` -> ``idle_q``
+``u_run_former.u_sorter``    -0.4      37    168   540   ``stage_q[1][11]`` -> ``stage_q[2][135]``
+``u_merger.u_feedback``      +1.7      4     10    16    ``u_select.chosen_word_q[85]`` ->
+                                                         ``next1_parts_q[9]``
+``u_input_slice``            +1.7      1     1     53    ``beat_keep_q[6]`` -> ``page_full_q``
+``u_encoder``                +10.8     1     2     164   ``run_first_q[2]`` -> ``run_uniform_q``
+``u_merger.u_select``        +12.6     1     8     15    ``u_clk_reset.logic_q`` -> ``remaining_a_q[3]``
+``u_index_store``            +24.6     0     2     19    ``u_scatter...read_q[3]`` -> ``addr_q[17]``
+``u_output_slice``           +34.5     0     8     146   ``m_axis_tready`` -> ``out_beat_q[117]``
+===========================  ========  ====  ====  ====  ===============================================
 
 The select's look-ahead compares stood at +55.3 ps (``u_queue_b.key_select_q[4]``
 -> ``front_b_head_a_q[0]``), behind the feedback compares, because the key
@@ -194,3 +203,183 @@ against the +10 ps target, because the ECO pads to 15 ps beyond the
 uncertainty. Port-fed registers lost 4.6 ps of their surplus with the
 smaller uncertainty, and the worst hold of the block, +13.5 ps on a scan hop
 inside one leaf, did not move.
+
+
+Before and after
+----------------
+
+================================  ======================  ======================
+figure                            1.5 at 943 ps           1.6 at 833 ps
+                                  (clean-2cd0917)         (clean-f047a6c)
+================================  ======================  ======================
+placed standard cells             49,436                  49,992
+  flops / clock tree cells        12,579 / 836            12,624 / 871
+  transition buffers / fan-out    2,763 / 834 / 317       2,587 / 771 / 318
+  trees / scan enable tree
+  hold cells (buffers + delay     1,113 (93 + 1,020)      1,191 (96 + 1,095)
+  cells)
+  spare and tie cells             840 (21 in use)         840 (none in use)
+  other logic cells               30,154                  30,790
+SLVT cells, leakage               0, none                 0, none
+cell area (um2)                   8,808.0                 8,795.0
+setup func_aged SS / func SS      +59.5 / +114.3 ps       +37.2 / +85.8 ps
+hold func_aged FF / func FF       +13.8 / +14.6 ps        +13.5 / +16.5 ps
+hold shift_aged FF / shift FF     +13.8 / +14.6 ps        +13.5 / +16.5 ps
+gate enables, worst setup SS /    +152.5 / +92.2 ps       +48.1 / +94.3 ps
+hold FF
+clk skew SS / FF                  48.8 / 26.6 ps          54.3 / 32.0 ps
+clk insertion SS / FF             311.5 / 181.7 ps        332.4 / 198.7 ps
+worst clock pin transition SS     44.6 ps                 47.8 ps
+logic power at the workload       9.81 mW                 11.00 mW
+  registers / clock tree /        4.97 / 2.75 / 1.01 /    5.46 / 3.19 / 1.08 /
+  repair / spares / other         0.001 / 1.08            0.001 / 1.27
+power at the workload             67.30 mW                75.90 mW
+IR drop VDD / VSS                 0.59% / 1.08%           0.88% / 1.22%
+starting utilization              48.32%                  48.59%
+scan chains                       14 x 829, 831, 145      831, 14 x 832, 145
+page interval, workload           4,174 cycles, 3.94 us   4,174 cycles, 3.48 us
+================================  ======================  ======================
+
+The 1.5 column's cells and power groups are release 1.4's (run
+``record-de34325``), which ECO 2 changed only by the 21 spares it used; its
+logic power is ``clean-2cd0917``'s. Cells by class and power by group are
+from ``make cell-groups`` on the power check of ``release-f047a6c``, whose
+layout and workload are those of ``clean-f047a6c``. Skew, insertion and the
+transitions are from the clock report, the gates' enables from the gate
+report. Logic power rose by 1.19 mW, 12%, against the 13.2% of the clock
+ratio: the clock tree and the registers take 0.93 mW of the rise, and the
+repair buffers little, since the synthesis margin built the paths faster
+rather than the repairs. No cell is SLVT, so no SLVT leakage is paid, and
+the block's leakage at the TT corner of the power check is 1.56 mW in all.
+The gates' enable setup fell from +152.5 to +48.1 ps, in line with the
+review's estimate (design review DR-44).
+
+
+Worst paths, routed
+-------------------
+
+From the timing reports of run ``release-f047a6c`` (sign-off's extraction,
+propagated clocks):
+
+::
+
+   setup, func_aged SS
+     37.2 ps  u_merger.u_select.load_b_q -> u_merger.u_select.pass_remaining_q[1]
+     38.9 ps  u_merger.u_select.load_b_q -> u_merger.u_select.pass_remaining_q[0]
+     40.0 ps  u_merger.u_select.load_b_q -> u_merger.u_select.remaining_a_q[6]
+   hold, func_aged FF
+     13.5 ps  u_merger.u_queue_b.g_entry[2].entry_q[47] -> u_merger.u_select.head_b_q[66]
+     14.1 ps  u_scatter.g_bank[0].u_queue.entry_q[0][3] -> u_index_store.wdata_q[2]
+     14.3 ps  u_merger.u_queue_a.g_entry[2].entry_q[52] -> u_merger.u_queue_a.g_entry[3].entry_q[36]
+
+The worst setup paths are the select loop itself. ``load_b_q`` (launched at
+324 ps) forms the select through five cells, which then drives about 80
+loads of the head, queue and counter logic through two buffer levels, and
+the path ends in the pass counter at 995 ps. The compares, a cycle ahead,
+no longer appear among the worst paths. The worst hold paths are scan hops
+and short register-to-register paths inside one leaf, padded to the ECO's
+margin.
+
+
+Release runs
+------------
+
+All on commit f047a6c.
+
+#. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone with
+   an empty build folder (run ``clean-f047a6c``, 84 minutes) rebuilt the
+   block from synthesis; its final DEF was byte-equal to the one of the
+   working tree's layout ``route-833-3``. It wrote the hand-off (model
+   budgets and abstract check PASS), gave ``SIGNOFF PASS calambac_dict: 30
+   passed; not applicable: frozen, antenna, levels, record`` (faults 28 of
+   28, goals 10 of 10) and wrote ``runs/signoff.csv``. Every own check
+   passed: floorplan (starting utilization 48.59%), SLVT 0.00%, derates,
+   clock report at both corners, gate report, scan shift (16 chains, 928
+   shift cycles), reset X-check, 12 random-start runs, the ENTRIES wrap
+   bench, the sorter bench and the spare check on the placed and the final
+   layout (every register within 19.0 um of a spare of each type).
+#. ``signoff run signoff/calambac_dict.toml --release`` in the same clone
+   (run ``release-f047a6c``): SIGNOFF PASS, 31 passed (frozen, antenna and levels not applicable), record 17 of 17 against the clean run's figures, with nothing open.
+#. The committed views were written by ``make views`` on the working tree's
+   layout ``route-833-3`` and passed sign-off's ``rebuilt`` check against the
+   clean clone's hand-off, so they equal what ``make handoff`` and ``make
+   views`` build from the release commit.
+#. CI (``bash .ci/run`` in a fresh clone of f047a6c with an empty ``HOME``
+   and ``THREADS=4``) passed, with the sorter bench in it.
+
+Run ``record-6f518cd`` (``make signoff SIGNOFF_ARGS=--record`` on commit
+6f518cd, layout ``route-833-2``) had also given SIGNOFF PASS with every own
+check, before the hold margins changed.
+
+
+DRC draws
+---------
+
+The deck checks 69 of the die's 345 windows a run (23 columns by 15 rows),
+drawn by the run's seed. Seed 1 is the draw of every whole sign-off, run in
+``clean-f047a6c`` and again in ``release-f047a6c``. Seeds 2, 3 and 4
+ran as ``signoff run signoff/calambac_dict.toml --only drc --seed N -j 2
+--out build/signoff/drc_seedN`` on the GDS of layout ``route-833-3``,
+whose DEF is byte-equal to the clean run's, each in about 77 minutes beside
+the release runs. ``runs/drc_windows.py`` counted the windows without a box
+file, against the whole die.
+
+=======  ====================  ===============  ======================
+seed     result                markers (rules   windows checked,
+                               not judged)      cumulative
+=======  ====================  ===============  ======================
+1        PASS, 0 violations    79,868 (14)      69
+2        PASS, 0 violations    80,116 (14)      114
+3        PASS, 0 violations    79,398 (14)      138
+4        PASS, 0 violations    78,575 (14)      150
+5, 6     started, stopped      none             none
+         unfinished after 14
+         of 69 windows
+7 to 14  not run               none             none
+=======  ====================  ===============  ======================
+
+Seeds 5 and 6 were stopped because they could not end before the session,
+and seeds 7 to 14 were not run, so the target of fourteen draws is missed.
+Four draws checked 150 of the 345 windows with no violation. These 195
+windows (column,row) were checked by no draw:
+
+::
+
+   0,0 0,1 0,2 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 0,12 0,13 0,14 1,0 
+   1,1 1,2 1,3 1,4 1,5 1,6 1,7 1,8 1,9 1,10 1,11 1,12 1,13 1,14 2,0 2,1 
+   2,2 2,3 2,4 2,5 2,6 2,7 2,8 2,9 2,10 2,11 2,12 2,13 2,14 3,0 3,1 3,2 
+   3,3 3,5 3,6 3,7 3,8 3,9 3,12 3,13 3,14 4,0 4,1 4,2 4,4 4,5 4,6 4,7 4,8 
+   4,9 4,10 4,11 4,12 4,13 4,14 5,0 5,5 5,6 5,7 5,8 5,9 5,10 5,13 5,14 6,5 
+   6,13 7,3 7,5 7,12 7,13 7,14 8,0 8,1 8,2 8,3 9,0 9,1 9,2 9,3 10,0 10,1 
+   10,2 10,3 10,14 11,0 11,1 11,2 11,6 11,13 12,0 12,1 12,2 12,3 12,4 13,1 
+   13,2 14,0 14,1 14,2 14,3 14,11 14,14 15,0 15,7 15,8 16,0 16,9 16,10 
+   16,14 17,0 17,1 17,7 17,9 17,10 17,13 18,0 18,1 18,2 18,3 18,4 18,5 
+   18,6 18,8 18,9 18,10 18,11 18,12 18,14 19,0 19,1 19,2 19,3 19,7 19,8 
+   19,9 19,10 19,13 20,0 20,1 20,2 20,3 20,5 20,7 20,8 20,9 20,10 20,11 
+   20,12 20,13 20,14 21,0 21,1 21,2 21,3 21,4 21,6 21,7 21,8 21,9 21,10 
+   21,11 21,12 21,13 21,14 22,0 22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,8 
+   22,9 22,10 22,11 22,12 22,13 22,14
+
+
+What was found and what is open
+-------------------------------
+
+- The sorter's compare-exchange failed at 833 ps with the sliced compare
+  until each stage exchanged after its register (DR-40), and a synthesis that
+  met its own estimate by a few ps lost 10 to 24 ps at placement; synthesis
+  now aims 50 ps under the clock (DR-41).
+- The hand-off model read ``s_axis_tready``'s hold below zero on the first
+  routed layout; the ECO holds the stream outputs 25 ps past the edge.
+- The measured hold gaps moved the ECO's uncertainties to 13 ps at SRAM
+  inputs and 11 ps at port-fed registers. With the smaller one the model's
+  hold on the stream inputs at FF in ``func_aged`` is +0.6 ps
+  (``s_axis_tdata[30]``, flat +20.5 ps), which passes the model check but
+  leaves the controller little room; route-833-2 had +3.5 ps there.
+- Mutant 8 survives the block's bench because the merger absorbs it; the
+  sorter bench catches it (``mutants.rst``).
+- DRC: four of the fourteen draws ran, and 195 windows were checked by none
+  (section DRC draws).
+- SLVT and useful skew were not needed: every path closed with LVT and RVT
+  cells and the stock tree, so the plan's SLVT policy and named capture
+  groups were not exercised.
+- The second mutant draw (``--seed 2``) was not run.

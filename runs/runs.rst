@@ -721,3 +721,63 @@ repair, without taps, fill or decap.
      - 43,584
      - 47,346
      - release_1_6.rst
+   * - route-833-1
+     - 4
+     - routed, GDS; sign-off ``--only slack,electrical,clocks``; hand-off model check failed on s_axis_tready hold
+     - +37.0
+     - 0
+     - +13.5
+     - 0 (global route)
+     - 0
+     - not read
+     - 43,572
+     - not read
+     - release_1_6.rst
+   * - route-833-2 (record-6f518cd)
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` on 6f518cd: SIGNOFF PASS, every own check passed; stream outputs held 25 ps
+     - +37.0
+     - 0
+     - +13.5
+     - 0 (global route)
+     - 0
+     - 8,802
+     - 43,572
+     - 50,140
+     - release_1_6.rst
+   * - route-833-3
+     - 4
+     - routed, GDS; ECO hold uncertainty 13 / 11 ps from the measured gap; sign-off ``--only slack,electrical``
+     - +37.2
+     - 0
+     - +13.5
+     - 0 (global route)
+     - 0
+     - 8,795
+     - 43,572
+     - 49,992
+     - release_1_6.rst
+   * - clean-f047a6c
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone: SIGNOFF PASS, every own check passed, wrote signoff.csv
+     - +37.2
+     - 0
+     - +13.5
+     - 0 (global route)
+     - 0
+     - 8,795
+     - 43,572
+     - 49,992
+     - release_1_6.rst
+   * - release-f047a6c
+     - 4
+     - ``signoff run signoff/calambac_dict.toml --release`` in the clone of clean-f047a6c: SIGNOFF PASS, 31 passed (frozen, antenna and levels not applicable), record 17 of 17 against the clean run's figures, with nothing open
+     - +37.2
+     - 0
+     - +13.5
+     - 0 (global route)
+     - 0
+     - 8,795
+     - 43,572
+     - 49,992
+     - release_1_6.rst
