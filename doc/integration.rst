@@ -10,27 +10,36 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-These notes describe release 1.5: ECO 2 (the STATUS.DONE flag) made in metal
-only on base B, release 1.4 (specification, section ECO 2). Every cell, the
-fill, M1, M8 and M9 and every net that the change does not touch are those of
-release 1.4, so the outline, the pins and the abstract (LEF and pin file) are
-still those of release 1.0, byte for byte. The change uses 21 of the 700 spare
-cells and routes 55 nets again on M2 to M7.
+These notes describe release 1.6, base C of the block. It carries release
+1.5's function (ECO 2, the STATUS.DONE flag, which release 1.5 made in metal
+only on base B's spare cells) in the mainline RTL, and it is a new layout,
+closed at 833 ps (1.20 GHz) at the SS corner with the long-life grade
+(specification, sections ECO 2 in the mainline and Speed grade 1.20 GHz).
+The outline, the pins and their order, the macro places, the power grid and
+the spare plan are base B's, so the block is still a drop-in for the
+controller's floorplan, and the abstract (LEF and pin file) is still that of
+release 1.0, byte for byte. Every cell was placed and both clock trees were
+built again, so the netlist, the parasitics, the GDS and the timing models
+are new.
 
-Every figure below names the run that made it. Run ``record-362a074`` is
-``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit 362a074, which
-found base B's layout up to date, made ECO 2 on it, wrote the hand-off from
-the ECO's database and its own checks' reports, and signed off base B; its
-ECO sign-off was stopped. Run ``clean-2cd0917``, which signed off release
-1.5 from a fresh clone, rebuilt the same ECO database and wrote the same
-hand-off file sizes, model budget report, scan chains and spares left as
-the tables below give. The Calambac-DICT release 1.5 record describes both
-runs. Where a figure is release 1.4's and ECO 2 did not move it, it names
-release 1.4's run (``record-de34325``).
+Every figure below names the run that made it. Release 1.6 is commit
+f047a6c, and its layout is ``route-833-3``. Run ``clean-f047a6c`` is ``make
+signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone of that commit.
+It built the block from synthesis, wrote the hand-off from the final layout,
+ran the whole sign-off of ``calambac_dict`` on it and then the project's own
+checks. Run ``release-f047a6c`` is sign-off's release run in the same clone,
+and the power and drop figures are its. The Calambac-DICT release 1.6 record
+describes both (section Release runs). The earlier layout ``route-833-2`` of
+commit 6f518cd also signed off, in run ``record-6f518cd``. It differs from
+the release layout only in the hold repair of the last ECO step, which allowed
+12 ps of hold uncertainty at SRAM inputs and 15 ps at registers behind input
+ports, where the release layout allows 13 and 11 ps (Calambac-DICT release
+1.6 record, section Hold margins). No figure below is taken from that run.
+Figures of earlier releases name the runs that made them.
 
-Against release 1.4, two registers differ. The Calambac-DICT interface gives
-the whole register map and the order in which firmware clears DONE and reads
-PAGES.
+Firmware sees no register change from release 1.5. Against release 1.4, two
+registers differ. The Calambac-DICT interface gives the whole register map
+and the order in which firmware clears DONE and reads PAGES.
 
 .. list-table:: Registers changed since release 1.4
    :header-rows: 1
@@ -67,7 +76,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-4845e59``, the same in releases 1.0 to 1.4; x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-4845e59``, the same in releases 1.0 to 1.6; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -106,8 +115,9 @@ edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 
 The clock enters at the south centre. ``clk`` sits at x = 114.540 um, on the
 M5 track next to the die's centre line at 114.534 um, in the 10 um gap between
-the two pairs of index banks, and the clk tree starts right behind it with a
-root buffer 3.24 um inside the core edge.
+the two pairs of index banks. In base C the clk tree starts right behind it
+with a root buffer 3.24 um inside the core edge (final layout of run
+``clean-f047a6c``).
 
 
 Clocks and resets
@@ -120,7 +130,7 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 943 ps (1.06 GHz) in the functional modes, 10 ns in shift
+     - 833 ps (1.20 GHz) in the functional modes, 10 ns in shift
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -210,17 +220,117 @@ hold check, with a written reason beside each exception. Those exceptions name
 pins inside the block, so they hold at the controller as long as its flat
 timing reads the block's SDC.
 
+**Clock trees.** The clock report among the project's checks
+(``checks/clock_report.tcl``) times both trees on the final layout's
+parasitics in ``func_aged``, with the late derates, and counts every register
+and SRAM clock pin as a sink. It holds the clk tree to 80 ps of skew and
+350 ps of insertion delay, and every clock pin to a transition of 50 ps.
+Skew is the latest sink arrival less the earliest, and the insertion delay
+is the latest arrival.
+
+.. list-table:: Clock trees of base C, times in ps (clock report, run ``clean-f047a6c``)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``pclk`` SS
+     - ``pclk`` FF
+   * - Sinks
+     - 12,491, 12 of them SRAMs
+     - 12,491
+     - 145, no SRAM
+     - 145
+   * - Insertion delay
+     - 332.4
+     - 198.7
+     - 87.3
+     - 54.7
+   * - Mean register arrival
+     - 310.1
+     - 183.5
+     - 84.6
+     - 52.6
+   * - Skew
+     - 54.3
+     - 32.0
+     - 9.9
+     - 8.7
+   * - Worst clock pin transition
+     - 47.8
+     - 34.4
+     - 33.9
+     - 28.3
+   * - SRAM clock arrivals
+     - 285.4 to 296.3
+     - 171.1 to 180.0
+     - none
+     - none
+
+The twelve SRAM clock pins see the edge 13.8 to 24.7 ps ahead of the mean
+register arrival at SS, and 3.6 to 12.5 ps ahead at FF. The clock wire is
+the same at both corners and runs on M2 to M7 only.
+
+.. list-table:: Clock wire by layer in um (clock report, run ``clean-f047a6c``)
+   :header-rows: 1
+
+   * - Layer
+     - ``clk`` trunk
+     - ``clk`` leaves
+     - ``pclk`` trunk
+     - ``pclk`` leaves
+   * - M2
+     - 15.2
+     - 4,261.6
+     - 0.1
+     - 42.2
+   * - M3
+     - 18.1
+     - 7,041.7
+     - 0.1
+     - 84.2
+   * - M4
+     - 39.0
+     - 4,164.4
+     - 0.3
+     - 39.1
+   * - M5
+     - 54.8
+     - 1,223.6
+     - 0.3
+     - 19.7
+   * - M6
+     - 4,195.3
+     - 741.0
+     - 50.1
+     - 39.6
+   * - M7
+     - 4,852.2
+     - 423.4
+     - 32.1
+     - 0.0
+
+The hand-off's ``calambac_dict_clock_wire.txt`` holds the same report at the
+slow corner.
+
 
 Timing at the ports
 -------------------
 
 The block was closed to the specification's port budgets in the modes
 ``func`` and ``func_aged`` at both corners. The budgets count from the mean
-clock arrival at the block's registers. In the hand-off SDC each port delay
-therefore names, as its reference pin, the register whose arrival lies nearest
-that mean at the slow corner. In run ``record-de34325`` that is
-``u_merger.u_queue_a.g_entry[1].entry_q[107]`` for ``clk`` and
-``u_apb_regs.entries_q[11]`` for ``pclk``, in the SDC of every mode.
+clock arrival at the block's registers, so the insertion delay is on both
+sides and drops out. At 833 ps a stream input has 833 - 350 - 30 = 453 ps
+from the pin to its register, and a stream output has 833 - 380 - 30 = 423 ps
+from its register's clock to the pin (specification, section Speed grade
+1.20 GHz). Because the budgets count from that mean, each port delay in the
+hand-off SDC names, as its reference pin, the register whose arrival lies
+nearest the mean at the slow corner. In run ``clean-f047a6c`` that is
+``u_index_store.wdata_q[10]`` for ``clk`` in the SDC of ``func`` and
+``shift``, ``u_encoder.reads_q[3]`` in those of ``func_aged`` and
+``shift_aged``, and ``u_apb_regs.entries_q[11]`` for ``pclk`` in every
+mode.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -231,7 +341,7 @@ that mean at the slow corner. In run ``record-de34325`` that is
      - Output delay
      - Load
    * - ``s_axis_*``, ``m_axis_*``
-     - ``clk``, 943 ps
+     - ``clk``, 833 ps
      - 350 ps
      - 380 ps
      - 4 fF
@@ -247,6 +357,17 @@ input and output delays are 0. The specification drives every input with a
 because the controller times its own drivers. The scan ports get half a
 period of their clock on each side in the functional modes, and ``scan_en``
 and ``scan_mode`` are held at 0 there, so the models have no arcs from them.
+
+**Hold on the stream outputs.** The flow's ECO step holds the stream outputs
+(``s_axis_tready`` and the ``m_axis_*`` outputs) 25 ps longer past the edge
+than their budget asks (``route_output_hold_spread`` in
+``flow/settings.tcl``). The
+timing model counts an output's early arcs from the earliest register of the
+clk tree, so at FF it lies up to about 34 ps under the flat block. On the
+first routed layout at 833 ps the model read the hold of ``s_axis_tready``
+at -5.5 ps where the flat block read +11.7 ps (Calambac-DICT release 1.6
+record, section Layout runs). The hand-off SDC keeps the minimum output
+delay of 0, so the controller's budgets do not change.
 
 **Timing models.** There is one model for each functional mode and corner,
 ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``,
@@ -264,7 +385,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``record-de34325``)
+.. list-table:: Model arcs in ps (run ``clean-f047a6c``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -274,55 +395,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 207.2 to 285.1
-     - 207.2 to 302.3
-     - 124.7 to 168.0
-     - 124.7 to 178.1
+     - 217.4 to 305.5
+     - 217.4 to 323.8
+     - 133.2 to 184.4
+     - 133.2 to 195.5
    * - ``pclk`` tree
-     - 73.6 to 105.7
-     - 73.6 to 112.0
-     - 44.9 to 63.0
-     - 44.9 to 66.8
+     - 54.6 to 73.0
+     - 54.6 to 77.3
+     - 33.7 to 47.3
+     - 33.7 to 50.1
    * - Stream input setup
-     - -31.9 to 79.8
-     - -21.7 to 96.3
-     - -40.6 to 35.3
-     - -35.4 to 44.5
+     - -55.5 to 73.3
+     - -46.4 to 91.8
+     - -56.7 to 22.6
+     - -52.3 to 31.6
    * - Stream input hold
-     - 104.6 to 142.2
-     - 118.9 to 156.9
-     - 84.7 to 99.5
-     - 92.8 to 107.7
+     - 130.3 to 170.7
+     - 144.8 to 186.5
+     - 102.8 to 116.5
+     - 110.8 to 124.5
    * - Stream clock to output, latest
-     - 419.9 to 526.1
-     - 445.1 to 557.7
-     - 233.2 to 280.9
-     - 247.2 to 297.7
+     - 425.4 to 484.7
+     - 450.9 to 513.8
+     - 246.6 to 277.1
+     - 261.4 to 293.7
    * - Stream clock to output, earliest
-     - 357.7 to 437.9
-     - 357.7 to 437.9
-     - 201.3 to 241.8
-     - 201.3 to 241.8
+     - 365.6 to 417.9
+     - 365.6 to 417.9
+     - 213.5 to 240.3
+     - 213.5 to 240.3
    * - APB input setup
-     - 113.5 to 486.3
-     - 123.0 to 517.6
-     - 47.0 to 224.6
-     - 51.6 to 239.0
+     - 103.5 to 459.2
+     - 111.0 to 488.0
+     - 43.5 to 211.4
+     - 47.2 to 225.1
    * - APB input hold
-     - -90.2 to 18.8
-     - -84.3 to 23.9
-     - -31.3 to 17.5
-     - -28.0 to 20.4
+     - -109.5 to 15.8
+     - -105.8 to 19.3
+     - -39.8 to 13.7
+     - -37.6 to 15.6
    * - APB clock to output, latest
-     - 266.1 to 323.9
-     - 282.1 to 343.3
-     - 141.0 to 165.7
-     - 149.5 to 175.6
+     - 236.4 to 274.1
+     - 250.6 to 290.6
+     - 124.4 to 138.1
+     - 131.9 to 146.4
    * - APB clock to output, earliest
-     - 221.5 to 275.3
-     - 221.5 to 275.3
-     - 122.2 to 143.4
-     - 122.2 to 143.4
+     - 198.4 to 227.2
+     - 198.4 to 227.2
+     - 106.7 to 118.6
+     - 106.7 to 118.6
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -336,7 +457,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``record-362a074``)
+.. list-table:: Worst port slack in ps, model and flat block (run ``clean-f047a6c``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -346,103 +467,51 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +164.4 (flat +187.0)
-     - +9.0 (flat +15.2)
-     - +198.1 (flat +217.9)
-     - +17.3 (flat +27.0)
+     - +37.4 (flat +68.0)
+     - +0.6 (flat +20.5)
+     - +74.2 (flat +94.1)
+     - +8.6 (flat +28.5)
    * - Stream outputs
-     - +182.5 (flat +213.3)
-     - +15.2 (flat +39.1)
-     - +214.0 (flat +240.3)
-     - +25.3 (flat +40.0)
+     - +126.6 (flat +162.2)
+     - +10.0 (flat +31.8)
+     - +155.7 (flat +193.3)
+     - +21.1 (flat +37.5)
    * - APB inputs
-     - +4,330.5 (flat +4,341.4)
-     - +15.8 (flat +21.2)
-     - +4,368.9 (flat +4,378.7)
-     - +18.7 (flat +24.1)
+     - +4,404.7 (flat +4,407.0)
+     - +10.1 (flat +16.3)
+     - +4,437.9 (flat +4,439.4)
+     - +12.1 (flat +18.3)
    * - APB outputs
-     - +4,699.5 (flat +4,719.5)
-     - +50.5 (flat +62.3)
-     - +4,719.0 (flat +4,735.1)
-     - +54.3 (flat +63.3)
+     - +4,734.1 (flat +4,744.3)
+     - +48.5 (flat +51.9)
+     - +4,750.5 (flat +4,758.9)
+     - +51.4 (flat +53.3)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 38.5 ps (stream outputs, ``func_aged``
-SS), well inside the 95.1 ps spread of that model's clk tree.
+lies below the flat block by at most 56.1 ps (stream outputs, ``func_aged``
+SS), inside the 106.4 ps spread of that model's clk tree. The lowest model
+slack is +0.6 ps of hold at ``s_axis_tdata[30]`` in ``func_aged`` at FF,
+where the flat block has +20.5 ps. It passes the model check's bar of 0, but
+with little room. The lowest setup slack of the models is +37.4 ps at
+``m_axis_tready`` in ``func_aged`` at SS, where the flat block has
++68.0 ps.
 
-**What changed in the models in release 1.5.** ECO 2 moved only the APB
-side. ``apb_pwdata[3]`` is now read, by the DONE clear, so it has setup and
-hold arcs like the other write data bits (17 timed APB inputs, 16 before).
-The read data of bits 0, 1 and 3 runs through spare gates, and the longest
-APB input setup arc grew from 517.6 to 528.0 ps (``func_aged`` SS), the APB
-clock-to-output arcs by up to 8.5 ps, which costs at most 0.8 ps of port
-slack against budgets of 5 ns. The clk tree arcs and every stream arc are
-those of release 1.4 to within 0.1 ps, and the pclk tree arcs moved by at
-most 0.5 ps, because only three leaves gained a sink. The controller needs
-no change to its port timing, but it must read the new models.
-
-**What changed in the models in release 1.4.** Every cell was placed and both
-clock trees were built again, so every arc moved. The budgets did not change.
-The table gives the change of each arc against release 1.3, over both modes
-and both ends of each range unless the row names one end. The clock to output
-rows cover the latest and the earliest arcs.
-
-.. list-table:: Change of the model arcs in ps, release 1.4 against release 1.3
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Arc
-     - SS
-     - FF
-   * - ``clk`` tree, latest
-     - -28.9 to -30.5
-     - -17.0 to -18.0
-   * - ``clk`` tree, earliest
-     - -4.0
-     - -4.4
-   * - ``pclk`` tree, latest
-     - +31.6 to +33.4
-     - +15.7 to +16.7
-   * - ``pclk`` tree, earliest
-     - +19.7
-     - +13.4
-   * - Stream input setup, longest
-     - -39.5 to -43.1
-     - -16.9 to -18.1
-   * - Stream input hold
-     - -18.2 to -20.4
-     - -8.7 to -10.1
-   * - Stream clock to output
-     - -17.6 to -36.5
-     - -8.2 to -19.3
-   * - APB input setup, longest
-     - -101.9 to -106.5
-     - -57.1 to -60.0
-   * - APB input hold, longest
-     - +7.2 to +8.8
-     - +4.6 to +5.4
-   * - APB clock to output
-     - +22.1 to +26.7
-     - +13.4 to +16.5
-
-The latest clk arrival fell by about 30 ps at SS, because the ENTRIES
-registers, the latest sinks of release 1.3 behind a gate two levels above
-its leaf, now sit on a branch that the tree builder balanced like the others.
-The clk tree's spread in ``func_aged`` at SS shrank from 121.6 to 95.1 ps, and
-the model's largest margin below the flat block from 72.9 to 38.4 ps. The
-longest APB input setup arc, which release 1.3 had taken to 624.1 ps through
-the wider read multiplexer, is now 517.6 ps. The pclk tree is longer, and the
-APB clock-to-output arcs grew with it, which cost the APB outputs up to 4.4 ps
-of setup slack and 3.3 ps of hold slack against budgets of 5 ns.
-
-The lowest model slack is still stream input hold at FF, now +9.0 ps in
-``func_aged`` (+4.3 ps in release 1.3) and +17.3 ps in ``func`` (+12.9 ps).
-The flat block's own figure there fell from +26.6 to +15.2 ps in
-``func_aged`` and from +35.2 to +24.6 ps in ``func``, so model and flat block
-now lie 6.2 and 7.3 ps apart. The stream outputs gained hold slack at FF
-(+15.2 ps in ``func_aged``, +5.3 ps in release 1.3). The controller's port
-timing needs no change, but its clock tree must use the clock tree arcs of
-these models (section What the controller provides), since both trees moved.
+**What changed in the models in release 1.6.** Every cell was placed and both
+clock trees were built again at 833 ps, so every arc moved. The budgets did
+not change. The clk tree's spread in ``func_aged`` at SS grew from 95.1 ps
+(run ``record-de34325``, unchanged in release 1.5) to 106.4 ps. Against
+release 1.5 (run ``record-362a074``), the stream inputs' worst setup slack in
+``func_aged`` at SS fell from +164.4 to +37.4 ps, 110 ps of it through the
+shorter period, and their worst hold slack in ``func_aged`` at FF from +9.0
+to +0.6 ps. The stream outputs' hold slack there fell from +15.2 to +10.0 ps.
+The APB setup slacks grew by 31 to 75 ps, against budgets of 5 ns, and the
+APB hold slacks fell by 2.0 to 6.6 ps. The ECO step now repairs the hold of
+registers behind input ports with 11 ps of uncertainty instead of 15 ps, so
+those registers keep less surplus (Calambac-DICT release 1.6 record, section
+Hold margins). The controller's port timing
+needs no change beyond the new clock, but its clock tree must use the clock
+tree arcs of these models (section What the controller provides), since both
+trees moved.
 
 Thirty APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:4]``) have
 no arc, because no register reads them, and the flat block does not time
@@ -465,9 +534,8 @@ rests on the SRAMs' typical-only views.
   reconvergence credit, which the check above uses, and the open timer
   ``sta`` 3.1.0 takes its late arrival. On the ``func_aged`` SDC at SS of the
   earlier layout, it read ``m_axis_tlast`` 42.3 ps better than the router
-  (run ``handoff-f316df3``). Neither ``close-eco1-e232b41`` nor
-  ``record-de34325`` repeated that comparison. The router's figure is the safe
-  one.
+  (run ``handoff-f316df3``). No later run repeated that comparison. The
+  router's figure is the safe one.
 * The models are meant for budgets and placement. Hold at the top should be
   signed off flat, with the block's netlist, SPEF and SDC.
 
@@ -481,31 +549,29 @@ sized to their loads) have only an inverted output, so the data inverts at
 every flop along a chain, and the pattern generator takes the chain order and
 polarity from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check and shift simulation on the ECO's layout, run ``record-362a074``)
+.. list-table:: Scan chains (floorplan check and shift simulation on the final layout, run ``clean-f047a6c``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
-   * - 0 to 5, 7 to 14
-     - ``clk``
-     - 829
-   * - 6
+   * - 0
      - ``clk``
      - 831
+   * - 1 to 14
+     - ``clk``
+     - 832
    * - 15
      - ``pclk``
      - 145
 
-That makes 12,582 scan flops. ECO 2's three registers are spare flops, and
-each went into a chain of its clock ahead of the nearest flop on its clock
-leaf: ``spare_g13_flop`` (``pending_q[3]``) and ``spare_status3_flop``
-(``status_events[3]``) at places 798 and 822 of chain 6, and
-``spare_g03_flop`` (STATUS.DONE) at place 124 of the pclk chain. So chain 6
-is two flops longer than the others, and the pclk chain's scan-out is
-inverted against release 1.4: patterns must be generated again from the
-hand-off netlist. The other 67 spare flops are in no chain (section Spare
-cells). Chain c shifts from ``scan_in[c]`` to
+That makes 12,624 scan flops, every register of the block, and the shift
+simulation passed all 16 chains in 928 shift cycles. The three registers that
+came with STATUS.DONE are ordinary flops and join the chains by location and
+clock leaf like every other register (specification, section ECO 2 in the
+mainline). Every chain is new against release 1.5, so patterns must be
+generated again from the hand-off netlist. The 70 spare flops are in no chain
+(section Spare cells). Chain c shifts from ``scan_in[c]`` to
 ``scan_out[c]``.
 
 .. list-table::
@@ -519,7 +585,7 @@ cells). Chain c shifts from ``scan_in[c]`` to
    * - Functional (``func``, ``func_aged``)
      - 0
      - 0
-     - ``clk`` 943 ps, ``pclk`` 10 ns
+     - ``clk`` 833 ps, ``pclk`` 10 ns
      - budgets above
    * - Shift (``shift``, ``shift_aged``)
      - 1
@@ -535,20 +601,19 @@ between modes, so they have no timing of their own.
 Spare cells
 -----------
 
-Release 1.4 carries 70 clusters of spare cells for metal-only changes, placed
-and fixed after global placement: 54 on a 9 x 6 grid over the core and four
-beside each of the APB registers, the status crossing, the sequencer and the
-encoder's control registers. A cluster holds one ``SDFHx1`` scan flop, an
-``AO22x1`` (a 2:1 multiplexer with the spare inverter on the select),
-``NAND2xp5``, ``NOR2xp33``, two ``INVx1``, ``AOI21xp5``, ``OAI21xp5``,
-``XOR2xp5`` and ``BUFx2``, all LVT, and a ``TIELOx1`` and a ``TIEHIx1`` that
-hold every input. The cells are named ``spare_<cluster>_<type>`` (for
-example ``spare_g17_xor`` or ``spare_apb2_flop``) and the tie nets
-``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The 700 spares are 1.42%
-of the 49,436 placed cells, and with their 140 tie cells they take 79.6 um2.
-The plan puts a spare of each type within 25 um of every register of the
-block, and on the final layout of run ``spares-3`` the farthest is 18.9 um
-away (spare check).
+Base C keeps base B's spare plan of 70 clusters of spare cells for
+metal-only changes, placed and fixed after global placement: 54 on a 9 x 6
+grid over the core and four beside each of the APB registers, the status
+crossing, the sequencer and the encoder's control registers. A cluster
+holds one ``SDFHx1`` scan flop, an ``AO22x1`` (a 2:1 multiplexer with the
+spare inverter on the select), ``NAND2xp5``, ``NOR2xp33``, two ``INVx1``,
+``AOI21xp5``, ``OAI21xp5``, ``XOR2xp5`` and ``BUFx2``, all LVT, and a
+``TIELOx1`` and a ``TIEHIx1`` that hold every input. The cells are named
+``spare_<cluster>_<type>`` (for example ``spare_g17_xor`` or
+``spare_apb2_flop``) and the tie nets ``spare_<cluster>_lo`` and
+``spare_<cluster>_hi``. With their 140 tie cells
+the 700 spares take 79.6 um2 (specification, section Spare cells). The plan
+puts a spare of each type within 25 um of every register of the block.
 
 The spare flops are in no scan chain and off ``scan_en``, as the floorplan
 check requires, and their clock pins are tied low, so they are not clock
@@ -562,54 +627,40 @@ M2 to M7, and leaves M8, M9, every cell and the fill in place. The clock pin
 of a spare flop joins the nearest leaf net of its clock, so such a change
 must be timed again at the top with the block's new views.
 
-ECO 2 used 21 spares in seven clusters (``changes/eco2/binding.tsv``), so
-679 are left for the next change:
+No spare is used in base C. The registers and gates of STATUS.DONE are
+ordinary cells placed with the rest (specification, section ECO 2 in the
+mainline), so all 700 spares are free for the next change. The spare check
+found every spare fixed, tied and where global placement made it, and every
+register within 19.0 um of a spare of each type.
 
-.. list-table:: Spares left after ECO 2 (spare check on the ECO's layout, run ``record-362a074``)
+.. list-table:: Spare cells of base C (spare check on the final layout, run ``clean-f047a6c``)
    :header-rows: 1
 
-   * - Type
-     - Used
-     - Left
-   * - flop
-     - 3
-     - 67
-   * - mux
-     - 3
-     - 67
-   * - nand
-     - 1
-     - 69
-   * - nor
-     - 2
-     - 68
-   * - inv (two a cluster)
-     - 4
-     - 136
-   * - aoi
-     - 2
-     - 68
-   * - oai
-     - 0
-     - 70
-   * - xor
-     - 2
-     - 68
-   * - buf
-     - 4
-     - 66
+   * - Figure
+     - Value
+   * - Clusters
+     - 70 (54 on the grid, four each at the APB registers, the status
+       crossing, the sequencer and the encoder)
+   * - Spares, free
+     - 700, 70 of each of the ten cells
+   * - Tie cells
+     - 140, at most 12 loads on one
+   * - Share of the 49,992 placed cells
+     - 1.40%
+   * - Widest cluster
+     - 2.43 um
+   * - Registers checked
+     - 12,624
+   * - Farthest register from a spare of a type
+     - 18.36 um (flop) to 18.98 um (second inverter)
 
-Around the APB registers and the status crossing the nearest free spare of a
-type can now be farther: every register still has a free spare of each type
-within 34.9 um, against 18.9 um before the change, so the next change there
-takes clusters one step out on the grid. The three used spare flops are scan
-registers in chains like any other (section Scan), and on the clock leaves
-``clknet_leaf_33_clk``, ``clknet_leaf_34_clk`` and ``clknet_leaf_1_pclk``.
-
-**Masks of ECO 2.** Compared layer by layer with release 1.4's GDS
-(``make eco-layers``), only M2 to M7 and V1 to V6 differ. Every base layer,
-M1, V7, M8, V8 and M9 are unchanged, so a metal fix of release 1.4's wafers
-needs those twelve masks.
+**The next change.** The stages of ``eco/`` stay the project's ECO flow, for
+a functional change as for a metal-only one. A change names its folder with
+``ECO_CHANGE`` and its name, which prefixes every cell and net that it adds,
+with ``ECO_NAME``. Neither has a default, so every ECO target stops until
+both are given. The ECO's hand-off and views come from ``make eco-handoff``
+and ``make eco-views``, as those of the mainline come from ``make handoff``
+and ``make views`` (ECO flow, sections The change folder and Running).
 
 
 Power
@@ -628,7 +679,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged in releases 1.3 and 1.4, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged through release 1.6, centres in um)
    :header-rows: 1
 
    * - Net
@@ -650,7 +701,7 @@ this feed model with the workload's power below, fed at 180 points on VDD and
 132 on VSS under the pads. It solves at the TT supply of 0.70 V, so the
 percentages are the figures to compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (run ``record-de34325``)
+.. list-table:: Static drop at the 50 um feed model (sign-off's ``ir`` check, run ``release-f047a6c``)
    :header-rows: 1
 
    * - Rail
@@ -658,61 +709,54 @@ percentages are the figures to compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 0.59%
-     - 4.15 mV
-     - ``u_status_cdc.pages_q[30]`` (98.01, 32.67)
+     - 0.88%
+     - 6.15 mV
+     - ``clkbuf_macro_delay111808`` (192.942, 43.47)
    * - VSS
-     - 1.08%
-     - 7.57 mV
+     - 1.22%
+     - 8.56 mV
      - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 0.59% of the supply on VDD and 1.08%
-on VSS for the block. If the controller feeds the block anywhere else, the
-drop must be measured again with those points.
+controller's drop budget must set aside 0.88% of the supply on VDD and 1.22%
+on VSS for the block. In release 1.5 these shares were 0.59% and 1.08% (run
+``record-362a074``), and both grew with the power at 833 ps. If the
+controller feeds the block anywhere else, the drop must be measured again
+with those points.
 
-**Power at the workload.** Sign-off's power check on the workload run gives
-the power below. The SRAMs have no power model of their own beyond the kit's
-typical-only views and the figures that the sign-off configuration gives
-them, so their share is an estimate. Note that the specification sized the
-grid for 21.6 mW of SRAM power (3.0 mW for each 256x128 macro and 1.2 mW for
-each 256x32 macro), well below this estimate.
+**Power at the workload.** Sign-off's power check on the workload run, with
+``clk`` at 833 ps and ``pclk`` at 10 ns, gives the power below. The SRAMs
+have no power model of their own beyond the kit's typical-only views, so
+sign-off adds a fixed figure to each SRAM's Liberty power: 3.40 mW for each
+256x128 macro and 1.36 mW for each 256x32 macro, which are the 3.0 and
+1.2 mW of the earlier releases scaled by 943 / 833 (specification, section
+Speed grade 1.20 GHz). The twelve SRAMs thus count 24.5 mW on top of their
+Liberty power, and their share is an estimate. Sign-off's groups are the
+clock network with the clock gates, the registers and the other logic.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (run ``record-de34325``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (sign-off's ``power`` check, run ``release-f047a6c``)
    :header-rows: 1
 
    * - Part
      - mW
-     - Release 1.3 (``close-eco1-e232b41``)
    * - SRAMs (estimate)
-     - 57.5
-     - 57.5
+     - 64.9
+   * - Clock network, with the clock gates
+     - 3.19
    * - Registers
-     - 4.96
-     - 5.06
-   * - Clock network, with the clock gates (48, 49)
-     - 2.75
-     - 2.85
-   * - Repair buffers
-     - 1.01
-     - 1.11
-   * - Spare cells, with their tie cells
-     - 0.0006
-     - none
+     - 5.46
    * - Other logic
-     - 1.08
-     - 1.16
+     - 2.35
    * - Total
-     - 67.3
-     - 67.7
+     - 75.9
 
-The logic power is 9.80 mW, 0.37 mW less than in release 1.3, and every group
-of cells draws less than there. The 840 spare and tie cells draw 0.6 uW, all
-of it leakage, because every input is tied. The register clock gates of
-release 1.2 had brought the logic power down from 14.2 mW in release 1.1
-(Calambac-DICT release 1.2 record). Leakage is 1.6 mW of the total at TT. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+The logic power is 11.00 mW, within the specification's target of 11.5 mW at
+833 ps. In release 1.5 (run ``record-362a074``) it was 9.81 mW, the SRAMs
+counted 57.5 mW and the block 67.3 mW. Leakage is 1.56 mW of the total at
+TT, and no cell is SLVT (SLVT share check, run ``clean-f047a6c``). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 
 Routing keep-outs
@@ -742,7 +786,7 @@ What the controller provides
    * - Item
      - Requirement
    * - Clocks
-     - ``clk`` at 943 ps and ``pclk`` at 10 ns on the south pins. The
+     - ``clk`` at 833 ps and ``pclk`` at 10 ns on the south pins. The
        controller's tree should bring each block's clock pin ahead of its own
        registers by the block's clock tree (the models' clock tree arcs), so
        that the budgets, which count from the block's registers, hold.
@@ -757,8 +801,9 @@ What the controller provides
        and loads of at most 4 fF on the stream outputs and 10 fF on the APB
        outputs
    * - Supply
-     - VDD and VSS pads at the feed model above, or a new drop measurement
-       for other points
+     - VDD and VSS pads at the feed model above, with the block's share of
+       the drop set aside (section Power), or a new drop measurement for
+       other points
    * - Routing
      - No wire over the block, as in the obstructions of the abstract
    * - Sign-off
@@ -769,20 +814,21 @@ What the controller provides
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.5 from the ECO's database
-into ``build/eco/flow/handoff/``, checks the models
+``make handoff`` writes the views of release 1.6 from the final layout of
+the mainline flow into ``build/flow/handoff/``, checks the models
 (``checks/model_budgets.py``) and the abstract against the GDS and the pin
 file (``checks/abstract_check.py``), and lists every file with its size in
 ``calambac_dict_files.txt``. Every file is generated from the routed
 database, so a new layout needs only a new ``make handoff``. ``make views``
 also copies the text views that a reviewer reads into ``views/``, and
 sign-off's ``rebuilt`` check proves the seven committed copies equal to the
-built ones. ``make signoff`` runs ``make handoff`` first, so every sign-off
-run hands off the layout that it checks. Base B's own views, those of release
-1.4, come from ``make base-handoff`` and ``make base-views`` into
-``views/release_1_4/``.
+built ones (passed in runs ``clean-f047a6c`` and ``release-f047a6c``).
+``make signoff`` runs ``make
+handoff`` first, so every sign-off run hands off the layout that it checks.
+The views of an ECO on this layout come from ``make eco-handoff`` and ``make
+eco-views`` (section Spare cells).
 
-.. list-table:: Hand-off files (run ``record-362a074``)
+.. list-table:: Hand-off files (run ``clean-f047a6c``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -790,7 +836,7 @@ run hands off the layout that it checks. Base B's own views, those of release
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 105,285,464
+     - 106,964,852
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
@@ -798,22 +844,22 @@ run hands off the layout that it checks. Base B's own views, those of release
      - Abstract with outline, pins and obstructions, byte for byte that of
        release 1.0
    * - ``calambac_dict.v``
-     - 23,826,387
+     - 23,875,596
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 62,245,690 and 62,245,743
+     - 62,994,378 and 62,994,377
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,084,586 and 1,063,392
+     - 1,059,764 and 1,064,632
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,082,408 and 1,068,645
+     - 1,057,843 and 1,069,129
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 170,893 and 170,902
+     - 161,078 and 157,832
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 171,380 and 171,389
+     - 161,563 and 158,317
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -823,7 +869,7 @@ run hands off the layout that it checks. Base B's own views, those of release
      - Every signal pin with its edge, centre, layer and direction, byte for
        byte that of release 1.0
    * - ``calambac_dict_clock_wire.txt``
-     - 2,187
+     - 2,195
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed

@@ -159,7 +159,8 @@ the stream outputs by 25 ps (``route_output_hold_spread``), so its hold
 repair keeps them that much longer past the edge. The model check then
 passed with +8.7 ps at ``m_axis_tdata[96]`` (flat +30.5 ps) in
 ``func_aged`` at FF. Setup and hold on the flow's extraction stayed at
-+29.9 and +14.6 ps. This is the layout of the release.
++29.9 and +14.6 ps. Run ``record-6f518cd`` signed this layout off (section
+Release runs), before the hold margins of the next section changed it.
 
 
 Hold margins
