@@ -8,9 +8,13 @@
 # layout viewer:
 #   klayout -zz -rd boxes=build/eco/flow/reports/gds_layers_boxes.txt \
 #     -rd runs="build/signoff/drc_seed1 build/signoff/drc_seed2" -r runs/drc_windows.py
-# or, for a whole layout, the same without boxes.
+# or, for a whole layout, the same without boxes. With the layout's DEF and
+# the macros' LEFs as well, each window left unchecked is told as wholly over
+# a macro, partly over one, or clear of them:
+#     -rd layout_def=build/flow/6_final.def -rd macro_lefs="A.lef B.lef"
 import glob
 import os
+import re
 import sys
 
 import pya
@@ -83,3 +87,44 @@ for folder in runs.split():
         print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows; cumulative {len(seen)} of {len(changed)}")
 left = sorted(changed - checked)
 print("windows not yet checked: " + (" ".join(f"{c},{r}" for c, r in left) if left else "none"))
+
+
+# Macros of the layout, from their LEF sizes and DEF places
+layout_def = globals().get("layout_def")
+if layout_def:
+    sizes = {}
+    for path in globals().get("macro_lefs", "").split():
+        text = open(path).read()
+        for name, w, h in re.findall(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(w), float(h))
+    if not sizes:
+        fail("no macro with a SIZE in macro_lefs")
+    units = None
+    macros = []
+    for line in open(layout_def):
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+        if match and match.group(2) in sizes:
+            if units is None:
+                fail(f"{layout_def} places a component before its UNITS line")
+            w, h = sizes[match.group(2)]
+            if match.group(5) in ("E", "W", "FE", "FW"):
+                w, h = h, w
+            x, y = int(match.group(3)) / units, int(match.group(4)) / units
+            macros.append((x, y, x + w, y + h))
+    if not macros:
+        fail(f"{layout_def} places none of the macros {' '.join(sorted(sizes))}")
+    classes = {"wholly over a macro": [], "partly over a macro": [], "clear of the macros": []}
+    for c, r in sorted(changed):
+        x0, y0, x1, y1 = c * width, r * height, (c + 1) * width, (r + 1) * height
+        covered = sum(max(0.0, min(x1, mx1) - max(x0, mx0)) * max(0.0, min(y1, my1) - max(y0, my0))
+                      for mx0, my0, mx1, my1 in macros) / (width * height)
+        key = "wholly over a macro" if covered > 0.999 else "partly over a macro" if covered > 0 else "clear of the macros"
+        classes[key].append((c, r))
+    print(f"{len(macros)} macros placed")
+    for key, windows in classes.items():
+        unchecked = [f"{c},{r}" for c, r in windows if (c, r) in left]
+        print(f"windows {key}: {len(windows)}, checked {len(windows) - len(unchecked)}, unchecked: "
+              + (" ".join(unchecked) if unchecked else "none"))
