@@ -318,12 +318,20 @@ DRC draws
 
 The deck checks 69 of the die's 345 windows a run (23 columns by 15 rows),
 drawn by the run's seed. Seed 1 is the draw of every whole sign-off, run in
-``clean-f047a6c`` and again in ``release-f047a6c``. Seeds 2, 3 and 4
-ran as ``signoff run signoff/calambac_dict.toml --only drc --seed N -j 2
---out build/signoff/drc_seedN`` on the GDS of layout ``route-833-3``,
-whose DEF is byte-equal to the clean run's, each in about 77 minutes beside
-the release runs. ``runs/drc_windows.py`` counted the windows without a box
-file, against the whole die.
+``clean-f047a6c`` and again in ``release-f047a6c``. Seeds 2 to 14 ran as
+``signoff run signoff/calambac_dict.toml --only drc --seed N -j J --out
+build/signoff/drc_seedN`` on the GDS of layout ``route-833-3``, whose DEF is
+byte-equal to the clean run's: seeds 2 to 4 (runs ``drc-f047a6c-2`` to
+``drc-f047a6c-4``, in the working tree) with two threads beside the release
+runs, in about 77 minutes each, and seeds 5 to 14 five at a time with
+three threads each, in 32 to 35 minutes each (runs ``drc-f047a6c-5`` to
+``drc-f047a6c-14``, in a clone of deccd09, which adds only records to
+f047a6c, with a copy of that layout's build folder; every draw read the same
+GDS, sha256 48930c1d...).
+``runs/drc_windows.py`` counted the windows of the fourteen draws against the
+whole die, and told each window that no draw checked as wholly over an SRAM,
+partly over one, or clear of them, from the DEF's macro places and the
+macros' LEF sizes.
 
 =======  ====================  ===============  ======================
 seed     result                markers (rules   windows checked,
@@ -333,33 +341,72 @@ seed     result                markers (rules   windows checked,
 2        PASS, 0 violations    80,116 (14)      114
 3        PASS, 0 violations    79,398 (14)      138
 4        PASS, 0 violations    78,575 (14)      150
-5, 6     started, stopped      none             none
-         unfinished after 14
-         of 69 windows
-7 to 14  not run               none             none
+5        PASS, 0 violations    77,115 (14)      166
+6        PASS, 0 violations    79,822 (14)      177
+7        PASS, 0 violations    75,682 (14)      186
+8        PASS, 0 violations    78,905 (14)      190
+9        PASS, 0 violations    79,296 (14)      195
+10       PASS, 0 violations    78,066 (14)      200
+11       PASS, 0 violations    79,946 (14)      205
+12       PASS, 0 violations    77,867 (14)      208
+13       PASS, 0 violations    77,480 (14)      210
+14       PASS, 0 violations    78,722 (14)      215
 =======  ====================  ===============  ======================
 
-Seeds 5 and 6 were stopped because they could not end before the session,
-and seeds 7 to 14 were not run, so the target of fourteen draws is missed.
-Four draws checked 150 of the 345 windows with no violation. These 195
+The fourteen draws ran and checked 215 of the 345 windows with no
+violation; from seed 8 on each draw added 5 windows or fewer. These 130
 windows (column,row) were checked by no draw:
 
 ::
 
-   0,0 0,1 0,2 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 0,12 0,13 0,14 1,0 
-   1,1 1,2 1,3 1,4 1,5 1,6 1,7 1,8 1,9 1,10 1,11 1,12 1,13 1,14 2,0 2,1 
-   2,2 2,3 2,4 2,5 2,6 2,7 2,8 2,9 2,10 2,11 2,12 2,13 2,14 3,0 3,1 3,2 
-   3,3 3,5 3,6 3,7 3,8 3,9 3,12 3,13 3,14 4,0 4,1 4,2 4,4 4,5 4,6 4,7 4,8 
-   4,9 4,10 4,11 4,12 4,13 4,14 5,0 5,5 5,6 5,7 5,8 5,9 5,10 5,13 5,14 6,5 
-   6,13 7,3 7,5 7,12 7,13 7,14 8,0 8,1 8,2 8,3 9,0 9,1 9,2 9,3 10,0 10,1 
-   10,2 10,3 10,14 11,0 11,1 11,2 11,6 11,13 12,0 12,1 12,2 12,3 12,4 13,1 
-   13,2 14,0 14,1 14,2 14,3 14,11 14,14 15,0 15,7 15,8 16,0 16,9 16,10 
-   16,14 17,0 17,1 17,7 17,9 17,10 17,13 18,0 18,1 18,2 18,3 18,4 18,5 
-   18,6 18,8 18,9 18,10 18,11 18,12 18,14 19,0 19,1 19,2 19,3 19,7 19,8 
-   19,9 19,10 19,13 20,0 20,1 20,2 20,3 20,5 20,7 20,8 20,9 20,10 20,11 
-   20,12 20,13 20,14 21,0 21,1 21,2 21,3 21,4 21,6 21,7 21,8 21,9 21,10 
-   21,11 21,12 21,13 21,14 22,0 22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,8 
-   22,9 22,10 22,11 22,12 22,13 22,14
+   0,0 0,1 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 0,12 0,13 1,1 1,2 1,5
+   1,6 1,7 1,8 1,9 1,11 1,12 1,14 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,8
+   2,9 2,10 2,12 2,13 2,14 3,2 3,7 3,9 3,13 3,14 4,0 4,1 4,2 4,5 4,6 4,8
+   4,9 4,10 4,11 4,12 4,13 4,14 5,5 5,9 5,10 5,13 5,14 7,13 8,0 8,1 8,2
+   10,0 10,1 10,2 10,3 11,1 11,2 12,0 12,1 12,2 12,3 13,1 13,2 14,1 14,2
+   14,3 17,9 18,1 18,2 18,3 18,4 18,5 18,6 18,8 18,9 18,10 18,11 18,12
+   18,14 19,2 19,3 19,7 19,8 19,10 20,0 20,2 20,5 20,7 20,8 20,9 20,11
+   20,12 20,13 21,0 21,1 21,3 21,6 21,7 21,8 21,10 21,11 21,12 21,13
+   21,14 22,0 22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,8 22,9 22,10 22,11
+   22,13 22,14
+
+Told apart by ``runs/drc_windows.py`` with the DEF and the SRAMs' LEFs
+(``-rd layout_def=build/flow/6_final.def -rd macro_lefs="..."``), the draws
+checked 147 of the 178 windows clear of the SRAMs, 66 of the 151 partly over
+one and 2 of the 16 wholly over one: the deck's draws fall on windows over
+the SRAMs less often, so further seeds add few new windows. The 14 unchecked
+windows wholly over an SRAM hold only the black box's LEF pins and the wires
+and grid above it:
+
+::
+
+   4,5 4,6 4,8 4,9 4,10 4,11 4,12 18,5 18,6 18,8 18,9 18,10 18,11 18,12
+
+The 85 partly over an SRAM lie at the work buffers' banks (columns 0 to 5
+and 17 to 22) and over the index banks (columns 8 to 14, rows 0 to 3):
+
+::
+
+   0,0 0,1 0,3 0,4 0,5 0,6 0,7 0,8 0,9 0,10 0,11 0,12 0,13 1,1 1,2 1,5
+   1,6 1,7 1,8 1,9 1,11 1,12 3,2 3,7 3,9 3,13 4,0 4,1 4,2 4,13 5,5 5,9
+   5,10 5,13 8,0 8,1 8,2 10,0 10,1 10,2 10,3 11,1 11,2 12,0 12,1 12,2
+   12,3 13,1 13,2 14,1 14,2 14,3 17,9 18,1 18,2 18,3 18,4 19,2 19,3 19,7
+   19,8 19,10 21,0 21,1 21,3 21,6 21,7 21,8 21,10 21,11 21,12 21,13 22,0
+   22,1 22,2 22,3 22,4 22,5 22,6 22,7 22,8 22,9 22,10 22,11 22,13
+
+The 31 clear of the SRAMs are mostly column 2, between the left-hand banks
+of the two work buffers, column 20, between the right-hand ones, and
+windows of the top row:
+
+::
+
+   1,14 2,0 2,1 2,2 2,3 2,4 2,5 2,6 2,7 2,8 2,9 2,10 2,12 2,13 2,14 3,14
+   4,14 5,14 7,13 18,14 20,0 20,2 20,5 20,7 20,8 20,9 20,11 20,12 20,13
+   21,14 22,14
+
+No sign-off check covers these 130 windows, and they stay open. The
+router's own rule check found no violation over the whole die (0 in the
+runs table), but it is not sign-off's deck.
 
 
 What was found and what is open
@@ -378,8 +425,9 @@ What was found and what is open
   leaves the controller little room; route-833-2 had +3.5 ps there.
 - Mutant 8 survives the block's bench because the merger absorbs it; the
   sorter bench catches it (``mutants.rst``).
-- DRC: four of the fourteen draws ran, and 195 windows were checked by none
-  (section DRC draws).
+- DRC: the fourteen draws passed with no violation and checked 215 of the
+  345 windows; the 130 windows that no draw checked are listed, 99 of them
+  over or beside an SRAM (section DRC draws).
 - SLVT and useful skew were not needed: every path closed with LVT and RVT
   cells and the stock tree, so the plan's SLVT policy and named capture
   groups were not exercised.
