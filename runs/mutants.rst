@@ -349,5 +349,52 @@ at every exchange, and fails on this mutant in 50 seeds of 50. It runs in CI
 and with the own checks, and sign-off's fault ``sorter_low_half`` plants the
 mutant and sees the bench fail. Sign-off's mutant check does not count it,
 since it is not a bench of the block; the draw over all modules passes at
-29 of 30 against the bar of 26. The second draw (``--seed 2``) was not run on
-release 1.6.
+29 of 30 against the bar of 26.
+
+The second draw ran on the release RTL as run ``mutants-seed2-f047a6c``
+(``signoff run signoff/calambac_dict.toml --only mutants --seed 2 -j 12
+--out build/signoff/mutants_seed2``, in a clone of deccd09, whose RTL and
+testbench equal f047a6c's; 578 s):
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    29 of 30 (28 by the testbench     3
+               alone, one more by the clock
+               gate bench), none proved
+               equivalent
+control        19 of 20, none proved             96
+               equivalent
+=============  ================================  ==================================
+
+Both survivors are the changes of the earlier second draw's survivors 2 and
+95, at the lines of the 1.6 RTL:
+
+- Survivor 3, ``cdict_dedup_rank.sv`` line 120: ``start`` stuck at 1 in
+  dedup's ``active_q``, so its clock gate stays open outside a reset. The
+  argument of survivor 2 above still holds on this RTL: every flop behind
+  the gate loads only on ``merged_valid``, the stage valid flags or a FIFO
+  push or pop, which are all low once the gate would close, so the extra
+  edges reload the values held; the gate's enable keeps its reset term.
+- Survivor 96, ``cdict_sequencer.sv`` line 280: the count state's case match
+  inverted in the logic of ``guard_q``. Read at the RTL, the guard is then
+  cleared in the idle state rather than in the count state. A last pass
+  starts only with the finish state idle (``last_pass_clear``), so the idle
+  state lasts at least the cycle that moves it to the count state, and reset
+  clears the guard: it is 0 on entering the scatter state either way. In the
+  scatter state the inverted match is true as well; the runs below show the
+  guard still counting there, since the encoder starts in the same cycle.
+
+Each survivor was judged in sign-off's own mutant build of this run (the
+compiled bench under ``mutants/bench0``, which selects a mutant by
+``+signoff_mutant=N``), not in a hand-edited copy of the RTL: the twelve
+bench runs of ``design.json`` (``random_start`` from seed 17 among them)
+and fifteen more runs from a random start (start ``both`` from seeds 1 to 5,
+``clk`` and ``pclk`` from seeds 1 to 4 and 17), all with ``+verbose``, with
+no mutant (``+signoff_mutant=150``), with survivor 3 and with survivor 96.
+All 27 runs of each passed, and each mutant's 27 logs are identical to the
+unmutated build's, line for line outside the simulator's closing report. As
+a check that the selection takes effect, mutant 1 of the draw over all
+modules stops ``+test=workload`` in the same build. Both survivors are called equivalent; the argument is a reading of
+the RTL with these runs, not a proof, and sign-off's own proof decided
+neither.

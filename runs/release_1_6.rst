@@ -431,4 +431,8 @@ What was found and what is open
 - SLVT and useful skew were not needed: every path closed with LVT and RVT
   cells and the stock tree, so the plan's SLVT policy and named capture
   groups were not exercised.
-- The second mutant draw (``--seed 2``) was not run.
+- The second mutant draw (``--seed 2``, run ``mutants-seed2-f047a6c``)
+  caught 29 of 30 and 19 of 20. Its survivors 3 and 96 are the earlier
+  second draw's survivors 2 and 95; they are argued equivalent from the RTL
+  and 27 bench logs identical to the unmutated build's, not proved
+  (``mutants.rst``).

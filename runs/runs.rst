@@ -781,3 +781,15 @@ repair, without taps, fill or decap.
      - 43,572
      - 49,992
      - release_1_6.rst
+   * - drc-f047a6c-2 to drc-f047a6c-14
+     - 4
+     - ``signoff run signoff/calambac_dict.toml --only drc --seed N`` on the GDS of route-833-3 for seeds 2 to 14: each PASS with 0 violations; with seed 1 of clean-f047a6c, 215 of the 345 windows checked
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,795
+     - 43,572
+     - 49,992
+     - release_1_6.rst
