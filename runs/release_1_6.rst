@@ -427,7 +427,7 @@ What was found and what is open
   sorter bench catches it (``mutants.rst``).
 - DRC: the fourteen draws passed with no violation and checked 215 of the
   345 windows; the 130 windows that no draw checked are listed, 99 of them
-  over or beside an SRAM (section DRC draws).
+  over an SRAM in whole or in part (section DRC draws).
 - SLVT and useful skew were not needed: every path closed with LVT and RVT
   cells and the stock tree, so the plan's SLVT policy and named capture
   groups were not exercised.
