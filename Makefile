@@ -13,29 +13,65 @@ export THREADS ?= 8
 export RUN_LENGTH ?=
 
 BUILD := build
-FLOW := $(BUILD)/flow
+GRADE := $(BUILD)/grade/long_life.tcl
+
+# Configurations. Base C is the mainline layout of release 1.6. The compact
+# derivative of release 1.7 takes base C's synthesized netlist and the flow's
+# scripts, with its own settings on top of base C's (flow/compact.tcl), its
+# own build folder, sign-off configuration and views. CONFIG=compact selects
+# it; the targets signoff, handoff and views cover both.
+CONFIG ?= base
+BASE_FLOW := $(BUILD)/flow
+ifeq ($(CONFIG),base)
+  FLOW := $(BASE_FLOW)
+  FLOW_CONFIG :=
+  SIGNOFF_CONFIG := signoff/calambac_dict.toml
+  VIEWS_DIR ?= views
+  LAYOUT_PICTURE := doc/layout.png
+  # From the clock tree on, the scan controls are left free so that the
+  # shift paths get hold repair
+  LAYOUT_SDC := constraints/flow.sdc
+  LAYOUT_SHIFT_SDC :=
+else ifeq ($(CONFIG),compact)
+  FLOW := $(BUILD)/compact/flow
+  FLOW_CONFIG := flow/compact.tcl
+  SIGNOFF_CONFIG := signoff/calambac_dict_compact.toml
+  VIEWS_DIR ?= views/compact
+  LAYOUT_PICTURE := doc/layout_compact.png
+  # From the clock tree on, functional timing holds the scan controls as the
+  # functional modes do, and shift hold is repaired in scenes of its own.
+  # SCAN_CONTROLS=free gives base C's handling, for comparison.
+  ifeq ($(SCAN_CONTROLS),free)
+    LAYOUT_SDC := constraints/flow.sdc
+    LAYOUT_SHIFT_SDC :=
+  else
+    LAYOUT_SDC := constraints/func_aged.sdc
+    LAYOUT_SHIFT_SDC := constraints/shift_aged.sdc
+  endif
+else
+  $(error CONFIG '$(CONFIG)' is neither base nor compact)
+endif
+export FLOW_CONFIG LAYOUT_SDC LAYOUT_SHIFT_SDC
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
-GRADE := $(BUILD)/grade/long_life.tcl
 
 export RTL := rtl/cdict_pkg.sv $(filter-out rtl/cdict_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export FLOW_SDC := constraints/flow.sdc
 export FLOW_OUT := $(FLOW)
-export FLOW_NETLIST := $(FLOW)/1_synth.v
+export FLOW_NETLIST := $(BASE_FLOW)/1_synth.v
 export GRADE_FILE := $(GRADE)
-
-# From the clock tree on, the scan controls are left free so that the shift
-# paths get hold repair
-export LAYOUT_SDC := constraints/flow.sdc
 
 # The main sign-off mode, for the clock report and the hand-off views
 MAIN_SDC := constraints/func_aged.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc)) $(GRADE)
-SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
+BASE_SETTINGS := flow/settings.tcl $(FLOW_HOOK_SETTINGS)
+SETTINGS := $(BASE_SETTINGS) $(FLOW_CONFIG)
+LAYOUT_MODES := LAYOUT=$(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
 .PHONY: all synth floorplan scan grid global place clock global-route route route-eco final \
-        layout-handoff layout-views handoff views base-handoff base-views base-signoff reports picture ci ci-flow ci-check floorplan-check clock-report \
+        layout-handoff layout-views handoff views base-handoff base-views compact-handoff compact-views \
+        base-signoff compact-signoff config-signoff compact-ci reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
         equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench sorter-bench clean-flow FORCE
 
@@ -55,23 +91,25 @@ $(GRADE): FORCE
 	@mkdir -p $(@D)
 	tclsh constraints/long_life_grade.tcl $@
 
-# 1. Synthesis
-$(STAMPS)/synth: FORCE | $(GRADE)
-	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS),RUN_LENGTH=$(RUN_LENGTH))
+# 1. Synthesis, with base C's settings: every configuration lays out this
+# netlist
+$(BASE_FLOW)/stamps/synth: FORCE | $(GRADE)
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(BASE_SETTINGS) $(CONSTRAINTS),RUN_LENGTH=$(RUN_LENGTH))
 
-$(FLOW)/1_synth.v: $(STAMPS)/synth
-	@mkdir -p $(LOGS) $(REPORTS)
-	rm -rf $(FLOW)/stages
-	SYNTH_OUT=$(FLOW) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+$(BASE_FLOW)/1_synth.v: $(BASE_FLOW)/stamps/synth
+	@mkdir -p $(BASE_FLOW)/logs $(BASE_FLOW)/reports
+	rm -rf $(BASE_FLOW)/stages
+	FLOW_CONFIG= SYNTH_OUT=$(BASE_FLOW) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_SDC_DIRS="/opt/signoff $(dir $(GRADE))" \
-	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+	$(SYNTH_RUN) 2>&1 | tee $(BASE_FLOW)/logs/1_synth.log
 
-synth: $(FLOW)/1_synth.v
+synth: $(BASE_FLOW)/1_synth.v
 
 # 2 to 5. Layout stages, each from the checkpoint of the one before
-$(STAMPS)/floorplan: FORCE | $(FLOW)/1_synth.v
-	$(call stamp,$(FLOW)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS),)
+$(STAMPS)/floorplan: FORCE | $(BASE_FLOW)/1_synth.v
+	$(call stamp,$(BASE_FLOW)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS),)
 $(FLOW)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS) $(REPORTS)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 $(STAMPS)/scan: FORCE | $(FLOW)/2_floorplan.odb
@@ -100,27 +138,27 @@ STREAM_LEFS = $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_GDS = $(call kit_files,$$cell_gds)
 
 $(STAMPS)/clock: FORCE | $(FLOW)/5_place.odb
-	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/5_place.odb flow/clock_tree.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),$(LAYOUT_MODES))
 $(FLOW)/6_1_clock.odb: $(STAMPS)/clock
 	$(PNR_RUN) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/6_1_clock.log
 
 $(STAMPS)/global_route: FORCE | $(FLOW)/6_1_clock.odb
-	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_1_clock.odb flow/global_route.tcl flow/size_drivers.tcl flow/macro_clock_lead.tcl flow/clock_sizes.tcl flow/gate_clones.tcl $(SETTINGS) $(CONSTRAINTS),$(LAYOUT_MODES))
 $(FLOW)/6_2_global_route.odb: $(STAMPS)/global_route
 	$(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_2_global_route.log
 
 $(STAMPS)/route: FORCE | $(FLOW)/6_2_global_route.odb
-	$(call stamp,$(FLOW)/6_2_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_2_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS),$(LAYOUT_MODES))
 $(FLOW)/6_3_route.odb: $(STAMPS)/route
 	$(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
 
 $(STAMPS)/eco: FORCE | $(FLOW)/6_3_route.odb
-	$(call stamp,$(FLOW)/6_3_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_3_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS),$(LAYOUT_MODES))
 $(FLOW)/6_4_eco.odb: $(STAMPS)/eco
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
 
 $(STAMPS)/final: FORCE | $(FLOW)/6_4_eco.odb
-	$(call stamp,$(FLOW)/6_4_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS),)
+	$(call stamp,$(FLOW)/6_4_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS),$(LAYOUT_MODES))
 $(FLOW)/6_final.def: $(STAMPS)/final
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
@@ -153,7 +191,7 @@ $(REPORTS)/place.png: $(STAMPS)/reports
 
 # The README's picture of the final layout: cell density, the macros by
 # buffer and bank, and the clock trunks on M6 and M7, without the grid
-doc/layout.png: $(FLOW)/6_final.def flow/picture.py
+$(LAYOUT_PICTURE): $(FLOW)/6_final.def flow/picture.py
 	python3 flow/picture.py $(FLOW)/6_final.def $@ 900 $(call kit_files,$$cell_lefs $$macro_lefs) 2>&1 | tee $(LOGS)/layout_picture.log
 
 # The run record's picture, with the spare cells marked
@@ -162,7 +200,7 @@ runs/release_1_4_spares.png: $(FLOW)/6_final.def flow/picture.py
 	  2>&1 | tee $(LOGS)/spare_picture.log
 SPARE_MARK := $(shell echo 'source flow/settings.tcl; puts $$spare_prefix*' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
-picture: $(REPORTS)/place.png doc/layout.png runs/release_1_4_spares.png
+picture: $(REPORTS)/place.png $(LAYOUT_PICTURE) $(if $(filter base,$(CONFIG)),runs/release_1_4_spares.png)
 
 # CI: the flow through global placement, its checks, and the equivalence of
 # that netlist with the RTL
@@ -211,10 +249,15 @@ layout-views: layout-handoff
 	mkdir -p $(VIEWS_DIR)
 	for view in $(VIEWS); do cp $(HANDOFF)/$$view $(VIEWS_DIR)/$$view; done
 
-# Views of the mainline layout; those of an ECO are eco-handoff and
+# Views of both configurations, base C's in views/ and the compact
+# derivative's in views/compact/; those of an ECO are eco-handoff and
 # eco-views in eco/eco.mk
-handoff base-handoff: layout-handoff
-views base-views: layout-views
+handoff: base-handoff compact-handoff
+views: base-views compact-views
+base-handoff compact-handoff:
+	$(MAKE) CONFIG=$(@:-handoff=) layout-handoff
+base-views compact-views:
+	$(MAKE) CONFIG=$(@:-views=) layout-views
 
 # Clock targets at both corners, clock wire by layer and the placed size,
 # on the final layout
@@ -268,7 +311,7 @@ census: | $(GRADE)
 	head -20 $(CENSUS)/census.txt
 
 equivalence: $(FLOW)/5_1_global.odb
-	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+	$(EQUIVALENCE_RUN) $(FLOW)/5_1_global.v $(BASE_FLOW)/stages $(FLOW)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
 
 ci-flow: $(FLOW)/5_1_global.odb
 	$(MAKE) ci-check
@@ -284,6 +327,14 @@ ci:
 	$(SIGNOFF) run signoff/calambac_dict.toml --early $(FLOW)/5_1_global.def
 	$(MAKE) scan-check xcheck random-start entries-wrap-bench sorter-bench
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_1_global.def SPARE_REFERENCE=
+	$(MAKE) CONFIG=compact compact-ci
+
+# The compact derivative in CI: its flow through global placement, the
+# constraint and floorplan checks there, and sign-off's early check
+compact-ci: $(FLOW)/5_1_global.odb
+	$(MAKE) ci-check
+	CHECK_DB=$(FLOW)/5_1_global.odb $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW)/5_1_global.def
 
 # Test vectors and the testbench
 cases:
@@ -314,18 +365,25 @@ gating-bench:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: base-signoff
+signoff: base-signoff compact-signoff
 
-# The mainline layout, base C from release 1.6
-base-signoff: final base-handoff
-	$(SIGNOFF) run signoff/calambac_dict.toml $(SIGNOFF_ARGS)
+# Each configuration: its layout and views, sign-off, then the own checks.
+# Base C is the mainline layout of release 1.6, the compact derivative that
+# of release 1.7.
+base-signoff compact-signoff:
+	$(MAKE) CONFIG=$(@:-signoff=) config-signoff
+
+config-signoff: final layout-handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
+# The layout checks of the configuration, and, with base C, the benches of
+# the RTL that both configurations share
 own-checks: $(FLOW)/6_final.def
 	CHECK_DB=$(FLOW)/6_final.odb CHECK_LEGAL=1 $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 	tclsh checks/slvt_share.tcl $(FLOW)/6_final.def
 	tclsh checks/derate_report.tcl $(FLOW)/6_final.v
-	$(MAKE) clock-report gate-report scan-check xcheck random-start entries-wrap-bench sorter-bench
+	$(MAKE) clock-report gate-report scan-check xcheck $(if $(filter base,$(CONFIG)),random-start entries-wrap-bench sorter-bench)
 	$(MAKE) spare-check SPARE_DEF=$(FLOW)/5_place.def
 	$(MAKE) spare-check
 

@@ -29,12 +29,28 @@ set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 
-# Settings against the specification's floorplan
-if {$core_utilization != 0.50} {
-  fail "settings: starting utilization $core_utilization, not 0.50"
+# Settings against the specification's floorplan: base C's frozen outline,
+# or the compact derivative's square inside its slot
+if {$layout_config eq "compact"} {
+  set expected_utilization 0.61
+  set expected_aspect 1.0
+  if {$die_width > $slot_size || $die_height > $slot_size} {
+    fail [format "settings: die %.3f x %.3f um, over the slot of %.1f um" $die_width $die_height $slot_size]
+  }
+  foreach {name value} [list width [um [$die dx]] height [um [$die dy]]] {
+    if {$value > $slot_size} {
+      fail [format "die %s %.3f um, over the slot of %.1f um" $name $value $slot_size]
+    }
+  }
+} else {
+  set expected_utilization 0.50
+  set expected_aspect 1.6
 }
-if {$core_aspect != 1.6} {
-  fail "settings: aspect $core_aspect, not 1.6"
+if {$core_utilization != $expected_utilization} {
+  fail "settings: starting utilization $core_utilization, not $expected_utilization"
+}
+if {$core_aspect != $expected_aspect} {
+  fail "settings: aspect $core_aspect, not $expected_aspect"
 }
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
   fail "settings: signal layers $signal_layers and clock layers $clock_layers must end at M7"
@@ -224,6 +240,24 @@ if {[[[dict get $macros u_index_store.u_bank1.u_macro] getBBox] xMax] > $centre 
     [[[dict get $macros u_index_store.u_bank2.u_macro] getBBox] xMin] < $centre} {
   fail "index pairs do not sit either side of the centre"
 }
+# Compact: the outer bank of each pair stands under its inner column's data
+# macro, beside the column's position macro
+if {$floorplan_style eq "compact"} {
+  foreach {bank work} {0 u_work_buffer1.u_bank0 3 u_work_buffer1.u_bank1} {
+    set index_box [[dict get $macros u_index_store.u_bank$bank.u_macro] getBBox]
+    set data_box [[dict get $macros ${work}_data.u_macro] getBBox]
+    set position_box [[dict get $macros ${work}_pos.u_macro] getBBox]
+    set slack [expr {round($index_macro_gap * $dbu) + $site_width}]
+    if {[$index_box xMin] < [$data_box xMin] - $slack || [$index_box xMax] > [$data_box xMax] + $slack ||
+        [$index_box yMax] > [$data_box yMin]} {
+      fail "index bank $bank is not under the data macro of its inner column"
+    }
+    set gap [expr {max([$index_box xMin] - [$position_box xMax], [$position_box xMin] - [$index_box xMax])}]
+    if {$gap < round($index_macro_gap * $dbu) || $gap > $slack} {
+      fail [format "index bank %d stands %.3f um from the position macro beside it, not %.3f" $bank [um $gap] $index_macro_gap]
+    }
+  }
+}
 
 # Keep-outs: no row, and no cell once legal, within the halo of a macro
 set halo_x [expr {round($macro_halo_x * $dbu)}]
@@ -339,10 +373,19 @@ foreach name $north {
   }
   set previous $name
 }
-set west_columns [expr {[[[dict get $macros u_work_buffer1.u_bank0_data.u_macro] getBBox] xMax]}]
-set east_columns [expr {[[[dict get $macros u_work_buffer1.u_bank1_data.u_macro] getBBox] xMin]}]
-if {[dict get $north_x [lindex $north 0]] < $west_columns || [dict get $north_x [lindex $north end]] > $east_columns} {
-  fail "north ports reach over the bank columns"
+if {$north_pin_span eq "centre"} {
+  set west_columns [expr {[[[dict get $macros u_work_buffer1.u_bank0_data.u_macro] getBBox] xMax]}]
+  set east_columns [expr {[[[dict get $macros u_work_buffer1.u_bank1_data.u_macro] getBBox] xMin]}]
+  if {[dict get $north_x [lindex $north 0]] < $west_columns || [dict get $north_x [lindex $north end]] > $east_columns} {
+    fail "north ports reach over the bank columns"
+  }
+} else {
+  set half_span [expr {round($north_pin_span / 2.0 * $dbu)}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  if {[dict get $north_x [lindex $north 0]] < $middle - $half_span - $site_width ||
+      [dict get $north_x [lindex $north end]] > $middle + $half_span + $site_width} {
+    fail [format "north ports reach outside their span of %.3f um" $north_pin_span]
+  }
 }
 
 # Routing layers: M8 and M9 carry only the supply nets, in special and in

@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/dft/xcheck
+work=${FLOW_OUT:-build/flow}/dft/xcheck
 budget_s=180
 
 fail() {
@@ -103,8 +103,8 @@ run rtl $SIM_RUN --top reset_xcheck_tb checks/reset_xcheck_tb.sv -f "$work/rtl.f
 # newest stitched netlist of the flow
 if [ "$rtl_only" -eq 0 ]; then
   if [ -z "$netlist" ]; then
-    netlist=$(ls -t build/flow/6_final.v build/flow/5_place.v build/flow/5_1_global.v 2>/dev/null | head -1 || true)
-    [ -n "$netlist" ] || fail "no stitched netlist under build/flow (--rtl-only checks the RTL alone)"
+    netlist=$(flow=${FLOW_OUT:-build/flow}; ls -t $flow/6_final.v $flow/5_place.v $flow/5_1_global.v 2>/dev/null | head -1 || true)
+    [ -n "$netlist" ] || fail "no stitched netlist under ${FLOW_OUT:-build/flow} (--rtl-only checks the RTL alone)"
   fi
   [ -f "$netlist" ] || fail "no netlist $netlist"
   cp "$netlist" "$work/netlist.v"

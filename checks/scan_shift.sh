@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/dft/scan
+work=${FLOW_OUT:-build/flow}/dft/scan
 budget_s=300
 
 fail() {
@@ -26,8 +26,8 @@ command -v python3 >/dev/null || fail "python3 is not installed"
 
 # newest stitched netlist of the flow
 if [ -z "$netlist" ]; then
-  netlist=$(ls -t build/flow/6_final.v build/flow/5_place.v build/flow/5_1_global.v 2>/dev/null | head -1 || true)
-  [ -n "$netlist" ] || fail "no stitched netlist under build/flow"
+  netlist=$(flow=${FLOW_OUT:-build/flow}; ls -t $flow/6_final.v $flow/5_place.v $flow/5_1_global.v 2>/dev/null | head -1 || true)
+  [ -n "$netlist" ] || fail "no stitched netlist under ${FLOW_OUT:-build/flow}"
 fi
 [ -f "$netlist" ] || fail "no netlist $netlist"
 echo "scan shift: $netlist${fault:+, fault $fault}"

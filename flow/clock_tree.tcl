@@ -345,6 +345,9 @@ estimate_parasitics -placement
 # repair over all cells took in some 4,300 buffers for no gain in one run and
 # none in the next of the same netlist, so the sizing of every cell waits for
 # the repairs on global-route estimates, which close setup with sizing alone.
+if {[add_shift_mode]} {
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_failing_options
 # The kit's delay cells fall under the dont-use pattern of the fractional
 # drives. Hold repair may use them, here and after global routing and in the

@@ -40,7 +40,32 @@ foreach end [get_fanout -from $port_inputs -endpoints_only -flat] {
 set_clock_uncertainty -hold $route_port_hold_uncertainty [lsort -unique $port_clock_pins]
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == $macro_clock_pin"]
 set_clock_uncertainty -hold $route_macro_hold_uncertainty $macro_clock_pins
+
+# Registers behind the stream inputs may take more, so that the hand-off
+# model, which reads their hold below the flat block's, keeps its margin
+set stream_clock_pins {}
+if {$route_stream_hold_uncertainty > $route_port_hold_uncertainty} {
+  foreach end [get_fanout -from [get_ports {s_axis_* m_axis_tready} -filter "direction == input"] -endpoints_only -flat] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+    if {[llength $clock_pin]} {
+      lappend stream_clock_pins $clock_pin
+    }
+  }
+  set stream_clock_pins [lsort -unique $stream_clock_pins]
+  set_clock_uncertainty -hold $route_stream_hold_uncertainty $stream_clock_pins
+  puts "eco: hold uncertainty $route_stream_hold_uncertainty ps at [llength $stream_clock_pins] registers behind stream inputs"
+}
 puts "eco: hold uncertainty $route_port_hold_uncertainty ps at [llength [lsort -unique $port_clock_pins]] registers behind input ports, $route_macro_hold_uncertainty ps at [llength $macro_clock_pins] SRAMs"
+# A shift mode of its own takes the same hold uncertainties
+if {[add_shift_mode]} {
+  set_mode shift
+  set_clock_uncertainty -hold $route_port_hold_uncertainty [lsort -unique $port_clock_pins]
+  set_clock_uncertainty -hold $route_macro_hold_uncertainty $macro_clock_pins
+  if {[llength $stream_clock_pins]} {
+    set_clock_uncertainty -hold $route_stream_hold_uncertainty $stream_clock_pins
+  }
+  set_mode func
+}
 
 # The hand-off model times the stream outputs' hold from the earliest
 # register of the tree, so their minimum output delay here is lowered by the

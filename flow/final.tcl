@@ -17,11 +17,16 @@ write_verilog $::env(FLOW_OUT)/6_final.v
 # The kit has one set of extraction rules, so one SPEF serves both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/6_final.spef
+add_shift_mode
 read_spef $::env(FLOW_OUT)/6_final.spef
 
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
-foreach corner {slow fast} {
+set scenes {slow fast}
+if {[info exists ::layout_shift_scenes]} {
+  lappend scenes {*}$::layout_shift_scenes
+}
+foreach corner $scenes {
   report_checks -path_delay max -corner $corner -group_path_count $report_paths -format full \
     -fields {fanout cap slew} -digits 1 > $reports/final_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count $report_paths -format full \

@@ -133,8 +133,28 @@ place_column [dict get $macros work_1_1_data] [dict get $macros work_1_1_pos] \
 
 # The four index banks in facing pairs on the south edge, either side of the clock entry
 set centre_x [expr {$core_left + $core_width / 2.0}]
-set pair_west_face [expr {$centre_x - $clock_gap / 2.0 - $index_width - $index_channel}]
-set pair_east_face [expr {$centre_x + $clock_gap / 2.0 + $index_width}]
+if {$floorplan_style eq "compact"} {
+  # The outer bank of each pair stands under its inner column's data macro,
+  # back to back with that column's position macro, and its partner faces it
+  # across the index channel; the clock gap is what the centre leaves
+  proc macro_edge {name side} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double($side eq "west" ? [$box xMin] : [$box xMax]) / $dbu}]
+  }
+  # A gap of index_macro_gap at least, to whole sites, between the backs
+  set west_x [expr {[macro_edge [dict get $macros work_1_0_pos] east] + $index_macro_gap}]
+  set west_x [expr {$core_left + ceil(($west_x - $core_left) / $site_width - 1e-6) * $site_width}]
+  set east_x [expr {[macro_edge [dict get $macros work_1_1_pos] west] - $index_macro_gap - $index_width}]
+  set east_x [on_grid $east_x $core_left $site_width]
+  set pair_west_face [expr {$west_x + $index_width}]
+  set pair_east_face [expr {$east_x - $index_channel}]
+  set clock_gap [expr {$pair_east_face - $index_width - ($pair_west_face + $index_channel + $index_width)}]
+  puts [format "floorplan: index pairs against the inner columns, clock gap %.2f um" $clock_gap]
+} else {
+  set pair_west_face [expr {$centre_x - $clock_gap / 2.0 - $index_width - $index_channel}]
+  set pair_east_face [expr {$centre_x + $clock_gap / 2.0 + $index_width}]
+}
 foreach {bank face pins_east} [list \
     0 $pair_west_face 1 \
     1 [expr {$pair_west_face + $index_channel}] 0 \
@@ -149,6 +169,24 @@ foreach {bank face pins_east} [list \
   }
   place_macro -macro_name [dict get $macros index_$bank] \
     -location [list [on_grid $x $core_left $site_width] $core_bottom] -orientation $orient -exact
+}
+
+# No two macros overlap, and the clock entry keeps rows between the pairs
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach other $boxes {
+      lassign $other name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        error "floorplan: [$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$clock_gap < 2 * $macro_halo_x + 2.0} {
+  error [format "floorplan: a clock gap of %.2f um leaves no rows for the clock entry" $clock_gap]
 }
 
 foreach inst [$block getInsts] {
@@ -198,8 +236,14 @@ proc place_row {pins x_from x_to y} {
   }
 }
 
-set centre_west [expr {$west_inner_face + $data_width + $macro_halo_x + $pin_edge_margin}]
-set centre_east [expr {$east_inner_face - $data_width - $macro_halo_x - $pin_edge_margin}]
+if {$north_pin_span eq "centre"} {
+  set centre_west [expr {$west_inner_face + $data_width + $macro_halo_x + $pin_edge_margin}]
+  set centre_east [expr {$east_inner_face - $data_width - $macro_halo_x - $pin_edge_margin}]
+} else {
+  # A span of this width centred on the die, over the band above the columns
+  set centre_west [expr {$centre_x - $north_pin_span / 2.0}]
+  set centre_east [expr {$centre_x + $north_pin_span / 2.0}]
+}
 place_row $north_pins $centre_west $centre_east $die_height
 
 # South ports: APB west of the index banks, scan east of them, clocks and
@@ -224,10 +268,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
-set south_west_from [expr {$west_inner_face + $data_width + $macro_halo_x + $pin_edge_margin}]
-set south_west_to [expr {$pair_west_face - $index_width - $macro_halo_x - $pin_edge_margin}]
-set south_east_from [expr {$pair_east_face + $index_channel + $index_width + $macro_halo_x + $pin_edge_margin}]
-set south_east_to [expr {$east_inner_face - $data_width - $macro_halo_x - $pin_edge_margin}]
+if {$floorplan_style eq "compact"} {
+  # The index pairs fill the centre, so the APB pins run from the west
+  # channel to the clock gap and the scan pins from the clock gap to the east
+  # channel, under the inner columns and the index pairs
+  set south_west_from [expr {$core_left + $data_width + $macro_halo_x + $pin_edge_margin}]
+  set south_west_to [expr {$centre_x - $clock_gap / 2.0 - $pin_edge_margin}]
+  set south_east_from [expr {$centre_x + $clock_gap / 2.0 + $pin_edge_margin}]
+  set south_east_to [expr {$core_right - $data_width - $macro_halo_x - $pin_edge_margin}]
+} else {
+  set south_west_from [expr {$west_inner_face + $data_width + $macro_halo_x + $pin_edge_margin}]
+  set south_west_to [expr {$pair_west_face - $index_width - $macro_halo_x - $pin_edge_margin}]
+  set south_east_from [expr {$pair_east_face + $index_channel + $index_width + $macro_halo_x + $pin_edge_margin}]
+  set south_east_to [expr {$east_inner_face - $data_width - $macro_halo_x - $pin_edge_margin}]
+}
 place_row $apb_pins $south_west_from $south_west_to 0
 place_row $scan_pins $south_east_from $south_east_to 0
 

@@ -38,6 +38,9 @@ set_dont_use $slew_repair_dont_use
 repair_design -slew_margin $route_slew_margin {*}$repair_design_options
 unset_dont_use $slew_repair_dont_use
 set_dont_use $layout_dont_use_cells
+if {[add_shift_mode]} {
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
 # No hold repair here: the global-route estimates of the SRAMs' clock paths
 # and of the scan hops between leaves read hold up to several ps off the

@@ -87,6 +87,11 @@ set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set max_placed_utilization 70
+# Base C's floorplan: the APB and scan pins between the inner columns and the
+# index pairs; the stream pins over the centre (a derivative may change both)
+set layout_config base
+set floorplan_style base
+set north_pin_span centre
 
 # Work bank columns face each other across their read channel; the index
 # banks face in pairs across a narrower one.
@@ -319,6 +324,8 @@ set route_hold_margin 15
 # record, section Hold margins). Base B's layouts had shown 5.6 and 8.8 ps.
 set route_macro_hold_uncertainty 13
 set route_port_hold_uncertainty 11
+# Registers behind the stream inputs; base C gives them the port figure
+set route_stream_hold_uncertainty $route_port_hold_uncertainty
 # Stream outputs: the hand-off timing model counts their early arcs from the
 # earliest register of the clk tree, and at FF in func_aged it read the
 # s_axis_tready hold 17.2 ps under the flat block's +11.7 ps, so -5.5 ps, on
@@ -378,11 +385,42 @@ proc read_kit_corners {} {
   }
 }
 
-# Constraints of the stages from the clock tree on
+# Constraints of the stages from the clock tree on. Base C times one mode,
+# the flow's SDC with the scan controls free. A configuration that names
+# layout_shift_sdc times its functional mode here, LAYOUT_SDC with the scan
+# controls held, and once the tree stands add_shift_mode adds the shift
+# mode before the repairs of setup and hold.
+set layout_shift_sdc ""
+if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
+  set layout_shift_sdc $::env(LAYOUT_SHIFT_SDC)
+}
 proc read_layout_constraints {} {
-  global repair_output_load
-  read_sdc $::env(LAYOUT_SDC)
+  global repair_output_load layout_shift_sdc
+  if {$layout_shift_sdc ne "" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_sdc -mode func $::env(LAYOUT_SDC)
+  } else {
+    read_sdc $::env(LAYOUT_SDC)
+  }
   set_load $repair_output_load [all_outputs]
+}
+
+# The shift mode, with the shift SDC, in scenes of its own at both corners,
+# so that the repairs see shift hold beside functional timing and shift
+# setup at its 100 MHz. The sizing steps run before it, in the functional
+# mode alone: each of their queries would time all four scenes. Parasitics
+# are estimated or read again after it. Returns 1 if it added the mode.
+proc add_shift_mode {} {
+  global layout_shift_sdc slow_libs fast_libs macro_libs
+  if {$layout_shift_sdc eq "" || [info exists ::layout_shift_scenes]} {
+    return 0
+  }
+  read_sdc -mode shift $layout_shift_sdc
+  define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+  define_scene shift_fast -mode shift -liberty [concat $fast_libs $macro_libs]
+  set ::layout_shift_scenes {shift_slow shift_fast}
+  set_mode func
+  puts "layout modes: func at slow and fast, shift at shift_slow and shift_fast"
+  return 1
 }
 
 # Wire values of the kit. M8 and M9 have no resistance in the kit's file,
@@ -407,6 +445,12 @@ proc run_hook {name} {
 # single net's layers, so the tool in use defines this in its settings hook.
 proc hold_nets_to_layers {nets layers} {
   error "hold_nets_to_layers: the router in use has no layer range for single nets; its settings hook must define this"
+}
+
+# A derivative's settings on top of base C's: its outline, macro places, pins
+# and repairs (FLOW_CONFIG names the file; base C sets none)
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  source $::env(FLOW_CONFIG)
 }
 
 run_hook settings

@@ -4,9 +4,10 @@ include Makefile
 THREADS := 4
 
 .PHONY: turned-macro pin-wrong-edge moved-outline trunk-on-m4 signal-on-m8 macro-off-grid supply-pin-open \
-        final-floorplan-check
+        final-floorplan-check over-slot index-bank-moved
 
-turned-macro pin-wrong-edge moved-outline trunk-on-m4 signal-on-m8 macro-off-grid supply-pin-open:
+turned-macro pin-wrong-edge moved-outline trunk-on-m4 signal-on-m8 macro-off-grid supply-pin-open \
+over-slot index-bank-moved:
 	$(PNR_RUN) tests/faults/$(subst -,_,$@).tcl
 
 # The floorplan check on the final layout, as make signoff runs it

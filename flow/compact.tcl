@@ -1,0 +1,39 @@
+# Compact derivative (release 1.7): base C's netlist, function, grade,
+# clocks, port budgets, modes and spare plan in a square slot of at most
+# 163.0 x 163.0 um. Sourced by flow/settings.tcl on top of base C's settings
+# when FLOW_CONFIG names this file; everything not set here is base C's
+# (Calambac-DICT specification, section Compact derivative).
+
+set layout_config compact
+
+# Outline: the largest whole sites and rows inside the slot with base C's
+# 2.16 um margin. 2,938 sites of 0.054 um and 587 rows of 0.27 um give a
+# core of 158.652 x 158.49 um, so the die is 162.972 x 162.81 um, 26,533.5
+# um2. The synthesized netlist's cells, spares and macros start at 61.10%
+# of this core (floorplan stage, placement trial).
+set core_width 158.652
+set core_height 158.49
+set core_aspect 1.0
+set core_utilization 0.61
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set slot_size 163.0
+set max_placed_utilization 80
+
+# Macros: base C's columns on the west and east edges, pin faces across the
+# 20 um work channels, and the index banks in facing pairs across 10 um
+# channels on the south edge. The centre is too narrow for the pairs side by
+# side, so the outer bank of each pair stands under its inner column's data
+# macro, back to back with the column's position macro, and the clock gap is
+# what the centre leaves (14.59 um).
+set floorplan_style compact
+set work_channel 20.0
+set index_channel 10.0
+# between the back of an outer index bank and the position macro beside it
+set index_macro_gap 0.216
+
+# Pins: the stream pins at base C's pitch over 111.552 um centred on the
+# die, so that the page assembler meets the same pitch in every slot; the
+# APB pins on the south edge from the west channel to the clock gap, the
+# scan pins from the clock gap to the east channel
+set north_pin_span 111.552
