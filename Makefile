@@ -38,6 +38,9 @@ else ifeq ($(CONFIG),compact)
   SIGNOFF_CONFIG := signoff/calambac_dict_compact.toml
   VIEWS_DIR ?= views/compact
   LAYOUT_PICTURE := doc/layout_compact.png
+  # Stream input hold in the hand-off models (specification, section
+  # Compact derivative)
+  export MODEL_STREAM_HOLD_MIN := 5
   # From the clock tree on, functional timing holds the scan controls as the
   # functional modes do, and shift hold is repaired in scenes of its own.
   # SCAN_CONTROLS=free gives base C's handling, for comparison.
@@ -73,7 +76,7 @@ LAYOUT_MODES := LAYOUT=$(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
         layout-handoff layout-views handoff views base-handoff base-views compact-handoff compact-views \
         base-signoff compact-signoff config-signoff compact-ci reports picture ci ci-flow ci-check floorplan-check clock-report \
         estimate-error cell-groups census gating-bench gate-report \
-        equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench sorter-bench clean-flow FORCE
+        slot-drop model-budgets equivalence cases sim signoff own-checks spare-check spare-trial entries-wrap-bench sorter-bench clean-flow FORCE
 
 all: reports
 
@@ -232,11 +235,15 @@ layout-handoff: $(FLOW)/6_final.def $(FLOW)/6_final.gds clock-report
 	cp $(FLOW)/6_final.gds $(HANDOFF)/calambac_dict.gds
 	cp $(GRADE) $(HANDOFF)/long_life.tcl
 	cp $(REPORTS)/clock_report_slow.txt $(HANDOFF)/calambac_dict_clock_wire.txt
-	python3 checks/model_budgets.py $(HANDOFF) $(REPORTS) 2>&1 | tee $(LOGS)/model_budgets.log
+	$(MAKE) model-budgets
 	python3 checks/abstract_check.py $(HANDOFF) 2>&1 | tee $(LOGS)/abstract_check.log
 	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name 'calambac_dict_files.txt*' -printf '%f %s\n' | sort > calambac_dict_files.txt.new
 	mv $(HANDOFF)/calambac_dict_files.txt.new $(HANDOFF)/calambac_dict_files.txt
 	cat $(HANDOFF)/calambac_dict_files.txt
+
+# Port budgets of the hand-off timing models against the flat block
+model-budgets:
+	python3 checks/model_budgets.py $(HANDOFF) $(REPORTS) 2>&1 | tee $(LOGS)/model_budgets.log
 
 # The committed text views, refreshed from the hand-off
 VIEWS := calambac_dict.lef calambac_dict_pins.txt calambac_dict_clock_wire.txt \
@@ -458,3 +465,22 @@ xcheck: $(FLOW)/5_1_global.odb
 random-start:
 	checks/random_start.sh
 include eco/eco.mk
+
+# Static drop of the derivative in each slot of the controller's row. The
+# slots stand 163 um apart, which is no multiple of the 50 um bump pitch, so
+# each slot sees the bump array at another offset; sign-off's configuration
+# holds the first slot's. Each further slot gets a copy of that configuration
+# with its own feed points, and sign-off's drop check alone runs on it.
+SLOT_PITCH := 163.0
+SLOT_DROP := $(FLOW)/slot_drop
+slot-drop: $(FLOW)/6_final.def
+	@mkdir -p $(SLOT_DROP)
+	for slot in 1 2 3; do \
+	  shift=$$(python3 -c "print($$slot * $(SLOT_PITCH))"); \
+	  BUMP_SHIFT_X=$$shift $(PNR_RUN) flow/power_sources.tcl 2>&1 | grep '^sources\.' > $(SLOT_DROP)/sources_$$slot.txt; \
+	  [ $$(wc -l < $(SLOT_DROP)/sources_$$slot.txt) -eq 2 ] || { echo "slot drop: no feed points for slot $$slot"; exit 1; }; \
+	  mkdir -p $(SLOT_DROP)/slot$$slot/signoff; \
+	  python3 flow/slot_config.py $(SIGNOFF_CONFIG) $(SLOT_DROP)/sources_$$slot.txt > $(SLOT_DROP)/slot$$slot/signoff/$(notdir $(SIGNOFF_CONFIG)); \
+	  $(SIGNOFF) run $(SLOT_DROP)/slot$$slot/signoff/$(notdir $(SIGNOFF_CONFIG)) --only ir --out $(BUILD)/signoff/slot_drop_$$slot \
+	    2>&1 | tee $(LOGS)/slot_drop_$$slot.log || exit 1; \
+	done

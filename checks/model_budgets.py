@@ -2,15 +2,20 @@
 # Port budgets of the hand-off timing models, and their agreement with the flat block
 #
 # Usage: python3 checks/model_budgets.py [HANDOFF_DIR [REPORTS_DIR]]
+# MODEL_STREAM_HOLD_MIN (ps) sets the least hold slack of the stream inputs in
+# every model; the compact derivative asks for 5 ps
 
 import fnmatch
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 handoff = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/handoff")
 reports = Path(sys.argv[2] if len(sys.argv) > 2 else "build/flow/reports")
+
+STREAM_HOLD_MIN = float(os.environ.get("MODEL_STREAM_HOLD_MIN") or 0.0)
 
 # Specification's clocks and port budgets, in ps and fF
 PERIODS = {"clk": 833.0, "pclk": 10000.0}
@@ -317,6 +322,9 @@ def check_model(mode, corner, session):
             fail(f"{label}: {title} misses setup by {-worst_setup[1][1]:.1f} ps at {worst_setup[0]}")
         if worst_hold[1][2] < 0:
             fail(f"{label}: {title} misses hold by {-worst_hold[1][2]:.1f} ps at {worst_hold[0]}")
+        if title == "stream in" and worst_hold[1][2] < STREAM_HOLD_MIN:
+            fail(f"{label}: {title} hold slack {worst_hold[1][2]:+.1f} ps at {worst_hold[0]}, "
+                 f"under the {STREAM_HOLD_MIN:+.1f} ps asked of the model")
     print(f"{label}: not budgeted {len(unbudgeted)} ports (clocks, resets, scan)")
 
 

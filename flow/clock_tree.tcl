@@ -335,11 +335,13 @@ report_clock_skew
 report_clock_latency
 
 # Limits, drivers sized first, then setup and hold at both corners
+free_scan_controls
 size_weak_drivers [expr {$grade_max_transition_data * (100 - $size_slew_margin) / 100.0}] [driver_sizes $layout_dont_use_cells]
 set_dont_use $slew_repair_dont_use
 repair_design -slew_margin $place_slew_margin {*}$repair_design_options
 unset_dont_use $slew_repair_dont_use
 set_dont_use $layout_dont_use_cells
+hold_scan_controls
 estimate_parasitics -placement
 # Only the failing paths are repaired here, a few cells at a time. The
 # repair over all cells took in some 4,300 buffers for no gain in one run and

@@ -37,3 +37,27 @@ set index_macro_gap 0.216
 # APB pins on the south edge from the west channel to the clock gap, the
 # scan pins from the clock gap to the east channel
 set north_pin_span 111.552
+
+# Spares. With base C's reach of 10 um in x, the grid points beside the inner
+# columns and the index banks found no row pair within reach, and 13 of the
+# 54 grid clusters went to the band above the columns, up to 116 um from
+# their points (attempt 2). The nearest rows with room lie up to 13.1 um away
+# in x, in the channels.
+set spare_cluster_reach 14.0
+
+# SRAM clock lead. On the layout of attempt 3 index bank 0 led the mean
+# register by 20.7 ps on global routes and by 57.3 ps routed, so the skew at
+# SS came to 81.4 ps. SRAMs that lead by more than 10 ps on global routes
+# get a buffer in front of their clock pins.
+set macro_clock_lead 10
+
+# ECO hold uncertainties. On the first routed layout (attempt 2) sign-off's
+# extraction read SRAM inputs up to 3.9 ps and port-fed registers up to 2.6
+# ps under the flow's at FF in func_aged (flow/hold_gap.tcl). Base C's gap
+# at the SRAMs moved by 0.6 ps between two layouts, so the SRAMs keep 13 ps
+# and the port-fed registers 11 ps. The hand-off model read the stream
+# inputs' hold 13.7 ps under the flat block's, -1.9 ps at s_axis_tdata[28]
+# against the +5 ps asked, so the registers behind them take 10 ps more.
+set route_macro_hold_uncertainty 13
+set route_port_hold_uncertainty 11
+set route_stream_hold_uncertainty 21

@@ -158,7 +158,9 @@ if {$setup_before >= $route_setup_margin && $hold_before >= $route_hold_margin &
   }
   puts "eco: [llength $resized] clock drivers made stronger"
 
+  free_scan_controls
   repair_design
+  hold_scan_controls
   repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization {*}$repair_failing_options
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $route_hold_margin -max_utilization $max_utilization {*}$repair_hold_options

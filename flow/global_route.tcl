@@ -32,12 +32,14 @@ macro_clock_lead_control [ord::get_db_block] -global_routing
 # drivers here, where the ECO did it in release 1.0
 strengthen_clock_buffers [ord::get_db_block] $clock_sizes \
   [expr {$grade_max_transition_clock * (100 - $route_slew_margin) / 100.0}]
+free_scan_controls
 size_weak_drivers [expr {$grade_max_transition_data * (100 - $route_slew_margin) / 100.0}] \
   [driver_sizes $layout_dont_use_cells]
 set_dont_use $slew_repair_dont_use
 repair_design -slew_margin $route_slew_margin {*}$repair_design_options
 unset_dont_use $slew_repair_dont_use
 set_dont_use $layout_dont_use_cells
+hold_scan_controls
 if {[add_shift_mode]} {
   estimate_parasitics -global_routing
 }

@@ -36,8 +36,16 @@ proc strap_centres {name} {
   return $centres
 }
 
+# A slot further east in the controller's row sees the bump array shifted:
+# BUMP_SHIFT_X (um) moves the array west by that much, modulo the pitch
+set shift_x 0.0
+if {[info exists ::env(BUMP_SHIFT_X)] && $::env(BUMP_SHIFT_X) ne ""} {
+  set shift_x $::env(BUMP_SHIFT_X)
+}
+
 dict for {net offset} $bump_offsets {
   lassign $offset x_offset y_offset
+  set x_offset [expr {fmod(fmod($x_offset * $bump_pitch - $shift_x, $bump_pitch) + $bump_pitch, $bump_pitch) / $bump_pitch}]
   set straps [strap_centres $net]
   set points {}
   for {set y [expr {$y_offset * $bump_pitch}]} {$y < $height} {set y [expr {$y + $bump_pitch}]} {

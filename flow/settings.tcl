@@ -202,6 +202,9 @@ set spare_max_tie_loads 12
 # row's centre at most half a micron from the first's
 set spare_rows {{flop inv0 buf tie_lo mux} {xor nand nor inv1 aoi oai tie_hi}}
 set spare_cluster_offset 0.5
+# A cluster takes the nearest row pair with room within this distance in x
+# of its grid point
+set spare_cluster_reach 10.0
 # Clusters: a grid of 9 x 6 over the core (25.0 x 23.4 um cells, so no point
 # of the core lies more than 17.2 um from a grid point), and four more among
 # the registers of each control unit; the encoder's control registers are
@@ -344,6 +347,11 @@ set max_utilization 75
 # slack is above the gate.
 set route_adjustment 0.25
 set route_gate_wns -20
+# A comparison run may route past the gate (ROUTE_GATE_WNS); a release
+# layout never does
+if {[info exists ::env(ROUTE_GATE_WNS)] && $::env(ROUTE_GATE_WNS) ne ""} {
+  set route_gate_wns $::env(ROUTE_GATE_WNS)
+}
 set route_threads 8
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
@@ -402,6 +410,26 @@ proc read_layout_constraints {} {
     read_sdc $::env(LAYOUT_SDC)
   }
   set_load $repair_output_load [all_outputs]
+}
+
+# Where the functional mode holds the scan controls, the limit repairs free
+# them, so that their trees keep within the transition limit that sign-off
+# holds them to. Base C's layout SDC leaves them free throughout.
+proc free_scan_controls {} {
+  global layout_shift_sdc scan_control_ports
+  if {$layout_shift_sdc ne ""} {
+    foreach port $scan_control_ports {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+proc hold_scan_controls {} {
+  global layout_shift_sdc scan_control_ports
+  if {$layout_shift_sdc ne ""} {
+    foreach port $scan_control_ports {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
 }
 
 # The shift mode, with the shift SDC, in scenes of its own at both corners,

@@ -183,14 +183,14 @@ proc spare_slot {row_entry width x site} {
 # macros come in segments, so each height may hold several.
 proc spare_place_cluster {block rows_var name x y} {
   upvar 1 $rows_var rows
-  global spare_rows spare_masters spare_prefix spare_cluster_offset
+  global spare_rows spare_masters spare_prefix spare_cluster_offset spare_cluster_reach
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
   set site [[[lindex [lindex $rows 0] 0] getSite] getWidth]
   set height [[[lindex [lindex $rows 0] 0] getSite] getHeight]
-  set reach [expr {10 * $dbu}]
+  set reach [expr {$spare_cluster_reach * $dbu}]
   set widths {}
   foreach group $spare_rows {
     set width 0

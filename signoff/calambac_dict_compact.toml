@@ -189,6 +189,13 @@ command = "make CONFIG=compact -o build/compact/flow/5_1_global.odb floorplan-ch
 says = "floorplan check: FAIL index bank 0 is not under the data macro of its inner column"
 needs = ["build/compact/flow/5_place.odb"]
 
+[[fault]]
+name = "compact_stream_hold_short"
+build = "python3 tests/faults/handoff_stream_hold_short.py"
+command = "make CONFIG=compact model-budgets"
+says = "under the +5.0 ps asked of the model"
+needs = ["build/compact/flow/handoff/calambac_dict_func_aged_ff.lib"]
+
 # Committed hand-off views of the derivative, refreshed by make views and
 # proven equal to the ones that make handoff builds
 [[rebuilt]]
