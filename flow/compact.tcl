@@ -50,6 +50,11 @@ set spare_cluster_reach 14.0
 # SS came to 81.4 ps. SRAMs that lead by more than 10 ps on global routes
 # get a buffer in front of their clock pins.
 set macro_clock_lead 10
+# Those buffers drive one SRAM pin each, and the 59 of BUFx12f on that
+# layout took 0.70 mW against base C's 31 and 0.45 mW, which put the logic
+# power 0.15 mW over its 11.0 mW (run record-compact-d31524b), so they are
+# the weakest clock buffer
+set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # ECO hold uncertainties. On the first routed layout (attempt 2) sign-off's
 # extraction read SRAM inputs up to 3.9 ps and port-fed registers up to 2.6

@@ -51,7 +51,7 @@ proc chain_head {inst} {
 # SRAM later than the mean register first moves the head of its chain to the
 # net above the one it joins, up to macro_clock_climb levels.
 proc macro_clock_lead_control {block estimate} {
-  global macro_clock_pin macro_clock_buffer macro_clock_lead macro_clock_delays macro_clock_climb
+  global macro_clock_pin macro_clock_delay_buffer macro_clock_lead macro_clock_delays macro_clock_climb
   global grade_clock_layer_range
   set dbu [$block getDbUnitsPerMicron]
   set register_mean [mean_register_arrival $block]
@@ -93,7 +93,7 @@ proc macro_clock_lead_control {block estimate} {
       set iterm [$inst findITerm $macro_clock_pin]
       lassign [$iterm getAvgXY] found pin_x pin_y
       set feed [[$iterm getNet] getName]
-      insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+      insert_buffer -buffer_cell $macro_clock_delay_buffer -load_pins $pin \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
         -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay
       # The net into the new buffer reaches no sink now, so it keeps to the

@@ -280,6 +280,8 @@ set clock_max_wire 40
 # layout (release 1.2 record, section Clock tree), so the lead stays at 25.
 set macro_clock_lead 25
 set macro_clock_delays 4
+# The buffers that the lead control puts in front of an SRAM's clock pin
+set macro_clock_delay_buffer $macro_clock_buffer
 # An SRAM that comes out later than the mean register moves up the tree
 # first, by at most this many levels
 set macro_clock_climb 3
