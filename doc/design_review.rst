@@ -20,7 +20,10 @@ metal-only layout, and DR-39 from writing its testbench. DR-40 to DR-44
 came from a fresh review of the speed grade of release 1.6 (specification,
 sections ECO 2 in the mainline and Speed grade 1.20 GHz) on the
 requirements, the specification, the release plan and the first placements
-at 833 ps.
+at 833 ps. DR-45 to DR-50 came from a fresh review of the compact derivative
+of release 1.7 (specification, section Compact derivative) on the
+requirements, the specification and the release plan, held after its first
+placements.
 
 In the last column, testbench runs are named by their plusargs, the project's
 own checks by their make target or script, and layout runs by their name in
@@ -507,3 +510,76 @@ the run table.
      - minor
      - The table is corrected.
      - ``make gate-report``; sign-off ``clocks`` (port budgets)
+   * - DR-45
+     - The derivative's layout scenes were described as "the functional SDC"
+       and "the shift SDC", which default to the fresh derates (cells 1.05).
+       A path that setup repair leaves at +30 ps with 720 ps of library
+       delay then reads -15.4 ps in ``func_aged``, and a scan hop padded to
+       15 ps with 100 ps of uncommon capture clock reads 8.7 ps in
+       ``shift_aged``.
+     - serious
+     - The flow's functional scenes read ``constraints/func_aged.sdc`` and
+       its shift scenes ``constraints/shift_aged.sdc``, both with the aged
+       derates (cells 1.113), and the specification names them.
+     - stage logs of ``route-compact-5`` (both SDCs read from the clock
+       tree on); sign-off ``slack`` on the derivative (every mode and
+       corner)
+   * - DR-46
+     - The specification counted 8,664 um2 for the macros with their
+       halos. They cover 10,652 um2, so the cells stood at 58.8% of the
+       rows at the first placement, not 51.7%, and the centre's rows hold
+       at least 3,030 um2 of flops in 4,969 um2.
+     - moderate
+     - The density is taken from the rows that the floorplan cuts, and the
+       specification gives the corrected figures. The centre was judged at
+       placement and global routing before any blockage was added: the
+       paths by unit and the congestion report showed no need for one.
+     - ``flow/path_groups.tcl`` at placement and global routing of
+       ``route-compact-2`` and ``route-compact-5`` (no overflow)
+   * - DR-47
+     - The four slots stand about 163 um apart, no multiple of the 50 um
+       bump pitch, so each slot sees the bump array at another offset
+       (16, 12, 12 and 12 VDD pads; 9, 9, 12 and 9 VSS). Sign-off's
+       configuration holds only the first slot's feed points, and the VSS
+       pads of the fourth slot stand up to 46 um from the west data column.
+     - moderate
+     - The drop is measured for the other three slots with sign-off's own
+       drop check, each on a copy of the configuration with that slot's
+       feed points (``make CONFIG=compact slot-drop``), and the
+       integration notes give the worst slot.
+     - ``make CONFIG=compact slot-drop`` on ``route-compact-3``
+   * - DR-48
+     - Base C's ECO margins give the stream inputs +0.6 ps of hold in the
+       hand-off model, because the model reads them about 17 ps under the
+       flat block. The flow-to-sign-off gap that the plan measures is only
+       about 3 ps, so the +5 ps target would be missed again.
+     - moderate
+     - The derivative's ECO times the registers behind the stream inputs
+       with 21 ps of hold uncertainty, 10 ps more than the other port-fed
+       registers, from the model-to-flat gap of 13.7 ps measured on
+       ``route-compact-2``. The model budget check fails when a stream
+       input's model hold is under the +5 ps that the derivative asks; it
+       was seen to fail on base C's views (+0.6 ps at
+       ``s_axis_tdata[30]``).
+     - ``make CONFIG=compact handoff`` (model budgets)
+   * - DR-49
+     - The requirements fix the outline as a 1.6:1 rectangle at 50%
+       starting utilization. In a 163 um square a 1.6:1 core is 97.6 um
+       tall, under the 127 um of a bank column, and 50% needs 30,725 um2,
+       more than the slot.
+     - moderate
+     - The derivative departs from that rule by the release plan: its
+       outline is the slot's square, 1:1 at 61.10%, which the
+       specification records. Base C keeps the rule. The floorplan check
+       holds each configuration to its own outline.
+     - ``make CONFIG=compact floorplan-check``; sign-off goal
+       ``die_area_um2``
+   * - DR-50
+     - With base C's reach of 10 um in x, 13 of the 54 grid clusters of
+       spares found no row pair beside the inner columns and index banks
+       and went to the band above the columns, up to 116 um from their grid
+       points, where the first global route had its congestion.
+     - minor
+     - The derivative's clusters may go up to 14 um in x from their grid
+       points, which reaches the rows of the channels.
+     - ``make CONFIG=compact spare-check`` on ``route-compact-5``

@@ -1652,3 +1652,294 @@ on the workload (4,174 at 943 ps) and within the specification's 4,712 on
 every run that measures it (the one-bank pages take 4,633), since the clock
 changes no cycle count. A page of 4,174 cycles takes 3.48 us instead of
 3.94 us.
+
+
+Compact derivative
+------------------
+
+Release 1.7 adds a compact derivative of base C for the controller's cost-down
+die, which tiles its four encoders in square slots of at most 163.0 x 163.0
+um, 20% under base C's die of 33,213 um2. The derivative keeps base C's
+function, grade, clocks (clk 833 ps, pclk 10 ns, shift 10 ns), port budgets,
+modes (``func``, ``func_aged``, ``shift``, ``shift_aged``) and spare plan, and
+its top module is still ``calambac_dict``. What changes is the layout: the
+outline, the macro places, the pins, and the way the flow times the scan
+controls.
+
+Base C stays the product it is, and its layout rebuilds as release 1.6's. The
+RTL, the model, the testbench and the test pages are release 1.6's, and the
+derivative lays out the netlist that synthesis builds for base C. Its settings
+are in ``flow/compact.tcl``, read on top of base C's ``flow/settings.tcl``,
+and it has a separate build folder (``build/compact/``), sign-off
+configuration (``calambac_dict_compact``) and views (``views/compact/``).
+``make CONFIG=compact`` selects it.
+
+**Outline.** The core is the largest whole number of sites and rows that fits
+in the slot with base C's margin of 2.16 um (eight rows) on every side:
+
+::
+
+   width  <= 163.0 - 2 * 2.16 = 158.68 um  ->  2,938 sites of 0.054 um = 158.652 um
+   height <= 163.0 - 2 * 2.16 = 158.68 um  ->    587 rows of 0.27 um   = 158.490 um
+   A_core  = 158.652 * 158.49 = 25,144.8 um2
+   die     = 162.972 x 162.81 um = 26,533.5 um2 (slot limit 26,569 um2)
+
+Base C's core is 224.748 x 140.67 um in a die of 229.068 x 144.99 um. The
+same cells, spares and macros start much fuller in the smaller core:
+
+::
+
+   (A_cell + A_spare + A_macro) / A_core = (6,855.8 + 79.6 + 8,426.9) / 25,144.8 = 61.10%
+
+The floorplan stage reports this figure, the settings hold 0.61, and the
+floorplan check fails above 61.5%. In base C's outline the same netlist starts
+at 48.59%. The macros with their halos and the core's end caps leave 14,463
+um2 of rows (base C 20,561 um2), so the cells' density in their rows is the
+figure that decides routing. At the placement of the second floorplan
+attempt the movable cells took 8,524 um2, 58.9% of the rows.
+
+The requirements set a 1.6:1 outline at 50% starting utilization. The
+derivative departs from that rule by the release plan, because a 1.6:1 core
+in the slot is 97.6 um tall, under the 127.2 um of a bank column, and 50%
+needs 30,725 um2, more than the slot holds. Its outline is the slot's square
+at 61.10%, and the floorplan check holds each configuration to its own
+outline (design review DR-49). Base C keeps the rule.
+
+**Macros.** The twelve macros are base C's. Four data macros
+(``fakeram_256x128``, 16.72 x 84 um) and four position macros
+(``fakeram7_256x32``, 8.36 x 42 um) form four work-bank columns, each a data
+macro at y 45.36 to 129.36 um over its position macro at y 2.16 to 44.16 um,
+126 um tall and standing on the south core edge. The four index banks
+(``fakeram7_256x32``) stand on the same edge at y 2.16 to 44.16 um. Every
+macro has all its signal pins on one vertical edge (M4) and is mirrored (MY)
+where they must face east. From west to east the order follows the data flow
+as in base C: stream A's columns, the index pairs, stream B's columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Macro
+     - Lower-left x (um)
+     - Orientation and pin face
+   * - buffer 0 bank 0, data and position (west outer)
+     - 2.16
+     - MY, east into stream A's channel
+   * - buffer 1 bank 0, data and position (west inner)
+     - 38.88
+     - R0, west into stream A's channel
+   * - index bank 0
+     - 47.466
+     - MY, east into the west index channel
+   * - index bank 1
+     - 65.826
+     - R0, west into the west index channel
+   * - index bank 2
+     - 88.776
+     - MY, east into the east index channel
+   * - index bank 3
+     - 107.136
+     - R0, west into the east index channel
+   * - buffer 1 bank 1, data / position (east inner)
+     - 107.352 / 115.722
+     - MY, east into stream B's channel
+   * - buffer 0 bank 1, data / position (east outer)
+     - 144.072 / 152.442
+     - R0, west into stream B's channel
+
+The work channels between the pin faces are 20 um wide as in base C (x 18.88
+to 38.88 um and 124.072 to 144.072 um), and each index pair faces across a 10
+um channel as in base C. The centre between the inner columns, from 55.6 to
+107.352 um, is 51.8 um wide. Base C's row of four index banks with its two
+channels and its 10 um clock gap needs 4 * 8.36 + 3 * 10 = 63.4 um plus the
+halos, so it cannot stand there. Instead the outer bank of each pair (0 and 3)
+stands under its inner column's data macro, back to back with that column's
+position macro. The settings keep 0.216 um between the two, which the site
+grid makes 0.226 um. The clock gap between the pairs is what remains, 14.59 um
+from 74.186 to 88.776 um (base C 10 um). The halos are 2.16 um in x and 1.08
+um in y, and rows and taps stop at them.
+
+The placement trial kept base C's row of four index banks in the centre
+and narrowed the channels to fit (work 16.2 um, index 6.48 um, clock gap 8.64
+um). It left a pocket beside the position macro of each inner column that the
+power grid could not strap, and the grid generator stopped on an unrepaired
+M2 channel, so the outer banks were moved as above.
+
+**Regions.** The cells are placed by data flow as in base C. Stream A's buffer
+mux, read registers and prefetch fill the west channel, and stream B's the east
+channel. The merge core, dedup and rank stand in the centre between the inner
+columns, and the scatter queues and the encoder stand above and between the
+index pairs at the south centre. The APB registers, crossings and reset
+synchronizers lie along the south edge. The input slice, run former and output
+slice fill the band about 30 um tall above the columns (y 130.4 to 160.7 um),
+under the stream pins. Counted against the core less the macros, the standard
+cells stand at about 53% routed, against 38% in base C. Counted against the
+rows that the halos leave, which is what the placer fills, they stand near 62%
+against base C's 43%, and the centre between the inner columns is the fullest
+region.
+
+**Pins.** All ports are M5 pins on the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - The 295 stream pins in base C's order
+     - x 25.71 to 137.26 um, a span of 111.55 um centred on the die
+   * - South
+     - ``clk``, then ``pclk``, ``prst_n`` and ``rst_n`` beside it
+     - in the clock gap, ``clk`` at x 81.49 um (the centre of the die)
+   * - South
+     - The 81 APB pins
+     - from the west channel (x 22.04 um) to the clock gap
+   * - South
+     - The 34 scan pins (``scan_en``, ``scan_mode``, ``scan_in[0..15]``,
+       ``scan_out[0..15]``)
+     - from the clock gap to the east channel (x 140.8 um)
+
+On the north edge the byte lanes of ``s_axis_tdata`` and ``m_axis_tdata``
+alternate from byte 0 in the west, followed by ``s_axis_tkeep``,
+``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tkeep``,
+``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready``.
+The pitch is base C's, 0.379 um on average and snapped to the M5 tracks, so
+the page assembler meets the same pitch and order in every slot. Note that the
+span now reaches over the inner columns into the band. Pins south of the inner
+columns and the index banks reach their logic over the macros on M5 to M7.
+
+**Grid.** The grid keeps base C's layers and pitches: M1 and M2 follow-pins,
+M5 and M6 straps at 5.4 um that also reach the macros' M4 pins, M7 straps
+every 10 um a net, and M8 and M9 straps 1.92 um wide every 6.4 um a net. The
+controller places one bump of each rail every 50 um, VDD at 12.5 + 50k um and
+VSS at 37.5 + 50k um in both directions from the slot's south-west corner.
+Each bump is a 16 um pad on the nearest M9 strap of its net and feeds each
+strap under it at four points along the strap, which ``flow/power_sources.tcl``
+writes into the sign-off configuration. In the first slot the pattern gives
+16 VDD pads (4 x 4, seven of them at the north and east edges with half the
+pad off the die) and 9 VSS pads (3 x 3), where base C's die has 15 and 12.
+The slots stand about 163 um apart, no multiple of the 50 um pitch, so the
+three slots further east see the array shifted by 13, 26 and 39 um modulo the
+pitch (12, 12 and 12 VDD pads and 9, 12 and 9 VSS pads). Sign-off's
+configuration holds the first slot's feed points, and the drop of the other
+three is measured with sign-off's own drop check on copies of the
+configuration (``make CONFIG=compact slot-drop``, design review DR-47).
+
+The budget is base C's. The SRAMs count 3.40 mW (256x128) and 1.36 mW
+(256x32), 24.5 mW or about 39 mA at 0.63 V, and the logic comes on top. The
+static drop must stay within 2.5% on each rail (15.8 mV), and base C read
+0.88% (VDD) and 1.22% (VSS) at sign-off. Before layout we expected VSS to be
+the rail to watch, because the same current leaves through 9 pads instead of
+12: scaled by the current a pad carries, base C's 1.22% becomes about 1.6%.
+The straps are shorter, and VDD keeps about base C's current a pad in the
+first slot but not in the others (7 of its 16 pads stand half off the die).
+The Calambac-DICT release 1.7 record gives the drop measured in each slot.
+
+**Clock.** ``clk`` enters at the south centre, in the clock gap between the
+index pairs, and the root buffer stands 3.24 um inside the core edge. The
+tree's wire above the leaf level stays on M6 and M7. The targets at SS are a skew of at most 80 ps and an
+insertion delay of at most 340 ps (base C 54.3 and 332.4 ps routed). The
+SRAMs join the tree two levels above the leaves as in base C, and one that
+leads the mean register by more than 10 ps on the clock tree stage's or global
+routing's estimates gets buffers in front of its clock pin (base C 25 ps),
+because routing added up to 37 ps to that lead in the derivative. At the
+clock tree stage of the first placement the latency spread was like base C's,
+136 to 330 ps with the derates.
+
+**Congestion.** It is expected at the SRAM pin faces, which are the mouths of
+the two work channels and of the index channels, and under the stream pins,
+whose band now carries the input and output slices. The first global route
+of the release layout found three gcell edges one track over the adjusted
+capacity, at the back of the west inner column and at the pin face of the
+east inner column, all within the layers' free tracks, and the route after
+the repairs left no overflow (Calambac-DICT release 1.7 record, section
+Closure). Detailed routing starts only from a global route without overflow,
+as for base C.
+
+**Scan controls.** Base C's flow leaves ``scan_mode`` and ``scan_en`` free,
+bounded by one clk period, so that the shift paths get hold repair. At base C's
+clock tree stage (run ``route-833-1``) that read -185.4 ps on ``scan_mode``
+through the reset multiplexers, a path that sign-off holds constant, and global
+routing and the ECO stage spent repairs on it. From the clock tree on, the
+derivative's flow times functional setup and hold with ``func_aged.sdc``,
+which holds ``scan_mode`` and ``scan_en`` at 0 as sign-off's functional modes
+do and carries the aged derates (cells 1.113), so that the flow repairs
+against the worst of the two functional modes (design review DR-45). Before
+each setup and hold repair it adds the shift mode (``shift_aged.sdc`` with
+its 10 ns shift clock, at both corners) in scenes of its own. Shift hold is
+thus repaired beside functional timing, and shift setup is checked at 100 MHz.
+The scan enable tree and the port buffers are built at placement, where the
+controls are free, and every later limit repair frees the controls again, so
+that the trees keep within the 100 ps transition limit, which sign-off holds
+on them in every mode.
+
+**Spares.** The 700 spares stand in 70 clusters, as in base C: a 9 x 6 grid
+over the core, in cells of 17.6 x 26.4 um so that no point of the core is more
+than 15.9 um from a grid point, and four clusters among the registers of each
+of the four control units. A cluster takes the nearest row pair with room
+within 14 um in x of its grid point (base C 10 um), so that the grid points
+beside the inner columns and the index banks find the rows of the channels
+rather than the band above the columns (design review DR-50). Every register must have a spare of each type
+within 25 um, and the spares must be 1% to 2% of the placed cells.
+
+**Hold margins.** The ECO step times SRAM inputs with 13 ps of hold
+uncertainty and registers behind input ports with 11 ps, as base C does,
+because on the derivative's second attempt sign-off's extraction read them
+up to 3.9 and 2.6 ps under the flow's, and base C's SRAM gap had moved by
+0.6 ps between two layouts. The hand-off timing model reads the stream
+inputs' hold about 14 ps under the flat block, so the registers behind the
+stream inputs take 21 ps, which keeps the model's hold at every stream input
+above the +5 ps that the derivative asks (design review DR-48).
+
+**Targets of release 1.7.** Base C's figures are those of run
+``clean-f047a6c`` (Calambac-DICT release 1.6 record, section Before and
+after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Figure
+     - Base C (release 1.6)
+     - Derivative target
+   * - die
+     - 229.068 x 144.99 um, 33,213 um2
+     - at most 163.0 x 163.0 um and 26,569 um2
+   * - setup, ``func_aged`` at SS
+     - +37.2 ps
+     - at least +20 ps, every other mode and corner >= 0
+   * - hold, every mode at FF, gate enables included
+     - +13.5 ps
+     - at least +10 ps
+   * - transition
+     - 47.8 ps worst clock pin
+     - at most 100 ps on data, 50 ps on clocks
+   * - clk skew and insertion at SS
+     - 54.3 / 332.4 ps
+     - at most 80 / 340 ps, clock wire above the leaf on M6 and M7 only
+   * - SLVT cells
+     - 0.00%
+     - at most 25%
+   * - logic power at the workload
+     - 11.00 mW
+     - at most 11.0 mW
+   * - static drop per rail
+     - 0.88% / 1.22%
+     - at most 2.5%
+   * - placed standard cells, spares included
+     - 49,992
+     - at most 52,500
+   * - routing
+     - passed
+     - no global-route overflow, 0 detailed-route violations
+   * - page interval on the workload
+     - 4,174 cycles
+     - at most 4,200 cycles
+   * - scan
+     - 16 chains
+     - every functional flop in a scan chain, shift at 100 MHz
+   * - stream port hold, hand-off timing model, ``func_aged`` at FF
+     - +0.6 ps at ``s_axis_tdata[30]``
+     - at least +5 ps at every port
