@@ -547,7 +547,8 @@ the run table.
        drop check, each on a copy of the configuration with that slot's
        feed points (``make CONFIG=compact slot-drop``), and the
        integration notes give the worst slot.
-     - ``make CONFIG=compact slot-drop`` on ``route-compact-3``
+     - ``make CONFIG=compact slot-drop`` on ``route-compact-5`` (worst
+       slot: VSS 1.62%, the fourth)
    * - DR-48
      - Base C's ECO margins give the stream inputs +0.6 ps of hold in the
        hand-off model, because the model reads them about 17 ps under the

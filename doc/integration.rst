@@ -879,3 +879,116 @@ back with the grade file, the ``func_aged`` SDC of the earlier layout gave the
 same slack at every port as the mode's own constraints, to within 0.001 ps, in
 the router's timer (run ``handoff-f316df3``). No later run repeated that
 readback.
+
+
+Compact derivative
+------------------
+
+Release 1.7 adds a second layout of the same block for the controller's
+cost-down die, which tiles four encoders in square slots of at most 163.0 x
+163.0 um: configuration ``calambac_dict_compact``, 162.972 um wide and
+162.81 um tall (specification, section Compact derivative). Its function,
+registers, clocks, port budgets, modes, scan chains' count and spare plan
+are base C's, so everything above holds for it except what this section
+gives. Its figures are those of run ``clean-9b3dee1`` unless a line names another, and
+its layout is ``route-compact-5`` (Calambac-DICT release 1.7 record). Its
+views are committed in ``views/compact/`` and built by ``make CONFIG=compact
+handoff`` into ``build/compact/flow/handoff/``, with the same file names as
+base C's.
+
+**Pins.** Every signal pin is an M5 rectangle on the die edge, on the same
+edges and in the same order as base C's, and the stream pins keep base C's
+pitch, so the page assembler's wiring to a slot only shifts.
+
+.. list-table:: Pin groups of the derivative (``views/compact/calambac_dict_pins.txt``, x of the pin centres in um)
+   :header-rows: 1
+   :widths: 30 10 20 10 30
+
+   * - Ports
+     - Edge
+     - x
+     - Pins
+     - Order
+   * - ``s_axis_*``, ``m_axis_*``
+     - north
+     - 25.740 to 137.292
+     - 295
+     - as base C
+   * - ``apb_*``
+     - south
+     - 22.044 to 73.212
+     - 81
+     - as base C
+   * - ``pclk``, ``prst_n``, ``clk``, ``rst_n``
+     - south
+     - 76.620 to 83.916
+     - 4
+     - in this order, about 2.4 um apart
+   * - ``scan_*``
+     - south
+     - 89.772 to 140.940
+     - 34
+     - as base C
+
+``clk`` sits at x = 81.468 um, next to the die's centre line at 81.486 um,
+in the gap between the two index pairs. The APB pins lie under the west
+work channel and the west inner column, and the scan pins under the index
+pairs and the east inner column; their wires reach the logic over the SRAMs
+on M5 to M7.
+
+**Clock.** The clk tree enters at the south centre with its root buffer 3.24
+um inside the core edge and keeps its wire above the leaf level on M6 and M7
+(``views/compact/calambac_dict_clock_wire.txt``). At SS the skew is 63.5 ps
+and the insertion delay 335.7 ps, against base C's 54.3 and 332.4 ps, and at
+FF 37.2 and 196.8 ps (own clock report of layout ``route-compact-5``). The
+controller's tree balances to the models' clock tree arcs as for base C.
+
+**Timing models.** The four models (``func`` and ``func_aged`` at SS and FF)
+have base C's arcs and budgets. At FF in ``func_aged`` the stream inputs'
+hold reads +9.5 ps in the model at ``s_axis_tdata[50]`` (+23.8 ps flat),
+where base C's reads +0.6 ps, because the derivative's ECO pads the
+registers behind the stream inputs further (model budget check of layout
+``route-compact-5``).
+
+**Power and drop.** The feed model is base C's bump array laid over the
+slot: one bump of each rail every 50 um, VDD at 12.5 + 50k um and VSS at
+37.5 + 50k um both ways from the slot's south-west corner, each a 16 um pad
+on the nearest M9 strap of its net. In the first slot of the row that gives
+16 VDD pads and 9 VSS pads, and the abstract's supply pins lie under them.
+The slots stand about 163 um apart, so each further slot sees the array at
+another offset, and the drop was measured for each (design review DR-47).
+
+.. list-table:: Static drop of the derivative in each slot of the row (sign-off's ``ir`` check; the first slot from run ``clean-9b3dee1``, the others from ``make CONFIG=compact slot-drop``)
+   :header-rows: 1
+
+   * - Slot
+     - Bump array shifted west by
+     - VDD
+     - VSS
+   * - 1
+     - 0 um
+     - 1.03%
+     - 1.29%
+   * - 2
+     - 163 um
+     - 1.04%
+     - 1.43%
+   * - 3
+     - 326 um
+     - 1.08%
+     - 1.03%
+   * - 4
+     - 489 um
+     - 1.10%
+     - 1.62%
+
+The figures assume that each slot is fed where its own bumps land. The
+abstract's supply pins, however, are those of the first slot's array only,
+so slots 2 to 4 need an abstract with supply pins under their own bumps
+before the controller can connect them there. No such abstract is written
+yet.
+
+The controller's drop budget must set aside 1.10% of the supply on VDD and 1.62% on VSS, the worst slot's for a derivative
+block. The power on the workload is 75.82 mW, of which the SRAMs' estimate
+is 64.91 mW and the logic 10.90 mW (sign-off's ``power``
+check, run ``clean-9b3dee1``).

@@ -12,6 +12,7 @@
 # the macros' LEFs as well, each window left unchecked is told as wholly over
 # a macro, partly over one, or clear of them:
 #     -rd layout_def=build/flow/6_final.def -rd macro_lefs="A.lef B.lef"
+# and for the compact derivative -rd die=162.972x162.81 as well.
 import glob
 import os
 import re
@@ -26,8 +27,18 @@ def fail(message):
     sys.stderr.flush()
     os._exit(1)
 
-COLUMNS, ROWS = 23, 15
+# Base C's die unless -rd die=WIDTHxHEIGHT names another (in um); the deck's
+# windows are about 10 um, so base C has 23 x 15 and the compact derivative's
+# die (-rd die=162.972x162.81) 17 x 17, as its notes count them
 DIE = (229.068, 144.99)
+if globals().get("die"):
+    try:
+        DIE = tuple(float(value) for value in globals()["die"].split("x"))
+    except ValueError:
+        fail(f"die {globals()['die']} is not WIDTHxHEIGHT")
+    if len(DIE) != 2:
+        fail(f"die {globals()['die']} is not WIDTHxHEIGHT")
+COLUMNS, ROWS = (int(-(-size // 10)) for size in DIE)
 width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
 
 

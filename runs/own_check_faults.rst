@@ -209,3 +209,22 @@ bench: seed 1 FAIL'. In runs ``record-6f518cd`` and ``clean-f047a6c`` all 28
 faults were caught::
 
    PASS  faults       28 of 28 items passed, 1190 s
+
+Release 1.7
+-----------
+
+The compact derivative's sign-off configuration carries three faults of its
+own, for the checks that release 1.7 added; base C's 28 stay in base C's
+configuration. ``compact_over_slot`` grows the derivative's die by 1.08 um to
+the east, and the floorplan check prints 'die width 164.052 um, over the slot
+of 163.0 um'. ``compact_index_bank_moved`` moves index bank 0 10.8 um east,
+out from under its inner column, and the check prints 'index bank 0 is not
+under the data macro of its inner column'. ``compact_stream_hold_short``
+raises the hold tables of ``s_axis_tdata[0]`` by 20 ps in the derivative's
+``func_aged`` FF model, and ``make CONFIG=compact model-budgets`` prints
+'under the +5.0 ps asked of the model'. The same check, run by hand with
+``MODEL_STREAM_HOLD_MIN=5`` on base C's views, failed at +0.6 ps at
+``s_axis_tdata[30]``. In run ``record-compact-d31524b`` all three were
+caught::
+
+   PASS  faults       3 of 3 items passed, 7 s

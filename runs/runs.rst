@@ -793,3 +793,111 @@ repair, without taps, fill or decap.
      - 43,572
      - 49,992
      - release_1_6.rst
+   * - place-compact-trial
+     - 4
+     - compact derivative, base C's row of index banks in the square with narrowed channels: stopped at the power grid (PDN-0179)
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not placed
+     - 43,572
+     - not placed
+     - release_1_7.rst
+   * - route-compact-1
+     - 4
+     - compact, outer index banks under the inner columns, stream pins over the centre: routed (flow's extraction)
+     - +29.9 (placement -9.8)
+     - 0
+     - +15.1
+     - 0 (5 edges over on the first global route)
+     - 0 (router)
+     - not measured
+     - 43,572
+     - not measured
+     - release_1_7.rst
+   * - route-compact-2
+     - 4
+     - compact, stream pins at base C's pitch: routed; sign-off ``--only slack,electrical`` (``slack-compact-2``) failed 558 scan enable pins over 100 ps
+     - +54.4
+     - 0
+     - +14.3
+     - 0
+     - 0 (router)
+     - not measured
+     - 43,572
+     - not measured
+     - release_1_7.rst
+   * - route-compact-3
+     - 4
+     - compact, scan controls freed in every limit repair, spares reach 14 um, stream inputs' hold padding: own clock report failed (skew 81.4 ps)
+     - +30.1 (flow)
+     - 0
+     - +14.8 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - 43,572
+     - not measured
+     - release_1_7.rst
+   * - route-compact-4
+     - 4
+     - compact, SRAM clock lead 10 ps: whole sign-off ``record-compact-d31524b`` failed logic power (11.154 mW) and the uncommitted views only
+     - +38.2
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 8,811
+     - 43,572
+     - 50,415
+     - release_1_7.rst
+   * - route-compact-4-free
+     - 4
+     - compact with base C's scan control handling, routed past the detailed-route gate for comparison only
+     - +12.6 (flow; global route -82.6)
+     - 0
+     - +15.1 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - 43,572
+     - not measured
+     - release_1_7.rst
+   * - route-compact-5
+     - 4
+     - compact, SRAM lead buffers BUFx4: the release layout of the derivative; routed; signed off in the clean clone (``clean-9b3dee1``)
+     - +25.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 8,798
+     - 43,572
+     - 50,377
+     - release_1_7.rst
+   * - drc-compact-2 to drc-compact-14
+     - 4
+     - ``signoff run signoff/calambac_dict_compact.toml --only drc --seed N`` on the GDS of route-compact-5 for seeds 2 to 14: each PASS with 0 violations; with seed 1 of clean-9b3dee1, 193 of the 289 windows checked
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,798
+     - 43,572
+     - 50,377
+     - release_1_7.rst
+   * - slot-drop-1 to slot-drop-3
+     - 4
+     - ``make CONFIG=compact slot-drop`` on route-compact-5: sign-off's ``ir`` alone with the bump array shifted by 163, 326 and 489 um; each PASS, worst VSS 1.62%
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,798
+     - 43,572
+     - 50,377
+     - release_1_7.rst
