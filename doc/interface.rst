@@ -480,8 +480,9 @@ A page's last pass streams its dictionary page and starts only after the
 previous page's index page has been accepted up to its ``tlast``. A short page
 that follows a full page therefore waits for the full page's index page. A
 stream of short pages is paced by the last pass, the encoding of the index page
-(about 650 cycles for a full page) and its beats, one page after the other. For
-full pages this wait costs nothing, because seven passes separate the two last
+(about 650 cycles for a full page) and its beats, one page after the other.
+While a page waits so, the next page loads into the other buffer. For full
+pages this wait costs nothing, because seven passes separate the two last
 passes.
 
 

@@ -319,7 +319,11 @@ starts, the sequencer copies its context into a register of its own
 (``finish_ctx``), where it stays with D until the page has left the block.
 ``load_grant`` is high whenever no page is loading and a work buffer is free,
 with no condition on the context slots. A third page can therefore load into
-the slot of a page that is still sending its index page.
+the slot of a page that is still sending its index page. A loaded page of one
+pass (n of at most 2 * ``RUN_LENGTH``) whose pass cannot start at once moves
+from the sequencer's loading registers to those of the page in its passes,
+where it waits for its pass. It then holds only its own buffer, and the next
+page loads into the other one.
 
 The schedule follows four rules:
 
@@ -478,7 +482,9 @@ request on the synchronized acknowledge, and the pclk side drops the
 acknowledge when it sees the request low. Transfers repeat without pause, so
 the pclk copy is only a few pclk cycles old, and flag events that happen
 between transfers are collected and sent with the next one. The clk side
-counts PAGES and keeps LAST_PAGE from ``page_complete``.
+counts PAGES and keeps LAST_PAGE from ``page_complete``. It sends BUSY from the
+sequencer, which counts a page from the cycle after the edge that accepts its
+first beat, while the input slice still holds it, until its completion.
 
 The held data has no reset and no gate, only an enable mux. After a clk reset
 the clk side waits for the acknowledge to be low and does not load the held

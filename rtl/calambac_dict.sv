@@ -65,6 +65,7 @@ module calambac_dict
 
   // load
   logic           load_grant;
+  logic           page_receiving;
   logic           load_target;
   logic           pair_valid;
   element_t [1:0] pair;
@@ -228,7 +229,8 @@ module calambac_dict
     .pair             (pair),
     .pair_last        (pair_last),
     .page_ctx_valid   (page_ctx_valid),
-    .page_ctx         (page_ctx)
+    .page_ctx         (page_ctx),
+    .page_receiving   (page_receiving)
   );
 
   cdict_run_former #(
@@ -252,6 +254,7 @@ module calambac_dict
     .clk                 (clk),
     .reset_logic         (clk_reset_logic),
     .scan_en             (scan_en),
+    .page_receiving      (page_receiving),
     .load_grant          (load_grant),
     .load_target         (load_target),
     .pair_valid          (pair_valid),

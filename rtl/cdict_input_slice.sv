@@ -27,7 +27,11 @@ module cdict_input_slice
   output logic           pair_last,
 
   output logic           page_ctx_valid,
-  output page_context_t  page_ctx
+  output page_context_t  page_ctx,
+
+  // a page is in the slice: from the edge that accepts its first beat until
+  // its padding and guard are over, by when its first pair has left
+  output logic           page_receiving
 );
 
   localparam int LOG_RUN = $clog2(RUN_LENGTH);
@@ -376,5 +380,6 @@ module cdict_input_slice
   assign pair_last = pair_last_q;
   assign page_ctx_valid = ctx_valid_q;
   assign page_ctx = ctx_q;
+  assign page_receiving = beat_valid_q | (state_q != IDLE);
 
 endmodule

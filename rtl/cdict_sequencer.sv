@@ -1,8 +1,13 @@
-// Sequencer: tracks at most two pages in the core, one loading or loaded and
-// one in its passes, each with its own context slot. It grants a load when a
-// work buffer is free, starts each pass as soon as the merger is done with
-// the one before, holds a page's last pass until the previous index page has
-// left the block, and starts the encoder once dedup and the scatter are done.
+// Sequencer: tracks at most two pages in the core, each with its own context
+// slot: one loading or loaded, and one in its passes or waiting for its last
+// pass. It grants a load whenever no page is loading and a work buffer is
+// free, starts each pass as soon as the merger is done with the one before,
+// holds a page's last pass until the previous index page has left the block,
+// and starts the encoder once dedup and the scatter are done. A loaded
+// one-pass page that cannot start its pass at once moves to the active
+// registers, so that the next page loads into the other buffer while it
+// waits. BUSY covers a page from the acceptance of its first beat, which the
+// input slice reports until the page's first pair arrives here.
 module cdict_sequencer
   import cdict_pkg::*;
 #(
@@ -13,6 +18,7 @@ module cdict_sequencer
   input  logic                  scan_en,
 
   // load side
+  input  logic                  page_receiving,
   output logic                  load_grant,
   output logic                  load_target,
   input  logic                  pair_valid,
@@ -102,6 +108,8 @@ module cdict_sequencer
   logic       free_buffer;
   logic       page_begins;
   logic       pending_ready;
+  logic       pending_park;
+  logic       pending_leaves;
   logic       merger_ready;
   logic       from_active;
   logic       candidate_valid;
@@ -155,10 +163,10 @@ module cdict_sequencer
         pending_parity_q <= write_parity_q;
         pending_buffer_q <= free_buffer;
         write_parity_q <= ~write_parity_q;
-      end else if (start_now && !from_active) begin
+      end else if (pending_leaves) begin
         pending_loading_q <= 1'b0;
       end
-      if (start_now && !from_active) begin
+      if (pending_leaves) begin
         pending_ctx_q <= 1'b0;
         pending_loaded_q <= 1'b0;
       end else begin
@@ -205,6 +213,12 @@ module cdict_sequencer
   assign last_pass_clear = ~index_pending_q & (finish_state_q == FINISH_IDLE) & ~encode_busy;
   assign start_now = merger_ready & candidate_valid & (~candidate_last | last_pass_clear);
 
+  // A loaded one-pass page whose pass cannot start now moves to the active
+  // registers with its pass still to run, and frees the pending registers.
+  // Its pass then starts under the same condition as from the pending ones.
+  assign pending_park = pending_ready & ~from_active & pending_single_q & ~start_now;
+  assign pending_leaves = (start_now & ~from_active) | pending_park;
+
   // The pass settings load every cycle and the merger takes them with
   // pass_start, so start_now drives only a few control flops.
   always_ff @(posedge clk) begin
@@ -244,7 +258,8 @@ module cdict_sequencer
     end
   end
 
-  // page in its passes; it leaves when its last pass starts
+  // page in its passes, or a one-pass page waiting for its pass; it leaves
+  // when its last pass starts
   always_ff @(posedge clk) begin
     if (reset_logic) begin
       active_valid_q <= 1'b0;
@@ -253,6 +268,13 @@ module cdict_sequencer
       active_pass_q <= '0;
       active_count_q <= '0;
       active_last_q <= 1'b0;
+    end else if (pending_park) begin
+      active_valid_q <= 1'b1;
+      active_parity_q <= candidate_parity;
+      active_source_q <= candidate_source;
+      active_pass_q <= candidate_pass;
+      active_count_q <= candidate_count;
+      active_last_q <= 1'b1;
     end else if (start_now) begin
       active_valid_q <= ~candidate_last;
       active_parity_q <= candidate_parity;
@@ -338,7 +360,7 @@ module cdict_sequencer
     if (reset_logic) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= pending_loading_q | active_valid_q | run_busy_q | (finish_state_q != FINISH_IDLE) | index_pending_q;
+      busy_q <= page_receiving | pending_loading_q | active_valid_q | run_busy_q | (finish_state_q != FINISH_IDLE) | index_pending_q;
     end
   end
 
