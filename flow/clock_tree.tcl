@@ -352,8 +352,8 @@ if {[add_shift_mode]} {
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization {*}$repair_failing_options
 # The kit's delay cells fall under the dont-use pattern of the fractional
-# drives. Hold repair may use them, here and after global routing and in the
-# ECO, as one pads a short path where it would take two or three buffers.
+# drives. Hold repair may use them, here and in the ECO, as one pads a short
+# path where it would take two or three buffers.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$repair_hold_options
 set_dont_use $hold_delay_cells

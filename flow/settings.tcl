@@ -338,7 +338,7 @@ set route_stream_hold_uncertainty $route_port_hold_uncertainty
 # 34 ps between the two. The ECO holds these outputs that much longer.
 set route_output_hold_spread 25
 # Setup repair after the tree takes the failing paths alone, to a margin
-# that leaves the +30 ps target of the func_aged mode at SS with room
+# that leaves the +20 ps release goal of the func_aged mode at SS with room
 # (sign-off read 6 ps more setup slack than the flow on the trial layouts).
 set route_setup_margin 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
