@@ -418,7 +418,8 @@ the run table.
      - moderate
      - DONE follows the flags: ``prst_n`` clears it and ``rst_n`` alone
        keeps it, as the specification and the interface description now
-       say, with the firmware's clear after a clk-side reset. Clearing it
+       say. Firmware clears STATUS while ``rst_n`` is still low, at least 3
+       ``pclk`` cycles after it fell. Clearing it
        from ``rst_n`` would need the clk reset in pclk, which the flags do
        not have either.
      - ``+test=apb +then=done_resets``

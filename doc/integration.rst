@@ -171,8 +171,9 @@ shows. The Calambac-DICT interface gives the full case list in its section
      - They continue, each with the order it latched.
    * - APB accesses
      - Work as usual, CTRL writes included
-     - An access pending at the fourth edge is held and completes after the
-       release.
+     - An access pending at the fourth edge is held and completes by the
+       sixth edge after the release, as one started from the first (a CTRL
+       write that changes SIGNED after its echo).
    * - CTRL
      - Kept, and used by the clk domain from the first cycle after the reset
      - Reset to 0. A page whose first beat is accepted 6 ``pclk`` cycles or

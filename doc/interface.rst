@@ -551,8 +551,9 @@ A write to VERSION, PAGES, LAST_PAGE or ENTRIES has no effect and returns
 ``pslverr`` = 1, and writing one has no effect and returns ``pslverr`` = 1.
 Every other access returns ``pslverr`` = 0.
 
-``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are registered. Accesses take
-the cycles below, counting the setup phase.
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are registered. A read
+returns the value that the register holds at the ``pclk`` edge that ends its
+setup phase. Accesses take the cycles below, counting the setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +587,10 @@ stopped.
 counted in the clk domain and copied to the pclk registers as one snapshot,
 over and over. A page's completion appears in PAGES, ENTRIES, LAST_PAGE and the
 STATUS flags at most 20 ``pclk`` cycles after the last beat of its index page is
-accepted, and a change of BUSY appears within the same time. A read returns one
+accepted, and a change of BUSY appears within the same time. ``clk`` may stop
+at any time outside its reset, and ``pclk`` between APB accesses. While ``clk``
+is stopped, the status transfer and a CTRL write that changes SIGNED wait, and
+the 20 ``pclk`` cycles count from the restart of ``clk``. A read returns one
 register of one snapshot, so a value is never torn. Two reads can come from
 different snapshots, so a consistent pair of PAGES and LAST_PAGE is read as
 PAGES, LAST_PAGE, PAGES, and repeated when the two PAGES values differ. A
@@ -631,8 +635,8 @@ first and clears only the bits that it has handled.
 
 DONE is kept through ``rst_n`` alone, as the flags are, while PAGES restarts
 at 0, so after such a reset DONE can read 1 with PAGES at 0. Firmware that
-resets the clk domain alone writes 0xF to STATUS once the reset has been
-released for 20 ``pclk`` cycles, and counts from there.
+resets the clk domain alone writes 0xF to STATUS while ``rst_n`` is still low,
+at least 3 ``pclk`` cycles after it fell, and counts from the release.
 
 
 Resets
@@ -677,7 +681,8 @@ each meets its own minimum.
      - As ``rst_n`` alone
    * - APB accesses
      - Work as usual, CTRL writes included
-     - An access pending at E4 is held and completes after R3
+     - An access pending at E4 is held and completes by R6, as one started
+       from R1 (a CTRL write that changes SIGNED after its echo)
      - As ``prst_n`` alone
    * - CTRL
      - Kept. The clk domain holds its value from the first cycle after the
@@ -705,7 +710,8 @@ each meets its own minimum.
      - Both
 
 A page whose first beat is accepted less than 6 ``pclk`` cycles after
-``prst_n`` falls uses either the old CTRL value or 0.
+``prst_n`` falls uses either 0 or the value of CTRL before the reset, including
+a CTRL write that completed at E1 to E3.
 
 **Power-up.** At power-up every flop and SRAM word can hold any value, so both
 resets must be applied once, each for at least its minimum length. They can
@@ -718,7 +724,8 @@ applied, the pclk side can capture status from the clk domain's power-up
 state in between, so STATUS flags can be set without a page. PAGES, ENTRIES,
 LAST_PAGE and BUSY are right again from the first snapshot after the release of
 ``rst_n``, but the flags stay set until they are cleared, so software that
-releases ``prst_n`` first clears STATUS once both resets have been applied.
+releases ``prst_n`` first clears STATUS the same way, by writing 0xF while
+``rst_n`` is low and at least 3 ``pclk`` cycles after it fell.
 
 
 Where requests meet
@@ -735,7 +742,8 @@ Where requests meet
        to every page whose first beat is accepted after the write completes.
    * - CTRL write right before a first beat
      - If the write completed before the edge that accepts the beat, the page
-       uses the new value. If the beat is accepted while the write is still
+       uses the new value, except within 6 ``pclk`` cycles after ``prst_n``
+       falls (Resets). If the beat is accepted while the write is still
        pending, the order is free (old or new value).
    * - CTRL write while the clk domain is in reset
      - The write completes as usual, and the first page after the reset uses
@@ -783,4 +791,4 @@ at 1 both synchronized resets are held inactive, and with ``scan_en`` at 1 every
 clock gate passes the clock. The 16 chains are stitched after the clock tree, chains
 0 to 14 on ``clk`` and chain 15 on ``pclk``, and each shifts at 10 ns. The scan
 flops have only an inverted output, so the data inverts at every flop along a
-chain.
+chain. After shift, both resets are applied before functional operation.
