@@ -1643,11 +1643,15 @@ module calambac_dict_tb;
 
   // A page that waits for its last pass holds only the buffer it reads, so
   // the next page loads into the other one. The index page of the first page
-  // is held at the pins while the second runs its passes and the third loads.
+  // is held at the pins while the second runs its passes, or waits for its
+  // only pass, and the third must load within LOAD_BEHIND_CYCLES.
+  localparam int LOAD_BEHIND_CYCLES = 2000;
+
   task automatic load_behind_waiting_page();
     int held_page;
     int waiting_page;
     int loading_page;
+    int one_pass_counts [3] = '{0, 1, 8};
     held_page = busiest_short_page(0, 200);
     waiting_page = find_page(0, 9, 200, -1);
     loading_page = find_page(0, 1, 200, -1);
@@ -1656,19 +1660,60 @@ module calambac_dict_tb;
       return;
     end
     set_traffic(0, 100);
+    load_behind(held_page, waiting_page, 0, loading_page);
+
+    // one-pass pages: empty, one value, and the largest at RUN_LENGTH 4
+    foreach (one_pass_counts[i]) begin
+      load_behind(held_page, -1, one_pass_counts[i], loading_page);
+    end
+  endtask
+
+  // Without a waiting page from the library, the second page is made of the
+  // given number of distinct values.
+  task automatic load_behind(input int held_page, input int waiting_page, input int waiting_count,
+                             input int loading_page);
+    string label;
+    int    pages_before;
+    int    cycles;
+
+    pages_before = u_scoreboard.pages_total;
     send_page(held_page);
     wait_output_pending(index_beats(held_page) - 1);
     u_sink.force_low = 1'b1;
-    queue_page(waiting_page);
-    queue_page(loading_page);
-    repeat (2000) @(posedge clk);
-    if (!u_source.idle()) begin
-      fail($sformatf("%s not taken while the page before it waited for its last pass",
-                     page_label[loading_page]));
+    if (waiting_page >= 0) begin
+      label = page_label[waiting_page];
+      queue_page(waiting_page);
+    end else begin
+      logic [63:0] values [$];
+      for (int rank = 0; rank < waiting_count; rank++) begin
+        values.push_back(ranked_value(rank, 1'b0));
+      end
+      label = $sformatf("one-pass page of %0d value%s", waiting_count,
+                        (waiting_count == 1) ? string'("") : string'("s"));
+      queue_values(values, 1'b0, label, 1'b0);
     end
+    queue_page(loading_page);
+
+    cycles = 0;
+    while (!u_source.idle() && cycles < LOAD_BEHIND_CYCLES) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!u_source.idle()) begin
+      fail($sformatf("%s not taken in %0d clk cycles while %s waited for its last pass",
+                     page_label[loading_page], LOAD_BEHIND_CYCLES, label));
+    end else if (u_scoreboard.pages_total != pages_before) begin
+      fail($sformatf("%s completed before %s was taken", page_label[held_page], page_label[loading_page]));
+    end else begin
+      note($sformatf("%s taken within %0d clk cycles behind %s", page_label[loading_page], cycles, label));
+    end
+
     u_sink.force_low = 1'b0;
     wait_drained();
-    check_status_settled("a page loaded behind one that waits for its last pass");
+    if (u_scoreboard.pages_total != pages_before + 3) begin
+      fail($sformatf("%0d pages completed of the three around %s", u_scoreboard.pages_total - pages_before, label));
+    end
+    check_status_settled($sformatf("a page loaded behind %s", label));
   endtask
 
   // random pages with random gaps and back-pressure
@@ -2461,6 +2506,10 @@ module calambac_dict_tb;
     wait_drained();
     check_status_settled("BUSY low again");
 
+    // BUSY in a source gap after the first beat
+    busy_in_source_gap(1'b0);
+    busy_in_source_gap(1'b1);
+
     // reads while pages complete
     start_polling();
     for (int page = 0; page < page_order.size(); page++) begin
@@ -2476,6 +2525,82 @@ module calambac_dict_tb;
     end
     check_status_settled("after reads while pages completed");
     clear_at_new_flag();
+  endtask
+
+  // The source offers one beat of a page and then nothing until STATUS has
+  // been read from 25 to 60 pclk cycles after that beat, and BUSY must read
+  // 1 throughout. The first beat holds two values, or none (tkeep 0), and
+  // the last beat one.
+  localparam int GAP_FIRST_READ_PCLK_CYCLES = 25;
+  localparam int GAP_LAST_READ_PCLK_CYCLES = 60;
+
+  task automatic busy_in_source_gap(input bit null_first);
+    logic [63:0]  values [$];
+    output_beat_t beats [$];
+    logic [31:0]  value;
+    logic [31:0]  first_low_value;
+    realtime      first_low_time;
+    realtime      accepted;
+    string        label;
+    int           dict;
+    int           width;
+    int           id;
+    int           reads;
+    int           low_reads;
+
+    label = null_first ? string'("BUSY in a source gap after a first null beat")
+                       : string'("BUSY in a source gap after a first value beat");
+    if (!null_first) begin
+      values.push_back(64'd1);
+      values.push_back(64'd2);
+    end
+    values.push_back(64'd3);
+    model_page(values, ctrl_value, beats, dict, width);
+    id = pages_sent;
+    u_scoreboard.expect_page_info(id, values.size(), dict, width, 0, $sformatf("%s, sent as page %0d", label, id));
+    foreach (beats[i]) begin
+      u_scoreboard.expect_output(beats[i].user, beats[i].last, beats[i].keep, beats[i].data, id, i);
+    end
+    pages_sent++;
+
+    // first beat alone
+    if (null_first) begin
+      u_source.push_beat(128'h0, 16'h0000, 1'b0, id, 1'b1);
+    end else begin
+      u_source.push_beat({values[1], values[0]}, 16'hffff, 1'b0, id, 1'b1);
+    end
+    wait_source_idle();
+    accepted = first_beat_time(id);
+    if ($realtime < accepted + GAP_FIRST_READ_PCLK_CYCLES * PCLK_PERIOD_NS) begin
+      #(accepted + GAP_FIRST_READ_PCLK_CYCLES * PCLK_PERIOD_NS - $realtime);
+    end
+
+    // STATUS reads in the gap
+    reads = 0;
+    low_reads = 0;
+    while ($realtime < accepted + GAP_LAST_READ_PCLK_CYCLES * PCLK_PERIOD_NS) begin
+      apb_read(STATUS_ADDRESS, value, 1'b0);
+      reads++;
+      if (!busy_at(oldest_view(u_apb.last_end_time))) begin
+        fail($sformatf("%s: the page was not in flight throughout the read at %0t", label, u_apb.last_end_time));
+      end
+      if (value[16] !== 1'b1) begin
+        if (low_reads == 0) begin
+          first_low_value = value;
+          first_low_time = u_apb.last_end_time;
+        end
+        low_reads++;
+      end
+    end
+    if (low_reads != 0) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads without BUSY, the first %h at %0t, %0.0f ns after the first beat",
+                     label, low_reads, reads, first_low_value, first_low_time, first_low_time - accepted));
+    end
+
+    // last beat
+    u_source.push_beat({64'h5eed_f111_0000_0000, values[values.size() - 1]}, 16'h00ff, 1'b1, id, 1'b0);
+    wait_drained();
+    check_status_settled(label);
   endtask
 
   // STATUS write of EMPTY around the snapshot that brings a new EMPTY. A
