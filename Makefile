@@ -28,10 +28,6 @@ ifeq ($(CONFIG),base)
   SIGNOFF_CONFIG := signoff/calambac_dict.toml
   VIEWS_DIR ?= views
   LAYOUT_PICTURE := doc/layout.png
-  # From the clock tree on, the scan controls are left free so that the
-  # shift paths get hold repair
-  LAYOUT_SDC := constraints/flow.sdc
-  LAYOUT_SHIFT_SDC :=
 else ifeq ($(CONFIG),compact)
   FLOW := $(BUILD)/compact/flow
   FLOW_CONFIG := flow/compact.tcl
@@ -41,18 +37,20 @@ else ifeq ($(CONFIG),compact)
   # Stream input hold in the hand-off models (specification, section
   # Compact derivative)
   export MODEL_STREAM_HOLD_MIN := 5
-  # From the clock tree on, functional timing holds the scan controls as the
-  # functional modes do, and shift hold is repaired in scenes of its own.
-  # SCAN_CONTROLS=free gives base C's handling, for comparison.
-  ifeq ($(SCAN_CONTROLS),free)
-    LAYOUT_SDC := constraints/flow.sdc
-    LAYOUT_SHIFT_SDC :=
-  else
-    LAYOUT_SDC := constraints/func_aged.sdc
-    LAYOUT_SHIFT_SDC := constraints/shift_aged.sdc
-  endif
 else
   $(error CONFIG '$(CONFIG)' is neither base nor compact)
+endif
+
+# From the clock tree on, functional timing holds the scan controls as the
+# functional modes do, and shift hold is repaired in scenes of its own.
+# SCAN_CONTROLS=free leaves them free in one functional scene instead, as
+# releases 1.0 to 1.7 laid out base C, for comparison.
+ifeq ($(SCAN_CONTROLS),free)
+  LAYOUT_SDC := constraints/flow.sdc
+  LAYOUT_SHIFT_SDC :=
+else
+  LAYOUT_SDC := constraints/func_aged.sdc
+  LAYOUT_SHIFT_SDC := constraints/shift_aged.sdc
 endif
 export FLOW_CONFIG LAYOUT_SDC LAYOUT_SHIFT_SDC
 STAMPS := $(FLOW)/stamps

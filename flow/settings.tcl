@@ -395,11 +395,11 @@ proc read_kit_corners {} {
   }
 }
 
-# Constraints of the stages from the clock tree on. Base C times one mode,
-# the flow's SDC with the scan controls free. A configuration that names
-# layout_shift_sdc times its functional mode here, LAYOUT_SDC with the scan
-# controls held, and once the tree stands add_shift_mode adds the shift
-# mode before the repairs of setup and hold.
+# Constraints of the stages from the clock tree on. With layout_shift_sdc
+# named, the layout times its functional mode here, LAYOUT_SDC with the scan
+# controls held, and once the tree stands add_shift_mode adds the shift mode
+# before the repairs of setup and hold. Without it, one mode is timed, the
+# flow's SDC with the scan controls free.
 set layout_shift_sdc ""
 if {[info exists ::env(LAYOUT_SHIFT_SDC)]} {
   set layout_shift_sdc $::env(LAYOUT_SHIFT_SDC)
@@ -416,7 +416,7 @@ proc read_layout_constraints {} {
 
 # Where the functional mode holds the scan controls, the limit repairs free
 # them, so that their trees keep within the transition limit that sign-off
-# holds them to. Base C's layout SDC leaves them free throughout.
+# holds them to. The flow's SDC leaves them free throughout.
 proc free_scan_controls {} {
   global layout_shift_sdc scan_control_ports
   if {$layout_shift_sdc ne ""} {
