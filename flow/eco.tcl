@@ -158,6 +158,129 @@ if {$setup_before >= $route_setup_margin && $hold_before >= $route_hold_margin &
   }
   puts "eco: [llength $resized] clock drivers made stronger"
 
+  # A clock net whose driver is already the strongest size and still misses
+  # the slew is too long for one stage: a repeater of that size goes halfway
+  # from the driver to the centre of its loads. The pclk root of the compact
+  # derivative stands at its port, 80 um from its leaf buffers, which read
+  # up to 52.8 ps.
+  set strongest [lindex $clock_sizes end]
+  report_check_types -max_slew -violators > $reports/eco_clock_slew_after_sizing.rpt
+  set channel [open $reports/eco_clock_slew_after_sizing.rpt]
+  set slew_report [read $channel]
+  close $channel
+  set long_nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins -quiet $name]
+    set iterm [$block findITerm $name]
+    if {![llength $pin] || ![llength [get_property $pin clocks]] || $iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $strongest && $net ni $long_nets} {
+        lappend long_nets $net
+      }
+    }
+  }
+  foreach net $long_nets {
+    set loads {}
+    set load_x 0.0
+    set load_y 0.0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lassign [$inst getLocation] driver_x driver_y
+        continue
+      }
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      set leaf [expr {$leaf || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+    set first [$block findITerm [get_full_name [lindex $loads 0]]]
+    insert_buffer -buffer_cell $strongest -load_pins $loads -location [list $x $y] \
+      -buffer_name clkbuf_repeat -net_name clknet_repeat
+    if {!$leaf} {
+      hold_nets_to_layers [[$first getNet] getName] $grade_clock_layer_range
+    }
+    puts [format "eco: %s gets a repeater at (%.1f, %.1f) um for %d loads" [$net getName] $x $y [llength $loads]]
+  }
+
+  # Registers that the clock reaches after route_insertion_aim have the
+  # weakest clock buffers above them made one size stronger, once. The clock
+  # report holds clk insertion to 340 ps at SS, and the final extraction can
+  # read a few ps more than this one. Stronger buffers higher up move the
+  # mean arrival, which the port budgets follow: on the compact derivative,
+  # all 21 buffers above the late registers took 9 ps off the mean, and the
+  # final timing read the hold of scan_in[7] 6 ps under the ECO's.
+  set route_insertion_aim 335.0
+  set late_buffers {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|ICG)} [$master getName]] && $pin_name in {A CLK}} {
+        lappend nets [[$inst getFirstOutput] getNet]
+        continue
+      }
+      if {[$master isBlock] ? $pin_name ne $macro_clock_pin : $pin_name ne "CLK"} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+      if {![string is double -strict $arrival] || $arrival <= $route_insertion_aim} {
+        continue
+      }
+      set net [$iterm getNet]
+      set path {}
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+          lappend path [list $size $driver]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm CLK]
+        }
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      }
+      set weakest [lindex [lsort -integer -index 0 $path] 0 0]
+      foreach item $path {
+        lassign $item size driver
+        if {$size == $weakest && $driver ni $late_buffers} {
+          lappend late_buffers $driver
+        }
+      }
+    }
+  }
+  set late_resized 0
+  foreach driver $late_buffers {
+    if {$driver ni $resized} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+      lappend resized $driver
+      incr late_resized
+    }
+  }
+  puts "eco: $late_resized weakest clock buffers above registers later than $route_insertion_aim ps made stronger"
+
   free_scan_controls
   repair_design
   hold_scan_controls
