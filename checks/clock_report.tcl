@@ -24,7 +24,7 @@ set grade_mode rules
 source $::env(GRADE_FILE)
 set transition_limit $grade_max_transition_clock
 set skew_limit 80.0
-set insertion_limit 350.0
+set insertion_limit 340.0
 set planned_cells 50000
 set planned_tolerance 0.20
 

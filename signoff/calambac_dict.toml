@@ -271,6 +271,15 @@ command = "make -o build/flow/6_final.def clock-report THREADS=4"
 says = "with a piece of 5.00 um (clknet_0_clk on M4)"
 needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 
+# 2.1 times the root net's wire puts the latest register at about 346 ps,
+# between the 340 ps target and the 350 ps budget
+[[fault]]
+name = "clock_insertion_late"
+build = "python3 tests/faults/clock_trunk_slow.py 2.1"
+command = "make -o build/flow/6_final.def clock-report THREADS=4"
+says = "clock report: FAIL clk insertion"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+
 [[fault]]
 name = "clock_leaf_skew"
 build = "python3 tests/faults/clock_leaf_slow.py"

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Give the root net of the clk tree in the final SPEF four times its extracted resistance
-and capacitance."""
+"""Give the root net of the clk tree in the final SPEF four times (or the factor given) its
+extracted resistance and capacitance."""
 
 import os
 import re
+import sys
 
 SPEF = "build/flow/6_final.spef"
-FACTOR = 4.0
+FACTOR = float(sys.argv[1]) if len(sys.argv) > 1 else 4.0
 ROOT = "clknet_0_clk"
 
 text = open(SPEF).read()
