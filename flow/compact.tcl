@@ -65,4 +65,6 @@ set macro_clock_delay_buffer BUFx4_ASAP7_75t_L
 # against the +5 ps asked, so the registers behind them take 10 ps more.
 set route_macro_hold_uncertainty 13
 set route_port_hold_uncertainty 11
-set route_stream_hold_uncertainty 21
+# On the layout of release 1.8 the model read -2.5 ps at s_axis_tdata[30]
+# (flat +13.8 ps) with 21 ps, so they take 14 ps more.
+set route_stream_hold_uncertainty 35
