@@ -1,19 +1,19 @@
 name,figure,value
 calambac_dict,bench_page_cycles,4174
-calambac_dict,cell_area_um2,8795.02
+calambac_dict,cell_area_um2,8822.53
 calambac_dict,core_area_um2,31615.3
 calambac_dict,die_area_um2,33212.6
 calambac_dict,excepted_endpoints,856
 calambac_dict,exceptions,14
-calambac_dict,hold_slack_ns,0.013491
-calambac_dict,logic_power_mw,11.0027
+calambac_dict,hold_slack_ns,0.01295
+calambac_dict,logic_power_mw,11.0507
 calambac_dict,max_delays_ns,10.833
 calambac_dict,period_ns,0.833
-calambac_dict,power_mw,75.9027
-calambac_dict,setup_slack_ns,0.037162
-calambac_dict,synth_cells,43572
-calambac_dict,timed_endpoints,105004
-calambac_dict,wire_length_um,407637
+calambac_dict,power_mw,75.9622
+calambac_dict,setup_slack_ns,0.05536
+calambac_dict,synth_cells,43593
+calambac_dict,timed_endpoints,104996
+calambac_dict,wire_length_um,418525
 calambac_dict_compact,bench_page_cycles,4174
 calambac_dict_compact,cell_area_um2,8798.33
 calambac_dict_compact,core_area_um2,25144.8
