@@ -557,9 +557,10 @@ the run table.
        about 3 ps, so the +5 ps target would be missed again.
      - moderate
      - The derivative's ECO times the registers behind the stream inputs
-       with 21 ps of hold uncertainty, 10 ps more than the other port-fed
-       registers, from the model-to-flat gap of 13.7 ps measured on
-       ``route-compact-2``. The model budget check fails when a stream
+       with 35 ps of hold uncertainty, 24 ps more than the other port-fed
+       registers: 21 ps from the model-to-flat gap of 13.7 ps measured on
+       ``route-compact-2``, and 14 ps more after the model read -2.5 ps on
+       the layout of release 1.8's RTL. The model budget check fails when a stream
        input's model hold is under the +5 ps that the derivative asks; it
        was seen to fail on base C's views (+0.6 ps at
        ``s_axis_tdata[30]``).

@@ -225,7 +225,7 @@ timing reads the block's SDC.
 (``checks/clock_report.tcl``) times both trees on the final layout's
 parasitics in ``func_aged``, with the late derates, and counts every register
 and SRAM clock pin as a sink. It holds the clk tree to 80 ps of skew and
-350 ps of insertion delay, and every clock pin to a transition of 50 ps.
+340 ps of insertion delay, and every clock pin to a transition of 50 ps.
 Skew is the latest sink arrival less the earliest, and the insertion delay
 is the latest arrival.
 

@@ -1852,7 +1852,11 @@ leads the mean register by more than 10 ps on the clock tree stage's or global
 routing's estimates gets buffers in front of its clock pin (base C 25 ps),
 because routing added up to 37 ps to that lead in the derivative. At the
 clock tree stage of the first placement the latency spread was like base C's,
-136 to 330 ps with the derates.
+136 to 330 ps with the derates. On the routed layout, the ECO makes the
+weakest clock buffers above every register later than 335 ps one size
+stronger, and gives a clock net whose strongest driver still misses the
+slew a repeater halfway to its loads. The pclk root stands at its port on
+the south edge, and the pclk registers lie up to 90 um north of it.
 
 **Congestion.** It is expected at the SRAM pin faces, which are the mouths of
 the two work channels and of the index channels, and under the stream pins,
@@ -1864,18 +1868,17 @@ the repairs left no overflow (Calambac-DICT release 1.7 record, section
 Closure). Detailed routing starts only from a global route without overflow,
 as for base C.
 
-**Scan controls.** Base C's flow leaves ``scan_mode`` and ``scan_en`` free,
-bounded by one clk period, so that the shift paths get hold repair. At base C's
-clock tree stage (run ``route-833-1``) that read -185.4 ps on ``scan_mode``
-through the reset multiplexers, a path that sign-off holds constant, and global
-routing and the ECO stage spent repairs on it. From the clock tree on, the
-derivative's flow times functional setup and hold with ``func_aged.sdc``,
-which holds ``scan_mode`` and ``scan_en`` at 0 as sign-off's functional modes
-do and carries the aged derates (cells 1.113), so that the flow repairs
-against the worst of the two functional modes (design review DR-45). Before
-each setup and hold repair it adds the shift mode (``shift_aged.sdc`` with
-its 10 ns shift clock, at both corners) in scenes of its own. Shift hold is
-thus repaired beside functional timing, and shift setup is checked at 100 MHz.
+**Scan controls.** From the clock tree on, the flow of both configurations
+times functional setup and hold with ``func_aged.sdc``, which holds
+``scan_mode`` and ``scan_en`` at 0 as sign-off's functional modes do and
+carries the aged derates (cells 1.113), so that the flow repairs against the
+worst of the two functional modes (design review DR-45). Left free and
+bounded by one clk period, ``scan_mode`` through the reset multiplexers read
+up to -185 ps at base C's clock tree stage, a path that sign-off holds
+constant, and took the repairs' effort from real paths. Before each setup and
+hold repair the flow adds the shift mode (``shift_aged.sdc`` with its 10 ns
+shift clock, at both corners) in scenes of its own. Shift hold is thus
+repaired beside functional timing, and shift setup is checked at 100 MHz.
 The scan enable tree and the port buffers are built at placement, where the
 controls are free, and every later limit repair frees the controls again, so
 that the trees keep within the 100 ps transition limit, which sign-off holds
@@ -1895,9 +1898,11 @@ uncertainty and registers behind input ports with 11 ps, as base C does,
 because on the derivative's second attempt sign-off's extraction read them
 up to 3.9 and 2.6 ps under the flow's, and base C's SRAM gap had moved by
 0.6 ps between two layouts. The hand-off timing model reads the stream
-inputs' hold about 14 ps under the flat block, so the registers behind the
-stream inputs take 21 ps, which keeps the model's hold at every stream input
-above the +5 ps that the derivative asks (design review DR-48).
+inputs' hold up to 19 ps under the flat block, and the ECO picks the
+register that the port budgets count from before the clock changes below,
+so the registers behind the stream inputs take 35 ps, which keeps the
+model's hold at every stream input above the +5 ps that the derivative asks
+(design review DR-48).
 
 **Targets of release 1.7.** Base C's figures are those of run
 ``clean-f047a6c`` (Calambac-DICT release 1.6 record, section Before and
