@@ -1898,9 +1898,9 @@ uncertainty and registers behind input ports with 11 ps, as base C does,
 because on the derivative's second attempt sign-off's extraction read them
 up to 3.9 and 2.6 ps under the flow's, and base C's SRAM gap had moved by
 0.6 ps between two layouts. The hand-off timing model reads the stream
-inputs' hold up to 19 ps under the flat block, and the ECO picks the
-register that the port budgets count from before the clock changes below,
-so the registers behind the stream inputs take 35 ps, which keeps the
+inputs' hold up to 19 ps under the flat block, and the ECO counts the port
+budgets from a register that it picks before it extracts the wires, so the
+registers behind the stream inputs take 35 ps, which keeps the
 model's hold at every stream input above the +5 ps that the derivative asks
 (design review DR-48).
 
