@@ -15,8 +15,8 @@ export RUN_LENGTH ?=
 BUILD := build
 GRADE := $(BUILD)/grade/long_life.tcl
 
-# Configurations. Base C is the mainline layout of release 1.6. The compact
-# derivative of release 1.7 takes base C's synthesized netlist and the flow's
+# Configurations. Base C is the mainline layout. The compact derivative,
+# added in release 1.7, takes base C's synthesized netlist and the flow's
 # scripts, with its own settings on top of base C's (flow/compact.tcl), its
 # own build folder, sign-off configuration and views. CONFIG=compact selects
 # it; the targets signoff, handoff and views cover both.
@@ -373,8 +373,6 @@ SIGNOFF_ARGS ?=
 signoff: base-signoff compact-signoff
 
 # Each configuration: its layout and views, sign-off, then the own checks.
-# Base C is the mainline layout of release 1.6, the compact derivative that
-# of release 1.7.
 base-signoff compact-signoff:
 	$(MAKE) CONFIG=$(@:-signoff=) config-signoff
 

@@ -2,7 +2,7 @@ Calambac-DICT integration notes
 ===============================
 
 Calambac-DICT is one flat hard macro on ASAP7, 229.068 um wide and 144.99 um
-tall, and the controller places four of them. Each block has two clocks, two
+tall in base C, and the controller places four of them. Each block has two clocks, two
 resets, two AXI4-Stream ports facing the page assembler on its north edge, and
 an APB port and sixteen scan chains on its south edge. It carries its own power
 grid up to M9 and is fed from the controller's bumps straight above it, so the
@@ -10,36 +10,47 @@ controller routes nothing across it. What the ports do is specified in the
 Calambac-DICT interface, and these notes cover what the controller needs
 around the block.
 
-These notes describe release 1.6, base C of the block. It carries release
-1.5's function (ECO 2, the STATUS.DONE flag, which release 1.5 made in metal
-only on base B's spare cells) in the mainline RTL, and it is a new layout,
-closed at 833 ps (1.20 GHz) at the SS corner with the long-life grade
-(specification, sections ECO 2 in the mainline and Speed grade 1.20 GHz).
-The outline, the pins and their order, the macro places, the power grid and
-the spare plan are base B's, so the block is still a drop-in for the
-controller's floorplan, and the abstract (LEF and pin file) is still that of
-release 1.0, byte for byte. Every cell was placed and both clock trees were
-built again, so the netlist, the parasitics, the GDS and the timing models
-are new.
+These notes describe release 1.8 of the block in both of its configurations.
+Base C (sign-off configuration ``calambac_dict``) is covered first, and the
+compact derivative (``calambac_dict_compact``) in its own section at the end.
+Both still close at 833 ps (1.20 GHz) at the SS corner with the long-life
+grade (specification, section Speed grade 1.20 GHz).
 
-Every figure below names the run that made it. Release 1.6 is commit
-f047a6c, and its layout is ``route-833-3``. Run ``clean-f047a6c`` is ``make
-signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh clone of that commit.
-It built the block from synthesis, wrote the hand-off from the final layout,
-ran the whole sign-off of ``calambac_dict`` on it and then the project's own
-checks. Run ``release-f047a6c`` is sign-off's release run in the same clone,
-and the power and drop figures are its. The Calambac-DICT release 1.6 record
-describes both (section Release runs). The earlier layout ``route-833-2`` of
-commit 6f518cd also signed off, in run ``record-6f518cd``. It differs from
-the release layout only in the hold repair of the last ECO step, which allowed
-12 ps of hold uncertainty at SRAM inputs and 15 ps at registers behind input
-ports, where the release layout allows 13 and 11 ps (Calambac-DICT release
-1.6 record, section Hold margins). No figure below is taken from that run.
-Figures of earlier releases name the runs that made them.
+Release 1.8 repairs two faults in the clk domain. STATUS.BUSY now reads 1
+from the acceptance of a page's first beat, as the Calambac-DICT interface
+describes it. Before, a source gap after the first beat, or a first null
+beat, left BUSY at 0 until the page's second value pair or its ``tlast``.
+A page offered behind a loaded one-pass page (n <= 8 values at
+``RUN_LENGTH`` 4) is now taken in while that page waits for its last pass
+behind a held index page. Before, it waited until that index page was
+accepted. The register map does not change, and VERSION still reads
+0x0001_0002.
 
-Firmware sees no register change from release 1.5. Against release 1.4, two
-registers differ. The Calambac-DICT interface gives the whole register map
-and the order in which firmware clears DONE and reads PAGES.
+Both configurations were laid out again from synthesis with the repaired
+RTL, so the netlist, the parasitics, the GDS and the timing models are new,
+and the controller must time the block again with them, its clock tree
+included (section What the controller provides). The outline, the pins and
+their order, the macro places, the power grid and the spare plan did not
+change, and the abstracts (LEF and pin file) are byte for byte those of
+release 1.0 for base C and of release 1.7 for the derivative. Each
+configuration is therefore still a drop-in for the controller's floorplan.
+
+Every figure below names the run that made it. Run ``clean-fe2b0e4`` is
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone, made at
+commit 7840f83 and moved before its first sign-off check to fe2b0e4, which
+only adds recorded figures to ``runs/signoff.csv``. It built each
+configuration from synthesis, wrote the hand-off from the final layout,
+signed it off with the release bars and then ran the project's own checks.
+Base C's release layout is ``route-1.8-base-2`` and the derivative's
+``route-1.8-compact-6`` (Calambac-DICT release 1.8 record). Figures of
+earlier releases name the runs that made them.
+
+Firmware sees no register change from release 1.5. What changes for it is
+BUSY, which now reads as described above, and the STATUS clear after a reset
+of the clk domain alone, which is now written while ``rst_n`` is still low
+(section Clocks and resets). Against release 1.4, two registers differ. The
+Calambac-DICT interface gives the whole register map and the order in which
+firmware clears DONE and reads PAGES.
 
 .. list-table:: Registers changed since release 1.4
    :header-rows: 1
@@ -76,7 +87,7 @@ the block, between the work bank columns, and everything else is on the south
 edge. The hand-off's pin file (``calambac_dict_pins.txt``, also committed in
 ``views/``) gives every pin's centre, layer and direction.
 
-.. list-table:: Pin groups (run ``close-4845e59``, the same in releases 1.0 to 1.6; x of the pin centres in um)
+.. list-table:: Pin groups (run ``close-4845e59``, the same in releases 1.0 to 1.8; x of the pin centres in um)
    :header-rows: 1
    :widths: 30 10 20 10 30
 
@@ -117,7 +128,7 @@ The clock enters at the south centre. ``clk`` sits at x = 114.540 um, on the
 M5 track next to the die's centre line at 114.534 um, in the 10 um gap between
 the two pairs of index banks. In base C the clk tree starts right behind it
 with a root buffer 3.24 um inside the core edge (final layout of run
-``clean-f047a6c``).
+``clean-fe2b0e4``).
 
 
 Clocks and resets
@@ -189,6 +200,12 @@ shows. The Calambac-DICT interface gives the full case list in its section
        domain's values again. The first snapshot can still be from before the
        reset.
 
+The flags and DONE are kept through ``rst_n`` alone while PAGES restarts at
+0. Firmware that resets the clk domain alone therefore clears STATUS by
+writing 0xF while ``rst_n`` is still low, at least 3 ``pclk`` cycles after it
+fell, and counts pages from the release (Calambac-DICT interface, section APB
+registers).
+
 **Crossings.** Only three things cross between ``clk`` and ``pclk``, and all
 of them stay inside the block.
 
@@ -229,7 +246,7 @@ and SRAM clock pin as a sink. It holds the clk tree to 80 ps of skew and
 Skew is the latest sink arrival less the earliest, and the insertion delay
 is the latest arrival.
 
-.. list-table:: Clock trees of base C, times in ps (clock report, run ``clean-f047a6c``)
+.. list-table:: Clock trees of base C, times in ps (clock report, run ``clean-fe2b0e4``)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -244,36 +261,36 @@ is the latest arrival.
      - 145, no SRAM
      - 145
    * - Insertion delay
-     - 332.4
-     - 198.7
-     - 87.3
-     - 54.7
+     - 302.6
+     - 179.3
+     - 86.6
+     - 54.2
    * - Mean register arrival
-     - 310.1
-     - 183.5
-     - 84.6
-     - 52.6
+     - 276.7
+     - 163.8
+     - 84.7
+     - 52.0
    * - Skew
-     - 54.3
-     - 32.0
-     - 9.9
-     - 8.7
+     - 57.8
+     - 34.9
+     - 11.8
+     - 9.6
    * - Worst clock pin transition
-     - 47.8
-     - 34.4
-     - 33.9
-     - 28.3
+     - 45.0
+     - 39.7
+     - 33.7
+     - 28.0
    * - SRAM clock arrivals
-     - 285.4 to 296.3
-     - 171.1 to 180.0
+     - 248.6 to 271.1
+     - 147.5 to 160.7
      - none
      - none
 
-The twelve SRAM clock pins see the edge 13.8 to 24.7 ps ahead of the mean
-register arrival at SS, and 3.6 to 12.5 ps ahead at FF. The clock wire is
+The twelve SRAM clock pins see the edge 5.6 to 28.1 ps ahead of the mean
+register arrival at SS, and 3.1 to 16.3 ps ahead at FF. The clock wire is
 the same at both corners and runs on M2 to M7 only.
 
-.. list-table:: Clock wire by layer in um (clock report, run ``clean-f047a6c``)
+.. list-table:: Clock wire by layer in um (clock report, run ``clean-fe2b0e4``)
    :header-rows: 1
 
    * - Layer
@@ -282,34 +299,34 @@ the same at both corners and runs on M2 to M7 only.
      - ``pclk`` trunk
      - ``pclk`` leaves
    * - M2
-     - 15.2
-     - 4,261.6
+     - 13.6
+     - 4,180.3
      - 0.1
-     - 42.2
+     - 29.7
    * - M3
-     - 18.1
-     - 7,041.7
+     - 18.9
+     - 6,980.0
      - 0.1
-     - 84.2
+     - 89.9
    * - M4
-     - 39.0
-     - 4,164.4
+     - 38.2
+     - 4,131.2
      - 0.3
-     - 39.1
+     - 61.1
    * - M5
-     - 54.8
-     - 1,223.6
-     - 0.3
-     - 19.7
+     - 56.9
+     - 1,618.7
+     - 0.4
+     - 39.2
    * - M6
-     - 4,195.3
-     - 741.0
-     - 50.1
-     - 39.6
+     - 4,399.4
+     - 1,407.5
+     - 46.7
+     - 59.7
    * - M7
-     - 4,852.2
-     - 423.4
-     - 32.1
+     - 4,364.2
+     - 467.1
+     - 40.3
      - 0.0
 
 The hand-off's ``calambac_dict_clock_wire.txt`` holds the same report at the
@@ -327,11 +344,11 @@ from the pin to its register, and a stream output has 833 - 380 - 30 = 423 ps
 from its register's clock to the pin (specification, section Speed grade
 1.20 GHz). Because the budgets count from that mean, each port delay in the
 hand-off SDC names, as its reference pin, the register whose arrival lies
-nearest the mean at the slow corner. In run ``clean-f047a6c`` that is
-``u_index_store.wdata_q[10]`` for ``clk`` in the SDC of ``func`` and
-``shift``, ``u_encoder.reads_q[3]`` in those of ``func_aged`` and
-``shift_aged``, and ``u_apb_regs.entries_q[11]`` for ``pclk`` in every
-mode.
+nearest the mean at the slow corner. In run ``clean-fe2b0e4`` that is
+``u_dedup.g_entry[10].entry_q[10]`` for ``clk`` in the SDC of ``func`` and
+``shift``, ``u_encoder.u_byte_packer.current_q[114]`` in those of
+``func_aged`` and ``shift_aged``, and ``u_apb_regs.entries_q[0]`` for
+``pclk`` in every mode.
 
 .. list-table:: Port budgets of the functional modes
    :header-rows: 1
@@ -362,13 +379,14 @@ and ``scan_mode`` are held at 0 there, so the models have no arcs from them.
 **Hold on the stream outputs.** The flow's ECO step holds the stream outputs
 (``s_axis_tready`` and the ``m_axis_*`` outputs) 25 ps longer past the edge
 than their budget asks (``route_output_hold_spread`` in
-``flow/settings.tcl``). The
-timing model counts an output's early arcs from the earliest register of the
-clk tree, so at FF it lies up to about 34 ps under the flat block. On the
-first routed layout at 833 ps the model read the hold of ``s_axis_tready``
-at -5.5 ps where the flat block read +11.7 ps (Calambac-DICT release 1.6
-record, section Layout runs). The hand-off SDC keeps the minimum output
-delay of 0, so the controller's budgets do not change.
+``flow/settings.tcl``). The timing model counts an output's early arcs from
+the earliest register of the clk tree, so at FF its hold slack at the stream
+outputs lies up to 27.7 ps under the flat block's (``func_aged``, run
+``clean-fe2b0e4``). On release 1.6's first routed layout at 833 ps the model
+read the hold of ``s_axis_tready`` at -5.5 ps where the flat block read
++11.7 ps (Calambac-DICT release 1.6 record, section Layout runs). The
+hand-off SDC keeps the minimum output delay of 0, so the controller's budgets
+do not change.
 
 **Timing models.** There is one model for each functional mode and corner,
 ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``,
@@ -386,7 +404,7 @@ driver and the budget's load, as ``checks/model_budgets.py`` reads them. The
 clock tree rows give the block's earliest and latest register clock arrival
 as the models carry them.
 
-.. list-table:: Model arcs in ps (run ``clean-f047a6c``)
+.. list-table:: Model arcs in ps (model budget check, run ``clean-fe2b0e4``)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -396,55 +414,55 @@ as the models carry them.
      - ``func`` FF
      - ``func_aged`` FF
    * - ``clk`` tree
-     - 217.4 to 305.5
-     - 217.4 to 323.8
-     - 133.2 to 184.4
-     - 133.2 to 195.5
+     - 188.7 to 276.7
+     - 188.7 to 293.3
+     - 113.7 to 165.8
+     - 113.7 to 175.7
    * - ``pclk`` tree
-     - 54.6 to 73.0
-     - 54.6 to 77.3
-     - 33.7 to 47.3
-     - 33.7 to 50.1
+     - 53.2 to 72.2
+     - 53.2 to 76.6
+     - 32.8 to 46.8
+     - 32.8 to 49.6
    * - Stream input setup
-     - -55.5 to 73.3
-     - -46.4 to 91.8
-     - -56.7 to 22.6
-     - -52.3 to 31.6
+     - -18.5 to 82.5
+     - -8.7 to 100.1
+     - -34.6 to 26.6
+     - -30.1 to 35.5
    * - Stream input hold
-     - 130.3 to 170.7
-     - 144.8 to 186.5
-     - 102.8 to 116.5
-     - 110.8 to 124.5
+     - 90.5 to 130.7
+     - 103.5 to 143.8
+     - 80.4 to 93.1
+     - 87.6 to 100.3
    * - Stream clock to output, latest
-     - 425.4 to 484.7
-     - 450.9 to 513.8
-     - 246.6 to 277.1
-     - 261.4 to 293.7
+     - 396.1 to 477.7
+     - 419.9 to 506.3
+     - 227.7 to 267.6
+     - 241.4 to 283.6
    * - Stream clock to output, earliest
-     - 365.6 to 417.9
-     - 365.6 to 417.9
-     - 213.5 to 240.3
-     - 213.5 to 240.3
+     - 339.4 to 413.6
+     - 339.4 to 413.6
+     - 196.2 to 232.5
+     - 196.2 to 232.5
    * - APB input setup
-     - 103.5 to 459.2
-     - 111.0 to 488.0
-     - 43.5 to 211.4
-     - 47.2 to 225.1
+     - 123.4 to 520.3
+     - 132.4 to 552.8
+     - 51.9 to 240.9
+     - 56.3 to 256.2
    * - APB input hold
-     - -109.5 to 15.8
-     - -105.8 to 19.3
-     - -39.8 to 13.7
-     - -37.6 to 15.6
+     - -99.7 to -0.6
+     - -96.0 to 3.1
+     - -35.7 to 11.1
+     - -33.5 to 13.2
    * - APB clock to output, latest
-     - 236.4 to 274.1
-     - 250.6 to 290.6
-     - 124.4 to 138.1
-     - 131.9 to 146.4
+     - 235.4 to 268.7
+     - 249.6 to 284.8
+     - 124.0 to 137.3
+     - 131.5 to 145.5
    * - APB clock to output, earliest
-     - 198.4 to 227.2
-     - 198.4 to 227.2
-     - 106.7 to 118.6
-     - 106.7 to 118.6
+     - 196.8 to 222.6
+     - 196.8 to 222.6
+     - 106.0 to 117.3
+     - 106.0 to 117.3
 
 The check holds every arc to its budget. An input's setup arc plus its input
 delay, and an output's clock to output plus its output delay, must fit the
@@ -458,7 +476,7 @@ the flat block, and may be worse by no more than the spread of its clock tree,
 since the flat timing counts from one register near the mean and the model
 only knows the earliest and the latest.
 
-.. list-table:: Worst port slack in ps, model and flat block (run ``clean-f047a6c``)
+.. list-table:: Worst port slack in ps, model and flat block (model budget check, run ``clean-fe2b0e4``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -468,51 +486,49 @@ only knows the earliest and the latest.
      - Setup, ``func`` SS
      - Hold, ``func`` FF
    * - Stream inputs
-     - +37.4 (flat +68.0)
-     - +0.6 (flat +20.5)
-     - +74.2 (flat +94.1)
-     - +8.6 (flat +28.5)
+     - +59.6 (flat +94.3)
+     - +5.4 (flat +19.0)
+     - +93.8 (flat +106.3)
+     - +12.6 (flat +26.2)
    * - Stream outputs
-     - +126.6 (flat +162.2)
-     - +10.0 (flat +31.8)
-     - +155.7 (flat +193.3)
-     - +21.1 (flat +37.5)
+     - +105.3 (flat +139.1)
+     - +12.4 (flat +40.1)
+     - +134.0 (flat +178.9)
+     - +22.4 (flat +45.5)
    * - APB inputs
-     - +4,404.7 (flat +4,407.0)
-     - +10.1 (flat +16.3)
-     - +4,437.9 (flat +4,439.4)
-     - +12.1 (flat +18.3)
+     - +4,340.6 (flat +4,342.2)
+     - +11.5 (flat +18.2)
+     - +4,377.4 (flat +4,378.3)
+     - +13.7 (flat +20.4)
    * - APB outputs
-     - +4,734.1 (flat +4,744.3)
-     - +48.5 (flat +51.9)
-     - +4,750.5 (flat +4,758.9)
-     - +51.4 (flat +53.3)
+     - +4,738.4 (flat +4,750.6)
+     - +48.4 (flat +52.0)
+     - +4,754.5 (flat +4,764.8)
+     - +51.2 (flat +53.5)
 
 Every port meets its budget in both models at both corners, and the model
-lies below the flat block by at most 56.1 ps (stream outputs, ``func_aged``
-SS), inside the 106.4 ps spread of that model's clk tree. The lowest model
-slack is +0.6 ps of hold at ``s_axis_tdata[30]`` in ``func_aged`` at FF,
-where the flat block has +20.5 ps. It passes the model check's bar of 0, but
-with little room. The lowest setup slack of the models is +37.4 ps at
-``m_axis_tready`` in ``func_aged`` at SS, where the flat block has
-+68.0 ps.
+lies below the flat block by at most 47.0 ps (stream outputs, ``func_aged``
+SS), inside the 104.6 ps spread of that model's clk tree. The lowest model
+slack is +5.4 ps of hold at ``s_axis_tdata[0]`` in ``func_aged`` at FF,
+where the flat block has +19.0 ps. The lowest setup slack of the models is
++59.6 ps at ``m_axis_tready`` in ``func_aged`` at SS, where the flat block
+has +94.3 ps.
 
-**What changed in the models in release 1.6.** Every cell was placed and both
-clock trees were built again at 833 ps, so every arc moved. The budgets did
-not change. The clk tree's spread in ``func_aged`` at SS grew from 95.1 ps
-(run ``record-de34325``, unchanged in release 1.5) to 106.4 ps. Against
-release 1.5 (run ``record-362a074``), the stream inputs' worst setup slack in
-``func_aged`` at SS fell from +164.4 to +37.4 ps, 110 ps of it through the
-shorter period, and their worst hold slack in ``func_aged`` at FF from +9.0
-to +0.6 ps. The stream outputs' hold slack there fell from +15.2 to +10.0 ps.
-The APB setup slacks grew by 31 to 75 ps, against budgets of 5 ns, and the
-APB hold slacks fell by 2.0 to 6.6 ps. The ECO step now repairs the hold of
-registers behind input ports with 11 ps of uncertainty instead of 15 ps, so
-those registers keep less surplus (Calambac-DICT release 1.6 record, section
-Hold margins). The controller's port timing
-needs no change beyond the new clock, but its clock tree must use the clock
-tree arcs of these models (section What the controller provides), since both
-trees moved.
+**What changed in the models in release 1.8.** Every cell was placed again
+and both clock trees were built again, so every arc moved, and the
+controller's clock tree must use the clock tree arcs of these models
+(section What the controller provides). The budgets did not change. From the
+clock tree on, base C's flow now times functional setup and hold with
+``func_aged.sdc``, which holds the scan controls at 0 as sign-off's
+functional modes do, and repairs shift hold in scenes of its own, as the
+derivative's flow has done since release 1.7 (specification, section Compact
+derivative). Its ECO step still repairs hold with 11 ps of uncertainty at
+the registers behind input ports and 13 ps at the SRAM inputs. Against
+release 1.6's layout, which base C kept through release 1.7 (run
+``clean-f047a6c``), the clk tree's spread in ``func_aged`` at SS went from
+106.4 to 104.6 ps, the stream inputs' worst setup slack there from +37.4 to
++59.6 ps, and their worst hold slack in ``func_aged`` at FF from +0.6 to
++5.4 ps.
 
 Thirty APB inputs (``apb_paddr[1:0]`` and ``apb_pwdata[31:4]``) have
 no arc, because no register reads them, and the flat block does not time
@@ -550,7 +566,7 @@ sized to their loads) have only an inverted output, so the data inverts at
 every flop along a chain, and the pattern generator takes the chain order and
 polarity from the hand-off netlist.
 
-.. list-table:: Scan chains (floorplan check and shift simulation on the final layout, run ``clean-f047a6c``)
+.. list-table:: Scan chains (floorplan check and shift simulation on the final layout, run ``clean-fe2b0e4``)
    :header-rows: 1
 
    * - Chains
@@ -567,13 +583,10 @@ polarity from the hand-off netlist.
      - 145
 
 That makes 12,624 scan flops, every register of the block, and the shift
-simulation passed all 16 chains in 928 shift cycles. The three registers that
-came with STATUS.DONE are ordinary flops and join the chains by location and
-clock leaf like every other register (specification, section ECO 2 in the
-mainline). Every chain is new against release 1.5, so patterns must be
-generated again from the hand-off netlist. The 70 spare flops are in no chain
-(section Spare cells). Chain c shifts from ``scan_in[c]`` to
-``scan_out[c]``.
+simulation passed all 16 chains in 928 shift cycles. The chains are stitched
+again on every new placement, so patterns must be generated again from
+release 1.8's hand-off netlist. The 70 spare flops are in no chain (section
+Spare cells). Chain c shifts from ``scan_in[c]`` to ``scan_out[c]``.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +647,7 @@ mainline), so all 700 spares are free for the next change. The spare check
 found every spare fixed, tied and where global placement made it, and every
 register within 19.0 um of a spare of each type.
 
-.. list-table:: Spare cells of base C (spare check on the final layout, run ``clean-f047a6c``)
+.. list-table:: Spare cells of base C (spare check on the final layout, run ``clean-fe2b0e4``)
    :header-rows: 1
 
    * - Figure
@@ -646,14 +659,14 @@ register within 19.0 um of a spare of each type.
      - 700, 70 of each of the ten cells
    * - Tie cells
      - 140, at most 12 loads on one
-   * - Share of the 49,992 placed cells
-     - 1.40%
+   * - Share of the 50,191 placed cells
+     - 1.39%
    * - Widest cluster
      - 2.43 um
    * - Registers checked
      - 12,624
    * - Farthest register from a spare of a type
-     - 18.36 um (flop) to 18.98 um (second inverter)
+     - 18.47 um (buffer) to 19.00 um (NAND)
 
 **The next change.** The stages of ``eco/`` stay the project's ECO flow, for
 a functional change as for a metal-only one. A change names its folder with
@@ -680,7 +693,7 @@ of its net nearest to the bump, so it covers three M9 straps of that net.
 The abstract's supply pins are exactly where those pads cover the net's M8 and
 M9 straps, so the controller connects there from above M9.
 
-.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged through release 1.6, centres in um)
+.. list-table:: Supply pads of the abstract (run ``close-4845e59``, unchanged through release 1.8, centres in um)
    :header-rows: 1
 
    * - Net
@@ -702,7 +715,7 @@ this feed model with the workload's power below, fed at 180 points on VDD and
 132 on VSS under the pads. It solves at the TT supply of 0.70 V, so the
 percentages are the figures to compare with the limit.
 
-.. list-table:: Static drop at the 50 um feed model (sign-off's ``ir`` check, run ``release-f047a6c``)
+.. list-table:: Static drop at the 50 um feed model (sign-off's ``ir`` check, run ``clean-fe2b0e4``)
    :header-rows: 1
 
    * - Rail
@@ -710,21 +723,21 @@ percentages are the figures to compare with the limit.
      - At 0.70 V
      - Worst point (x, y in um)
    * - VDD
-     - 0.88%
-     - 6.15 mV
-     - ``clkbuf_macro_delay111808`` (192.942, 43.47)
+     - 0.73%
+     - 5.10 mV
+     - ``clkbuf_leaf_20_clk`` (149.202, 27.81)
    * - VSS
      - 1.22%
-     - 8.56 mV
+     - 8.55 mV
      - ``u_work_buffer0.u_bank0_pos.u_macro`` (6.34, 22.944)
 
 The drop rests on the estimated SRAM power below, so it is an estimate too.
 The controller's grid from its supply to the pads drops on top of it, so the
-controller's drop budget must set aside 0.88% of the supply on VDD and 1.22%
-on VSS for the block. In release 1.5 these shares were 0.59% and 1.08% (run
-``record-362a074``), and both grew with the power at 833 ps. If the
-controller feeds the block anywhere else, the drop must be measured again
-with those points.
+controller's drop budget must set aside 0.73% of the supply on VDD and 1.22%
+on VSS for the block. A budget made for release 1.6's shares of 0.88% and
+1.22% (run ``release-f047a6c``) therefore still holds. If the controller
+feeds the block anywhere else, the drop must be measured again with those
+points.
 
 **Power at the workload.** Sign-off's power check on the workload run, with
 ``clk`` at 833 ps and ``pclk`` at 10 ns, gives the power below. The SRAMs
@@ -736,7 +749,7 @@ Speed grade 1.20 GHz). The twelve SRAMs thus count 24.5 mW on top of their
 Liberty power, and their share is an estimate. Sign-off's groups are the
 clock network with the clock gates, the registers and the other logic.
 
-.. list-table:: Power on the workload run, ``func_aged``, TT (sign-off's ``power`` check, run ``release-f047a6c``)
+.. list-table:: Power on the workload run, ``func_aged``, TT (sign-off's ``power`` check, run ``clean-fe2b0e4``)
    :header-rows: 1
 
    * - Part
@@ -744,20 +757,18 @@ clock network with the clock gates, the registers and the other logic.
    * - SRAMs (estimate)
      - 64.9
    * - Clock network, with the clock gates
-     - 3.19
+     - 3.16
    * - Registers
-     - 5.46
+     - 5.51
    * - Other logic
-     - 2.35
+     - 2.38
    * - Total
-     - 75.9
+     - 76.0
 
-The logic power is 11.00 mW, within the specification's target of 11.5 mW at
-833 ps. In release 1.5 (run ``record-362a074``) it was 9.81 mW, the SRAMs
-counted 57.5 mW and the block 67.3 mW. Leakage is 1.56 mW of the total at
-TT, and no cell is SLVT (SLVT share check, run ``clean-f047a6c``). The
-activity comes from a simulation without cell delays, so glitch power is left
-out.
+The logic power is 11.05 mW, within the specification's target of 11.5 mW at
+833 ps. Leakage is 1.56 mW of the total at TT, and no cell is SLVT (SLVT
+share check, run ``clean-fe2b0e4``). The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 
 Routing keep-outs
@@ -815,7 +826,7 @@ What the controller provides
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.6 from the final layout of
+``make handoff`` writes the views of release 1.8 from the final layout of
 the mainline flow into ``build/flow/handoff/``, checks the models
 (``checks/model_budgets.py``) and the abstract against the GDS and the pin
 file (``checks/abstract_check.py``), and lists every file with its size in
@@ -823,13 +834,13 @@ file (``checks/abstract_check.py``), and lists every file with its size in
 database, so a new layout needs only a new ``make handoff``. ``make views``
 also copies the text views that a reviewer reads into ``views/``, and
 sign-off's ``rebuilt`` check proves the seven committed copies equal to the
-built ones (passed in runs ``clean-f047a6c`` and ``release-f047a6c``).
+built ones (passed in run ``clean-fe2b0e4`` for both configurations).
 ``make signoff`` runs ``make
 handoff`` first, so every sign-off run hands off the layout that it checks.
 The views of an ECO on this layout come from ``make eco-handoff`` and ``make
 eco-views`` (section Spare cells).
 
-.. list-table:: Hand-off files (run ``clean-f047a6c``)
+.. list-table:: Hand-off files of base C (run ``clean-fe2b0e4``)
    :header-rows: 1
    :widths: 36 14 50
 
@@ -837,7 +848,7 @@ eco-views`` (section Spare cells).
      - Bytes
      - Contents
    * - ``calambac_dict.gds``
-     - 106,964,852
+     - 107,123,582
      - Layout with the kit's cell layouts merged in. The SRAMs have no layout
        in the kit and stay black boxes.
    * - ``calambac_dict.lef``
@@ -845,22 +856,22 @@ eco-views`` (section Spare cells).
      - Abstract with outline, pins and obstructions, byte for byte that of
        release 1.0
    * - ``calambac_dict.v``
-     - 23,875,596
+     - 23,849,059
      - Final netlist, scan chains stitched
    * - ``calambac_dict_slow.spef``, ``calambac_dict_fast.spef``
-     - 62,994,378 and 62,994,377
+     - 64,359,701 and 64,359,709
      - Parasitics of the final layout
    * - ``calambac_dict_func_ss.lib``, ``calambac_dict_func_ff.lib``
-     - 1,059,764 and 1,064,632
+     - 1,070,581 and 1,097,520
      - Timing models of ``func``
    * - ``calambac_dict_func_aged_ss.lib``, ``calambac_dict_func_aged_ff.lib``
-     - 1,057,843 and 1,069,129
+     - 1,070,065 and 1,098,346
      - Timing models of ``func_aged``
    * - ``calambac_dict_func.sdc``, ``calambac_dict_func_aged.sdc``
-     - 161,078 and 157,832
+     - 163,515 and 169,383
      - Constraints of the functional modes
    * - ``calambac_dict_shift.sdc``, ``calambac_dict_shift_aged.sdc``
-     - 161,563 and 158,317
+     - 164,000 and 169,868
      - Constraints of the shift modes
    * - ``long_life.tcl``
      - 2,427
@@ -870,7 +881,7 @@ eco-views`` (section Spare cells).
      - Every signal pin with its edge, centre, layer and direction, byte for
        byte that of release 1.0
    * - ``calambac_dict_clock_wire.txt``
-     - 2,195
+     - 2,189
      - Clock wire by layer and the clock targets at the slow corner
 
 Each SDC is the mode's constraints as the timer holds them on the routed
@@ -885,17 +896,18 @@ readback.
 Compact derivative
 ------------------
 
-Release 1.7 adds a second layout of the same block for the controller's
-cost-down die, which tiles four encoders in square slots of at most 163.0 x
-163.0 um: configuration ``calambac_dict_compact``, 162.972 um wide and
-162.81 um tall (specification, section Compact derivative). Its function,
-registers, clocks, port budgets, modes, scan chains' count and spare plan
-are base C's, so everything above holds for it except what this section
-gives. Its figures are those of run ``clean-9b3dee1`` unless a line names another, and
-its layout is ``route-compact-5`` (Calambac-DICT release 1.7 record). Its
-views are committed in ``views/compact/`` and built by ``make CONFIG=compact
-handoff`` into ``build/compact/flow/handoff/``, with the same file names as
-base C's.
+The compact derivative, which came with release 1.7, is a second layout of
+the same block for the controller's cost-down die, which tiles four encoders
+in square slots of at most 163.0 x 163.0 um. Its configuration is
+``calambac_dict_compact``, 162.972 um wide and 162.81 um tall
+(specification, section Compact derivative). Its function, registers,
+clocks, port budgets, modes, number of scan chains and spare plan are base
+C's, so the requirements above hold for it too, while its measured figures
+are its own. They come from run ``clean-fe2b0e4`` unless a line names
+another run, and its layout is ``route-1.8-compact-6`` (Calambac-DICT
+release 1.8 record). Its views are committed in ``views/compact/`` and built
+by ``make CONFIG=compact handoff`` into ``build/compact/flow/handoff/``, with
+the same file names as base C's.
 
 **Pins.** Every signal pin is an M5 rectangle on the die edge, on the same
 edges and in the same order as base C's, and the stream pins keep base C's
@@ -939,17 +951,27 @@ on M5 to M7.
 
 **Clock.** The clk tree enters at the south centre with its root buffer 3.24
 um inside the core edge and keeps its wire above the leaf level on M6 and M7
-(``views/compact/calambac_dict_clock_wire.txt``). At SS the skew is 63.5 ps
-and the insertion delay 335.7 ps, against base C's 54.3 and 332.4 ps, and at
-FF 37.2 and 196.8 ps (own clock report of layout ``route-compact-5``). The
-controller's tree balances to the models' clock tree arcs as for base C.
+(``views/compact/calambac_dict_clock_wire.txt``). At SS the skew is 58.5 ps
+and the insertion delay 334.4 ps, against base C's 57.8 and 302.6 ps, and at
+FF 37.4 and 196.6 ps (own clock report). The ECO made the five weakest clock
+buffers above the clk registers later than 335 ps one size stronger. The
+pclk root stands at its port on the south edge, far from the pclk
+registers, so the ECO put a repeater on its net (``clknet_0_pclk``, nine
+loads), and pclk reads 21.2 ps of skew and 127.5 ps of insertion delay at
+SS, with a worst clock pin transition of 42.3 ps. The controller's tree
+balances to the models' clock tree arcs as for base C.
 
 **Timing models.** The four models (``func`` and ``func_aged`` at SS and FF)
 have base C's arcs and budgets. At FF in ``func_aged`` the stream inputs'
-hold reads +9.5 ps in the model at ``s_axis_tdata[50]`` (+23.8 ps flat),
-where base C's reads +0.6 ps, because the derivative's ECO pads the
-registers behind the stream inputs further (model budget check of layout
-``route-compact-5``).
+hold reads +14.2 ps in the model at ``m_axis_tready`` (+30.5 ps flat), where
+base C's reads +5.4 ps. The derivative's ECO repairs the hold of the 297
+registers behind the stream inputs with 35 ps of uncertainty, where both
+configurations use 11 ps at the other registers behind input ports, and the
+model budget check holds the model's hold at every stream input to at least
++5 ps (design review DR-48). The lowest setup slack of the models is
++48.8 ps at ``m_axis_tready`` in ``func_aged`` at SS (+70.0 ps flat), and
+every port meets its budget in both models at both corners (model budget
+check).
 
 **Power and drop.** The feed model is base C's bump array laid over the
 slot: one bump of each rail every 50 um, VDD at 12.5 + 50k um and VSS at
@@ -959,7 +981,7 @@ on the nearest M9 strap of its net. In the first slot of the row that gives
 The slots stand about 163 um apart, so each further slot sees the array at
 another offset, and the drop was measured for each (design review DR-47).
 
-.. list-table:: Static drop of the derivative in each slot of the row (sign-off's ``ir`` check; the first slot from run ``clean-9b3dee1``, the others from ``make CONFIG=compact slot-drop``)
+.. list-table:: Static drop of the derivative in each slot of the row (sign-off's ``ir`` check; slot 1 from run ``clean-fe2b0e4``, slots 2 to 4 from runs ``slot-drop-1.8-1`` to ``slot-drop-1.8-3``)
    :header-rows: 1
 
    * - Slot
@@ -968,20 +990,26 @@ another offset, and the drop was measured for each (design review DR-47).
      - VSS
    * - 1
      - 0 um
-     - 1.03%
+     - 1.18%
      - 1.29%
    * - 2
      - 163 um
-     - 1.04%
+     - 1.17%
      - 1.43%
    * - 3
      - 326 um
-     - 1.08%
-     - 1.03%
+     - 1.22%
+     - 1.21%
    * - 4
      - 489 um
-     - 1.10%
-     - 1.62%
+     - 1.24%
+     - 1.60%
+
+Runs ``slot-drop-1.8-1`` to ``slot-drop-1.8-3`` (slots 2 to 4, in that
+order) come from one ``make CONFIG=compact slot-drop`` on the same layout,
+whose final DEF is byte for byte that of run ``clean-fe2b0e4``. Each is
+sign-off's drop check alone, on a copy of the sign-off configuration with
+that slot's feed points.
 
 The figures assume that each slot is fed where its own bumps land. The
 abstract's supply pins, however, are those of the first slot's array only,
@@ -989,7 +1017,8 @@ so slots 2 to 4 need an abstract with supply pins under their own bumps
 before the controller can connect them there. No such abstract is written
 yet.
 
-The controller's drop budget must set aside 1.10% of the supply on VDD and 1.62% on VSS, the worst slot's for a derivative
-block. The power on the workload is 75.82 mW, of which the SRAMs' estimate
-is 64.91 mW and the logic 10.90 mW (sign-off's ``power``
-check, run ``clean-9b3dee1``).
+The controller's drop budget must set aside 1.24% of the supply on VDD and
+1.60% on VSS for a derivative block, the figures of the worst slot (the
+fourth). The power on the workload is 75.88 mW, of which the SRAMs' estimate
+is 64.93 mW and the logic 10.96 mW, within the derivative's target of
+11.0 mW (sign-off's ``power`` check).

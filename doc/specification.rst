@@ -1672,9 +1672,9 @@ its top module is still ``calambac_dict``. What changes is the layout: the
 outline, the macro places, the pins, and the way the flow times the scan
 controls.
 
-Base C stays the product it is, and its layout rebuilds as release 1.6's. The
-RTL, the model, the testbench and the test pages are release 1.6's, and the
-derivative lays out the netlist that synthesis builds for base C. Its settings
+Base C stays the product it is. The derivative shares its RTL, model,
+testbench and test pages, and lays out the netlist that synthesis builds for
+base C. Its settings
 are in ``flow/compact.tcl``, read on top of base C's ``flow/settings.tcl``,
 and it has a separate build folder (``build/compact/``), sign-off
 configuration (``calambac_dict_compact``) and views (``views/compact/``).
