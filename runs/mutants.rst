@@ -398,3 +398,30 @@ a check that the selection takes effect, mutant 1 of the draw over all
 modules stops ``+test=workload`` in the same build. Both survivors are called equivalent; the argument is a reading of
 the RTL with these runs, not a proof, and sign-off's own proof decided
 neither.
+
+Release 1.8
+-----------
+
+The draw comes from the repaired RTL of release 1.8. Run ``clean-fe2b0e4``
+(``make signoff SIGNOFF_ARGS=--release`` in a fresh clone) gave:
+
+=============  ================================  ==================================
+draw           caught                            survivors
+=============  ================================  ==================================
+all modules    29 of 30, 1 more proved           8
+               equivalent, 1 set aside by rule
+control        18 of 20, 1 set aside by rule     90 and 91
+=============  ================================  ==================================
+
+The survivors are those of release 1.6 at the new lines of the sequencer:
+90 (``cdict_sequencer.sv`` line 152, ``pending_buffer_q`` loses its reset)
+and 91 (line 329, ``finish_dict_q`` loads on every ``dict_count_valid``).
+The argument for 91 is unchanged. For 90, the repair added one reader of
+``pending_buffer_q``: a loaded one-pass page that moves to the active
+registers takes it as its source buffer. It moves only once its load is
+complete, so the first pair of that page has loaded ``pending_buffer_q``
+before, as for every other reader. Both are called equivalent by this
+reading of the RTL; the runs of release 1.6 that compared the bench logs
+were not repeated on the 1.8 RTL, and sign-off's own proof decided neither.
+Survivor 8 is still caught by the sorter bench (fault ``sorter_low_half``,
+caught in the same run).

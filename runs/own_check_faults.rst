@@ -156,9 +156,8 @@ was made on this build, so every fault runs in each faults run instead, which
 takes about two and a half minutes with the final layout in the build. The
 derate report is most of it, at about 50 s a copy.
 
-The faults cover one failure of each rule named above. They do not cover clk
-insertion over 350 ps, the utilization and placed-cell limits of the clock
-report, the keep-out, scan-chain and scan-enable rules of the floorplan check,
+The faults cover one failure of each rule named above. They do not cover
+the utilization and placed-cell limits of the clock report, the keep-out, scan-chain and scan-enable rules of the floorplan check,
 the macro overlap and grid connectivity rules of the CI check, or the netlist
 half of the reset X-check.
 
@@ -228,3 +227,20 @@ raises the hold tables of ``s_axis_tdata[0]`` by 20 ps in the derivative's
 caught::
 
    PASS  faults       3 of 3 items passed, 7 s
+
+Release 1.8
+-----------
+
+The clock report holds the clk insertion delay to 340 ps, the release
+target, where it had held it to the 350 ps budget. Its new fault,
+``clock_insertion_late``, gives the clk root net of the final SPEF 2.1 times
+its extracted R and C (``tests/faults/clock_trunk_slow.py 2.1``). By hand on
+base C's release layout, the latest register then read 345.6 ps, between the
+two figures, and the report printed 'clock report: FAIL clk insertion 345.6
+ps at u_dedup.g_entry\[2\].entry_q\[126\]$_DFF_P_/CLK, over 340 ps'
+(with a clock transition failure beside it, as every change of the root net
+brings). In run ``clean-fe2b0e4`` all 29 of base C's faults were caught,
+this one among them, and the derivative's three::
+
+   PASS  faults       29 of 29 items passed, 648 s
+   PASS  faults       3 of 3 items passed, 4 s

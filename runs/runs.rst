@@ -901,3 +901,135 @@ repair, without taps, fill or decap.
      - 43,572
      - 50,377
      - release_1_7.rst
+   * - route-1.8-base-1
+     - 4
+     - base C, repaired RTL, base C's flow as released (scan controls free): stopped at the detailed-route gate; figures of global routing, the flow's
+     - -48.3 (flow)
+     - -7,782 (flow)
+     - -0.1 (flow)
+     - 0 (one gcell edge one track over the adjusted capacity)
+     - not run
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-base-2
+     - 4
+     - base C, scan controls held from the tree on, shift hold in scenes of its own: the release layout; routed; signed off in the clean clone (``clean-fe2b0e4``)
+     - +55.4
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 8,822
+     - 43,593
+     - 50,191
+     - release_1_8.rst
+   * - route-1.8-compact-1
+     - 4
+     - compact, repaired RTL, release 1.7's ECO: clk insertion 341.2 ps and pclk transition 52.8 ps in the own clock report; figures the flow's extraction
+     - +58.9 (flow)
+     - 0
+     - +15.1 (flow)
+     - 0
+     - 0
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-compact-2
+     - 4
+     - compact, ECO with a pclk repeater and 21 clock buffers above the late registers made stronger; final hold of ``scan_in[7]`` 6 ps under the ECO's
+     - +79.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-compact-3
+     - 4
+     - compact, as 2 with the constraints read again after the clock changes; setup lost on ``m_axis_tready``
+     - +15.6 (flow)
+     - 0
+     - +14.9 (flow)
+     - 0
+     - 0
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-compact-4
+     - 4
+     - compact, as 3 with the weakest buffers alone; setup lost on ``m_axis_tready``; figures of the ECO
+     - +16.7 (flow)
+     - 0
+     - +14.9 (flow)
+     - 0
+     - 0
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-compact-5
+     - 4
+     - compact, pclk repeater and the five weakest buffers: insertion 334.4 ps; the hand-off model read -2.5 ps of stream input hold
+     - +58.9 (flow)
+     - 0
+     - +14.9 (flow)
+     - 0
+     - 0
+     - not measured
+     - 43,593
+     - not measured
+     - release_1_8.rst
+   * - route-1.8-compact-6
+     - 4
+     - compact, as 5 with 35 ps of ECO hold uncertainty behind the stream inputs: the release layout of the derivative; routed; signed off in the clean clone (``clean-fe2b0e4``)
+     - +50.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,913
+     - 43,593
+     - 50,929
+     - release_1_8.rst
+   * - record-1.8-base, record-1.8-compact
+     - 4
+     - ``signoff run ... --record --only bench,size,placement,routing,power,slack,constrained,exceptions,goals`` on route-1.8-base-2 and route-1.8-compact-6: nine checks passed each; 15 figures each written to runs/signoff.csv
+     - +55.4 / +50.8
+     - 0
+     - +13.0 / +12.6
+     - 0
+     - 0
+     - 8,822 / 8,913
+     - 43,593
+     - 50,191 / 50,929
+     - release_1_8.rst
+   * - clean-fe2b0e4
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone: both configurations from synthesis; SIGNOFF PASS for each with the release bars, 31 checks each, record 17 of 17; every own check passed; DEFs equal to the working tree's
+     - +55.4 / +50.8
+     - 0
+     - +13.0 / +12.6
+     - 0
+     - 0
+     - 8,822 / 8,913
+     - 43,593
+     - 50,191 / 50,929
+     - release_1_8.rst
+   * - slot-drop-1.8-1 to slot-drop-1.8-3
+     - 4
+     - ``make CONFIG=compact slot-drop`` on route-1.8-compact-6: sign-off's ``ir`` alone with the bump array shifted by 163, 326 and 489 um; each PASS, worst VSS 1.60%
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,913
+     - 43,593
+     - 50,929
+     - release_1_8.rst
