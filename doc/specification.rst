@@ -511,8 +511,8 @@ after it can still carry values loaded before that reset.
   mux and no reset instead, and so keep their value through the reset.
 
 **Scan.** There are 16 chains, 0 to 14 on ``clk`` (831 flops in chain 0 and 832
-in each of chains 1 to 14) and 15 on ``pclk`` (145 flops). Every flop becomes an ``SDFH`` scan flop after the
-floorplan. The chains are stitched by location after global placement and
+in each of chains 1 to 14) and 15 on ``pclk`` (145 flops). Every flop becomes
+an ``SDFH`` scan flop after the floorplan. The chains are stitched by location after global placement and
 stitched again once the clock tree stands, so that a chain runs through each
 clock leaf in one go and its hops between flops of one leaf need no hold
 padding. No chain ends on a synchronizer's first stage. The ``SDFH`` cells have
