@@ -1033,3 +1033,27 @@ repair, without taps, fill or decap.
      - 43,593
      - 50,929
      - release_1_8.rst
+   * - drc-1.8-base-2 to drc-1.8-base-14
+     - 4
+     - ``signoff run signoff/calambac_dict.toml --only drc --seed N -j 3`` on the GDS of route-1.8-base-2 for seeds 2 to 14: each PASS with 0 violations; with seed 1 of clean-fe2b0e4, 219 of the 345 windows checked
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,822
+     - 43,593
+     - 50,191
+     - release_1_8.rst
+   * - drc-1.8-compact-2 to drc-1.8-compact-14
+     - 4
+     - ``signoff run signoff/calambac_dict_compact.toml --only drc --seed N -j 3`` on the GDS of route-1.8-compact-6 for seeds 2 to 14: each PASS with 0 violations; with seed 1 of clean-fe2b0e4, 194 of the 289 windows checked
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 0
+     - 8,913
+     - 43,593
+     - 50,929
+     - release_1_8.rst
