@@ -425,3 +425,14 @@ reading of the RTL; the runs of release 1.6 that compared the bench logs
 were not repeated on the 1.8 RTL, and sign-off's own proof decided neither.
 Survivor 8 is still caught by the sorter bench (fault ``sorter_low_half``,
 caught in the same run).
+
+The second draw, ``signoff run signoff/calambac_dict.toml --only
+lock,design,bench,mutants --seed 2 -j 8`` on commit 30de603 (run
+``mutants-seed2-30de603``), caught 29 of 30 over all modules (28 by the
+block's bench alone) and 19 of 20 in control logic. Its survivors are
+release 1.6's second-draw survivors at the new lines: 3
+(``cdict_dedup_rank.sv`` line 120, dedup's ``start`` stuck at 1 in
+``active_q``) and 96 (``cdict_sequencer.sv`` line 302, the count state's
+case match inverted in the logic of ``guard_q``). Neither unit's logic
+around them changed in release 1.8, so the arguments of section Release 1.6
+stand as readings of the RTL; the 27-log comparison was not repeated.

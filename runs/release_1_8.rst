@@ -274,6 +274,15 @@ Release runs
    within 19.0 um of a spare of each type in base C, 16.9 um in the
    derivative); the random-start runs (12 of 12), the ENTRIES wrap bench and
    the sorter bench ran once, with base C, since the RTL is shared.
+   The verdict lines of the run::
+
+      PASS  faults       29 of 29 items passed, 648 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS calambac_dict: 31 passed; not applicable: frozen, antenna, levels
+      PASS  faults       3 of 3 items passed, 4 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS calambac_dict_compact: 31 passed; not applicable: frozen, antenna, levels
+
 #. The committed views of both configurations were written from the working
    tree's release layouts (``make layout-views``, commits 66fd058 and
    cd8593f) and passed sign-off's ``rebuilt`` check (7 of 7 each) against
@@ -301,9 +310,9 @@ Open items
 - The derivative's logic power, 10.96 mW, leaves 0.04 mW under its 11.0 mW;
   its clk insertion, 334.4 ps, leaves 5.6 ps under 340 ps.
 - The repairs' tests ran at ``RUN_LENGTH`` 4 only, the block's value.
-- Mutants 90 and 91 are argued equivalent by a reading of the 1.8 RTL; the
-  bench-log comparison of release 1.6 and the second draw (``--seed 2``)
-  were not repeated.
+- Mutants 90 and 91, and the second draw's 3 and 96 (run
+  ``mutants-seed2-30de603``), are argued equivalent by a reading of the 1.8
+  RTL; release 1.6's bench-log comparison was not repeated.
 - CI ran by hand as ``make ci THREADS=4`` in a fresh clone at commit
   28fc1b3 with an empty home folder (run ``ci-28fc1b3``, 35 minutes) and
   passed; ``.ci/run`` itself, which adds the package check, was not run by
